@@ -1,0 +1,133 @@
+=============================
+Swallowtail-PME design review
+=============================
+
+The plan was reviewed before any RTL was written, by readers who had no part in it and who
+worked concrete cases through it. It was reviewed again after the changes that followed, and
+DR-13 to DR-15 come from that second review. Each finding below was shown with a failing case,
+and the plan was fixed. The specification and the interface specification describe the fixed
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 41 9 27 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - Pods 0 and 1 swap at once. A chunk of pod 0 fills bank 0, the grant moves to pod 1, and
+       the drain of bank 0 sends its commit pulses to pod 1. The ``C`` of pod 1 runs 64 lines
+       ahead of its data, so its lookups read stale lines and lose writes, while pod 0 does not
+       finish and its waiting lookup blocks the router.
+     - serious
+     - Each granted chunk carries its descriptor {pod, slots, chunk}, and drain addresses and
+       commits come from it.
+     - ``test=workload``
+   * - DR-2
+     - ``lp_swr_ready`` is held low and fills the HBM3-to-LPDDR5X ring. The HBM3 swap read of
+       chunk k then waits while the other direction writes ``S`` into ``Lf``. The late HBM3
+       read returns the data of ``S``, and the lines of ``F`` are lost in both tiers.
+     - serious
+     - A swap write to a tier waits until that tier has accepted the swap read of the same line.
+     - ``test=backpressure``
+   * - DR-3
+     - With one pointer, lookups keep going to the old location while the chunk waits for their
+       acceptance, so under back-to-back traffic the chunk is not released. A snapshot of the
+       counts instead misses the request in the check stage, whose write is accepted after the
+       swap read and is then lost.
+     - serious
+     - Close the chunk first (``K``), record the requests sent per tier including the one in
+       the check stage, and release when the accepted counts reach them.
+     - ``test=midswap``
+   * - DR-4
+     - ``S`` = 519 and ``F`` = 7 share word 7 in both tables. Two read-modify-writes from one
+       read restore a stale field, and two pages map to one location. Half of all pairs have
+       two words in one SRAM, which cannot be written in one cycle.
+     - serious
+     - One read-modify-write per distinct word with both fields merged, writes to one SRAM in
+       sequence, lookups held off that port.
+     - ``test=commit``
+   * - DR-5
+     - With ping-pong by chunk a bank is refilled only after its drain ends, and every 128 lines
+       lose the swap-read round trip. At a latency of 100 cycles that gives about 36,000 bytes
+       per 1,000 cycles against the goal of 63,500.
+     - serious
+     - A 128-line ring per direction over two banks by line parity, room counted per line, the
+       drain waiting a cycle on a bank clash, and the largest swap-read latency stated.
+     - ``test=workload``
+   * - DR-6
+     - A lookup of ``S`` reads the old word and then waits with ``hbm_req_ready`` low while the
+       commit rewrites the tables. The override ends after its fixed number of cycles, and the
+       lookup leaves for ``Ls``, which now holds ``F``.
+     - serious
+     - The override ends only when no lookup that read before the last write remains ahead of
+       the check, counted in pipeline advances.
+     - ``test=midswap``
+   * - DR-7
+     - The top leaves reset two cycles before the pods. The router accepts a request in the
+       first cycle after reset while the pods are still in reset, and at assertion the pods
+       send for two more cycles into cleared top registers.
+     - serious
+     - The same number of reset stages to the top logic and the pods, ``fab_req_ready`` low
+       until all pods have initialised their tables, and a minimum reset length that counts the
+       stages.
+     - ``test=resets``
+   * - DR-8
+     - Each vertical cut of the band carries about 1,160 signals. A band 65 um tall over SRAMs
+       46.8 um tall offers only about 940 usable horizontal tracks.
+     - serious
+     - Band 85 um tall with the SRAM row centred, pods 193 x 90 um, outline 398 x 265 um.
+     - top global route with no overflow in the band
+   * - DR-9
+     - Swap-read data still in flight at a core reset arrives after it and is taken for the
+       data of a new swap.
+     - moderate
+     - The largest swap-read latency is stated, no swap read is issued for that long after a
+       core reset, and data with no read outstanding is dropped and counted.
+     - ``test=resets``
+   * - DR-10
+     - A write to ``WINDOW_BASE``, ``HBM_BASE`` or ``LP_BASE`` during a swap splits the lines of
+       one page over two regions.
+     - moderate
+     - These registers accept writes only while the engine is disabled and no swap is active,
+       and answer other writes with ``PSLVERR``.
+     - ``test=apb``
+   * - DR-11
+     - The plan promised that requests to one page leave in order, which a page mid-swap
+       breaks because its lines sit in two tiers.
+     - moderate
+     - Order is promised per line only, as the interface specification states.
+     - ``test=midswap``
+   * - DR-12
+     - Registers on both sides of the pod boundary make nine stages against the limit of eight
+       cycles.
+     - moderate
+     - Pod ports are registered at the pod pins only, which gives seven stages and one spare.
+     - ``test=workload``
+   * - DR-13
+     - An out-of-window request passed unchanged to the LPDDR5X port can fall inside the
+       LPDDR5X region of this or another engine, and the controller performs it as a write that
+       overwrites a live page.
+     - serious
+     - Such requests carry ``lp_req_error`` = 1, and the controller answers them with an error
+       and does not access memory.
+     - ``test=window``
+   * - DR-14
+     - Lookups that resolve to fast slots feed the tracker. Hot pages already in HBM3 fill the
+       counters and win the nomination of each group, are then skipped as already fast, and no
+       slow page is promoted.
+     - serious
+     - Only lookups that resolve to a slow location update the tracker.
+     - ``test=workload``
+   * - DR-15
+     - The asynchronous assertion of the reset synchroniser reaches synchronous-reset logic
+       directly. When ``rst_n`` falls just before a ``clk`` edge, some flops take the reset at
+       that edge and others one edge later or go metastable, so for a cycle the router holds
+       full credits while the register driving a pod still sends a request.
+     - serious
+     - Two plain flops resample the synchroniser output, and each user then sees both edges of the
+       reset in step with its clock.
+     - ``test=resets``

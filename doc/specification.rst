@@ -1,0 +1,866 @@
+=============================
+Swallowtail-PME specification
+=============================
+
+Swallowtail-PME keeps the most used pages of a flat two-tier memory in the fast tier.
+The inference accelerator that it serves maps 16 GB of HBM3 and 128 GB of LPDDR5X into one
+address space and places 32 engines on the chip. Each engine owns a window of 4.5 GB, backed
+by 512 MB of HBM3 and 4 GB of LPDDR5X. It translates each fabric request in its window to the
+tier that holds the page at that moment, counts which slow pages are used most, and at the end
+of each epoch swaps the hottest slow pages with cold fast ones while traffic goes on.
+
+We move memory in pages of 256 KB. With pages this large the remap and inverted tables of one
+engine hold 18,432 entries of 13 bits each and fit in sixteen 256x128 SRAMs, and one swap still
+takes only about 4,100 cycles (4.6 us at 900 MHz), because we copy one 64-byte line each way per
+cycle.
+
+The window is split over four pods (``pme_pod``), hardened once and placed four times.
+Address bits 19:18 select the pod. Neighbouring pages therefore belong to different pods, and
+a hot region of memory spreads over all four. A pod owns 512 fast slots in HBM3 and 4,096 slow slots
+in LPDDR5X, and holds the tables, the hot-page tracker, the lookup pipeline and the swap
+sequencer for its 4,608 pages. The top level (``pme_top``) holds what the pods share: the
+address router, one output merge per tier, the copy engine with its staging buffer, the epoch
+timer, the registers and the reset synchronisers.
+
+::
+
+                          +--------------------+      +---------------+
+   fab_req --> router --->| pods 0 to 3        |----->| merge HBM3    |--> hbm_req
+                 |        | queue, lookup,     |      +---------------+
+                 |        | tables, tracker,   |----->| merge LPDDR5X |--> lp_req
+                 |        | sequencer          |      +---------------+
+                 |        +--------------------+              ^
+                 +--------- out-of-window requests -----------+
+                                    |  chunk requests, line commits
+                          +--------------------+
+                          | copy engine and    |<--> hbm_srd, hbm_swr
+                          | staging buffer     |<--> lp_srd, lp_swr
+                          +--------------------+
+
+The ports and registers are specified in the Swallowtail-PME interface specification, and what
+the chip around the engine must provide is in the Swallowtail-PME integration notes.
+
+Sizes
+=====
+
+The sizes below are fixed in the package ``pme_pkg`` and used by all units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``PODS``
+     - 4
+     - pods per engine
+   * - ``PAGES_PER_POD``
+     - 4,608
+     - pages of 256 KB per pod (``PAGE_W`` = 13)
+   * - ``FAST_SLOTS``
+     - 512
+     - HBM3 slots per pod (``FAST_W`` = 9)
+   * - slow slots
+     - 4,096
+     - LPDDR5X slots per pod (``SLOW_W`` = 12)
+   * - ``LINE_W``, ``OFFSET_W``
+     - 12, 6
+     - 4,096 lines of 64 bytes per page
+   * - ``LINES_PER_CHUNK``
+     - 64
+     - lines per chunk, 64 chunks per page (``CHUNK_W`` = 6)
+   * - ``TRACKER_COUNTERS``
+     - 96
+     - tracker counters per pod, a multiple of 8 between 64 and 128
+   * - ``COUNT_W``
+     - 10
+     - saturating count of one tracker counter
+   * - ``REQ_CREDITS``
+     - 8
+     - entries of the request queue of a pod, held as credits by the router
+   * - ``XLT_CREDITS``
+     - 8
+     - entries per pod and tier in the output merge, held as credits by the pod
+   * - ``SWAP_READ_LATENCY_MAX``
+     - 100
+     - longest swap-read latency in clk cycles that the interface allows
+   * - ``SCAN_CHAINS_POD``, ``SCAN_CHAINS_TOP``
+     - 4, 24
+     - scan chains per pod, and scan ports of the top
+
+The number of tracker counters may be changed after the first synthesis, within its range, to
+bring the pod nearest its cell estimate.
+
+Address map and tables
+======================
+
+The window starts at ``WINDOW_BASE`` times 512 MB. For a fabric address ``A`` the router forms
+``diff = A[39:29] - WINDOW_BASE`` in 11 bits, and the request is in the window when ``diff``
+is below 9. Out-of-window requests do not reach a pod (see "Out-of-window requests" below).
+For a request in the window:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Field
+     - Formed from
+     - Range
+   * - pod
+     - ``A[19:18]``
+     - 0 to 3
+   * - page ``p`` in the pod
+     - ``diff * 512 + A[28:20]``, that is ``{diff[3:0], A[28:20]}``
+     - 0 to 4,607
+   * - line
+     - ``A[17:6]``
+     - 0 to 4,095
+   * - offset
+     - ``A[5:0]``
+     - 0 to 63
+
+A location ``L`` in a pod is a fast slot when ``L`` is below 512 and the slow slot ``L - 512``
+otherwise. After reset each page sits at the location of the same number, which puts the first
+512 MB of the window in HBM3 and the rest in LPDDR5X. The remap table gives the location of each
+page and the inverted table gives the page at each location.
+
+Both tables use one layout. Entry ``e`` is field ``e div 512`` (``e[12:9]``, 0 to 8) of word
+``e mod 512`` (``e[8:0]``). Field ``f`` holds bits ``13f+12`` to ``13f`` of the 128-bit word, so
+nine fields take bits 116:0 and bits 127:117 are written as 0. Word bit 8 selects which of the
+two 256x128 SRAMs holds the word, and word bits 7:0 are its SRAM address. For a remap lookup the
+word is ``A[28:20]`` and the field is ``diff``. We need no divider, and the field is known
+before the SRAM is read. Because the SRAMs are single-port with whole-word writes, changing an
+entry is a read-modify-write of its word.
+
+Tier addresses are concatenations, with no adder. Swap reads and writes use offset 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Tier
+     - Address bits 39 down to 0
+   * - HBM3
+     - ``{HBM_BASE[10:0], pod[1:0], fast_slot[8:0], line[11:0], offset[5:0]}``
+   * - LPDDR5X
+     - ``{LP_BASE[7:0], pod[1:0], slow_slot[11:0], line[11:0], offset[5:0]}``
+
+Each engine therefore occupies a 512 MB region of HBM3 and a 4 GB region of LPDDR5X, and
+bits 17:0 of a tier address always equal those of the fabric address.
+
+Worked example
+--------------
+
+Take engine 5 of the chip, set up with ``WINDOW_BASE`` = 0x02D (a window from 22.5 GB to
+27 GB, addresses 0x5_A000_0000 to 0x6_BFFF_FFFF), ``HBM_BASE`` = 0x005 and ``LP_BASE`` = 0x05.
+A fabric read arrives for ``A`` = 0x6_1B78_A954.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Step
+     - Computation
+     - Result
+   * - window check
+     - ``A[39:29]`` = 0x030, ``diff`` = 0x030 - 0x02D
+     - 3, in the window
+   * - pod
+     - ``A[19:18]``
+     - pod 2
+   * - page
+     - 3 * 512 + ``A[28:20]`` (439)
+     - page 1,975
+   * - line and offset
+     - ``A[17:6]``, ``A[5:0]``
+     - line 677, offset 20
+   * - table word and field
+     - 1,975 mod 512 and 1,975 div 512
+     - word 439, field 3 (bits 51:39)
+   * - SRAM select and address
+     - word bit 8 and word bits 7:0
+     - remap SRAM 1, address 183 (0xB7)
+   * - location after reset
+     - remap[1,975] = 1,975, which is 512 or more
+     - slow slot 1,463
+   * - tier address
+     - ``{0x05, 2, 1463, 677, 20}``
+     - LPDDR5X 0x5_96DC_A954
+
+Suppose that page 1,975 becomes hot and the sequencer swaps it with page 77 in fast slot 77.
+Afterwards remap[1,975] is 77, and the same fabric address leaves as
+``{0x005, 2, 77, 677, 20}`` = 0x00_B134_A954 on the HBM3 port.
+
+Top level
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Unit
+     - Module
+     - Function
+   * - address router
+     - ``pme_router``
+     - input register, window check, pod select, request credits per pod, out-of-window count
+       and first address
+   * - output merge
+     - ``pme_merge``, ``pme_merge_queue``
+     - per tier a queue per pod (and on LPDDR5X one for out-of-window requests), round-robin
+       arbitration, tier address, output register at the pins, credit return
+   * - copy engine
+     - ``pme_copy_engine`` and its ``pme_copy_*`` units, ``pme_staging_ring``
+     - chunk arbitration with descriptors, swap reads, staging buffer, swap writes, line
+       commits
+   * - epoch timer
+     - ``pme_epoch_timer``
+     - pulses ``epoch_end`` to the pods once per epoch
+   * - registers
+     - ``pme_apb_slave`` and the register file on ``clk``
+     - APB slave on ``pclk``, registers on ``clk``, one toggle handshake between them
+   * - reset synchronisers
+     - ``pme_reset_sync``
+     - one per reset and clock, see "Resets"
+
+The router takes one request per cycle into its input register and drives ``fab_req_ready``
+from a register. A second entry catches a request that arrives while the first waits for a
+credit, which lets ready fall a cycle late without losing a request. ``fab_req_ready`` stays low
+until all four pods report that their tables are initialised.
+
+In the merge the queues are first in, first out, and a credit goes back to the pod when its
+request is accepted at the tier port. Each pod can therefore count its requests accepted per
+tier, which the chunk release needs. Eight entries per pod and tier cover the credit round trip
+of about six cycles, enough for one pod alone to send a request in each cycle.
+
+The epoch timer counts ``clk`` cycles and pulses ``epoch_end`` every ``EPOCH_CYCLES`` cycles.
+A write to ``EPOCH_CYCLES`` starts a new epoch of the new length, and 0 stops the timer. At the
+reset value of 1,048,576 cycles an epoch lasts 1.17 ms.
+
+Order at the ports is kept per line, not per page, because requests of different pods meet
+only in the merge and because the lines of a page are split over both tiers during a swap. The
+rules are given in the Swallowtail-PME interface specification, section "Requests and swaps".
+
+Out-of-window requests
+----------------------
+
+A request outside the window is passed unchanged (address, tag and write) to the LPDDR5X
+request port with ``lp_req_error`` = 1, through a separate queue in the LPDDR5X merge. It
+does not reach a pod or the tracker. The router counts such requests in ``OOW_COUNT`` and keeps
+the first address in ``OOW_ADDR_LO`` and ``OOW_ADDR_HI``. The flag is needed because the
+unchanged address can fall inside the 4 GB LPDDR5X region of this or another engine, where a
+write would overwrite a live page. The controller answers a flagged request with an error and
+does not access memory.
+
+Registers
+---------
+
+The APB slave runs on ``pclk`` and the registers live on ``clk``. Each access crosses by one
+request and acknowledge toggle handshake, with the address, direction and data held stable in
+the sending domain until the toggle has crossed. Because the registers live on ``clk``, a
+``presetn`` alone leaves them as they are. ``WINDOW_BASE``, ``HBM_BASE`` and ``LP_BASE`` accept
+writes only while the engine is disabled and no swap is active, because a base that changes
+during a swap would split the lines of one page over two regions. The register map and the
+access rules are in the Swallowtail-PME interface specification.
+
+Pod
+===
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Unit
+     - Module
+     - Function
+   * - request queue
+     - ``pme_pod_request_queue``
+     - ``REQ_CREDITS`` entries with a bypass from the pin register, credit return
+   * - lookup stage
+     - ``pme_pod_lookup``
+     - entry select, mid-swap check, tier credits, output register, tracker and reference
+       feed
+   * - tables
+     - ``pme_pod_tables``
+     - remap and inverted tables in two ``pme_sram_256x128`` each, identity initialisation,
+       port arbitration
+   * - hot-page tracker
+     - ``pme_pod_tracker``, ``pme_pod_tracker_group``, ``pme_pod_tracker_queue``
+     - counters, nomination per group of eight, nomination queue
+   * - swap sequencer
+     - ``pme_pod_sequencer``
+     - page check, victim, chunk release, line pointers, table commit, override
+   * - reference bits
+     - ``pme_pod_reference_bits``
+     - one bit per fast slot and the clock hand
+
+Each pod input is captured by a register at the pod pin before any use, and each pod output
+leaves a register at its pin. The top drives the pod inputs from registers and reads pod
+outputs directly. With registers on one side only, a crossing costs one cycle and the latency
+budget below keeps one spare stage.
+
+After reset each pod writes the identity mapping into all four table SRAMs in parallel, one
+word per cycle for 256 cycles, and then raises ``init_done``, which stays high until the next
+reset.
+
+Lookup pipeline
+---------------
+
+The table below follows one request without contention. The fabric handshake takes place at
+the end of cycle 0, and each row names the register that the request enters at the end of that
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Cycle
+     - Work in the cycle
+     - Register at its end
+   * - 0
+     - fabric handshake
+     - router input register (1)
+   * - 1
+     - window check, pod select, page formed, pod credit checked
+     - router register driving the pod pins (2)
+   * - 2
+     - wire to the pod
+     - pod input register (3)
+   * - 3
+     - queue bypass, SRAM address and chip enable
+     - address register inside the SRAM (4)
+   * - 4
+     - SRAM read, field select, mid-swap check, tier credit
+     - pod output register (5)
+   * - 5
+     - wire to the top
+     - merge queue entry (6)
+   * - 6
+     - round-robin arbitration, tier address formed
+     - tier output register at the pins (7)
+   * - 7
+     - tier valid at the pins
+     -
+
+The request is therefore valid at the tier pins seven cycles after its fabric handshake. The
+requirement allows eight, and we keep the eighth stage in reserve. If placement shows the path
+from the SRAM output through the 117-bit field select too long for one cycle, we register the
+raw word before the select and still meet the budget.
+
+A request that cannot leave the lookup stage (it waits under the mid-swap rule, or the pod has
+no credit for its tier) stays in the stage with its selected entry held in a register, so the
+table SRAMs remain free for the sequencer while the pipeline stalls. Later requests of the pod
+collect in the request queue and, when that is full, the router stops giving the pod requests.
+
+.. admonition:: To be completed
+
+   The lookup stage also stalls when ..., and a table commit holds lookups off an SRAM port for
+   ... cycles per word.
+
+The lookup stage feeds two more units. A lookup that resolves to a slow location goes to the
+tracker (its page). A translated request that leaves for a fast slot sets that slot's reference
+bit.
+
+Hot-page tracker
+----------------
+
+The tracker keeps ``TRACKER_COUNTERS`` majority-element (Misra-Gries) counters, each with a
+page tag and a count that saturates at 1,023. Only lookups that resolve to a slow location
+update it. Lookups that resolve to a fast slot leave it alone, because otherwise the hot pages
+already in HBM3 hold most counters and win the nominations, and no slow page is promoted.
+
+For each slow lookup of page ``p``:
+
+* If a counter holds ``p``, its count increments.
+* If not, and a counter is free (count 0), the free counter with the lowest index takes ``p``
+  with count 1.
+* If no counter holds ``p`` and none is free, all counts decrement by one, which frees the
+  counters that held 1.
+
+Each lookup is matched against all tags and counted in the cycle after it reaches the tracker,
+so back-to-back accesses to one page each count. The page number is registered next to the
+tracker in one copy per group of eight counters, because fanning it out to 96 comparators,
+the match reduction and the increment takes about 870 ps at RVT, plus about 80 ps when driven
+from 130 um away (estimates).
+
+Apart from saturation, N counters are sure to hold at the epoch end any page that makes up more
+than 1/(N+1) of the slow lookups of the epoch. For N = 96 that is any page with more than about
+1% of them.
+
+At ``epoch_end`` each of the N/8 groups nominates its page with the highest count that is at
+least ``PROMOTE_THRESHOLD`` (the lowest counter index on a tie), and all counts clear. A
+threshold of 0 acts as 1, because a counter with count 0 holds no page. A nomination includes
+every lookup that updated the tracker before the cycle in which the tracker sees ``epoch_end``.
+
+.. admonition:: To be completed
+
+   Counted from the fabric handshake, the nomination includes every access accepted at least
+   ... cycles before ``epoch_end`` leaves the epoch timer.
+
+Nominations wait in a queue of N/8 entries and the sequencer takes them in group order.
+Nominations of an epoch that are still queued when the next epoch ends are kept, and new ones
+that find the queue full are dropped. With ``CTRL.enable`` = 0 the tracker counts nothing and
+an epoch end nominates nothing, but the counts still clear.
+
+Victim choice
+-------------
+
+A victim is chosen by a clock hand over the 512 fast slots. When the sequencer searches, the
+hand clears each set reference bit that it passes and stops at the first clear one. That slot is
+the victim ``Lf``, and the hand then moves past it, so the next search starts at the following
+slot. If all bits are set, the hand clears them all and stops where it started. The victim
+page ``F`` is read from the inverted table at ``Lf``.
+
+Swaps
+=====
+
+A swap exchanges a nominated slow page ``S`` at slow location ``Ls`` with the victim page
+``F`` at fast slot ``Lf``. The sequencer handles one pair at a time:
+
+#. It takes the next nomination ``S`` and reads ``remap[S]``. A page that is already fast is
+   skipped and counted.
+#. It lets the clock hand choose ``Lf`` and reads ``F = inv[Lf]``.
+#. It copies the 64 chunks of the pair, closing each chunk to lookups before requesting it
+   from the copy engine, while the copy engine commits the lines in order.
+#. When all 4,096 lines have committed it writes ``remap[S] = Lf``, ``remap[F] = Ls``,
+   ``inv[Lf] = S`` and ``inv[Ls] = F`` as one table commit.
+#. It ends the override of the pair once no lookup that read the old tables remains ahead of
+   the check.
+
+With ``CTRL.enable`` = 0 no new swap starts, and a swap that has started runs to its end.
+
+.. admonition:: To be completed
+
+   Nominations that are queued while ``CTRL.enable`` is 0 are ...
+
+Mid-swap rule
+-------------
+
+During a swap the tables still hold the old locations, and the sequencer keeps two line pointers
+for the pair. ``C`` counts the lines committed (both swap writes accepted) and ``K`` the lines
+closed. Both start at 0 and only grow, and ``C`` stays at or below ``K``. A lookup of ``S`` or
+``F`` at line ``l`` is decided at the check stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Line
+     - The lookup
+   * - ``l < C``
+     - goes to the new location (``S`` to ``Lf``, ``F`` to ``Ls``)
+   * - ``C <= l < K``
+     - waits in the lookup stage until ``C`` passes ``l``
+   * - ``K <= l``
+     - goes to the old location (``S`` to ``Ls``, ``F`` to ``Lf``)
+
+For example, with chunk 5 closed (``K`` = 384) and 300 lines committed, a lookup of ``S`` at
+line 200 goes to HBM3 slot ``Lf``, one at line 350 waits, and one at line 400 goes to LPDDR5X
+slot ``Ls``. Lookups of other pages are not affected.
+
+To hand chunk ``k`` to the copy engine the sequencer first advances ``K`` to ``64(k+1)``. From
+that cycle on no lookup sends that chunk to its old location. In the same cycle it records how
+many requests the pod has sent to each tier, counted at the check stage and including the
+lookup that passes the check in that cycle, since that lookup still saw the old ``K``. It
+raises the chunk request only when the requests accepted at each tier port (the credit pulses)
+have reached the recorded counts. Each request that went to the old location of a line has
+then been accepted at its tier before the swap read of that line, and the tier keeps that
+order (see the Swallowtail-PME integration notes). We close first and count afterwards because
+a release that waits for the counts while lookups still go to the old location does not drain
+under back-to-back traffic.
+
+The sequencer keeps one chunk request pending while earlier chunks are copied, so that the
+copy engine does not run dry during a swap. ``K`` therefore runs ahead of ``C`` by the chunks
+that the copy engine has granted and not yet committed, plus the pending one.
+
+Copy engine and staging buffer
+------------------------------
+
+Copy arbitration grants one pending chunk request per cycle, round-robin after the last
+granted pod, while its descriptor table has a free entry, and pulses ``cpy_grant`` to the pod.
+Each granted chunk takes the next 64 places of one transfer sequence, and its descriptor
+{pod, fast slot, slow slot, chunk} stays in the table until its last line commits. Swap-write
+addresses and commit pulses come from the descriptor of the line being drained, not from the
+current grant. This lets chunks of several pods share the buffer.
+
+The staging buffer holds one ring of 128 lines per direction (HBM3 to LPDDR5X, and LPDDR5X to
+HBM3) in eight ``pme_sram_64x256``. A ring has two banks of two SRAMs side by side (bits 255:0
+and 511:256). A line at sequence place ``n`` uses ring slot ``n mod 128``, bank ``n mod 2`` and
+SRAM address ``(n mod 128) div 2``. For each line both tiers are read in sequence order:
+
+* ``hbm_srd`` reads the line from HBM3 at ``Lf`` into the HBM3-to-LPDDR5X ring, which drains as
+  ``lp_swr`` to ``Ls``.
+* ``lp_srd`` reads the line from LPDDR5X at ``Ls`` into the other ring, which drains as
+  ``hbm_swr`` to ``Lf``.
+
+Room is counted per line. A swap read is issued once its slot in the receiving ring has been
+drained, that is once the line 128 places earlier has been accepted as a swap write. Because
+read data has no back-pressure, the drain waits a cycle when arriving data and the drain need
+the same bank. After such a wait the arriving line and the drained line have opposite
+parity and stay so, and in steady state one bank is written while the other is read. For
+example, if line 40 arrives while line 38 is due to drain, the drain waits one cycle and reads
+line 38 while line 41 arrives, and from then on the two stay in opposite banks.
+
+The rate holds while the lines in flight fit in the ring. A slot is busy for the swap-read
+latency plus about eight cycles of registers around the tier pins and the SRAMs (estimate), so
+128 slots carry one line per cycle up to a latency of about 120 cycles. The interface allows
+100, which leaves about 20 cycles for a swap write held back by the rule below.
+
+A line's swap write to a tier is issued only after that tier has accepted the swap read of the
+same line. Without this rule, while one direction is held back, the other could write a line of
+a tier before that tier has read the old contents of the line, which would then be lost. A line
+commits when both of its swap writes have been accepted, and ``cpy_commit`` pulses to the owning
+pod, lines in order.
+
+One swap moves 4,096 lines each way, at best in 4,096 cycles. The goal of 63,500 bytes per
+1,000 cycles for each tier leaves about 32 lost cycles per swap, half a cycle per chunk, which
+is why the chunk hand-over must cost nothing in steady state.
+
+After a core reset the copy engine issues no swap read for ``SWAP_READ_LATENCY_MAX`` cycles,
+and swap-read data that arrives with no read outstanding is dropped and counted in
+``DROP_COUNT``. Data still in flight from before the reset therefore cannot be taken for a new
+swap's data.
+
+Table commit
+------------
+
+The four entries of a commit lie in at most four words (``remap`` words ``S mod 512`` and
+``F mod 512``, ``inv`` words ``Lf`` and ``Ls mod 512``). The sequencer does one read-modify-write
+per distinct word, merges both fields into one write when two entries share a word, and writes
+the words of one SRAM in sequence. The remap and inverted tables sit in different SRAMs and are
+updated side by side. While the sequencer uses an SRAM, lookups are held off that port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Pair
+     - Remap table
+     - Inverted table
+   * - ``S`` = 1,975, ``F`` = 77 (``Ls`` = 1,975, ``Lf`` = 77)
+     - word 439 in SRAM 1 and word 77 in SRAM 0, free to be written together
+     - the same two words
+   * - ``S`` = 519, ``F`` = 7
+     - word 7 only, fields 1 and 0 merged into one write
+     - word 7 only, fields 0 and 1 merged
+   * - ``S`` = 1,800, ``F`` = 300
+     - words 264 and 300, both in SRAM 1, written one after the other
+     - the same two words
+
+The override of the pair (the mid-swap rule with ``C`` = 4,096) ends only when no lookup that
+read its table word before the last write of the commit remains ahead of the check. We count
+this in pipeline advances, not cycles, because a lookup can wait at the check stage for a
+credit for any number of cycles. With the pipeline above, the override ends once the lookup
+that occupied the lookup stage during the last write (if any) has left it.
+
+Protocol models
+---------------
+
+The swap protocol and the lookup pipeline around the commit are checked with two Murphi
+models (``make model``) before and beside the RTL. The first is a message-level model of one
+swap with fabric reads and writes to both pages, at one line and one chunk, the smallest size
+at which a request, the chunk release, the swap reads and writes and the commit can collide. A
+message that its receiver does not expect is an error. The second follows the lookup pipeline
+cycle by cycle through a table commit, with credit stalls at any cycle. Both check ownership,
+data, order and deadlock, and each has switches that bring back the faults of findings DR-2,
+DR-3 and DR-6 of the design review, which the models must then report.
+
+.. admonition:: To be completed
+
+   What the models found, what their writer had to decide, and what they leave out: ...
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low
+and asserted asynchronously. Each passes through ``pme_reset_sync``: two ``DFFASRHQNx1`` stages
+that assert at once and release on the second edge, then two plain flops that resample the
+result, so that each user sees both edges of the reset in step with its clock. All other
+flops use synchronous reset, because no ASAP7 scan flop has an asynchronous one. With
+``scan_mode`` = 1 the asynchronous stages are bypassed and the pin drives the plain flops.
+
+The synchronised core reset then passes two more register stages before the logic: the top
+register that drives the pod ``rst_n`` pin (stage A) and the pod pin register (stage B). The
+logic of the top gets the same two stages, so all core logic enters and leaves reset on one
+edge. Each side of the APB crossing is also cleared by a synchronised copy of the reset of the
+other domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 32 22 22
+
+   * - Reset reaching
+     - Stages after the pin
+     - Logic reset on edge (after assertion)
+     - Logic released after edge (after release)
+   * - core logic (``rst_n``)
+     - 2 asynchronous, 2 plain, A, B
+     - 5th ``clk`` edge
+     - 6th ``clk`` edge
+   * - APB logic (``presetn``)
+     - 2 asynchronous, 2 plain
+     - 3rd ``pclk`` edge
+     - 4th ``pclk`` edge
+   * - far side of the crossing
+     - the same synchroniser on the other clock
+     - 3rd edge of that clock
+     - 4th edge of that clock
+
+The minimum length follows from the APB crossing, the longest thing that a reset must clear.
+The ``pclk`` side of the crossing is reset on the third ``pclk`` edge after the assertion, and
+its cleared toggle needs two more ``clk`` edges to pass the synchroniser while the ``clk``
+side is still held in reset. That is about 32 ns at the nominal clocks (three ``pclk`` periods
+and two ``clk`` periods). The same count with the clocks swapped is shorter. We require each
+reset to be held low for at least **8 cycles of pclk and 8 cycles of clk, 80 ns at the nominal
+clocks**. This covers the crossing more than twice and also holds in scan mode, where the pin
+level itself must be sampled by each stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - All core state returns to its reset value: registers, tables (re-initialised to
+       identity), tracker, nomination queues, the active swap, merge queues and the copy
+       engine. Requests accepted but not yet passed to a tier are dropped. The ``pclk`` side
+       answers APB accesses with ``PSLVERR`` until initialisation ends.
+   * - ``presetn`` alone
+     - The APB slave and the ``pclk`` side of the crossing reset. Registers, translation and
+       swaps carry on. An access in progress is abandoned, and a write that had already reached
+       the ``clk`` side stays done.
+   * - both
+     - Both effects together. The APB slave leaves reset first and answers with ``PSLVERR``
+       until the core has initialised its tables.
+
+A core reset returns the mapping to identity but does not restore the tier contents moved
+since the previous reset. The Swallowtail-PME integration notes state what this means for the
+chip.
+
+Clocks and clock gating
+=======================
+
+``clk`` (900 MHz, period 1.111 ns) clocks everything except the APB slave, which runs on
+``pclk`` (100 MHz, asynchronous to ``clk``). The only data crossing is the register handshake, with
+a two-flop ``pme_sync`` on each toggle and the data held stable while the toggle crosses. In
+scan shift both clocks run at 100 MHz with ``scan_en`` = 1.
+
+Each register bank with an enable is clocked through ``pme_clock_gate``, which wraps
+``ICGx1_ASAP7_75t_R``. Its test enable is driven by ``scan_en`` so that shift reaches all
+flops. The gated banks include the tracker groups, the table word registers, the staging data
+registers, the reference bits, the queues and the configuration registers. SRAMs are gated by
+their chip enable.
+
+Scan
+====
+
+All flops except the two asynchronous stages of each reset synchroniser are scan flops
+(``SDFH*``). The scan flops are swapped in by a script after the floorplan and stitched by
+location after the first global placement. The scan ports stand in the RTL from the start,
+with ``scan_out`` tied to 0 until stitching. No chain mixes ``clk`` and ``pclk`` flops, and no
+chain is longer than about 1,600 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 20 18 18
+
+   * - Domain
+     - Scan ports
+     - Flops (estimate)
+     - Chains
+     - Flops per chain
+   * - each pod, ``clk``
+     - ``scan_in[4p+3:4p]``
+     - 4,200
+     - 4
+     - about 1,050
+   * - top, ``clk``
+     - ``scan_in[22:16]``
+     - 7,100
+     - 7
+     - about 1,020
+   * - top, ``pclk``
+     - ``scan_in[23]``
+     - 150
+     - 1
+     - about 150
+
+The pod estimate is mostly the tracker (96 counters of 23 bits, 2,208 flops), the 512
+reference bits, the request queue (352) and the pipeline, table word and sequencer registers.
+The top estimate is mostly the four 512-bit swap data registers at the tier pins (2,048), the
+two staging read registers (1,024) and the merge queues (about 2,650). The top ``clk`` domain
+can grow to about 11,200 flops before it needs an eighth chain. At 100 MHz a chain of 1,600
+flops shifts in 16 us.
+
+Floorplan
+=========
+
+::
+
+                    north: fab_* pins over the channel
+      +-------------------+----+-------------------+
+      |  u_pod0   (R0)    | ch |  u_pod1   (MY)    |   pods 193 x 90 um
+      |  pins on south    |    |  pins on south    |
+      +-------------------+----+-------------------+
+    W | lp_* registers | staging SRAMs, router,    | E  band 398 x 85 um
+      |                | merge, copy engine, regs  |    hbm_* registers
+      +-------------------+----+-------------------+
+      |  u_pod2   (MX)    | ch |  u_pod3   (R180)  |
+      |  pins on north    |    |  pins on north    |
+      +-------------------+----+-------------------+
+                    south: clk, rst_n, pclk, apb_*, scan_* over the channel
+
+The floorplan follows the data. The two 512-bit swap buses enter at the side edges and run
+along a band between the two pod rows to the staging buffer in its centre, and the pods sit
+above and below the band with their pins on the band edge next to the centre. The sizes below
+are derived from the bus and cell counts and are estimates until the first placement.
+
+Band height
+-----------
+
+A vertical cut through the band on the HBM3 side carries the swap read data (512), the swap
+write data (512), both swap addresses (80), the request group (55) and five handshake signals,
+1,164 signals in all, and the LPDDR5X side carries one more (``lp_req_error``). Over the staging
+SRAMs, which block M1 to M4, the only horizontal signal layer is M6 (M8 carries power). Beside
+the SRAMs the rows also offer M4. We count 80% of the M6 tracks for signals (the rest goes to
+power straps) and one third of the M4 tracks (the cells in those rows need the others), both
+estimates. For a band ``H`` um tall over SRAMs 46.8 um tall:
+
+.. math::
+
+   \text{tracks} = 0.8\,\frac{H}{0.064} + \frac{1}{3}\,\frac{H - 46.8}{0.048}
+
+which reaches 1,164 at ``H`` = 77 um. At 65 um it gives only about 940. We take ``H`` = 85 um,
+which gives about 1,330 tracks, 14% above the bus, for repeaters, the clock and the
+connections to the pod pins. With the SRAM row centred, that leaves 19.1 um (70 rows) above and
+below it.
+
+Pods
+----
+
+The pod height is set by the table SRAM, which is 84.0 um tall, plus 3 um above and below for
+its keep-out and the power connection, 90 um in all. The width follows from the cell count and the
+utilisation of 53%, measured as standard cells plus macros over core area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Count
+     - Area (um²)
+   * - table SRAMs, 16.72 x 84.0 um
+     - 4
+     - 5,618
+   * - scan flops, ``SDFHx1`` at 0.36 um² (estimate)
+     - 4,200
+     - 1,530
+   * - other cells at about 0.10 um² (estimate)
+     - 19,800
+     - 1,980
+   * - total
+     -
+     - 9,128
+   * - core area at 53%
+     -
+     - 17,220
+
+At 90 um this is 191 um wide, and we take 193 um. The four SRAMs stand in a row with the remap
+SRAMs nearest the interface pins, then the inverted SRAMs and the sequencer, and the tracker
+in the remaining area. The pod is drawn with its pins on the south edge next to its east end,
+so the orientations in the picture (R0, MY, MX, R180) put the pins of all four pods on the band edge
+next to the centre.
+
+Outline and pins
+----------------
+
+The outline is 2 x 193 um plus a 12 um channel, 398 um wide, and 2 x 90 um plus the 85 um band,
+265 um tall, which is 3:2. The channels carry the fabric nets down from the north edge and the
+clock, APB, reset and test nets up from the south edge (55 and 135 pins). Nothing crosses a pod
+on M1 to M6, and nets that must cross a pod use M7.
+
+The 1,164 HBM3 pins sit on the east edge within the 85 um of the band, and the 1,165 LPDDR5X
+pins on the west edge, on M4 and M6. Alternate tracks of both layers give about 1,550 positions,
+33% more than needed. The north and south pins sit over the channel.
+
+The eight staging SRAMs (33.25 x 46.8 um each, 266 um in all) stand in one row in the band
+centre, in pairs mirrored so that their pin edges face a common routing channel. The HBM3 data
+registers sit at the east end of the band and the LPDDR5X registers at the west end, with a
+repeater stage where timing needs it. The band holds 12,450 um² of SRAM and about 3,600 um² of
+cells (estimate), about 47% of its area. The band area is set by routing, not by cells.
+
+Clock tree
+==========
+
+``clk`` enters at the centre of the south edge, runs up the channel between ``u_pod2`` and
+``u_pod3`` to the root at the centre of the band, and reaches the four pod clock pins next to
+it and the branches along the band. SRAM clock pins hang on the register tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Budget
+     - Limit
+     - Aim
+   * - insertion from the ``clk`` port to any sink
+     - 595 ps
+     -
+   * - insertion from a pod clock pin to its sinks
+     - 350 ps
+     - 300 ps
+   * - skew within a pod
+     - 80 ps
+     -
+   * - skew over the whole design, measured flat
+     - 100 ps
+     -
+   * - trunk from the ``clk`` port to the pod clock pins
+     -
+     - at most 155 ps (estimate)
+   * - insertion at the LPDDR5X output registers on the west edge
+     -
+     - at most 395 ps (estimate)
+
+The last two rows are derived as follows. The LPDDR5X outputs get 550 ps of the 1,111 ps
+period for the controller side, and after 30 ps of uncertainty and about 136 ps of
+clock-to-output and wire to the pin (estimate), their registers must be clocked by about
+395 ps. With the pod trees at about 300 ps and up to 80 ps of skew inside a pod, the latest pod
+sink arrives at about ``X`` + 340 ps, where ``X`` is the trunk delay to the pod pins. The 100 ps
+overall skew then keeps all top sinks later than ``X`` + 240 ps, which the west registers can
+meet only when ``X`` is at most about 155 ps.
+
+The ``pclk`` tree is small (about 150 flops at the south edge) and has no relation to ``clk``.
+Hold at the FF corner into the SRAM inputs (50 ps hold against 41 ps clock-to-output, both
+from the abstract SRAM model) needs about one delay cell on each short SRAM input path
+(estimate).
+
+Power grid
+==========
+
+The pods carry M1 rails and M5 and M6 straps, with their supply pins on M6. The top adds M7
+straps and an M8 and M9 mesh, fed from a modelled bump array on M9. The static IR drop limit is
+2.5% of 0.63 V per rail (15.75 mV). The drop inside a pod adds to the drop of the top grid at
+the pod pins, and we share the limit between the levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - Share
+     - Drop
+     - SRAM power (assumed)
+   * - pod grid, pins to cells
+     - 1.0%
+     - 6.3 mV
+     - 4 x 1.5 mW
+   * - top grid, bumps to cells and pod pins
+     - 1.5%
+     - 9.45 mV
+     - 8 x 2.0 mW and the four pods
+
+The SRAM powers are assumed figures, because the SRAM models are abstract. Cell power comes
+from the activity of the workload run of the testbench.
