@@ -1,0 +1,99 @@
+# Layout from floorplan to detailed placement, for the partition and then the top.
+# A stage runs again only when the content of its inputs changes: each stage keeps a
+# hash of its scripts, settings, netlist, constraints and previous database.
+
+include tools/layout.mk
+
+THREADS ?= 8
+TECH_DIR ?= build/tech
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_DIR ?= build
+POD_NETLIST ?= build/pme_pod/synth/1_synth.v
+TOP_NETLIST ?= build/pme_top/synth/1_synth.v
+POD_SDC ?= constraints/pme_pod_func.sdc
+TOP_SDC ?= constraints/pme_top_func.sdc
+OPENROAD ?= openroad
+
+POD_DIR := $(LAYOUT_DIR)/pme_pod
+TOP_DIR := $(LAYOUT_DIR)/pme_top
+POD_ABSTRACT := $(POD_DIR)/pme_pod.lef $(POD_DIR)/pme_pod_slow.lib
+
+pme_pod_ENV := DESIGN=pme_pod NETLIST=$(POD_NETLIST) SDC_FILE=$(POD_SDC) LEVEL_DIR=$(POD_DIR) \
+  BLOCK_LEFS= BLOCK_LIBS=
+pme_pod_INPUTS := $(POD_NETLIST) $(POD_SDC)
+pme_top_ENV := DESIGN=pme_top NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) LEVEL_DIR=$(TOP_DIR) \
+  BLOCK_LEFS="$(POD_DIR)/pme_pod.lef" BLOCK_LIBS="$(POD_DIR)/pme_pod_slow.lib"
+pme_top_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(POD_ABSTRACT)
+
+LAYOUT_ENV = FLOW_DIR=flow WIRE_RC_FILE=tech/wire_rc.tcl TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+COMMON_INPUTS := flow/common.tcl flow/plan_settings.tcl tech/wire_rc.tcl $(TECH_DIR)/tech.tcl
+
+.PHONY: layout pod-layout top-layout layout-report pictures check-floorplan check-floorplan-test layout-clean FORCE
+FORCE:
+
+# Stage rule: level, stage, script, previous stage (empty for the first)
+define layout_stage
+$(LAYOUT_DIR)/$(1)/$(2).hash: FORCE $(if $(4),$(LAYOUT_DIR)/$(1)/$(4).odb) $($(1)_INPUTS)
+	@mkdir -p $(LAYOUT_DIR)/$(1)
+	@sha256sum flow/$(3).tcl flow/$(1)_settings.tcl $(COMMON_INPUTS) $($(1)_INPUTS) \
+	  $(if $(4),$(LAYOUT_DIR)/$(1)/$(4).odb) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_DIR)/$(1)/$(2).odb: $(LAYOUT_DIR)/$(1)/$(2).hash
+	@echo "layout: $(1) $(2)"
+	@start=$$$$(date +%s); \
+	env $(LAYOUT_ENV) $($(1)_ENV) $(PNR) $(PNR_ARGS) flow/$(3).tcl > $(LAYOUT_DIR)/$(1)/$(2).log 2>&1 \
+	  || { tail -40 $(LAYOUT_DIR)/$(1)/$(2).log; exit 1; }; \
+	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(LAYOUT_DIR)/$(1)/runtimes.txt
+	@test -s $$@
+endef
+
+POD_STAGES := 1_floorplan:pod_floorplan: 2_macros:pod_macros:1_floorplan 3_pins:pod_pins:2_macros \
+  4_taps:taps:3_pins 5_pdn:pod_pdn:4_taps 6_scan_swap:scan_swap:5_pdn \
+  7_global_place:global_place:6_scan_swap 8_scan_stitch:scan_stitch:7_global_place \
+  9_detail_place:detail_place:8_scan_stitch 10_abstract:pod_abstract:9_detail_place
+TOP_STAGES := 1_floorplan:top_floorplan: 2_macros:top_macros:1_floorplan 3_pins:top_pins:2_macros \
+  4_taps:taps:3_pins 5_pdn:top_pdn:4_taps 6_scan_swap:scan_swap:5_pdn \
+  7_global_place:global_place:6_scan_swap 8_scan_stitch:scan_stitch:7_global_place \
+  9_detail_place:detail_place:8_scan_stitch
+
+$(foreach stage,$(POD_STAGES),$(eval $(call layout_stage,pme_pod,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+$(foreach stage,$(TOP_STAGES),$(eval $(call layout_stage,pme_top,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+$(POD_ABSTRACT): $(POD_DIR)/10_abstract.odb
+
+pod-layout: $(POD_DIR)/10_abstract.odb
+top-layout: $(TOP_DIR)/9_detail_place.odb
+layout: pod-layout top-layout
+
+# Slack in the flow's and in sign-off's functional view, utilization and Vt mix
+$(LAYOUT_DIR)/%/9_detail_place.report: $(LAYOUT_DIR)/%/9_detail_place.odb flow/report_placement.tcl
+	env $(LAYOUT_ENV) $($*_ENV) $(PNR) $(PNR_ARGS) flow/report_placement.tcl > $@ 2>&1
+
+layout-report: $(POD_DIR)/9_detail_place.report $(TOP_DIR)/9_detail_place.report
+
+# Pictures of the placed levels
+$(LAYOUT_DIR)/%_placed.png: $(LAYOUT_DIR)/%/9_detail_place.odb flow/picture.tcl
+	env $(LAYOUT_ENV) DESIGN=$* LEVEL_DIR=$(LAYOUT_DIR)/$* BLOCK_LEFS="$(if $(filter pme_top,$*),$(POD_DIR)/pme_pod.lef)" \
+	  IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/$*/picture.log 2>&1
+
+pictures: $(LAYOUT_DIR)/pme_pod_placed.png $(LAYOUT_DIR)/pme_top_placed.png
+
+# Floorplan and scan targets on the placed levels
+CHECK_FLOORPLAN = env $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
+check-floorplan: $(POD_DIR)/9_detail_place.odb $(TOP_DIR)/9_detail_place.odb
+	env DESIGN=pme_pod DEF_FILE=$(POD_DIR)/9_detail_place.def BLOCK_LEFS= $(CHECK_FLOORPLAN)
+	env DESIGN=pme_top DEF_FILE=$(TOP_DIR)/9_detail_place.def BLOCK_LEFS=$(POD_DIR)/pme_pod.lef $(CHECK_FLOORPLAN)
+
+# The check must fail on a partition whose clock pin is moved to the north edge
+check-floorplan-test: $(POD_DIR)/9_detail_place.odb
+	env $(LAYOUT_ENV) DEF_FILE=$(POD_DIR)/9_detail_place.def BAD_DEF_FILE=$(POD_DIR)/clock_pin_north.def \
+	  $(OPENROAD) -no_init -exit tests/cases/pod_clock_pin_north.tcl > $(POD_DIR)/clock_pin_north.log 2>&1
+	! env DESIGN=pme_pod DEF_FILE=$(POD_DIR)/clock_pin_north.def BLOCK_LEFS= $(CHECK_FLOORPLAN) \
+	  > $(POD_DIR)/check_floorplan_bad.log 2>&1
+	grep -E "^FAIL|misses" $(POD_DIR)/check_floorplan_bad.log
+	grep -q "^FAIL pin_sides" $(POD_DIR)/check_floorplan_bad.log
+
+layout-clean:
+	rm -rf $(foreach stage,$(POD_STAGES),$(POD_DIR)/$(word 1,$(subst :, ,$(stage))).*) \
+	  $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(word 1,$(subst :, ,$(stage))).*)

@@ -1,0 +1,14 @@
+# Picture of a placed level, from its DEF
+
+set platform_dir $::env(PLATFORM_DIR)
+source $::env(TECH_DIR)/tech.tcl
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef [concat $pme_sram_lefs [split $::env(BLOCK_LEFS)]] {
+  if {$lef ne ""} { read_lef $lef }
+}
+read_def $::env(LEVEL_DIR)/9_detail_place.def
+
+save_image -resolution 0.1 $::env(IMAGE)

@@ -1,0 +1,49 @@
+# Top settings, by stage
+
+# Floorplan
+set ::env(CORE_MARGIN) 1.08
+set ::env(PLACE_SITE) asap7sc7p5t
+
+# Macros
+set ::env(MACRO_PLACE_HALO) {2.16 2.16}
+set ::env(MACRO_ROWS_HALO_X) 2.16
+set ::env(MACRO_ROWS_HALO_Y) 2.16
+# Pods by quadrant; each orientation turns the pod's pin edge to the band and its pin
+# end to the centre
+set ::env(TOP_POD_PLACEMENT) {
+  *u_pod0 R0 west north
+  *u_pod1 MY east north
+  *u_pod2 MX west south
+  *u_pod3 R180 east south
+}
+# Routing channel shared by the two SRAMs of one staging bank
+set ::env(TOP_STAGING_CHANNEL_WIDTH) 10.8
+
+# Pins
+set ::env(IO_PLACER_H) {M4 M6}
+set ::env(IO_PLACER_V) {M5 M7}
+set ::env(TOP_PIN_SIDES) {
+  {clk rst_n} centre
+  {fab_*} north
+  {hbm_*} east
+  {lp_*} west
+  {apb_* pclk presetn scan_*} south
+}
+
+# Power grid
+set ::env(PDN_PIN_LAYER) M9
+
+# Taps
+set ::env(TAPCELL_DISTANCE) 25
+
+# Scan
+set ::env(SCAN_CHAINS) {clk {16 17 18 19 20 21 22} pclk {23}}
+set ::env(SCAN_MAX_CHAIN_LENGTH) 1600
+set ::env(SCAN_SYNC_FIRST_STAGE) {*stage1*}
+
+# Placement and routing layers
+set ::env(PLACE_DENSITY) 0.6
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+set ::env(MAX_ROUTING_LAYER) M7
+set ::env(MAX_FANOUT) 24

@@ -1,0 +1,67 @@
+# Top macro placement: pods in the corners, staging SRAMs along the band's centre
+#
+# The staging SRAMs form one row in the middle of the band, so that the 512-bit buses
+# run along the band above and below them. Each bank's two SRAMs are mirrored so that
+# their pin edges face a shared channel, which holds the bank's address and data
+# registers; neighbouring banks stand back to back.
+#
+#   | lp_* | A(MY) ch B(R0) | A(MY) ch B(R0) | A(MY) ch B(R0) | A(MY) ch B(R0) | hbm_* |
+
+source $::env(FLOW_DIR)/common.tcl
+open_stage 1_floorplan
+
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+# Pods in the core's corners
+foreach {pattern orient column row} $::env(TOP_POD_PLACEMENT) {
+  set pod [macros pme_pod $pattern]
+  if {[llength $pod] != 1} {
+    error "no single pod matches $pattern"
+  }
+  set master [$pod getMaster]
+  set x [expr {$column eq "west" ? $core_x0 : $core_x1 - [microns [$master getWidth]]}]
+  set y [expr {$row eq "south" ? $core_y0 : $core_y1 - [microns [$master getHeight]]}]
+  place_macro -macro_name [$pod getName] -location [list $x $y] -orientation $orient -exact
+  $pod setPlacementStatus LOCKED
+}
+set pod_height [microns [[[lindex [macros pme_pod] 0] getMaster] getHeight]]
+set band_y0 [expr {$core_y0 + $pod_height}]
+set band_y1 [expr {$core_y1 - $pod_height}]
+
+# Staging SRAMs in banks of two, ordered by name
+set staging [macros fakeram7_64x256]
+if {[llength $staging] % 2} {
+  error "staging SRAMs do not pair: [llength $staging]"
+}
+set master [[lindex $staging 0] getMaster]
+set sram_width [microns [$master getWidth]]
+set sram_height [microns [$master getHeight]]
+set channel $::env(TOP_STAGING_CHANNEL_WIDTH)
+set gap [expr {2.0 * $halo_x}]
+set banks [expr {[llength $staging] / 2}]
+set row_width [expr {$banks * (2.0 * $sram_width + $channel) + ($banks - 1) * $gap}]
+set x [snap [expr {($core_x0 + $core_x1 - $row_width) / 2.0}] 0.054]
+set y [expr {$band_y0 + [snap [expr {($band_y1 - $band_y0 - $sram_height) / 2.0}] 0.27]}]
+puts [format "staging row %.2f um wide from x %.2f, %.2f um left at each end of the band" \
+  $row_width $x [expr {$x - $core_x0}]]
+if {$x - $core_x0 < 20.0} {
+  error "the band's ends have no room for the side registers"
+}
+foreach {first second} $staging {
+  place_macro -macro_name [$first getName] -location [list $x $y] -orientation MY -exact
+  set x [snap [expr {$x + $sram_width + $channel}] 0.054]
+  place_macro -macro_name [$second getName] -location [list $x $y] -orientation R0 -exact
+  set x [snap [expr {$x + $sram_width + $gap}] 0.054]
+  $first setPlacementStatus LOCKED
+  $second setPlacementStatus LOCKED
+}
+
+foreach inst [macros *] {
+  $inst setHalo [dbu $halo_x] [dbu $halo_y] [dbu $halo_x] [dbu $halo_y]
+  set box [$inst getBBox]
+  puts [format "%-40s %-5s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+save_stage 2_macros
