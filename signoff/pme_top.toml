@@ -1,0 +1,36 @@
+include = "signoff/pme_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/pme_top/synth/1_synth.v"
+def = "build/pme_top/final/pme_top.def"
+gds = "build/pme_top/final/pme_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pme_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pme_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+# The partition, hardened once and placed four times; simulated as its RTL.
+name = "pme_pod"
+lef = "build/pme_pod/pme_pod.lef"
+lib = { slow = "build/pme_pod/pme_pod_slow.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
