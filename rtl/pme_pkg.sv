@@ -29,7 +29,7 @@ package pme_pkg;
   localparam int SRAM_ADDR_W = 8;
 
   // hot-page tracker
-  localparam int TRACKER_COUNTERS = 96;
+  localparam int TRACKER_COUNTERS = 112;
   localparam int TRACKER_GROUP = 8;
   localparam int COUNT_W = 10;
 
