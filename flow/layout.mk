@@ -19,10 +19,11 @@ TOP_DIR := $(LAYOUT_DIR)/pme_top
 POD_ABSTRACT := $(POD_DIR)/pme_pod.lef $(POD_DIR)/pme_pod_slow.lib
 
 pme_pod_ENV := DESIGN=pme_pod NETLIST=$(POD_NETLIST) SDC_FILE=$(POD_SDC) LEVEL_DIR=$(POD_DIR) \
-  BLOCK_LEFS= BLOCK_LIBS=
+  BLOCK_LEFS= BLOCK_LIBS= ASYNC_INPUTS=
 pme_pod_INPUTS := $(POD_NETLIST) $(POD_SDC)
 pme_top_ENV := DESIGN=pme_top NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) LEVEL_DIR=$(TOP_DIR) \
-  BLOCK_LEFS="$(POD_DIR)/pme_pod.lef" BLOCK_LIBS="$(POD_DIR)/pme_pod_slow.lib"
+  BLOCK_LEFS="$(POD_DIR)/pme_pod.lef" BLOCK_LIBS="$(POD_DIR)/pme_pod_slow.lib" \
+  ASYNC_INPUTS="rst_n presetn"
 pme_top_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(POD_ABSTRACT)
 
 LAYOUT_ENV = FLOW_DIR=flow WIRE_RC_FILE=tech/wire_rc.tcl TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
@@ -97,3 +98,18 @@ check-floorplan-test: $(POD_DIR)/9_detail_place.odb
 layout-clean:
 	rm -rf $(foreach stage,$(POD_STAGES),$(POD_DIR)/$(word 1,$(subst :, ,$(stage))).*) \
 	  $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(word 1,$(subst :, ,$(stage))).*)
+
+# Gate on the placed levels: constraints, endpoints, macros and supplies
+check-placed-%: $(LAYOUT_DIR)/%/9_detail_place.odb flow/check_placed.tcl
+	env $(LAYOUT_ENV) $($*_ENV) CHECK_STAGE=9_detail_place $(PNR) $(PNR_ARGS) flow/check_placed.tcl \
+	  > $(LAYOUT_DIR)/$*/check_placed.log 2>&1 || { grep -E "MISS|CHECK|Error" $(LAYOUT_DIR)/$*/check_placed.log | head -30; exit 1; }
+	@grep "CHECK PASS" $(LAYOUT_DIR)/$*/check_placed.log
+
+check-placed: check-placed-pme_pod check-placed-pme_top
+
+# The gate must fail on a constraint that matches nothing
+check-placed-test: $(POD_DIR)/9_detail_place.odb flow/check_placed.tcl
+	! env $(LAYOUT_ENV) $(pme_pod_ENV) SDC_FILE=tests/cases/pod_unmatched_constraint.sdc CHECK_STAGE=9_detail_place \
+	  $(PNR) $(PNR_ARGS) flow/check_placed.tcl > $(POD_DIR)/check_placed_bad.log 2>&1
+	grep -q "MISS sdc: .*no_such_port" $(POD_DIR)/check_placed_bad.log
+	@echo "check-placed-test: the gate failed on the bad constraint, as it should"
