@@ -1,0 +1,77 @@
+# Clock tree, routing, GDS and partition views, after detailed placement; the partition
+# first, then the top. As in the placement stages, a stage runs again only when the
+# content of its inputs changes: each keeps a hash of its scripts, settings, constraints,
+# views and previous database.
+
+ifeq ($(POD_STAGES),)
+include $(dir $(lastword $(MAKEFILE_LIST)))layout.mk
+endif
+
+KLAYOUT ?= klayout
+VIEW_CORNERS := SS TT FF
+POD_VIEW_DIR := $(POD_DIR)/views
+POD_VIEWS := $(POD_VIEW_DIR)/pme_pod.lef $(foreach corner,$(VIEW_CORNERS),$(POD_VIEW_DIR)/pme_pod_$(corner).lib)
+ROUTE_INPUTS := flow/common.tcl flow/route_common.tcl flow/route_settings.tcl flow/plan_settings.tcl \
+  tech/wire_rc.tcl $(TECH_DIR)/tech.tcl
+
+# The top reads the routed partition's views, not the early abstract of its placement
+pme_pod_ROUTE_ENV := $(pme_pod_ENV) BLOCK_VIEWS=
+pme_pod_ROUTE_INPUTS := $(POD_SDC)
+pme_top_ROUTE_ENV := $(pme_top_ENV) BLOCK_LEFS=$(POD_VIEW_DIR)/pme_pod.lef BLOCK_VIEWS=$(POD_VIEW_DIR)/pme_pod
+pme_top_ROUTE_INPUTS := $(TOP_SDC) $(POD_VIEWS)
+
+.PHONY: pod-route top-route route pod-gds top-gds gds pod-views
+
+# Stage rule: level, stage, script, previous stage
+define route_stage
+$(LAYOUT_DIR)/$(1)/$(2).hash: FORCE $(LAYOUT_DIR)/$(1)/$(4).odb $($(1)_ROUTE_INPUTS)
+	@mkdir -p $(LAYOUT_DIR)/$(1)
+	@sha256sum flow/$(3).tcl flow/$(1)_settings.tcl $(ROUTE_INPUTS) $($(1)_ROUTE_INPUTS) \
+	  $(LAYOUT_DIR)/$(1)/$(4).odb > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_DIR)/$(1)/$(2).odb: $(LAYOUT_DIR)/$(1)/$(2).hash
+	@echo "route: $(1) $(2)"
+	@start=$$$$(date +%s); \
+	env $(LAYOUT_ENV) $($(1)_ROUTE_ENV) $(PNR) $(PNR_ARGS) flow/$(3).tcl > $(LAYOUT_DIR)/$(1)/$(2).log 2>&1 \
+	  || { tail -40 $(LAYOUT_DIR)/$(1)/$(2).log; exit 1; }; \
+	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(LAYOUT_DIR)/$(1)/runtimes.txt
+	@test -s $$@
+endef
+
+ROUTE_STAGES := 10_cts:cts:9_detail_place 11_global_route:global_route:10_cts 12_route:route:11_global_route
+$(foreach level,pme_pod pme_top,$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(level),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage)))))))
+
+# Views of the routed partition, one corner a session
+$(POD_VIEW_DIR)/pme_pod_%.lib: $(POD_DIR)/12_route.odb flow/views.tcl $(POD_SDC)
+	@mkdir -p $(POD_VIEW_DIR)
+	env $(LAYOUT_ENV) $(pme_pod_ROUTE_ENV) CORNER=$* $(PNR) $(PNR_ARGS) flow/views.tcl \
+	  > $(POD_VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(POD_VIEW_DIR)/views_$*.log; exit 1; }
+$(POD_VIEW_DIR)/pme_pod.lef: $(POD_VIEW_DIR)/pme_pod_SS.lib
+
+# GDS: the kit's cell layouts, and the partition's own at the top. The SRAMs ship a LEF
+# only, so they stand as black boxes of their pins.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*
+
+# GDS rule: level, extra LEFs, partition GDS files
+define gds_rule
+$(LAYOUT_DIR)/$(1)/$(1).gds: $(LAYOUT_DIR)/$(1)/12_route.odb flow/gds_merge.py $(3)
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd design=$(1) -rd def_file=$(LAYOUT_DIR)/$(1)/12_route.def \
+	  -rd lef_files_arg="$(KIT_LEFS) $(2)" -rd gds_files_arg="$(KIT_GDS)" -rd block_gds="$(3)" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd out_file=$$@ > $(LAYOUT_DIR)/$(1)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1)/gds.log; exit 1; }
+endef
+$(eval $(call gds_rule,pme_pod,,))
+$(eval $(call gds_rule,pme_top,$(POD_VIEW_DIR)/pme_pod.lef,$(POD_DIR)/pme_pod.gds))
+
+pod-route: $(POD_DIR)/12_route.odb
+pod-views: $(POD_VIEWS)
+pod-gds: $(POD_DIR)/pme_pod.gds
+top-route: $(TOP_DIR)/12_route.odb
+top-gds: $(TOP_DIR)/pme_top.gds
+route: pod-route pod-views top-route
+gds: pod-gds top-gds

@@ -1,0 +1,49 @@
+# Partition views for the top: LEF abstract and the timing model of one corner
+#
+# One corner per session: with several corners loaded, every model would get the slow
+# corner's clock-to-output, which hides hold misses at the top.
+
+source $::env(FLOW_DIR)/common.tcl
+set corner $::env(CORNER)
+set view_dir $level_dir/views
+file mkdir $view_dir
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $pme_sram_lefs {
+  read_lef $lef
+}
+foreach lib $pme_lib_files([dict get {SS slow TT typ FF fast} $corner]) {
+  read_liberty $lib
+}
+read_db $level_dir/12_route.odb
+read_spef $level_dir/12_route.spef
+
+# The model would count the input ports' driving cell into every arc, so the views are
+# written from a copy of the constraints without set_driving_cell
+set source [open $::env(SDC_FILE)]
+set text [read $source]
+close $source
+set kept {}
+foreach line [split $text "\n"] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    lappend kept $line
+  }
+}
+set view_sdc $view_dir/$::env(DESIGN)_views.sdc
+set out [open $view_sdc w]
+puts $out [join $kept "\n"]
+close $out
+
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+# The model carries the partition's own clock tree; the latency of the source is the top's
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name $::env(DESIGN)_$corner $view_dir/$::env(DESIGN)_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN).lef
+}
