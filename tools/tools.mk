@@ -13,4 +13,5 @@ PME_SYNTH_VARIABLES = YOSYS_EXE=$(PME_SYNTH_EXE) \
   RUN_YOSYS_ARGS=--orfs \
   SYNTH_GATESYN_TCL=$(PME_ROOT)/tools/synth.tcl \
   HOLD_ONLY_CELLS="$(PME_HOLD_BUFFERS)" \
-  PNR_TOOL=laypnr
+  PNR_TOOL=laypnr \
+  SYNTH_GATESYN_STAGES=$(PME_BUILD)/$(1)/synth.run/stages
