@@ -1,9 +1,12 @@
 // Reset synchroniser: asynchronous assertion, synchronous release, then two
 // plain stages so that every user sees both edges of the reset on its clock.
+// rst_early_n asserts with the pin, for the gates that close the handshake
+// outputs at once; no register samples it.
 module pme_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
   input  logic scan_mode,
+  output logic rst_early_n,
   output logic rst_sync_n
 );
 
@@ -40,6 +43,7 @@ module pme_reset_sync (
     stage2_n <= stage1_n;
   end
 
+  assign rst_early_n = held_n;
   assign rst_sync_n = stage2_n;
 
 endmodule

@@ -152,11 +152,24 @@ module pme_top
   logic [31:0]              access_rdata;
   logic                     access_error;
 
+  // handshake outputs, closed at once by a reset
+  logic                     core_early_n;
+  logic                     apb_early_n;
+  logic                     router_ready;
+  logic                     hbm_req_open;
+  logic                     lp_req_open;
+  logic                     hbm_srd_open;
+  logic                     hbm_swr_open;
+  logic                     lp_srd_open;
+  logic                     lp_swr_open;
+  logic                     apb_ready_open;
+
   // reset synchronisers, one per reset and clock
   pme_reset_sync u_core_reset_sync (
     .clk         (clk),
     .rst_async_n (rst_n),
     .scan_mode   (scan_mode),
+    .rst_early_n (core_early_n),
     .rst_sync_n  (core_sync_n)
   );
 
@@ -164,6 +177,7 @@ module pme_top
     .clk         (pclk),
     .rst_async_n (rst_n),
     .scan_mode   (scan_mode),
+    .rst_early_n (),
     .rst_sync_n  (core_in_pclk_n)
   );
 
@@ -171,6 +185,7 @@ module pme_top
     .clk         (pclk),
     .rst_async_n (presetn),
     .scan_mode   (scan_mode),
+    .rst_early_n (apb_early_n),
     .rst_sync_n  (apb_sync_n)
   );
 
@@ -178,6 +193,7 @@ module pme_top
     .clk         (clk),
     .rst_async_n (presetn),
     .scan_mode   (scan_mode),
+    .rst_early_n (),
     .rst_sync_n  (apb_in_clk_n)
   );
 
@@ -200,7 +216,7 @@ module pme_top
     .rst_early_n     (top_stage_a_n),
     .scan_en         (scan_en),
     .fab_req_valid   (fab_req_valid),
-    .fab_req_ready   (fab_req_ready),
+    .fab_req_ready   (router_ready),
     .fab_req_addr    (fab_req_addr),
     .fab_req_tag     (fab_req_tag),
     .fab_req_write   (fab_req_write),
@@ -408,7 +424,7 @@ module pme_top
     .direct_tag    ('0),
     .direct_write  (1'b0),
     .direct_credit (),
-    .req_valid     (hbm_req_valid),
+    .req_valid     (hbm_req_open),
     .req_ready     (hbm_req_ready),
     .req_addr      (hbm_req_addr),
     .req_tag       (hbm_req_tag),
@@ -438,13 +454,24 @@ module pme_top
     .direct_tag    (oow_tag),
     .direct_write  (oow_write),
     .direct_credit (oow_credit),
-    .req_valid     (lp_req_valid),
+    .req_valid     (lp_req_open),
     .req_ready     (lp_req_ready),
     .req_addr      (lp_req_addr),
     .req_tag       (lp_req_tag),
     .req_write     (lp_req_write),
     .req_error     (lp_req_error)
   );
+
+  // A reset closes every handshake output in the cycle that it asserts, so no
+  // transfer is offered or accepted while the synchronised reset is on its way.
+  assign fab_req_ready = router_ready && core_early_n;
+  assign hbm_req_valid = hbm_req_open && core_early_n;
+  assign lp_req_valid = lp_req_open && core_early_n;
+  assign hbm_srd_valid = hbm_srd_open && core_early_n;
+  assign hbm_swr_valid = hbm_swr_open && core_early_n;
+  assign lp_srd_valid = lp_srd_open && core_early_n;
+  assign lp_swr_valid = lp_swr_open && core_early_n;
+  assign apb_pready = apb_ready_open && apb_early_n;
 
   // copy engine and staging buffer
   pme_copy_engine u_copy (
@@ -459,21 +486,21 @@ module pme_top
     .pod_cpy_req_chunk     (cpy_req_chunk),
     .pod_cpy_grant         (cpy_grant),
     .pod_cpy_commit        (cpy_commit),
-    .hbm_srd_valid         (hbm_srd_valid),
+    .hbm_srd_valid         (hbm_srd_open),
     .hbm_srd_ready         (hbm_srd_ready),
     .hbm_srd_addr          (hbm_srd_addr),
     .hbm_srd_data_valid    (hbm_srd_data_valid),
     .hbm_srd_data          (hbm_srd_data),
-    .hbm_swr_valid         (hbm_swr_valid),
+    .hbm_swr_valid         (hbm_swr_open),
     .hbm_swr_ready         (hbm_swr_ready),
     .hbm_swr_addr          (hbm_swr_addr),
     .hbm_swr_data          (hbm_swr_data),
-    .lp_srd_valid          (lp_srd_valid),
+    .lp_srd_valid          (lp_srd_open),
     .lp_srd_ready          (lp_srd_ready),
     .lp_srd_addr           (lp_srd_addr),
     .lp_srd_data_valid     (lp_srd_data_valid),
     .lp_srd_data           (lp_srd_data),
-    .lp_swr_valid          (lp_swr_valid),
+    .lp_swr_valid          (lp_swr_open),
     .lp_swr_ready          (lp_swr_ready),
     .lp_swr_addr           (lp_swr_addr),
     .lp_swr_data           (lp_swr_data),
@@ -504,7 +531,7 @@ module pme_top
     .apb_paddr          (apb_paddr),
     .apb_pwdata         (apb_pwdata),
     .apb_prdata         (apb_prdata),
-    .apb_pready         (apb_pready),
+    .apb_pready         (apb_ready_open),
     .apb_pslverr        (apb_pslverr),
     .request_toggle     (request_toggle),
     .request_index      (request_index),
