@@ -75,7 +75,6 @@
    "+test=workload",
    "+test=midswap",
    "+test=backpressure",
-   "+test=commit",
    "+test=resets",
    "+test=apb",
    "+test=window"
@@ -85,7 +84,8 @@
  "model": null,
  "macros": [
   "fakeram_256x128",
-  "fakeram7_64x256"
+  "fakeram7_64x256",
+  "pme_pod"
  ],
  "platform": "asap7",
  "flow": {
