@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+"""Holds the setup margin table to the measured slacks."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import margins
+import parasitics
+
+
+def read_margins(path):
+    found = {}
+    for level, stage, value in re.findall(r"^dict set pme_setup_margin (\S+) (\S+) (\S+)\s*$",
+                                          Path(path).read_text(), re.M):
+        found[(level, stage)] = float(value)
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--level", action="append", nargs=5, required=True,
+                        metavar=("NAME", "PLACEMENT", "CLOCK_TREE", "GLOBAL_ROUTE", "SIGNOFF"))
+    parser.add_argument("--table", default="tech/margins.tcl")
+    arguments = parser.parse_args()
+
+    # Every endpoint that meets a stage's margin must meet sign-off, and no near-critical
+    # endpoint may be more optimistic than the margin, which holds the first for new runs
+    table = read_margins(arguments.table)
+    failures = []
+    for name, *files, signoff_file in arguments.level:
+        signoff = parasitics.read_slacks(signoff_file)
+        for stage, path in zip(margins.STAGES, files):
+            if (name, stage) not in table:
+                failures.append(f"{name} {stage}: no margin in {arguments.table}")
+                continue
+            margin = table[(name, stage)]
+            common, stage_slack, signoff_slack, shift = margins.shifts(parasitics.read_slacks(path), signoff)
+            if len(common) < 0.5 * len(signoff):
+                failures.append(f"{name} {stage}: only {len(common)} of {len(signoff)} sign-off endpoints in {path}")
+                continue
+            missed = [(common[index], stage_slack[index], signoff_slack[index]) for index in range(len(common))
+                      if stage_slack[index] >= margin and signoff_slack[index] < 0]
+            beyond = [(common[index], shift[index]) for index in range(len(common))
+                      if stage_slack[index] <= margins.NEAR_CRITICAL_PS and shift[index] > margin]
+            print(f"{name} {stage}: margin {margin:g} ps, {len(common)} endpoints, "
+                  f"{sum(stage_slack >= margin)} meet it, {len(missed)} of those miss sign-off, "
+                  f"{len(beyond)} near-critical shifts beyond the margin")
+            for endpoint, stage_value, signoff_value in missed[:5]:
+                failures.append(f"{name} {stage}: {endpoint} meets the margin with {stage_value:.1f} ps "
+                                f"and misses sign-off with {signoff_value:.1f} ps")
+            for endpoint, value in sorted(beyond, key=lambda item: -item[1])[:5]:
+                failures.append(f"{name} {stage}: {endpoint} shifts {value:+.1f} ps, beyond the margin")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if not failures:
+        print("PASS every endpoint that meets its stage margin meets sign-off")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
