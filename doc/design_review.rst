@@ -49,7 +49,7 @@ design.
      - serious
      - One read-modify-write per distinct word with both fields merged, writes to one SRAM in
        sequence, lookups held off that port.
-     - ``test=commit``
+     - ``test=workload``, with pairs that share a word, share an SRAM, and use both SRAMs
    * - DR-5
      - With ping-pong by chunk a bank is refilled only after its drain ends, and every 128 lines
        lose the swap-read round trip. At a latency of 100 cycles that gives about 36,000 bytes
@@ -57,7 +57,7 @@ design.
      - serious
      - A 128-line ring per direction over two banks by line parity, room counted per line, the
        drain waiting a cycle on a bank clash, and the largest swap-read latency stated.
-     - ``test=workload``
+     - ``test=workload`` at swap-read latency 100, ``test=apb`` at latency 1
    * - DR-6
      - A lookup of ``S`` reads the old word and then waits with ``hbm_req_ready`` low while the
        commit rewrites the tables. The override ends after its fixed number of cycles, and the
@@ -130,4 +130,4 @@ design.
      - serious
      - Two plain flops resample the synchroniser output, and each user then sees both edges of the
        reset in step with its clock.
-     - ``test=resets``
+     - ``test=resets``, and the clock-domain crossing check of sign-off

@@ -64,11 +64,12 @@ reset.
 Set-up and reconfiguration
 ==========================
 
-After reset, software repeats an APB access until one completes without ``PSLVERR``, which
-shows that all pods have initialised their tables. It then writes the base registers,
-``EPOCH_CYCLES`` and ``PROMOTE_THRESHOLD``, and sets ``CTRL.enable``. Fabric traffic to the
-window should start only after the bases are written, because ``fab_req_ready`` rises as soon
-as the tables are initialised. Until the first swap the mapping is the identity.
+After reset, software repeats an APB access until one completes without ``PSLVERR``, which shows
+that all pods have initialised their tables. It then writes the base registers, ``EPOCH_CYCLES``
+(within the range that the interface specification gives) and ``PROMOTE_THRESHOLD``, and sets
+``CTRL.enable``. Fabric traffic to the window should start only after the bases are written,
+because ``fab_req_ready`` rises as soon as the tables are initialised. Until the first swap the
+mapping is the identity.
 
 To change a base register, software clears ``CTRL.enable``, waits until ``STATUS`` bit 8 (any
 swap active) reads 0, and then writes the base. Writes at other times fail with ``PSLVERR``.
@@ -114,6 +115,11 @@ Each reset must be held low for at least 8 cycles of ``pclk`` and 8 cycles of ``
 the nominal clocks (derived in the Swallowtail-PME specification, section "Resets"). The two
 resets may be asserted alone or together, in any order. In scan shift both clocks run at
 100 MHz.
+
+When ``rst_n`` falls, the engine drops ``fab_req_ready`` and the valid outputs of all its tier
+ports at once, also in the middle of a handshake, so that no port takes a transfer while the
+logic behind it is in reset. The fabric and the controllers must accept such a withdrawn
+handshake at a core reset. When ``presetn`` falls, ``apb_pready`` drops in the same way.
 
 The neighbouring controllers match their clock insertion to that of the engine, and the port
 budgets below are counted from the mean clock arrival at the registers. Clock uncertainty is

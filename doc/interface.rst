@@ -352,6 +352,9 @@ rising edge of ``clk`` at which both are high. The sender holds valid and the pa
 until the transfer, and the receiver may raise ready before valid. The engine raises its valid
 outputs without waiting for ready, and ``fab_req_ready`` does not wait for ``fab_req_valid``.
 
+A core reset is the one exception. It withdraws the engine's valid outputs and
+``fab_req_ready`` at once, even where no transfer has taken place (see "Resets").
+
 A swap read returns one data beat, in the order in which the swap reads were accepted
 at that port. The data port has no ready. The engine issues a swap read only when it has room
 for the data, and has at most 128 swap reads outstanding at one tier.
@@ -391,6 +394,9 @@ Throughput and latency
      - no contention, counted from the edge of the fabric handshake to the first edge at which
        the tier valid of the same request is high
      - at most 8 cycles (7 by design)
+   * - out-of-window latency
+     - the same count for a request outside the window, to ``lp_req_valid``
+     - 3 cycles
    * - copy rate
      - bytes written to each tier per 1,000 cycles, from the first to the last swap-write
        handshake of one swap, no other pod swapping, both tiers always ready, swap-read latency
@@ -456,7 +462,7 @@ writes.
      - ``EPOCH_CYCLES``
      - RW
      - 0x0010_0000
-     - [31:0] epoch length in ``clk`` cycles, 0 stops the epoch timer
+     - [31:0] epoch length in ``clk`` cycles, 0 or at least 16, where 0 stops the epoch timer
    * - 0x018
      - ``PROMOTE_THRESHOLD``
      - RW
@@ -498,8 +504,10 @@ Clearing it lets a swap that has started run to its end and starts no new one.
 ``PSLVERR`` below), so a successful read always returns bit 0 as 1. Software learns that
 initialisation has ended from the first access that completes without ``PSLVERR``.
 
-A write to ``EPOCH_CYCLES`` starts a new epoch of the new length in the cycle in which it takes
-effect. ``PROMOTE_THRESHOLD`` is applied when an epoch ends, and 0 acts as 1.
+A write to ``EPOCH_CYCLES`` restarts the epoch timer two cycles after the register takes it,
+with the new length. The Swallowtail-PME specification, section "Hot-page tracker", explains the
+lower limit of 16 and gives the exact timing of an epoch end and the requests that it counts.
+``PROMOTE_THRESHOLD`` is applied when an epoch ends, and 0 acts as 1.
 
 ``OOW_ADDR_LO`` and ``OOW_ADDR_HI`` keep the first out-of-window address until the next core
 reset. Read ``OOW_ADDR_HI`` first. Once its valid bit is 1 both registers stay constant.
@@ -510,26 +518,28 @@ after a concurrent update, and the two halves of ``POD_STATS`` come from the sam
 APB access
 ==========
 
-The APB slave follows APB3 without ``PSTRB`` and ``PPROT``. At the end of the setup phase it
-latches the address, direction and write data and flips a request toggle towards ``clk``. The
-``clk`` side sees the toggle through a two-flop synchroniser, performs the access and flips an
-acknowledge toggle back, holding the read data and the error flag stable. The ``pclk`` side
-sees the acknowledge through a two-flop synchroniser and drives ``apb_pready``, ``apb_prdata``
-and ``apb_pslverr`` from registers for one cycle.
+The APB slave follows APB3 without ``PSTRB`` and ``PPROT``. It starts an access on ``PSEL``
+alone. At the end of the setup phase it latches the address, direction and write data and flips
+a request toggle towards ``clk``. The ``clk`` side sees the toggle through a two-flop
+synchroniser, performs the access and flips an acknowledge toggle back, holding the read data
+and the error flag stable. The ``pclk`` side sees the acknowledge through a two-flop
+synchroniser and drives ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` from registers for
+one cycle.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Access
-     - Access phase in ``pclk`` cycles
+     - ``pclk`` cycles, setup phase included
    * - performed, or refused by the ``clk`` side
-     - 4 at the nominal clocks, at most 5
+     - 5 at the nominal clocks (``apb_pready`` in the fourth access cycle)
    * - while the APB slave sees the core domain in reset
-     - 1 (``apb_pready`` in the first access cycle)
+     - 2 (``apb_pready`` in the first access cycle)
 
 An access completes with ``apb_pslverr`` = 1, no effect and read data 0 in the following cases.
-In all other cases it completes with ``apb_pslverr`` = 0, and a read returns the register.
+In all other cases it completes with ``apb_pslverr`` = 0. A read then returns the register,
+and a write returns read data 0.
 
 .. list-table::
    :header-rows: 1
@@ -541,8 +551,8 @@ In all other cases it completes with ``apb_pslverr`` = 0, and a read returns the
    * - A write to a read-only offset, or any access to an unmapped offset (0x02C, 0x040 and
        above).
    * - A write to ``WINDOW_BASE``, ``HBM_BASE`` or ``LP_BASE`` while ``CTRL.enable`` = 1, while
-       any pod reports a swap active, or within 8 ``clk`` cycles after ``CTRL.enable`` was
-       cleared.
+       any pod reports a swap active, while the copy engine holds a granted chunk that has not
+       committed, or within 8 ``clk`` cycles after ``CTRL.enable`` was cleared.
 
 Requests and swaps
 ==================
@@ -569,9 +579,11 @@ meet on one address or resource.
        accepted. With tier controllers that keep per-line order, each write accepted before
        the swap is carried to the new location.
    * - two pods on one tier request port
-     - Round-robin among the pods that have a request queued (and, on LPDDR5X, the
-       out-of-window queue). The order between pods is free. The requests of one pod to one
-       tier leave in the order the pod translated them.
+     - Round-robin over one queue per pod, numbered by pod, and on LPDDR5X a fifth queue,
+       number 4, for out-of-window requests. Whenever the output register takes a request, it
+       takes it from the lowest-numbered waiting queue above the one served last, or else from
+       the lowest-numbered waiting queue. Apart from that rule the order between pods is free.
+       The requests of one pod to one tier leave in the order the pod translated them.
    * - out-of-window and translated requests on ``lp_req``
      - The order between them is free. Out-of-window requests leave in arrival order.
    * - requests, swap reads and swap writes of one tier
@@ -591,9 +603,10 @@ meet on one address or resource.
      - ``PSLVERR`` and no effect (see "APB access").
    * - base register written while disabled and idle, with requests in flight
      - Each request uses the old or the new value as a whole. ``WINDOW_BASE`` is applied at the
-       window check and ``HBM_BASE`` and ``LP_BASE`` when the tier address is formed. A request
-       whose fabric handshake follows the completion of the APB write uses the new value, and
-       one whose tier handshake precedes the setup phase of the APB write used the old value.
+       window check, and ``HBM_BASE`` and ``LP_BASE`` in the cycle in which the request loads
+       the tier output register. A request whose fabric handshake follows the completion of the
+       APB write uses the new value, and one whose tier handshake precedes the setup phase of
+       the APB write used the old value.
    * - out-of-window addresses
      - Passed to ``lp_req`` with ``lp_req_error`` = 1, counted, first address kept. They do not
        reach a pod or the tracker.
@@ -605,7 +618,9 @@ meet on one address or resource.
    * - a request for a line of a closed chunk
      - It waits inside its pod, and later requests to that pod queue behind it. When the queue
        of that pod is full, the router holds the next request for it and ``fab_req_ready``
-       falls, so requests to other pods wait as well until the line commits.
+       falls, so requests to other pods wait as well until the line commits. A request to a
+       pod also waits behind one that has no credit for its tier. Only the order per line is
+       promised, although a pod translates its requests in arrival order.
 
 Resets
 ======
@@ -622,19 +637,22 @@ the number of stages to the logic are given in the Swallowtail-PME specification
      - While its logic is in reset
      - After the reset ends
    * - fabric
-     - ``fab_req_ready`` = 0, from the first cycle of the core reset. Requests accepted before
-       the reset and not yet passed to a tier are dropped.
+     - ``fab_req_ready`` = 0 from the moment ``rst_n`` falls. Requests accepted before the reset
+       and not yet passed to a tier are dropped.
      - ``fab_req_ready`` stays 0 until all pods have initialised their tables, within 300 ``clk``
        cycles after ``rst_n`` rises. A request offered in the first cycle after the reset waits
        for it.
    * - tier request and swap ports
-     - all valid outputs and ``lp_req_error`` 0, swap read data ignored
+     - All valid outputs 0 from the moment ``rst_n`` falls, and ``lp_req_error`` 0 once the
+       logic is in reset. Swap read data is ignored.
      - No swap read for 100 cycles. The mapping is the identity.
    * - APB, core reset alone
      - The APB slave answers each access with ``PSLVERR``.
      - ``PSLVERR`` until all pods have initialised their tables.
    * - APB, ``presetn``
-     - ``apb_pready`` = 0 and ``apb_pslverr`` = 0. An access in progress is abandoned. If its
-       write had reached the registers it stays done.
-     - An access whose setup phase fell while the slave was in reset waits with
-       ``apb_pready`` = 0 and is then performed normally.
+     - ``apb_pready`` = 0 from the moment ``presetn`` falls, and ``apb_pslverr`` = 0 once the
+       slave is in reset. An access in progress is abandoned. If its write had reached the
+       registers it stays done.
+     - An access whose setup phase fell in the last cycles of the reset waits with
+       ``apb_pready`` = 0, because the slave starts on ``PSEL`` alone, and is then performed
+       normally.

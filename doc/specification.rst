@@ -71,7 +71,7 @@ The sizes below are fixed in the package ``pme_pkg`` and used by all units.
      - 64
      - lines per chunk, 64 chunks per page (``CHUNK_W`` = 6)
    * - ``TRACKER_COUNTERS``
-     - 96
+     - 112
      - tracker counters per pod, a multiple of 8 between 64 and 128
    * - ``COUNT_W``
      - 10
@@ -89,8 +89,22 @@ The sizes below are fixed in the package ``pme_pkg`` and used by all units.
      - 4, 24
      - scan chains per pod, and scan ports of the top
 
-The number of tracker counters may be changed after the first synthesis, within its range, to
-bring the pod nearest its cell estimate.
+We set the number of tracker counters at the first synthesis, within its range, to bring the
+pod nearest its estimate of 24,000 cells. The tracker is the only part of the pod whose size
+follows the parameter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``TRACKER_COUNTERS``
+     - Cells per pod after synthesis
+   * - 96
+     - 21,121
+   * - 112
+     - 23,917
+   * - 120
+     - 26,417
 
 Address map and tables
 ======================
@@ -225,18 +239,31 @@ Top level
      - one per reset and clock, see "Resets"
 
 The router takes one request per cycle into its input register and drives ``fab_req_ready``
-from a register. A second entry catches a request that arrives while the first waits for a
-credit, which lets ready fall a cycle late without losing a request. ``fab_req_ready`` stays low
-until all four pods report that their tables are initialised.
+from a register. One spare input entry catches a request that arrives while the first waits for
+a credit, which lets ready fall a cycle late without losing a request. The router holds
+``REQ_CREDITS`` credits for the request queue of each pod and sends a pod a request only with a
+credit. ``fab_req_ready`` stays low until all four pods report that their tables are
+initialised.
 
 In the merge the queues are first in, first out, and a credit goes back to the pod when its
 request is accepted at the tier port. Each pod can therefore count its requests accepted per
 tier, which the chunk release needs. Eight entries per pod and tier cover the credit round trip
-of about six cycles, enough for one pod alone to send a request in each cycle.
+of about six cycles, enough for one pod alone to send a request in each cycle. The HBM3 merge
+has four queues, one per pod. The LPDDR5X merge has a fifth, number 4, for out-of-window
+requests. In each cycle in which the output register at the pins is empty or its request is
+accepted, the round-robin arbiter picks the lowest-numbered waiting queue above the one served
+last, or else the lowest-numbered waiting queue. The tier address is concatenated as the output
+register loads, with the base register value of that cycle.
 
-The epoch timer counts ``clk`` cycles and pulses ``epoch_end`` every ``EPOCH_CYCLES`` cycles.
-A write to ``EPOCH_CYCLES`` starts a new epoch of the new length, and 0 stops the timer. At the
-reset value of 1,048,576 cycles an epoch lasts 1.17 ms.
+The epoch timer counts ``clk`` cycles, and its ``epoch_end`` output is high for one cycle every
+``EPOCH_CYCLES`` cycles. After a core reset the first pulse comes ``EPOCH_CYCLES`` cycles after
+the first cycle in which the core logic is out of reset. A write to ``EPOCH_CYCLES`` restarts
+the count two cycles after the register takes it. When the register takes the write at the end
+of cycle W, the first pulse of the new length comes in cycle W + 3 + ``EPOCH_CYCLES``. Pulses of
+the old count that fall due in cycles W + 1 and W + 2 still come, and one due in W + 3 is
+dropped. A value of 0 stops the timer. At the reset value of 1,048,576 cycles an epoch lasts
+1.17 ms. The pods register ``epoch_end`` at their pins, so the trackers see it one cycle after
+it leaves the timer.
 
 Order at the ports is kept per line, not per page, because requests of different pods meet
 only in the merge and because the lines of a page are split over both tiers during a swap. The
@@ -245,13 +272,13 @@ rules are given in the Swallowtail-PME interface specification, section "Request
 Out-of-window requests
 ----------------------
 
-A request outside the window is passed unchanged (address, tag and write) to the LPDDR5X
-request port with ``lp_req_error`` = 1, through a separate queue in the LPDDR5X merge. It
-does not reach a pod or the tracker. The router counts such requests in ``OOW_COUNT`` and keeps
-the first address in ``OOW_ADDR_LO`` and ``OOW_ADDR_HI``. The flag is needed because the
-unchanged address can fall inside the 4 GB LPDDR5X region of this or another engine, where a
-write would overwrite a live page. The controller answers a flagged request with an error and
-does not access memory.
+A request outside the window is passed unchanged (address, tag and write) to the LPDDR5X request
+port with ``lp_req_error`` = 1, through a queue of four entries in the LPDDR5X merge, for which
+the router holds four credits. It does not reach a pod or the tracker. The router counts such
+requests in ``OOW_COUNT`` and keeps the first address in ``OOW_ADDR_LO`` and ``OOW_ADDR_HI``.
+The flag is needed because the unchanged address can fall inside the 4 GB LPDDR5X region of this
+or another engine, where a write would overwrite a live page. The controller answers a flagged
+request with an error and does not access memory.
 
 Registers
 ---------
@@ -260,9 +287,9 @@ The APB slave runs on ``pclk`` and the registers live on ``clk``. Each access cr
 request and acknowledge toggle handshake, with the address, direction and data held stable in
 the sending domain until the toggle has crossed. Because the registers live on ``clk``, a
 ``presetn`` alone leaves them as they are. ``WINDOW_BASE``, ``HBM_BASE`` and ``LP_BASE`` accept
-writes only while the engine is disabled and no swap is active, because a base that changes
-during a swap would split the lines of one page over two regions. The register map and the
-access rules are in the Swallowtail-PME interface specification.
+writes only while the engine is disabled, no swap is active and the copy engine holds no chunk,
+because a base that changes during a swap would split the lines of one page over two regions.
+The register map and the access rules are in the Swallowtail-PME interface specification.
 
 Pod
 ===
@@ -343,24 +370,43 @@ cycle.
      - tier valid at the pins
      -
 
-The request is therefore valid at the tier pins seven cycles after its fabric handshake. The
-requirement allows eight, and we keep the eighth stage in reserve. If placement shows the path
-from the SRAM output through the 117-bit field select too long for one cycle, we register the
-raw word before the select and still meet the budget.
+The request is therefore valid at the tier pins seven cycles after its fabric handshake, and
+``xlt_valid`` rises three cycles after the request enters the pod input register. The requirement
+allows eight cycles, and we keep the eighth stage in reserve. If placement shows the path from
+the SRAM output through the 117-bit field select too long for one cycle, we register the raw
+word before the select and still meet the budget.
 
-A request that cannot leave the lookup stage (it waits under the mid-swap rule, or the pod has
-no credit for its tier) stays in the stage with its selected entry held in a register, so the
-table SRAMs remain free for the sequencer while the pipeline stalls. Later requests of the pod
+Inside the pod the request passes three registers.
+
+* **Pod input register (3).** The router sends a request only with a credit, so the pod takes
+  every request into its input register at the pin.
+* **SRAM address (4).** The oldest request of the pod addresses the remap SRAM that page bit 8
+  selects. It comes from the request queue, or straight from the input register when the queue
+  is empty. The SRAM is read in every cycle in which the sequencer leaves that port free. If the
+  read happens and the lookup stage is free, or its request fires in the same cycle, the request
+  enters the lookup stage at that edge. The field select is decoded from page bits 12:9 into a
+  one-hot register beside the stage, and the pod registers a ``req_credit`` pulse to the router.
+* **Output register (5).** In the lookup stage the entry is selected from the SRAM output
+  through the registered one-hot select. The override of the active pair and the wait of the
+  mid-swap rule are applied to it, and then the credit of the resulting tier is checked. A
+  request that fires loads the ``xlt_*`` output register and uses one credit of its tier.
+
+A request that cannot leave the lookup stage stays there. This happens when the pod has no
+credit for its tier, or when the request waits for a line of a closed chunk (see "Mid-swap
+rule"). Its entry is kept in a register, so the SRAMs stay free for the sequencer, but no later
+request of the pod enters the stage until it has left. Lookups therefore leave each pod in
+strict arrival order. This is stronger than the per-line order that the interface specification
+promises, and a testbench should check only the per-line order. Later requests of the pod
 collect in the request queue and, when that is full, the router stops giving the pod requests.
 
-.. admonition:: To be completed
+The request at the head of the queue also waits, without entering the stage, in each cycle in
+which the sequencer uses its remap SRAM. That is one cycle when the sequencer reads the entry
+of a nominated page, and two cycles for each remap word of a table commit (see "Table commit").
+Lookups of the other remap SRAM go on.
 
-   The lookup stage also stalls when ..., and a table commit holds lookups off an SRAM port for
-   ... cycles per word.
-
-The lookup stage feeds two more units. A lookup that resolves to a slow location goes to the
-tracker (its page). A translated request that leaves for a fast slot sets that slot's reference
-bit.
+Each request that fires feeds two more units. A request whose result is a slow location goes to
+the tracker with its page in the cycle in which it fires. A request that leaves for a fast slot
+sets that slot's reference bit from the output register.
 
 Hot-page tracker
 ----------------
@@ -380,59 +426,118 @@ For each slow lookup of page ``p``:
 
 Each lookup is matched against all tags and counted in the cycle after it reaches the tracker,
 so back-to-back accesses to one page each count. The page number is registered next to the
-tracker in one copy per group of eight counters, because fanning it out to 96 comparators,
-the match reduction and the increment takes about 870 ps at RVT, plus about 80 ps when driven
-from 130 um away (estimates).
+tracker in one copy per group of eight counters. Fanning it out to all comparators, the match
+reduction and the increment was estimated at about 870 ps at RVT for 96 counters, plus about
+80 ps when driven from 130 um away.
 
 Apart from saturation, N counters are sure to hold at the epoch end any page that makes up more
-than 1/(N+1) of the slow lookups of the epoch. For N = 96 that is any page with more than about
-1% of them.
+than 1/(N+1) of the slow lookups of the epoch. For N = 112 that is any page with more than about
+0.9% of them.
 
-At ``epoch_end`` each of the N/8 groups nominates its page with the highest count that is at
-least ``PROMOTE_THRESHOLD`` (the lowest counter index on a tie), and all counts clear. A
-threshold of 0 acts as 1, because a counter with count 0 holds no page. A nomination includes
-every lookup that updated the tracker before the cycle in which the tracker sees ``epoch_end``.
+Nomination
+~~~~~~~~~~
 
-.. admonition:: To be completed
+At an epoch end each of the 14 groups of eight counters nominates its page with the highest
+count that is at least ``PROMOTE_THRESHOLD``, and all counts clear. A tie goes to the lowest
+counter index. A count of 0 is never nominated, so a threshold of 0 acts as 1. The group maxima
+take two cycles, and the table below follows an ``epoch_end`` that reaches the tracker in
+cycle T.
 
-   Counted from the fabric handshake, the nomination includes every access accepted at least
-   ... cycles before ``epoch_end`` leaves the epoch timer.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
 
-Nominations wait in a queue of N/8 entries and the sequencer takes them in group order.
-Nominations of an epoch that are still queued when the next epoch ends are kept, and new ones
-that find the queue full are dropped. With ``CTRL.enable`` = 0 the tracker counts nothing and
-an epoch end nominates nothing, but the counts still clear.
+   * - Cycle
+     - Tracker
+   * - T
+     - ``CTRL.enable`` and ``PROMOTE_THRESHOLD`` are sampled. The access presented in this cycle
+       is counted in neither epoch.
+   * - T + 1
+     - The counters hold still while the first two comparison levels run. The access presented
+       in this cycle is the first of the new epoch.
+   * - T + 2
+     - The last comparison and the threshold check run, all counts clear, and counter 0 takes
+       the access of cycle T + 1 if there was one.
+   * - T + 3 on
+     - One nomination per cycle enters the nomination queue, in group order. A nomination is
+       dropped if the queue already holds 14 at the start of its cycle.
+   * - T + 4
+     - the earliest cycle in which the sequencer sees a nomination
+
+An epoch's nominations therefore include exactly the accesses presented to the tracker from
+the first cycle of the previous epoch (its cycle T + 1) up to cycle T - 1. An ``epoch_end`` in
+the cycle right after an accepted one is ignored. If nominations of an earlier epoch are still
+waiting to enter the queue in cycle T + 2, the epoch nominates nothing but its counts still
+clear. The 14 nominations of one epoch have entered the queue by cycle T + 16, so this happens
+only with epochs of 14 cycles or fewer. We require ``EPOCH_CYCLES`` to be 0 or at least 16, so
+that every epoch nominates. With ``CTRL.enable`` = 0 nothing is counted, and an epoch end
+nominates nothing but still clears the counts.
+
+The epoch timer's ``epoch_end`` output is high in some cycle P, and the pods register it at
+their pins, so T = P + 1. A lookup is presented to the tracker in the cycle in which it fires,
+which is cycle 4 of the table in "Lookup pipeline" for a request that meets no stall. With the
+cycles numbered as in that table, so that the fabric handshake of a request takes place at the
+end of cycle h, the cut-off for requests that meet no stall is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Fabric handshake at the end of cycle
+     - Presented to the tracker in cycle
+     - Counted in
+   * - P - 4 or earlier
+     - T - 1 or earlier
+     - the epoch that ends at T
+   * - P - 3
+     - T
+     - neither epoch
+   * - P - 2 or later
+     - T + 1 or later
+     - the next epoch
+
+A request that stalls reaches the tracker later. In every case it fires at least three cycles
+before its tier valid rises, and exactly three when the merge holds no other request for that
+tier.
+
+Nominations wait in a queue of 14 entries, and the sequencer takes them in order. Nominations of
+an epoch that are still queued when the next epoch ends are kept.
 
 Victim choice
 -------------
 
-A victim is chosen by a clock hand over the 512 fast slots. When the sequencer searches, the
-hand clears each set reference bit that it passes and stops at the first clear one. That slot is
-the victim ``Lf``, and the hand then moves past it, so the next search starts at the following
-slot. If all bits are set, the hand clears them all and stops where it started. The victim
-page ``F`` is read from the inverted table at ``Lf``.
+A victim is chosen by a clock hand over the 512 fast slots, each with a reference bit. A bit is
+set from the pod output register when a lookup resolves to that fast slot, and a set wins over
+the hand's clear in the same cycle. The swap itself sets no bit, so a promoted page gets its bit
+only from later lookups. While the sequencer searches, the hand looks at one slot per cycle. It
+clears a set bit and moves on, and it stops at the first clear one. That slot is the victim
+``Lf``, and the hand then moves past it, so the next search starts at the following slot. If all
+bits are set, the hand clears them all and stops at the slot where it started, unless a lookup
+has set that bit again. The victim page ``F`` is read from the inverted table at ``Lf``.
 
 Swaps
 =====
 
 A swap exchanges a nominated slow page ``S`` at slow location ``Ls`` with the victim page
-``F`` at fast slot ``Lf``. The sequencer handles one pair at a time:
+``F`` at fast slot ``Lf``. The sequencer handles one pair at a time. It takes a nomination only
+while it is idle, ``CTRL.enable`` is 1 and the tables are initialised.
 
 #. It takes the next nomination ``S`` and reads ``remap[S]``. A page that is already fast is
-   skipped and counted.
+   skipped and counted, and the clock hand does not move.
 #. It lets the clock hand choose ``Lf`` and reads ``F = inv[Lf]``.
 #. It copies the 64 chunks of the pair, closing each chunk to lookups before requesting it
    from the copy engine, while the copy engine commits the lines in order.
 #. When all 4,096 lines have committed it writes ``remap[S] = Lf``, ``remap[F] = Ls``,
-   ``inv[Lf] = S`` and ``inv[Ls] = F`` as one table commit.
+   ``inv[Lf] = S`` and ``inv[Ls] = F`` as one table commit. The pod's swap count
+   (``sts_swap_count``) increments at the last write of the commit.
 #. It ends the override of the pair once no lookup that read the old tables remains ahead of
    the check.
 
-With ``CTRL.enable`` = 0 no new swap starts, and a swap that has started runs to its end.
-
-.. admonition:: To be completed
-
-   Nominations that are queued while ``CTRL.enable`` is 0 are ...
+The pod reports a swap as active (``sts_swap_active``) from the edge at which the sequencer
+takes a nomination until the override ends. This includes the remap read, the skip check and the
+victim search, so a skipped nomination also shows as active for two cycles. With
+``CTRL.enable`` = 0 no nomination is taken and the nominations stay queued in the tracker until
+the engine is enabled again. A swap that has started runs to its end if ``CTRL.enable`` falls.
 
 Mid-swap rule
 -------------
@@ -459,116 +564,210 @@ For example, with chunk 5 closed (``K`` = 384) and 300 lines committed, a lookup
 line 200 goes to HBM3 slot ``Lf``, one at line 350 waits, and one at line 400 goes to LPDDR5X
 slot ``Ls``. Lookups of other pages are not affected.
 
-To hand chunk ``k`` to the copy engine the sequencer first advances ``K`` to ``64(k+1)``. From
-that cycle on no lookup sends that chunk to its old location. In the same cycle it records how
-many requests the pod has sent to each tier, counted at the check stage and including the
-lookup that passes the check in that cycle, since that lookup still saw the old ``K``. It
-raises the chunk request only when the requests accepted at each tier port (the credit pulses)
-have reached the recorded counts. Each request that went to the old location of a line has
-then been accepted at its tier before the swap read of that line, and the tier keeps that
-order (see the Swallowtail-PME integration notes). We close first and count afterwards because
-a release that waits for the counts while lookups still go to the old location does not drain
-under back-to-back traffic.
+To hand chunk ``k`` to the copy engine the sequencer first advances ``K`` to ``64(k+1)``. A
+lookup that fires in that cycle still saw the old ``K``, and from the next cycle on no lookup
+sends the chunk to its old location. In that next cycle the sequencer records, for each tier,
+how many of the pod's requests have not yet been accepted. That is the requests sent less the
+credits returned, less a credit that returns in the same cycle. A lookup that fires in the
+recording cycle already sees the new ``K`` and is not counted. The sequencer raises the chunk
+request (``cpy_req_valid``) once that many credits of each tier have come back. The count covers
+all requests of the pod, not only those to the pair, which can delay the release but never makes
+it early. Each request that went to the old location of a line has then been accepted at its
+tier before the swap read of that line, and the tier keeps that order (see the Swallowtail-PME
+integration notes). We close first and count afterwards because a release that waits for the
+counts while lookups still go to the old location does not drain under back-to-back traffic.
 
-The sequencer keeps one chunk request pending while earlier chunks are copied, so that the
-copy engine does not run dry during a swap. ``K`` therefore runs ahead of ``C`` by the chunks
-that the copy engine has granted and not yet committed, plus the pending one.
+The sequencer closes the next chunk only after the copy engine has granted the previous
+request. One chunk request is therefore pending while earlier chunks are copied, so that the
+copy engine does not run dry during a swap. ``K`` runs ahead of ``C`` by the chunks that the
+copy engine has granted and not yet committed, plus the pending one.
 
 Copy engine and staging buffer
 ------------------------------
 
 Copy arbitration grants one pending chunk request per cycle, round-robin after the last
-granted pod, while its descriptor table has a free entry, and pulses ``cpy_grant`` to the pod.
-Each granted chunk takes the next 64 places of one transfer sequence, and its descriptor
-{pod, fast slot, slow slot, chunk} stays in the table until its last line commits. Swap-write
-addresses and commit pulses come from the descriptor of the line being drained, not from the
-current grant. This lets chunks of several pods share the buffer.
+granted pod, and pulses ``cpy_grant`` to the pod. Up to eight chunks may be granted and not yet
+committed. Each granted chunk takes the next 64 places of one transfer sequence of 2,048 places,
+so a line of the sequence has an 11-bit number ``s``. The chunk's descriptor {pod, fast slot,
+slow slot, chunk} is written into descriptor entry ``s[8:6]`` and stays there until the chunk's
+last line commits. Swap-write addresses and commit pulses come from the descriptor of the line
+being drained, not from the current grant. This lets chunks of several pods share the buffer.
 
 The staging buffer holds one ring of 128 lines per direction (HBM3 to LPDDR5X, and LPDDR5X to
 HBM3) in eight ``pme_sram_64x256``. A ring has two banks of two SRAMs side by side (bits 255:0
-and 511:256). A line at sequence place ``n`` uses ring slot ``n mod 128``, bank ``n mod 2`` and
-SRAM address ``(n mod 128) div 2``. For each line both tiers are read in sequence order:
+and 511:256). Line ``s`` uses ring slot ``s mod 128``, bank ``s[0]`` and SRAM word ``s[6:1]``.
+For each line both tiers are read in sequence order:
 
 * ``hbm_srd`` reads the line from HBM3 at ``Lf`` into the HBM3-to-LPDDR5X ring, which drains as
   ``lp_swr`` to ``Ls``.
 * ``lp_srd`` reads the line from LPDDR5X at ``Ls`` into the other ring, which drains as
   ``hbm_swr`` to ``Lf``.
 
-Room is counted per line. A swap read is issued once its slot in the receiving ring has been
-drained, that is once the line 128 places earlier has been accepted as a swap write. Because
+Room is counted per line. A tier's swap read of line ``s`` is issued once the chunk of ``s`` is
+granted and the line 128 places earlier in the receiving ring has been accepted as a swap write,
+so a slot counts as drained when its swap write is accepted. Swap-read data is registered and
+then written into the slot of the next expected line. The drain reads the lines in order and
+registers the SRAM data in a staging register before the swap-write output register. Because
 read data has no back-pressure, the drain waits a cycle when arriving data and the drain need
-the same bank. After such a wait the arriving line and the drained line have opposite
-parity and stay so, and in steady state one bank is written while the other is read. For
-example, if line 40 arrives while line 38 is due to drain, the drain waits one cycle and reads
-line 38 while line 41 arrives, and from then on the two stay in opposite banks.
+the same bank. After such a wait the arriving line and the drained line have opposite parity
+and stay so, and in steady state one bank is written while the other is read. For example, if
+line 40 arrives while line 38 is due to drain, the drain waits one cycle and reads line 38 while
+line 41 arrives, and from then on the two stay in opposite banks.
+
+A line is read from a ring only after the tier that it will be written to has accepted its own
+swap read of that line. A line's swap write to a tier therefore always follows that tier's swap
+read of the same line. Without this rule, while one direction is held back, the other could
+write a line of a tier before that tier has read the old contents of the line, which would then
+be lost. The commit counter advances when the accepted swap-write counts of both tiers are past
+it, and pulses ``cpy_commit`` to the pod named in the descriptor of that line. Each pod
+therefore receives its commits in line order.
 
 The rate holds while the lines in flight fit in the ring. A slot is busy for the swap-read
-latency plus about eight cycles of registers around the tier pins and the SRAMs (estimate), so
-128 slots carry one line per cycle up to a latency of about 120 cycles. The interface allows
-100, which leaves about 20 cycles for a swap write held back by the rule below.
+latency plus seven cycles of registers around the tier pins and the SRAMs, so 128 slots carry
+one line per cycle up to a latency of 121 cycles. The interface allows 100, which leaves 21
+cycles for a swap write held back by the rule above. The table gives the rate measured in a
+unit simulation of the copy engine, with both tiers always ready, and in the top-level
+testbench.
 
-A line's swap write to a tier is issued only after that tier has accepted the swap read of the
-same line. Without this rule, while one direction is held back, the other could write a line of
-a tier before that tier has read the old contents of the line, which would then be lost. A line
-commits when both of its swap writes have been accepted, and ``cpy_commit`` pulses to the owning
-pod, lines in order.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Swap-read latency
+     - Bytes per 1,000 cycles, each tier
+     - Where measured
+   * - 1
+     - 64,000
+     - copy engine alone, and at least 63,500 checked by the testbench run ``test=apb``
+   * - 4
+     - 64,000
+     - copy engine alone
+   * - 100
+     - 64,000
+     - copy engine alone, and ``FIGURE copy_bytes_per_kcycle`` of the testbench run
+       ``test=workload``
+   * - 121
+     - 64,000
+     - copy engine alone
+   * - 125
+     - 62,119
+     - copy engine alone
 
 One swap moves 4,096 lines each way, at best in 4,096 cycles. The goal of 63,500 bytes per
 1,000 cycles for each tier leaves about 32 lost cycles per swap, half a cycle per chunk, which
-is why the chunk hand-over must cost nothing in steady state.
+is why the chunk hand-over must cost nothing in steady state. The measured 64,000 is that best
+case.
 
 After a core reset the copy engine issues no swap read for ``SWAP_READ_LATENCY_MAX`` cycles,
 and swap-read data that arrives with no read outstanding is dropped and counted in
 ``DROP_COUNT``. Data still in flight from before the reset therefore cannot be taken for a new
-swap's data.
+swap's data. Beats that arrive while the copy engine is in reset are ignored and not counted.
 
 Table commit
 ------------
 
-The four entries of a commit lie in at most four words (``remap`` words ``S mod 512`` and
-``F mod 512``, ``inv`` words ``Lf`` and ``Ls mod 512``). The sequencer does one read-modify-write
-per distinct word, merges both fields into one write when two entries share a word, and writes
-the words of one SRAM in sequence. The remap and inverted tables sit in different SRAMs and are
-updated side by side. While the sequencer uses an SRAM, lookups are held off that port.
+The four entries of a commit lie in at most four words. The first word of each table holds
+``remap[S]`` (word ``S mod 512``) and ``inv[Lf]`` (word ``Lf``), and the second holds
+``remap[F]`` (word ``F mod 512``) and ``inv[Ls]`` (word ``Ls mod 512``). Both tables go through
+the same steps in lockstep, one per cycle: read the first word, write the first word, read the
+second word, write the second word. When a table's two entries share a word, both fields are
+merged into its first write and the table makes no access in the second pair of steps. When both
+tables share a word, the commit ends after two steps. A lookup is held off only the remap SRAM
+that the sequencer accesses in that cycle, and lookups never read the inverted table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 24 28 14 34
 
    * - Pair
-     - Remap table
-     - Inverted table
+     - Words, both tables
+     - Steps
+     - Lookups held off
    * - ``S`` = 1,975, ``F`` = 77 (``Ls`` = 1,975, ``Lf`` = 77)
-     - word 439 in SRAM 1 and word 77 in SRAM 0, free to be written together
-     - the same two words
-   * - ``S`` = 519, ``F`` = 7
-     - word 7 only, fields 1 and 0 merged into one write
-     - word 7 only, fields 0 and 1 merged
-   * - ``S`` = 1,800, ``F`` = 300
-     - words 264 and 300, both in SRAM 1, written one after the other
-     - the same two words
+     - 439 in SRAM 1 and 77 in SRAM 0
+     - 4
+     - SRAM 1 for the first two steps (remap word 439), then SRAM 0
+   * - ``S`` = 519, ``F`` = 7 (``Ls`` = 519, ``Lf`` = 7)
+     - 7 only, both fields merged into one write
+     - 2
+     - SRAM 0 for both steps
+   * - ``S`` = 1,800, ``F`` = 300 (``Ls`` = 1,800, ``Lf`` = 300)
+     - 264 and 300, both in SRAM 1
+     - 4
+     - SRAM 1 for all four steps
 
 The override of the pair (the mid-swap rule with ``C`` = 4,096) ends only when no lookup that
 read its table word before the last write of the commit remains ahead of the check. We count
 this in pipeline advances, not cycles, because a lookup can wait at the check stage for a
-credit for any number of cycles. With the pipeline above, the override ends once the lookup
-that occupied the lookup stage during the last write (if any) has left it.
+credit for any number of cycles. Only the lookup stage sits between the SRAM read and the
+check. At the last table write the sequencer therefore notes whether the lookup stage is
+occupied after that edge. The override is applied for the last time in the cycle in which that
+lookup fires, or in the cycle after the last write when the stage is empty.
 
 Protocol models
 ---------------
 
-The swap protocol and the lookup pipeline around the commit are checked with two Murphi
-models (``make model``) before and beside the RTL. The first is a message-level model of one
-swap with fabric reads and writes to both pages, at one line and one chunk, the smallest size
-at which a request, the chunk release, the swap reads and writes and the commit can collide. A
-message that its receiver does not expect is an error. The second follows the lookup pipeline
-cycle by cycle through a table commit, with credit stalls at any cycle. Both check ownership,
-data, order and deadlock, and each has switches that bring back the faults of findings DR-2,
-DR-3 and DR-6 of the design review, which the models must then report.
+We checked the swap protocol and the lookup pipeline around the table commit with two Murphi
+models before and beside the RTL. ``make model`` compiles them with Rumur and runs them and
+three fault variants, in about 20 seconds.
 
-.. admonition:: To be completed
+The message model follows one swap at one line and one chunk, the smallest size at which a
+fabric request, the chunk release, the swap reads and writes and the commit can collide. It
+holds pages ``S`` and ``F``, three fabric requests (reads and writes, with their values), the
+check stage, merge queues of two entries, and the sequencer (close, record, release, commit and
+table commit) and copy engine. The tiers accept requests, swap reads and swap writes in any
+interleaving. A message that its receiver does not expect is an assertion failure. The model
+checks ownership (a request finds its own page's line), data (a read finds the latest write),
+order, deadlock (no stuck state) and the swapped contents at the end.
 
-   What the models found, what their writer had to decide, and what they leave out: ...
+The pipeline model follows the lookup pipeline cycle by cycle through a table commit, with
+input, read, check and output stages. The credit is a free input in every cycle. The commit's
+writes, one or two by whether the entries share a word, hold the SRAM port, and the override is
+counted in pipeline advances. It checks that no lookup leaves for the old location after the
+swap and that the override never ends while a lookup that read an old word is ahead of the
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Run
+     - States
+     - Result
+   * - message model
+     - 8,642
+     - no error
+   * - pipeline model
+     - 1,539
+     - no error
+   * - message model, chunk released without waiting for the accepted counts (DR-3)
+     -
+     - fails: a read finds another page's line
+   * - message model, swap write issued before the tier accepted the swap read (DR-2)
+     -
+     - fails: a read finds another page's line
+   * - pipeline model, override ended a fixed two cycles after the last write (DR-6)
+     -
+     - fails: the override invariant
+
+The models found no fault in the protocol as specified, and each fault variant is found. Each
+of these counterexamples is also a testbench run: DR-3 and DR-6 in ``test=midswap``, DR-2 in
+``test=backpressure``.
+
+Writing the models forced three decisions, which this specification follows.
+
+* A lookup of a line that is closed and not yet committed waits in the check stage. It is sent
+  neither to the old nor to the new location (see "Mid-swap rule").
+* As seen by the check stage, the record and the close are one step. The RTL records in the
+  cycle after the close and leaves out the lookups that fire in that cycle, which already see
+  the new ``K``.
+* The override counts the lookups that read their word before the last write and are still
+  ahead of the check (see "Table commit").
+
+The models leave out more than one line and one chunk, several pods, the race in the recording
+cycle between the check stage and the record (the message model records atomically with the
+close), tier latency, and resets. Several pods, and with them finding DR-1, are covered by the
+testbench's workload run, in which all four pods swap at once.
 
 Resets
 ======
@@ -583,8 +782,15 @@ flops use synchronous reset, because no ASAP7 scan flop has an asynchronous one.
 The synchronised core reset then passes two more register stages before the logic: the top
 register that drives the pod ``rst_n`` pin (stage A) and the pod pin register (stage B). The
 logic of the top gets the same two stages, so all core logic enters and leaves reset on one
-edge. Each side of the APB crossing is also cleared by a synchronised copy of the reset of the
-other domain.
+edge, four ``clk`` edges after the asynchronous stages release. Each side of the APB crossing is
+also cleared by a synchronised copy of the reset of the other domain.
+
+A reset closes every handshake output in the cycle in which it asserts, without waiting for
+the stages. ``fab_req_ready`` and the valid outputs of the tier request, swap read and swap
+write ports are gated by the output of the asynchronous stages of the core reset synchroniser,
+and ``apb_pready`` by that of the APB reset synchroniser. No register samples these gates. Before
+they were added, the testbench's reset run found ``fab_req_ready`` high in the first four cycles
+of a core reset, while the reset was still on its way to the router.
 
 .. list-table::
    :header-rows: 1
@@ -673,9 +879,9 @@ chain is longer than about 1,600 flops.
      - Flops per chain
    * - each pod, ``clk``
      - ``scan_in[4p+3:4p]``
-     - 4,200
+     - 4,600
      - 4
-     - about 1,050
+     - about 1,150
    * - top, ``clk``
      - ``scan_in[22:16]``
      - 7,100
@@ -687,7 +893,7 @@ chain is longer than about 1,600 flops.
      - 1
      - about 150
 
-The pod estimate is mostly the tracker (96 counters of 23 bits, 2,208 flops), the 512
+The pod estimate is mostly the tracker (112 counters of 23 bits, 2,576 flops), the 512
 reference bits, the request queue (352) and the pipeline, table word and sequencer registers.
 The top estimate is mostly the four 512-bit swap data registers at the tier pins (2,048), the
 two staging read registers (1,024) and the merge queues (about 2,650). The top ``clk`` domain
@@ -755,21 +961,21 @@ utilisation of 53%, measured as standard cells plus macros over core area:
      - 4
      - 5,618
    * - scan flops, ``SDFHx1`` at 0.36 um² (estimate)
-     - 4,200
-     - 1,530
+     - 4,600
+     - 1,656
    * - other cells at about 0.10 um² (estimate)
-     - 19,800
-     - 1,980
+     - 19,300
+     - 1,930
    * - total
      -
-     - 9,128
+     - 9,204
    * - core area at 53%
      -
-     - 17,220
+     - 17,366
 
-At 90 um this is 191 um wide, and we take 193 um. The four SRAMs stand in a row with the remap
-SRAMs nearest the interface pins, then the inverted SRAMs and the sequencer, and the tracker
-in the remaining area. The pod is drawn with its pins on the south edge next to its east end,
+At 90 um this is 193 um wide. The four SRAMs stand in a row with the remap SRAMs nearest the
+interface pins, then the inverted SRAMs and the sequencer, and the tracker in the remaining
+area. The pod is drawn with its pins on the south edge next to its east end,
 so the orientations in the picture (R0, MY, MX, R180) put the pins of all four pods on the band edge
 next to the centre.
 
