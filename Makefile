@@ -1,0 +1,50 @@
+# Swallowtail-PME: build, test and sign-off entry points
+#   make test       what CI runs
+#   make bench      the top-level testbench, every run
+#   make model      the Murphi models (outside CI)
+#   make synth      technology set-up and synthesis of both levels
+#   make layout     floorplan to detailed placement of both levels
+#   make route      clock tree, routing and partition views
+#   make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+#   make signoff    every level from a clean checkout to GDS, then the sign-off runs
+
+SHELL = /bin/bash
+THREADS ?= 8
+SUBMAKE = $(MAKE) --no-print-directory
+
+.PHONY: test bench model synth layout route gds handoff signoff signoff-pod signoff-top clean
+
+test:
+	THREADS=$(THREADS) scripts/ci.sh
+
+bench:
+	tb/run.sh
+
+model:
+	model/check.sh build/model
+
+synth:
+	$(SUBMAKE) -f flow/synth.mk tech synth-pod synth-top cells PME_THREADS=$(THREADS)
+
+layout: synth
+	$(SUBMAKE) -f flow/layout.mk layout THREADS=$(THREADS)
+
+route: layout
+	$(SUBMAKE) -f flow/route.mk route THREADS=$(THREADS)
+
+gds: route
+	$(SUBMAKE) -f flow/route.mk gds THREADS=$(THREADS)
+
+handoff: gds
+	scripts/handoff.sh build/handoff
+
+signoff-pod: gds
+	signoff run signoff/pme_pod.toml --out build/signoff/pme_pod
+
+signoff-top: gds signoff-pod
+	signoff run signoff/pme_top.toml --out build/signoff/pme_top
+
+signoff: signoff-pod signoff-top
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,48 @@
+#!/bin/bash
+# Runs every CI step, prints one line a step and the totals; exits 1 if any step failed.
+set -u
+cd "$(dirname "$0")/.."
+threads=${THREADS:-8}
+log=build/ci
+mkdir -p "$log"
+passed=0
+failed=0
+
+step () {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  if "$@" > "$log/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    printf 'PASS  %-22s %5d s\n' "$name" $(( $(date +%s) - start ))
+  else
+    failed=$((failed + 1))
+    printf 'FAIL  %-22s %5d s  (%s)\n' "$name" $(( $(date +%s) - start )) "$log/$name.log"
+    tail -15 "$log/$name.log" | sed 's/^/      /'
+  fi
+}
+
+
+# function: lock, design descriptions, bench and mutants
+step lock signoff lock
+step top-function signoff run signoff/pme_top.toml --only lock,design,bench,mutants --out "$log/top-function"
+step pod-design signoff run signoff/pme_pod.toml --only lock,design --out "$log/pod-design"
+
+# synthesis and placement of both levels
+step synth make -f flow/synth.mk tech synth-pod synth-top cells PME_THREADS=$threads
+step pod-layout make -f flow/layout.mk pod-layout THREADS=$threads
+step top-layout make -f flow/layout.mk top-layout THREADS=$threads
+
+# gates on the placed levels, each also seen to fail on a bad input
+step check-placed make -f flow/layout.mk check-placed check-placed-test THREADS=$threads
+step check-floorplan make -f flow/layout.mk check-floorplan check-floorplan-test THREADS=$threads
+
+# constraints and taps before routing
+step pod-early signoff run signoff/pme_pod.toml --early build/pme_pod/9_detail_place.def --out "$log/pod-early"
+step top-early signoff run signoff/pme_top.toml --early build/pme_top/9_detail_place.def --out "$log/top-early"
+
+# the placed partition's netlist against the RTL
+step eqcheck-pod make -f tools/eqcheck.mk eqcheck-pod EQCHECK_THREADS=$threads
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
