@@ -49,3 +49,8 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition's test ports follow the plan's port list; its reset comes synchronised from the top, where the scan-mode bypass is, so nothing inside reads scan_mode"
