@@ -77,7 +77,8 @@
    "+test=backpressure",
    "+test=resets",
    "+test=apb",
-   "+test=window"
+   "+test=window",
+   "+test=tracker"
   ]
  },
  "spec": "doc/specification.rst",

@@ -61,7 +61,13 @@
   "seconds": 40,
   "instance": "dut.u_pod0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=midswap",
+   "+test=backpressure",
+   "+test=resets",
+   "+test=apb",
+   "+test=window",
+   "+test=tracker"
   ]
  },
  "spec": "doc/specification.rst",

@@ -146,6 +146,7 @@ module pme_tb;
   int background_load;
   int background_fast_low;
   int background_write_percent;
+  int background_slow_percent;
   longint burst_done_cycle;
   bit reserved_page[int];
 
@@ -262,7 +263,7 @@ module pme_tb;
     pod = $urandom_range(0, PODS - 1);
     write = ($urandom_range(0, 99) < background_write_percent);
     for (int attempt = 0; attempt < 8; attempt++) begin
-      if ($urandom_range(0, 99) < 75) begin
+      if ($urandom_range(0, 99) >= background_slow_percent) begin
         location = $urandom_range(background_fast_low, FAST_SLOTS - 1);
       end else begin
         location = $urandom_range(FAST_SLOTS, PAGES_PER_POD - 1);
@@ -825,6 +826,7 @@ module pme_tb;
     background_load = 0;
     background_fast_low = 256;
     background_write_percent = 30;
+    background_slow_percent = 25;
     burst_done_cycle = 0;
     swap_read_latency = 20;
     hbm_last_due = 0;
@@ -872,7 +874,7 @@ module pme_tb;
     #(200.0);
     rst_n = 1'b1;
     presetn = 1'b1;
-    if (test_name != "resets" && test_name != "apb") begin
+    if (test_name != "resets" && test_name != "apb" && test_name != "tracker") begin
       repeat (6) @(posedge pclk);
     end
 
@@ -883,7 +885,8 @@ module pme_tb;
       "resets": test_resets();
       "apb": test_apb();
       "window": test_window();
-      default: board.fail($sformatf("unknown run %s; the runs are workload, midswap, backpressure, resets, apb and window",
+      "tracker": test_tracker();
+      default: board.fail($sformatf("unknown run %s; the runs are workload, midswap, backpressure, resets, apb, window and tracker",
                                     test_name));
     endcase
 

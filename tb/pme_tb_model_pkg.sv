@@ -58,6 +58,26 @@ package pme_tb_model_pkg;
       end
     endfunction
 
+    // count of a page, 0 when no counter holds it
+    function int count_of(int page);
+      for (int index = 0; index < counters; index++) begin
+        if (counts[index] > 0 && tags[index] == page) begin
+          return counts[index];
+        end
+      end
+      return 0;
+    endfunction
+
+    // counter that holds a page, -1 when none
+    function int index_of(int page);
+      for (int index = 0; index < counters; index++) begin
+        if (counts[index] > 0 && tags[index] == page) begin
+          return index;
+        end
+      end
+      return -1;
+    endfunction
+
     // each group of eight nominates its highest count at or above the threshold
     function void epoch_end(int threshold, ref int nominations[$]);
       for (int group = 0; group < counters / TRACKER_GROUP; group++) begin

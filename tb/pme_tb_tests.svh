@@ -88,11 +88,203 @@
   endtask
 
   // ------------------------------------------------------------------
+  // Tracker epochs with an exact cut-off. The epoch timer is kept stopped
+  // (EPOCH_CYCLES = 0) and started for one pulse with no lookup in flight, so
+  // every slow lookup before it is presented to the tracker well before cycle T.
+
+  localparam int NOMINATION_QUEUE = TRACKER_COUNTERS / TRACKER_GROUP;
+  localparam int TRACKER_PULSE_CYCLES = 160;
+
+  int queue_fill[PODS];
+  int dropped_nominations[PODS];
+  int epoch_plans[PODS][$];
+
+  // The model's nominations of one pod at an epoch end. With the sequencer busy the
+  // queue keeps them, up to 14, and drops the rest; a page that is fast, or will be by
+  // the time the sequencer reaches it (queued, or the page being promoted), is skipped.
+  function automatic void predict_exact(int pod, bit busy, inout int skips[PODS]);
+    int nominations[$];
+    if (!board.enable) begin
+      board.tracker[pod].clear();
+      return;
+    end
+    board.tracker[pod].epoch_end(board.threshold, nominations);
+    if (!busy) begin
+      queue_fill[pod] = 0;
+    end
+    foreach (nominations[index]) begin
+      bit pending;
+      int page;
+      page = nominations[index];
+      if (busy && queue_fill[pod] >= NOMINATION_QUEUE) begin
+        dropped_nominations[pod]++;
+        continue;
+      end
+      if (busy) begin
+        queue_fill[pod]++;
+      end
+      pending = 0;
+      foreach (board.expected_promotions[pod][other]) begin
+        if (board.expected_promotions[pod][other] == page) begin
+          pending = 1;
+        end
+      end
+      if (board.pair[pod] != null && board.pair[pod].ls_known && board.pair[pod].s == page) begin
+        pending = 1;
+      end
+      if (board.remap[pod][page] < FAST_SLOTS || pending) begin
+        skips[pod]++;
+      end else begin
+        board.expected_promotions[pod].push_back(page);
+      end
+    end
+  endfunction
+
+  // one epoch end; busy: every pod's sequencer is in a swap and takes no nomination
+  task automatic epoch_pulse(inout int skips[PODS], input bit busy);
+    longint first_start;
+    longint second_done;
+    drain();
+    wait_cycles(4);
+    for (int pod = 0; pod < PODS; pod++) begin
+      predict_exact(pod, busy, skips);
+    end
+    first_start = cycle;
+    register_write(REG_EPOCH_CYCLES, TRACKER_PULSE_CYCLES);
+    wait_cycles(TRACKER_PULSE_CYCLES + 8);
+    register_write(REG_EPOCH_CYCLES, 32'h0);
+    second_done = cycle;
+    if (second_done >= first_start + 2 * TRACKER_PULSE_CYCLES) begin
+      board.fail("epoch pulse: the timer was not stopped before a second pulse could come");
+    end
+    wait_cycles(24);
+    if (busy) begin
+      for (int pod = 0; pod < PODS; pod++) begin
+        if (board.pair[pod] == null) begin
+          board.fail($sformatf("pod %0d finished its swap before the epoch's nominations were queued", pod));
+        end
+      end
+    end
+  endtask
+
+  // Slow pages that fill counters in order; none of them is swapped in these runs.
+  function automatic int filler_page(int index);
+    return 1300 + 7 * index;
+  endfunction
+
+  // The accesses of one pod in an epoch that starts with clear counters: fillers take
+  // the counters below `target` in order, the page under test takes counter `target`
+  // and a second page counter target + 1, fillers take the rest up to `fill_to`, then
+  // both pages are accessed up to their counts and `extra` new pages follow.
+  function automatic void plan_epoch(int pod, int target, int page, int page_count, int second_page, int second_count,
+                                     int fill_to, int extra);
+    int filler;
+    int first_left;
+    int second_left;
+    filler = 0;
+    for (int counter = 0; counter < fill_to; counter++) begin
+      if (counter == target) begin
+        epoch_plans[pod].push_back(page);
+      end else if (counter == target + 1 && second_page >= 0) begin
+        epoch_plans[pod].push_back(second_page);
+      end else begin
+        epoch_plans[pod].push_back(filler_page(filler));
+        filler++;
+      end
+    end
+    first_left = page_count - 1;
+    second_left = (second_page >= 0) ? second_count - 1 : 0;
+    while (first_left > 0 || second_left > 0) begin
+      if (first_left > 0) begin
+        epoch_plans[pod].push_back(page);
+        first_left--;
+      end
+      if (second_left > 0) begin
+        epoch_plans[pod].push_back(second_page);
+        second_left--;
+      end
+    end
+    for (int index = 0; index < extra; index++) begin
+      epoch_plans[pod].push_back(2500 + index);
+    end
+  endfunction
+
+  // Sends the plans of all pods interleaved. The page being promoted is read in the
+  // last chunk, which is closed only at the end of its swap, so it resolves slow.
+  task automatic send_plans();
+    int sent;
+    bit left;
+    sent = 0;
+    do begin
+      left = 0;
+      for (int pod = 0; pod < PODS; pod++) begin
+        if (epoch_plans[pod].size() > 0) begin
+          int page;
+          int line;
+          page = epoch_plans[pod].pop_front();
+          line = (board.pair[pod] != null && page == board.pair[pod].s) ? LINES_PER_PAGE - 64 + $urandom_range(0, 63) :
+                 $urandom_range(0, LINES_PER_PAGE - 1);
+          page_push(pod, page, line, (sent % 7) == 3);
+          sent++;
+          left = 1;
+        end
+      end
+    end while (left);
+    drain();
+  endtask
+
+  // Lookups of S, F and a page that shares a word with each, in every region of the
+  // mid-swap rule. Pod 0 keeps the reference bit of its fast slot 0 clear.
+  task automatic region_lookups(int pod);
+    int committed;
+    int s;
+    int f;
+    if (board.pair[pod] == null || !board.pair[pod].ls_known || !board.pair[pod].lf_known) begin
+      return;
+    end
+    committed = board.pair[pod].committed;
+    s = board.pair[pod].s;
+    f = board.pair[pod].f;
+    if (committed > 64) begin
+      page_push(pod, f, committed / 2, 1'b0);
+      page_push(pod, (f + FAST_SLOTS) % PAGES_PER_POD, committed / 3, 1'b1);
+      page_push(pod, (s + FAST_SLOTS) % PAGES_PER_POD, committed / 2, 1'b0);
+      if (pod != 0) begin
+        page_push(pod, s, committed / 2, 1'b1);
+        page_push(pod, s, committed - 1 - $urandom_range(0, 20), 1'b0);
+      end
+    end
+    page_push(pod, s, LINES_PER_PAGE - 1 - $urandom_range(0, 30), 1'b1);
+    if (pod != 0) begin
+      page_push(pod, s, committed + $urandom_range(0, 40), 1'b0);
+      page_push(pod, f, committed + $urandom_range(0, 40), 1'b1);
+      page_push(pod, f, LINES_PER_PAGE - 1 - $urandom_range(0, 30), 1'b0);
+    end
+  endtask
+
+  // Back-to-back lookups of one pod in both remap SRAMs while its table commit and
+  // the page checks after it use them; a lookup let through then reads a wrong word.
+  task automatic commit_flood(int pod, int count);
+    for (int index = 0; index < count; index++) begin
+      int page;
+      do begin
+        page = FAST_SLOTS * $urandom_range(0, FIELDS - 1) + 256 * (index % 2) + $urandom_range(0, 255);
+      end while (pod == 0 && (board.remap[pod][page] == 0 || page == 0 || page == 4096));
+      page_push(pod, page, $urandom_range(0, LINES_PER_PAGE - 1), (index % 5) == 2);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Sustained traffic. The lookup rate and latency first; then all four pods
   // swapping at once, three of them on pairs whose table commits share a word,
-  // share an SRAM, or use both SRAMs; lookups of every page in the written
-  // words; and a second victim choice at a committed slot, in a swap alone at
-  // the longest swap-read latency, which gives the copy rate.
+  // share an SRAM, or use both SRAMs. While they swap, tracker epochs with every
+  // counter taken, decrements, saturation, ties and thresholds at 0, 1 and above
+  // the counts fill each pod's nomination queue with exactly predicted
+  // nominations; lookups of both pages in every region of the mid-swap rule, and
+  // back-to-back lookups while each table commit holds the remap SRAMs. Then
+  // lookups of every page in the written words, and a second victim choice at a
+  // committed slot, in a swap alone at the longest swap-read latency, which gives
+  // the copy rate.
   task automatic test_workload();
     int skips[PODS];
     int pods[$];
@@ -100,7 +292,8 @@
     int count;
     longint first;
     int swaps_before;
-    int budget[PODS];
+    int victims[PODS];
+    int goals[PODS];
 
     for (int pod = 0; pod < PODS; pod++) begin
       skips[pod] = 0;
@@ -151,48 +344,159 @@
       $display("FIGURE lookup_latency_cycles %0d", board.latency_max);
     end
 
-    // swaps with background traffic that keeps off the clock hand's path
+    // Swaps with background traffic that keeps off the clock hand's path and off
+    // slow pages, so that the tracker sees only the accesses below. The epoch timer
+    // is stopped and pulsed once per tracker epoch.
+    register_write(REG_EPOCH_CYCLES, 32'h0);
+    wait_cycles(8);
+    for (int pod = 0; pod < PODS; pod++) begin
+      board.tracker[pod].clear();
+      queue_fill[pod] = 0;
+      dropped_nominations[pod] = 0;
+    end
     register_write(REG_CTRL, 32'h1);
     background_fast_low = 256;
     background_write_percent = 30;
-    background_load = 50;
-
-    // All four pods at once. The first victim of each pod is fast slot 0, so
-    // F = 0 in word 0 of SRAM 0. Pod 0: S = 4096 shares word 0 with F in both
-    // tables (fields 8 and 0). Pod 2: S = 612 is in word 100 of the same SRAM.
-    // Pod 3: S = 773 is in word 261, in the other SRAM. Two fast pages of each pod
-    // are made far hotter than S in the same epoch; the tracker must ignore them.
+    background_slow_percent = 0;
     background_load = 40;
-    pods = {0, 1, 2, 3};
-    pages = {4096, fresh_slow_page(1, 2222), 612, 773};
-    heat_pages(pods, pages, skips, 1'b1);
 
-    // A few accesses to both pages of each pair mid-swap, after the epoch of the
-    // burst, fewer than the threshold so that nothing is nominated again. Pod 0
-    // gets none, to keep the reference bit of its fast slot 0 clear.
+    // All four pods at once. The first victim of pod 0 is fast slot 0, so F = 0
+    // in word 0 of SRAM 0, and S = 4096 shares word 0 with F in both tables (fields
+    // 8 and 0). Pod 2: S = 612 is in word 100 of the same SRAM as F = 201. Pod 3:
+    // S = 773 is in word 261, in the other SRAM. Two fast pages of each pod
+    // are made far hotter than S in the same epoch; the tracker must ignore them.
+    // Pods 1, 2 and 3 first set the reference bits of fast slots 0 to 99, 200 and
+    // 150, so that their hands clear those and take slots 100, 201 and 151 (both F
+    // still in SRAM 0).
+    pods = {0, 1, 2, 3};
+    pages = {4096, 2238, 612, 773};
+    victims = '{0, 100, 201, 151};
+    for (int pod = 1; pod < PODS; pod++) begin
+      for (int slot = 0; slot < victims[pod]; slot++) begin
+        page_push(pod, board.inverted[pod][slot], $urandom_range(0, LINES_PER_PAGE - 1), 1'b0);
+      end
+    end
+    foreach (pods[index]) begin
+      reserved_page[page_key(pods[index], pages[index])] = 1;
+      for (int access = 0; access < 3 * board.threshold; access++) begin
+        page_push(pods[index], board.inverted[pods[index]][FAST_SLOTS - 2], $urandom_range(0, 4095), 1'b0);
+        page_push(pods[index], board.inverted[pods[index]][FAST_SLOTS - 3], $urandom_range(0, 4095), 1'b1);
+      end
+      for (int access = 0; access < board.threshold; access++) begin
+        page_push(pods[index], pages[index], $urandom_range(0, LINES_PER_PAGE - 1), access % 3 == 1);
+      end
+    end
+    epoch_pulse(skips, 1'b0);
     for (int pod = 0; pod < PODS; pod++) begin
-      budget[pod] = (pod == 0) ? 2 * (board.threshold - 1) : 0;
+      wait_pair_started(pod, 4000);
     end
     swaps_before = 0;
-    for (int waited = 0; waited < 200000 && board.total_swaps < swaps_before + 4; waited++) begin
-      @(posedge clk);
-      if (fabric_queue.size() < 2 && $urandom_range(0, 99) < 5) begin
-        int pod;
-        pod = $urandom_range(0, PODS - 1);
-        if (board.pair[pod] != null && board.pair[pod].ls_known && board.pair[pod].lf_known &&
-            cycle > burst_done_cycle + board.epoch_cycles + 16 && budget[pod] < 2 * (board.threshold - 1)) begin
-          int line;
-          line = board.pair[pod].read_front() + (budget[pod] % 4 < 2 ? $urandom_range(0, 40) - 8 :
-                                                  $urandom_range(200, 1500));
-          if (line < 0) begin
-            line = 0;
+
+    // Tracker epochs while every sequencer is busy with its swap. In each, the page
+    // being promoted is placed in a chosen counter by the order of first accesses and
+    // is the only page at the threshold, so it is nominated and later skipped.
+    // 1: every counter taken, the page at 256 in counter 5, 27, 22 or 28, then a new
+    //    page with no counter free decrements every count (256 to 255 borrows
+    //    through eight bits) and frees the fillers; threshold 255.
+    begin
+      int targets[PODS];
+      int expected;
+      targets = '{5, 27, 22, 28};
+      for (int pod = 0; pod < PODS; pod++) begin
+        plan_epoch(pod, targets[pod], pages[pod], 256, -1, 0, TRACKER_COUNTERS, 1);
+      end
+      send_plans();
+      expected = board.tracker[0].count_of(pages[0]);
+      for (int pod = 0; pod < PODS; pod++) begin
+        if (board.tracker[pod].count_of(pages[pod]) != 255 || board.tracker[pod].index_of(pages[pod]) != targets[pod]) begin
+          board.fail($sformatf("tracker model of pod %0d: page %0d in counter %0d with count %0d, planned 255 in counter %0d",
+                               pod, pages[pod], board.tracker[pod].index_of(pages[pod]),
+                               board.tracker[pod].count_of(pages[pod]), targets[pod]));
+        end
+      end
+      register_write(REG_PROMOTE_THRESHOLD, 32'(expected));
+      epoch_pulse(skips, 1'b1);
+    end
+
+    // 2: pod 1 alone, its page and page 3001 in counters 35 and 36 both past 1,023
+    //    accesses: both saturate, and the tie goes to the lower counter.
+    begin
+      plan_epoch(1, 35, pages[1], 1030, 3001, 1040, 37, 0);
+      send_plans();
+      register_write(REG_PROMOTE_THRESHOLD, 32'd1023);
+      epoch_pulse(skips, 1'b1);
+    end
+
+    // 3: every counter taken, the page and a second page with equal counts in
+    //    counters 110/111, 104/105, 90/91 and 93/94, past group 7; threshold 3.
+    begin
+      int targets[PODS];
+      targets = '{110, 104, 90, 93};
+      for (int pod = 0; pod < PODS; pod++) begin
+        plan_epoch(pod, targets[pod], pages[pod], 3, 3100 + pod, 3, TRACKER_COUNTERS, 0);
+      end
+      send_plans();
+      register_write(REG_PROMOTE_THRESHOLD, 32'd3);
+      epoch_pulse(skips, 1'b1);
+    end
+
+    // 4: threshold above every count, then 0 (taken as 1), then 1 in epochs with
+    //    one or two accesses of the page, until pods 1 to 3 have 13 nominations
+    //    queued (the 14th push since reset writes the last queue entry) and pod 0
+    //    has 14 and drops one. A queue that never drops keeps every difference in
+    //    the number of nominations visible in the skip count.
+    goals = '{NOMINATION_QUEUE + 1, NOMINATION_QUEUE - 1, NOMINATION_QUEUE - 1, NOMINATION_QUEUE - 1};
+    for (int epoch = 0; epoch < 20; epoch++) begin
+      bit left;
+      left = 0;
+      for (int pod = 0; pod < PODS; pod++) begin
+        if (epoch == 0 || queue_fill[pod] + dropped_nominations[pod] < goals[pod]) begin
+          plan_epoch(pod, 0, pages[pod], (epoch == 0) ? 2 : 1, -1, 0, 1, 0);
+          left = 1;
+        end
+      end
+      if (!left) begin
+        break;
+      end
+      send_plans();
+      if (epoch < 3) begin
+        register_write(REG_PROMOTE_THRESHOLD, (epoch == 0) ? 32'd3 : (epoch == 1) ? 32'd0 : 32'd1);
+      end
+      epoch_pulse(skips, 1'b1);
+    end
+    for (int pod = 0; pod < PODS; pod++) begin
+      if (queue_fill[pod] + dropped_nominations[pod] != goals[pod] ||
+          dropped_nominations[pod] != ((pod == 0) ? 1 : 0)) begin
+        board.fail($sformatf("tracker plan: pod %0d queue holds %0d with %0d dropped, the plan needs %0d", pod,
+                             queue_fill[pod], dropped_nominations[pod], goals[pod]));
+      end
+    end
+
+    // Lookups of both pages of each pair and their word neighbours in every region
+    // of the mid-swap rule, twice; then back-to-back lookups of each pod in both
+    // remap SRAMs from just before its last line commits.
+    for (int round = 0; round < 2; round++) begin
+      for (int waited = 0; waited < 20000 && board.pair[3] != null && board.pair[3].committed < 2000 + 1000 * round;
+           waited++) begin
+        @(posedge clk);
+      end
+      for (int pod = 0; pod < PODS; pod++) begin
+        region_lookups(pod);
+      end
+    end
+    begin
+      bit flooded[PODS];
+      for (int pod = 0; pod < PODS; pod++) begin
+        flooded[pod] = 0;
+      end
+      for (int waited = 0; waited < 200000 && board.total_swaps < swaps_before + 4; waited++) begin
+        @(posedge clk);
+        for (int pod = 0; pod < PODS; pod++) begin
+          if (!flooded[pod] && board.pair[pod] != null && board.pair[pod].committed >= LINES_PER_PAGE - 12) begin
+            background_load = 0;
+            commit_flood(pod, 48);
+            flooded[pod] = 1;
           end
-          if (line >= LINES_PER_PAGE) begin
-            line = LINES_PER_PAGE - 1;
-          end
-          page_push(pod, (budget[pod] % 2 == 0) ? board.pair[pod].s : board.pair[pod].f, line,
-                    $urandom_range(0, 1));
-          budget[pod]++;
         end
       end
     end
@@ -201,17 +505,20 @@
     end
     background_load = 0;
     drain();
+    wait_cycles(200);
     for (int index = 0; index < board.done_pod.size(); index++) begin
-      if (board.done_pod[index] != 1 && board.done_f[index] != 0) begin
-        board.fail($sformatf("pod %0d swapped with page %0d, not page 0, so its table-commit case was not run",
-                             board.done_pod[index], board.done_f[index]));
+      if (board.done_f[index] != victims[board.done_pod[index]]) begin
+        board.fail($sformatf("pod %0d swapped with page %0d, not page %0d, so its table-commit case was not run",
+                             board.done_pod[index], board.done_f[index], victims[board.done_pod[index]]));
       end
     end
 
     // With tracking off, since these reads would make the demoted pages hot:
     // every page in the words that the three commits wrote, and lines of every
-    // swapped page through the fabric. Fast slot 0 of pod 0 is left alone.
+    // swapped page through the fabric. Fast slot 0 of pod 0 is left alone. An
+    // epoch end with tracking off clears the counts of the lookups above.
     register_write(REG_CTRL, 32'h0);
+    epoch_pulse(skips, 1'b0);
     for (int index = 0; index < board.done_pod.size(); index++) begin
       int pod;
       int words[$];
@@ -234,16 +541,20 @@
 
     // Pod 0 again, alone, at the longest swap-read latency. Reference bits on
     // fast slots 1 to 511 send the hand round to slot 0, so the victim page is
-    // read from the inverted entry that the commit wrote (4096). S = 512 shares
-    // word 0 with it in both tables.
+    // read from the inverted entry that the commit wrote (4096). S = 1124 is in
+    // word 100 and F = 4096 in word 0 of both tables, so each table commit writes
+    // two words of one SRAM.
     register_write(REG_CTRL, 32'h1);
     for (int slot = 1; slot < FAST_SLOTS; slot++) begin
       page_push(0, board.inverted[0][slot], $urandom_range(0, LINES_PER_PAGE - 1), 1'b0);
     end
     drain();
-    pods = {0};
-    pages = {512};
-    heat_pages(pods, pages, skips);
+    register_write(REG_PROMOTE_THRESHOLD, 32'd8);
+    reserved_page[page_key(0, 1124)] = 1;
+    for (int access = 0; access < 8; access++) begin
+      page_push(0, 1124, $urandom_range(0, LINES_PER_PAGE - 1), access % 3 == 1);
+    end
+    epoch_pulse(skips, 1'b0);
     wait_swaps(swaps_before + 5, 40000);
     drain();
     if (board.done_f[board.done_f.size() - 1] != 4096) begin
@@ -252,7 +563,7 @@
     register_write(REG_CTRL, 32'h0);
     begin
       int words[$];
-      words = {0};
+      words = {0, 1124 % FAST_SLOTS};
       affected_lookups(0, words, -1);
     end
     drain();
@@ -614,6 +925,15 @@
     check_first_request_taken();
     wait_initialised();
 
+    // A run from a random start state differs from the others only up to the first
+    // reset, so it stops here; the cycle-by-cycle resets below are deterministic.
+    if ($test$plusargs("start_only")) begin
+      background_load = 0;
+      drain();
+      wait_quiet(200, 100000);
+      return;
+    end
+
     // Core reset, then both, in each core cycle of an APB read crossing to the
     // core and back: every cycle while the request crosses, every sixth while the
     // acknowledge crosses on the slower clock. The bench keeps the register reset
@@ -871,4 +1191,78 @@
     wait_cycles(20);
     register_check(REG_OOW_COUNT, 32'h1, 32'hffff_ffff, "OOW_COUNT after one request");
     register_check(REG_OOW_ADDR_LO, 32'h2000_1000, 32'hffff_ffff, "OOW_ADDR_LO after the reset");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tracker state after resets. Tracking is switched on before the first epoch end
+  // after power-on, and again after a core reset that falls on full counters, so the
+  // counts, tags, free-counter pointer and queue must all start clean. In each case
+  // every count stays below the threshold, no page is nominated and no swap starts.
+  task automatic tracker_epoch_without_nomination(inout int skips[PODS], input string when);
+    for (int pod = 0; pod < PODS; pod++) begin
+      // more pages than counters: every counter taken, then decrements
+      plan_epoch(pod, 0, filler_page(120), 2, -1, 0, TRACKER_COUNTERS, 9);
+    end
+    send_plans();
+    register_write(REG_PROMOTE_THRESHOLD, 32'd3);
+    epoch_pulse(skips, 1'b0);
+    wait_cycles(200);
+    for (int pod = 0; pod < PODS; pod++) begin
+      if (board.pair[pod] != null || board.expected_promotions[pod].size() != 0) begin
+        board.fail($sformatf("pod %0d: a swap starts %s although no count reached the threshold", pod, when));
+      end
+    end
+    check_pod_stats(1'b1, skips);
+  endtask
+
+  task automatic test_tracker();
+    int skips[PODS];
+    for (int pod = 0; pod < PODS; pod++) begin
+      skips[pod] = 0;
+    end
+    board.exact_promotions = 1;
+    board.exact_victims = 1;
+
+    // power-on: no epoch end before tracking starts
+    wait_initialised();
+    register_write(REG_PROMOTE_THRESHOLD, 32'd3);
+    register_write(REG_CTRL, 32'h1);
+    tracker_epoch_without_nomination(skips, "after power-on");
+
+    // Every counter taken and the last group at 5, so that no counter is free and
+    // the pointer names none; then a core reset in traffic.
+    for (int pod = 0; pod < PODS; pod++) begin
+      plan_epoch(pod, TRACKER_COUNTERS - 8, filler_page(130), 5, -1, 0, TRACKER_COUNTERS, 0);
+      for (int counter = TRACKER_COUNTERS - 7; counter < TRACKER_COUNTERS; counter++) begin
+        for (int access = 0; access < 4; access++) begin
+          epoch_plans[pod].push_back(filler_page(counter - 1));
+        end
+      end
+    end
+    send_plans();
+    // fast pages, which leave the counters and the pointer as they are
+    for (int index = 0; index < 60; index++) begin
+      page_push($urandom_range(0, PODS - 1), $urandom_range(0, FAST_SLOTS - 1), $urandom_range(0, LINES_PER_PAGE - 1),
+                $urandom_range(0, 1));
+    end
+    wait_cycles(20);
+    #(0.27);
+    pulse_reset(1'b1, 1'b0, minimum_reset(), 1, 700);
+
+    // a second core reset from the cycle in which the fabric port takes its first
+    // request after the initialisation
+    while (first_accept_after_release < 0 && cycle - core_release_cycle < 2000) begin
+      @(posedge clk);
+    end
+    if (first_accept_after_release < 0) begin
+      board.fail("the request offered after the core reset is never accepted");
+    end
+    #(0.19);
+    pulse_reset(1'b1, 1'b0, minimum_reset(), 2, 900);
+    check_first_request_taken();
+    wait_initialised();
+    register_write(REG_CTRL, 32'h1);
+    tracker_epoch_without_nomination(skips, "after core resets on full counters");
+    check_idle_status();
+    check_clean_counters();
   endtask

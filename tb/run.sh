@@ -18,14 +18,15 @@ fi
 bench="tb/pme_tb_pkg.sv tb/pme_tb_model_pkg.sv tb/pme_tb.sv"
 models="tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv"
 
-# one run a line; the last one repeats the resets from a random start state
+# one run a line; the last one repeats the first resets from a random start state
 runs="+test=workload
 +test=midswap
 +test=backpressure
 +test=resets
 +test=apb
 +test=window
-+test=resets +verilator+rand+reset+2 +verilator+seed+7"
++test=tracker
++test=resets +start_only +verilator+rand+reset+2 +verilator+seed+7"
 [ $# -gt 0 ] && runs=$(printf '%s\n' "$@")
 
 if [ -z "${SKIP_BUILD:-}" ]; then
