@@ -63,3 +63,12 @@ set_output_delay {*}$core -min 0 $outputs
 # budget of 500 ps of their own, so the pod keeps 281 ps for the last flop of each chain.
 set_output_delay {*}$core -max 800 $test_outputs
 set_output_delay {*}$core -min 0 $test_outputs
+
+# The flow leaves scan_en free (see above), which would time it at one clk period. It is
+# static in functional operation and changes only between shift and capture, with the
+# 100 MHz shift clock, so the flow bounds its paths by half a shift period instead; the
+# hold checks stay.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  # scan_en: static in functional operation, switched at the shift clock's rate
+  set_max_delay 5000 -from [get_ports scan_en]
+}

@@ -93,6 +93,18 @@ set_input_delay {*}$bus -min 0 $test_pclk_inputs
 set_output_delay {*}$bus -max 500 $test_pclk_outputs
 set_output_delay {*}$bus -min 0 $test_pclk_outputs
 
+# The flow leaves scan_en free (see above), which would time it at one clk period. It is
+# static in functional operation and changes only between shift and capture, with the
+# 100 MHz shift clock, so the flow bounds its paths by half a shift period instead; the
+# hold checks stay.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  # scan_en: static in functional operation, switched at the shift clock's rate
+  set_max_delay 5000 -from [get_ports scan_en]
+  # scan_mode: set once before a test and held through it; one shift period bounds its
+  # paths through the reset bypass, the output delays included
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_mode]
+}
+
 # rst_n asserts asynchronously into its reset synchroniser and has no input delay. The
 # bound of half a clk period keeps the assertion at both synchroniser stages and at the
 # scan bypass within one cycle.
@@ -103,6 +115,18 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 555 -from [get_ports presetn]
 # presetn is asynchronous, so no hold check applies to it
 set_false_path -hold -from [get_ports presetn]
+
+# A reset assertion closes the handshake outputs at once, through the reset
+# synchronisers' asynchronous stage and bypass, with no clock edge. Each output must
+# then settle within one period of its interface's clock, as a registered output does,
+# so these paths are bounded by that period less the setup uncertainty, counted with
+# the output delay of the interface.
+set core_handshake_outputs [get_ports {fab_req_ready hbm_req_valid hbm_srd_valid hbm_swr_valid
+  lp_req_valid lp_srd_valid lp_swr_valid}]
+# rst_n to the clk handshake outputs: one clk period less uncertainty, output delay included
+set_max_delay -ignore_clock_latency 1080 -from [get_ports rst_n] -to $core_handshake_outputs
+# presetn to PREADY: one pclk period less uncertainty, output delay included
+set_max_delay -ignore_clock_latency 9970 -from [get_ports presetn] -to [get_ports apb_pready]
 
 # clk and pclk are asynchronous. Each crossing is a toggle synchroniser whose data stays
 # stable while the toggle crosses, so data and toggle must arrive within one clk period

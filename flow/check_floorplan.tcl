@@ -185,7 +185,12 @@ if {$design eq "pme_pod"} {
       [format "clk at %.2f um on the %s edge" [um $clock_x] [pin_edge [$block findBTerm clk]]]
   }
 } else {
-  # Pods by quadrant, with the orientation that turns their pins to the band's centre
+  # Pods by quadrant, with the orientation that turns their pins to the band's centre.
+  # Each pod may stand up to one track pitch off the core's corner, to put its pins on
+  # the top's tracks.
+  proc near {a b} {
+    return [expr {abs($a - $b) <= 0.1 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  }
   set die_centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
   set die_centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
   foreach {pattern orient column row} $::env(TOP_POD_PLACEMENT) {
@@ -195,8 +200,8 @@ if {$design eq "pme_pod"} {
       continue
     }
     set box [$pod getBBox]
-    set at_column [expr {$column eq "west" ? [$box xMin] == [$core xMin] : [$box xMax] == [$core xMax]}]
-    set at_row [expr {$row eq "south" ? [$box yMin] == [$core yMin] : [$box yMax] == [$core yMax]}]
+    set at_column [expr {$column eq "west" ? [near [$box xMin] [$core xMin]] : [near [$box xMax] [$core xMax]]}]
+    set at_row [expr {$row eq "south" ? [near [$box yMin] [$core yMin]] : [near [$box yMax] [$core yMax]]}]
     result "pod [$pod getName]" [expr {[$pod getOrient] eq $orient && $at_column && $at_row}] \
       "[$pod getOrient] at the core's $row $column corner"
   }
@@ -207,8 +212,8 @@ if {$design eq "pme_pod"} {
   set band_y1 [$core yMax]
   foreach pod $pods {
     set box [$pod getBBox]
-    if {[$box xMin] == [$core xMin]} { set west_edge [expr {max($west_edge, [$box xMax])}] } else { set east_edge [expr {min($east_edge, [$box xMin])}] }
-    if {[$box yMin] == [$core yMin]} { set band_y0 [expr {max($band_y0, [$box yMax])}] } else { set band_y1 [expr {min($band_y1, [$box yMin])}] }
+    if {[$box xCenter] < $die_centre_x} { set west_edge [expr {max($west_edge, [$box xMax])}] } else { set east_edge [expr {min($east_edge, [$box xMin])}] }
+    if {[$box yCenter] < $die_centre_y} { set band_y0 [expr {max($band_y0, [$box yMax])}] } else { set band_y1 [expr {min($band_y1, [$box yMin])}] }
   }
   set channel [um [expr {$east_edge - $west_edge}]]
   result channel_width [expr {$channel <= $target_channel && $::env(TOP_CHANNEL_WIDTH) <= $target_channel}] \

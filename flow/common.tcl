@@ -135,3 +135,87 @@ proc write_endpoint_slacks {file} {
   close $out
   puts "endpoint slacks: [llength $paths] in $file"
 }
+
+# Moves a placed macro by less than one track pitch so that its signal pins, in the
+# orientation it has, lie on the routing tracks of their layers. The router reaches a
+# pin only from a track, and a macro's pin offsets need not match this die's grid.
+proc align_pins_to_tracks {inst} {
+  set shift [dict create x 0 y 0]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set mpins [[$iterm getMTerm] getMPins]
+    if {![llength $mpins]} continue
+    set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+    if {[$layer getType] ne "ROUTING"} continue
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set axis y
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set tracks [[[block] findTrackGrid $layer] getGridY]
+    } else {
+      set axis x
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set tracks [[[block] findTrackGrid $layer] getGridX]
+    }
+    lappend pins [list $axis $centre $tracks]
+  }
+
+  # Shift of each axis from its first pin: to the nearer of the tracks on either side
+  # that keeps the macro in the core. Every pin is then checked against it.
+  set box [$inst getBBox]
+  set core [[block] getCoreArea]
+  set room [dict create \
+    x [list [expr {[$core xMin] - [$box xMin]}] [expr {[$core xMax] - [$box xMax]}]] \
+    y [list [expr {[$core yMin] - [$box yMin]}] [expr {[$core yMax] - [$box yMax]}]]]
+  foreach axis {x y} {
+    foreach pin $pins {
+      lassign $pin pin_axis centre tracks
+      if {$pin_axis ne $axis} continue
+      lassign [dict get $room $axis] least most
+      set index [lsearch -integer -sorted -bisect $tracks $centre]
+      set candidates {}
+      foreach track [lrange $tracks [expr {max($index, 0)}] [expr {$index + 1}]] {
+        set move [expr {$track - $centre}]
+        if {$move >= min($least, 0) && $move <= max($most, 0)} {
+          lappend candidates [list [expr {abs($move)}] $move]
+        }
+      }
+      if {![llength $candidates]} {
+        error "[$inst getName]: no track within reach of the core for its pins"
+      }
+      dict set shift $axis [lindex [lsort -integer -index 0 $candidates] 0 1]
+      break
+    }
+  }
+  set off 0
+  foreach pin $pins {
+    lassign $pin axis centre tracks
+    set moved [expr {$centre + [dict get $shift $axis]}]
+    if {[nearest_track $tracks $moved] != $moved} { incr off }
+  }
+  if {$off} {
+    error "[$inst getName]: $off pins stay off their tracks after any one shift"
+  }
+
+  lassign [$inst getLocation] x y
+  set x [expr {$x + [dict get $shift x]}]
+  set y [expr {$y + [dict get $shift y]}]
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] \
+    -orientation [$inst getOrient] -exact
+  $inst setPlacementStatus $status
+  puts [format "%s: %d pins on tracks after a shift of %d, %d nm" [$inst getName] [llength $pins] \
+    [expr {round(1000 * [microns [dict get $shift x]])}] [expr {round(1000 * [microns [dict get $shift y]])}]]
+}
+
+proc nearest_track {tracks coordinate} {
+  set index [lsearch -integer -sorted -bisect $tracks $coordinate]
+  set best [lindex $tracks [expr {max($index, 0)}]]
+  set next [lindex $tracks [expr {$index + 1}]]
+  if {$next ne "" && abs($next - $coordinate) < abs($best - $coordinate)} {
+    set best $next
+  }
+  return $best
+}

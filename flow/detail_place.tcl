@@ -8,6 +8,9 @@ open_stage 8_scan_stitch
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+# Every input port that switches drives one buffer, so the edge seen outside does not
+# depend on the logic behind the pin
+buffer_ports -inputs
 repair_design
 read_sdc $::env(SDC_FILE)
 repair_timing -setup -skip_pin_swap

@@ -16,20 +16,26 @@ estimate_parasitics -global_routing
 report_stage routed_globally [list overflow $overflow]
 write_endpoint_slacks $level_dir/11_global_route.before_repair.slack.tsv
 
-# Repair on global-route wires, then legalize and route again in full
+# Repair on global-route wires, then legalize and route again the nets that changed; the
+# others keep the routes found above. A full new route of the top gave back overflow that
+# the first route had cleared.
+global_route -start_incremental
 set_opt_config -area_per_period [route_setting area_per_period]
-repair_design
+if {[route_setting repair_design_on_routes]} {
+  repair_design
+}
 repair_timing -setup -skip_pin_swap -setup_margin [route_setting route_setup_margin]
 repair_hold [route_setting hold_margin]
 detailed_placement
 check_placement -verbose
 set overflow [run_global_route $level_dir/11_global_route.congestion.txt \
-  -congestion_report_file $level_dir/11_global_route.congestion.rpt -verbose -allow_congestion]
+  -end_incremental -congestion_report_file $level_dir/11_global_route.congestion.rpt -verbose -allow_congestion]
 
 # ASAP7 states no antenna rules, so this is expected to find nothing
 set antennas [check_antennas -report_file $level_dir/11_global_route.antenna.rpt]
 
 estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_arrivals $level_dir/11_global_route.clock.tsv
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

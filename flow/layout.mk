@@ -18,13 +18,28 @@ POD_DIR := $(LAYOUT_DIR)/pme_pod
 TOP_DIR := $(LAYOUT_DIR)/pme_top
 POD_ABSTRACT := $(POD_DIR)/pme_pod.lef $(POD_DIR)/pme_pod_slow.lib
 
+# The top is placed against the routed partition's views: always under the routing
+# makefile, which builds them, and here whenever they exist. Without them it takes the
+# early abstract of the partition's placement.
+POD_VIEW_DIR := $(POD_DIR)/views
+ifeq ($(TOP_ON_ROUTED_POD),)
+TOP_ON_ROUTED_POD := $(if $(wildcard $(POD_VIEW_DIR)/pme_pod_SS.lib),1,0)
+endif
+ifeq ($(TOP_ON_ROUTED_POD),1)
+POD_TOP_LEF := $(POD_VIEW_DIR)/pme_pod.lef
+POD_TOP_LIB := $(POD_VIEW_DIR)/pme_pod_SS.lib
+else
+POD_TOP_LEF := $(POD_DIR)/pme_pod.lef
+POD_TOP_LIB := $(POD_DIR)/pme_pod_slow.lib
+endif
+
 pme_pod_ENV := DESIGN=pme_pod NETLIST=$(POD_NETLIST) SDC_FILE=$(POD_SDC) LEVEL_DIR=$(POD_DIR) \
   BLOCK_LEFS= BLOCK_LIBS= ASYNC_INPUTS=
 pme_pod_INPUTS := $(POD_NETLIST) $(POD_SDC)
 pme_top_ENV := DESIGN=pme_top NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) LEVEL_DIR=$(TOP_DIR) \
-  BLOCK_LEFS="$(POD_DIR)/pme_pod.lef" BLOCK_LIBS="$(POD_DIR)/pme_pod_slow.lib" \
+  BLOCK_LEFS="$(POD_TOP_LEF)" BLOCK_LIBS="$(POD_TOP_LIB)" \
   ASYNC_INPUTS="rst_n presetn"
-pme_top_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(POD_ABSTRACT)
+pme_top_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(POD_TOP_LEF) $(POD_TOP_LIB)
 
 LAYOUT_ENV = FLOW_DIR=flow WIRE_RC_FILE=tech/wire_rc.tcl TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 COMMON_INPUTS := flow/common.tcl flow/plan_settings.tcl tech/wire_rc.tcl $(TECH_DIR)/tech.tcl
@@ -75,7 +90,7 @@ layout-report: $(POD_DIR)/9_detail_place.report $(TOP_DIR)/9_detail_place.report
 
 # Pictures of the placed levels
 $(LAYOUT_DIR)/%_placed.png: $(LAYOUT_DIR)/%/9_detail_place.odb flow/picture.tcl
-	env $(LAYOUT_ENV) DESIGN=$* LEVEL_DIR=$(LAYOUT_DIR)/$* BLOCK_LEFS="$(if $(filter pme_top,$*),$(POD_DIR)/pme_pod.lef)" \
+	env $(LAYOUT_ENV) DESIGN=$* LEVEL_DIR=$(LAYOUT_DIR)/$* BLOCK_LEFS="$(if $(filter pme_top,$*),$(POD_TOP_LEF))" \
 	  IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/$*/picture.log 2>&1
 
 pictures: $(LAYOUT_DIR)/pme_pod_placed.png $(LAYOUT_DIR)/pme_top_placed.png
@@ -84,7 +99,7 @@ pictures: $(LAYOUT_DIR)/pme_pod_placed.png $(LAYOUT_DIR)/pme_top_placed.png
 CHECK_FLOORPLAN = env $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
 check-floorplan: $(POD_DIR)/9_detail_place.odb $(TOP_DIR)/9_detail_place.odb
 	env DESIGN=pme_pod DEF_FILE=$(POD_DIR)/9_detail_place.def BLOCK_LEFS= $(CHECK_FLOORPLAN)
-	env DESIGN=pme_top DEF_FILE=$(TOP_DIR)/9_detail_place.def BLOCK_LEFS=$(POD_DIR)/pme_pod.lef $(CHECK_FLOORPLAN)
+	env DESIGN=pme_top DEF_FILE=$(TOP_DIR)/9_detail_place.def BLOCK_LEFS=$(POD_TOP_LEF) $(CHECK_FLOORPLAN)
 
 # The check must fail on a partition whose clock pin is moved to the north edge
 check-floorplan-test: $(POD_DIR)/9_detail_place.odb
@@ -113,3 +128,14 @@ check-placed-test: $(POD_DIR)/9_detail_place.odb flow/check_placed.tcl
 	  $(PNR) $(PNR_ARGS) flow/check_placed.tcl > $(POD_DIR)/check_placed_bad.log 2>&1
 	grep -q "MISS sdc: .*no_such_port" $(POD_DIR)/check_placed_bad.log
 	@echo "check-placed-test: the gate failed on the bad constraint, as it should"
+
+# Views of the placed partition in every corner, for the top's early sign-off in CI
+POD_PLACED_VIEWS := $(POD_DIR)/placed_views/pme_pod.lef $(foreach corner,SS TT FF,$(POD_DIR)/placed_views/pme_pod_$(corner).lib)
+$(POD_DIR)/placed_views/pme_pod_%.lib: $(POD_DIR)/9_detail_place.odb flow/views.tcl $(POD_SDC)
+	@mkdir -p $(POD_DIR)/placed_views
+	env $(LAYOUT_ENV) $(pme_pod_ENV) CORNER=$* VIEW_STAGE=9_detail_place VIEW_FOLDER=placed_views \
+	  $(PNR) $(PNR_ARGS) flow/views.tcl > $(POD_DIR)/placed_views/views_$*.log 2>&1 \
+	  || { tail -20 $(POD_DIR)/placed_views/views_$*.log; exit 1; }
+$(POD_DIR)/placed_views/pme_pod.lef: $(POD_DIR)/placed_views/pme_pod_SS.lib
+
+pod-placed-views: $(POD_PLACED_VIEWS)

@@ -40,6 +40,7 @@ set placements [list \
   [lindex $inverted 0] $inverted0_x MY]
 foreach {inst x orient} $placements {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  align_pins_to_tracks $inst
   $inst setPlacementStatus LOCKED
   set box [$inst getBBox]
   puts [format "%-40s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] $orient \

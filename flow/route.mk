@@ -3,18 +3,19 @@
 # content of its inputs changes: each keeps a hash of its scripts, settings, constraints,
 # views and previous database.
 
+TOP_ON_ROUTED_POD := 1
 ifeq ($(POD_STAGES),)
 include $(dir $(lastword $(MAKEFILE_LIST)))layout.mk
 endif
 
 KLAYOUT ?= klayout
 VIEW_CORNERS := SS TT FF
-POD_VIEW_DIR := $(POD_DIR)/views
 POD_VIEWS := $(POD_VIEW_DIR)/pme_pod.lef $(foreach corner,$(VIEW_CORNERS),$(POD_VIEW_DIR)/pme_pod_$(corner).lib)
 ROUTE_INPUTS := flow/common.tcl flow/route_common.tcl flow/route_settings.tcl flow/plan_settings.tcl \
   tech/wire_rc.tcl $(TECH_DIR)/tech.tcl
 
-# The top reads the routed partition's views, not the early abstract of its placement
+# The top reads the routed partition's views, not the early abstract of its placement,
+# from placement on (see the layout makefile)
 pme_pod_ROUTE_ENV := $(pme_pod_ENV) BLOCK_VIEWS=
 pme_pod_ROUTE_INPUTS := $(POD_SDC)
 pme_top_ROUTE_ENV := $(pme_top_ENV) BLOCK_LEFS=$(POD_VIEW_DIR)/pme_pod.lef BLOCK_VIEWS=$(POD_VIEW_DIR)/pme_pod
@@ -57,21 +58,24 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := fakeram.*
 
-# GDS rule: level, extra LEFs, partition GDS files
+# GDS rule: level, extra LEFs, partition GDS files. The routed DEF and the GDS streamed
+# from it go to final/, which sign-off reads.
 define gds_rule
-$(LAYOUT_DIR)/$(1)/$(1).gds: $(LAYOUT_DIR)/$(1)/12_route.odb flow/gds_merge.py $(3)
-	$(KLAYOUT) -zz -r flow/gds_merge.py -rd design=$(1) -rd def_file=$(LAYOUT_DIR)/$(1)/12_route.def \
+$(LAYOUT_DIR)/$(1)/final/$(1).gds: $(LAYOUT_DIR)/$(1)/12_route.odb flow/gds_merge.py $(3)
+	@mkdir -p $(LAYOUT_DIR)/$(1)/final
+	cp $(LAYOUT_DIR)/$(1)/12_route.def $(LAYOUT_DIR)/$(1)/final/$(1).def
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd design=$(1) -rd def_file=$(LAYOUT_DIR)/$(1)/final/$(1).def \
 	  -rd lef_files_arg="$(KIT_LEFS) $(2)" -rd gds_files_arg="$(KIT_GDS)" -rd block_gds="$(3)" \
 	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd out_file=$$@ > $(LAYOUT_DIR)/$(1)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1)/gds.log; exit 1; }
 endef
 $(eval $(call gds_rule,pme_pod,,))
-$(eval $(call gds_rule,pme_top,$(POD_VIEW_DIR)/pme_pod.lef,$(POD_DIR)/pme_pod.gds))
+$(eval $(call gds_rule,pme_top,$(abspath $(POD_VIEW_DIR)/pme_pod.lef),$(POD_DIR)/final/pme_pod.gds))
 
 pod-route: $(POD_DIR)/12_route.odb
 pod-views: $(POD_VIEWS)
-pod-gds: $(POD_DIR)/pme_pod.gds
+pod-gds: $(POD_DIR)/final/pme_pod.gds
 top-route: $(TOP_DIR)/12_route.odb
-top-gds: $(TOP_DIR)/pme_top.gds
+top-gds: $(TOP_DIR)/final/pme_top.gds
 route: pod-route pod-views top-route
 gds: pod-gds top-gds

@@ -36,9 +36,22 @@ dict set pme_route pme_top clock_trunk_layers M5-M7
 # 21% use (M3) with no overflow, so M2 and M3 keep room for pin access under the rows.
 # At the top the horizontal layers fill up in the band where the partitions' pins meet
 # it: with 0.5 on M2 and 0.2 on M4 the first route overflowed by 36,000 tracks (half on
-# M2), with 0.2 and 0.1 by 208, and with the values below by none.
+# M2), with 0.2 and 0.1 by 208, and with 0.1 and 0.05 by 0 to 77, at the staging
+# SRAMs' pin edges where the partitions' pin columns reach the band. Most of what was
+# left was on M2: with 0.05 there the same placement overflowed by 3 (1 on M2, 2 on M4),
+# and with M2 and M4 at 0 by 0 in the first route and 1 after repair. The next placement
+# of the same floorplan overflowed by 113, so the margin lies in the floorplan, not here.
 dict set pme_route pme_pod layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15}
-dict set pme_route pme_top layer_adjustments {M2 0.1 M3 0.1 M4 0.05 M5 0.05 M6 0 M7 0.05}
+dict set pme_route pme_top layer_adjustments {M2 0 M3 0.1 M4 0 M5 0.05 M6 0 M7 0.05}
+
+# Repair of slew, load and fanout on the global routes. The top's limits are met at
+# placement, where the same repair runs. On global routes the repair also buffers nets for
+# the coupling of their neighbours over and between the hardened blocks and SRAMs, which
+# no limit asks for: at the top that put 18,760 buffers on 15,326 nets of the band, and the
+# second global route then overflowed by 1,494 tracks. The stage reports what limits still
+# fail on the routes.
+dict set pme_route pme_pod repair_design_on_routes 1
+dict set pme_route pme_top repair_design_on_routes 0
 
 # Detailed route starts only from a global route whose functional setup slack at SS is
 # no worse than this (ps); the router gained 20 to 45 ps on other ASAP7 blocks

@@ -23,6 +23,7 @@ foreach {pattern orient column row} $::env(TOP_POD_PLACEMENT) {
   set x [expr {$column eq "west" ? $core_x0 : $core_x1 - [microns [$master getWidth]]}]
   set y [expr {$row eq "south" ? $core_y0 : $core_y1 - [microns [$master getHeight]]}]
   place_macro -macro_name [$pod getName] -location [list $x $y] -orientation $orient -exact
+  align_pins_to_tracks $pod
   $pod setPlacementStatus LOCKED
 }
 set pod_height [microns [[[lindex [macros pme_pod] 0] getMaster] getHeight]]
@@ -53,6 +54,8 @@ foreach {first second} $staging {
   set x [snap [expr {$x + $sram_width + $channel}] 0.054]
   place_macro -macro_name [$second getName] -location [list $x $y] -orientation R0 -exact
   set x [snap [expr {$x + $sram_width + $gap}] 0.054]
+  align_pins_to_tracks $first
+  align_pins_to_tracks $second
   $first setPlacementStatus LOCKED
   $second setPlacementStatus LOCKED
 }

@@ -6,11 +6,13 @@ source $::env(FLOW_DIR)/common.tcl
 open_stage 2_macros
 
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set centre_dbu_x [dbu [expr {($core_x0 + $core_x1) / 2.0}]]
+set centre_dbu_y [dbu [expr {($core_y0 + $core_y1) / 2.0}]]
 set west_pods {}
 set east_pods {}
 foreach pod [macros pme_pod] {
   set box [$pod getBBox]
-  if {[$box xMin] == [[[block] getCoreArea] xMin]} {
+  if {[$box xCenter] < $centre_dbu_x} {
     lappend west_pods $box
   } else {
     lappend east_pods $box
@@ -21,7 +23,7 @@ set channel_x1 [microns [[lindex $east_pods 0] xMin]]
 set band_y0 $core_y0
 set band_y1 $core_y1
 foreach box [concat $west_pods $east_pods] {
-  if {[$box yMin] == [[[block] getCoreArea] yMin]} {
+  if {[$box yCenter] < $centre_dbu_y} {
     set band_y0 [expr {max($band_y0, [microns [$box yMax]])}]
   } else {
     set band_y1 [expr {min($band_y1, [microns [$box yMin]])}]

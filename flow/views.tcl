@@ -1,11 +1,13 @@
 # Partition views for the top: LEF abstract and the timing model of one corner
 #
 # One corner per session: with several corners loaded, every model would get the slow
-# corner's clock-to-output, which hides hold misses at the top.
+# corner's clock-to-output, which hides hold misses at the top. The routed database is the
+# default; CI, which stops at placement, takes the placed one with estimated parasitics.
 
 source $::env(FLOW_DIR)/common.tcl
 set corner $::env(CORNER)
-set view_dir $level_dir/views
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "12_route"}]
+set view_dir $level_dir/[expr {[info exists ::env(VIEW_FOLDER)] ? $::env(VIEW_FOLDER) : "views"}]
 file mkdir $view_dir
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -18,8 +20,10 @@ foreach lef $pme_sram_lefs {
 foreach lib $pme_lib_files([dict get {SS slow TT typ FF fast} $corner]) {
   read_liberty $lib
 }
-read_db $level_dir/12_route.odb
-read_spef $level_dir/12_route.spef
+read_db $level_dir/$stage.odb
+if {$stage eq "12_route"} {
+  read_spef $level_dir/12_route.spef
+}
 
 # The model would count the input ports' driving cell into every arc, so the views are
 # written from a copy of the constraints without set_driving_cell
@@ -42,6 +46,10 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 # The model carries the partition's own clock tree; the latency of the source is the top's
 set_clock_latency -source 0 [all_clocks]
+if {$stage ne "12_route"} {
+  source $::env(WIRE_RC_FILE)
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(DESIGN)_$corner $view_dir/$::env(DESIGN)_$corner.lib
 if {$corner eq "SS"} {

@@ -4,6 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 log=build/ci
+rm -rf "$log"
 mkdir -p "$log"
 passed=0
 failed=0
@@ -39,7 +40,8 @@ step check-floorplan make -f flow/layout.mk check-floorplan check-floorplan-test
 
 # constraints and taps before routing
 step pod-early signoff run signoff/pme_pod.toml --early build/pme_pod/9_detail_place.def --out "$log/pod-early"
-step top-early signoff run signoff/pme_top.toml --early build/pme_top/9_detail_place.def --out "$log/top-early"
+step pod-views make -f flow/layout.mk pod-placed-views THREADS=$threads
+step top-early signoff run signoff/pme_top.toml --early build/pme_top/9_detail_place.def -D pod_views=build/pme_pod/placed_views --out "$log/top-early"
 
 # the placed partition's netlist against the RTL
 step eqcheck-pod make -f tools/eqcheck.mk eqcheck-pod EQCHECK_THREADS=$threads

@@ -2,6 +2,9 @@ include = "signoff/pme_top.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+pod_views = "build/pme_pod/views"
+
 [files]
 synth = "build/pme_top/synth/1_synth.v"
 def = "build/pme_top/final/pme_top.def"
@@ -24,10 +27,12 @@ name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
-# The partition, hardened once and placed four times; simulated as its RTL.
+# The partition, hardened once and placed four times; simulated as its RTL. Its views are
+# the routed partition's; CI's early run points pod_views at the placed partition's.
 name = "pme_pod"
-lef = "build/pme_pod/pme_pod.lef"
-lib = { slow = "build/pme_pod/pme_pod_slow.lib" }
+lef = "$pod_views/pme_pod.lef"
+lib = { slow = "$pod_views/pme_pod_SS.lib", typical = "$pod_views/pme_pod_TT.lib", fast = "$pod_views/pme_pod_FF.lib" }
+gds = "build/pme_pod/final/pme_pod.gds"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
