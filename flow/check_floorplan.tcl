@@ -164,13 +164,13 @@ if {$design eq "pme_pod"} {
   if {[llength $remap] == 2 && [llength $inverted] == 2} {
     result remap_orientation [facing_pair {*}$remap] "[[lindex $remap 0] getOrient] [[lindex $remap 1] getOrient], pin edges face the lookup channel"
     result inverted_orientation [facing_pair {*}$inverted] "[[lindex $inverted 0] getOrient] [[lindex $inverted 1] getOrient], pin edges face the sequencer channel"
-    set span_west [[[lindex $remap 0] getBBox] xMax]
-    set span_east [[[lindex $remap 1] getBBox] xMin]
+    set span_west [[[lindex $remap 1] getBBox] xMin]
+    set span_east [[$block getCoreArea] xMax]
     set inverted_east [[[lindex $inverted 1] getBBox] xMax]
     result remap_nearest_pins [expr {$inverted_east <= [[[lindex $remap 0] getBBox] xMin]}] \
       "inverted SRAMs lie west of the remap pair"
 
-    # Every signal pin on the south edge over the lookup channel, the clock at its east end
+    # Every signal pin on the south edge over the east remap SRAM, the clock at the east end
     set wrong {}
     foreach bterm $signal_pins {
       lassign [pin_centre $bterm] x y
@@ -222,10 +222,24 @@ if {$design eq "pme_pod"} {
   result outline_aspect [expr {abs($aspect / $target_aspect - 1.0) <= $target_aspect_tolerance}] \
     [format "%.3f for %.2f x %.2f um" $aspect [um [$die dx]] [um [$die dy]]]
 
-  # Staging SRAMs in facing pairs inside the band
+  # Staging SRAMs inside the band, in facing pairs of one half of a line in bank 0 and
+  # bank 1
   set staging [by_name * fakeram7_64x256]
   set pairs_ok [expr {[llength $staging] == 8}]
-  foreach {first second} $staging {
+  set halves {}
+  foreach inst $staging {
+    if {[regexp {^(.*)g_bank\\?\[(\d+)\\?\](.*)$} [$inst getName] -> prefix bank suffix]} {
+      dict lappend halves $prefix$suffix $inst
+    } else {
+      set pairs_ok 0
+    }
+  }
+  set pairs {}
+  dict for {key members} $halves {
+    if {[llength $members] != 2} { set pairs_ok 0 }
+    lappend pairs {*}[lrange $members 0 1]
+  }
+  foreach {first second} $pairs {
     if {![facing_pair $first $second]} { set pairs_ok 0 }
     foreach inst [list $first $second] {
       set box [$inst getBBox]

@@ -1,13 +1,18 @@
-# Partition pins: every signal pin on the south (band) edge, over the lookup channel
+# Partition pins: every signal pin on the south (band) edge, at the corner nearest the
+# top's centre
+#
+# The span runs from the east remap SRAM's west edge to the core's east edge. In the top
+# this puts each pod's pins over the body of the innermost staging SRAM below it rather
+# than over a staging bank's pin channel, whose ends carry the bank's own data vertically.
 
 source $::env(FLOW_DIR)/common.tcl
 open_stage 2_macros
 
-# Span between the remap SRAMs
+# Span over the east remap SRAM
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set remap [macros fakeram_256x128 $::env(REMAP_SRAM_PATTERN)]
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set span_west [expr {[microns [[[lindex $remap 0] getBBox] xMax]] + $halo_x}]
-set span_east [expr {[microns [[[lindex $remap 1] getBBox] xMin]] - $halo_x}]
+set span_west [microns [[[lindex $remap 1] getBBox] xMin]]
+set span_east $core_x1
 puts [format "pin span on the south edge: %.2f to %.2f um" $span_west $span_east]
 
 set signals {}
