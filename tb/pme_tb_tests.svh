@@ -284,7 +284,8 @@
   // back-to-back lookups while each table commit holds the remap SRAMs. Then
   // lookups of every page in the written words, and a second victim choice at a
   // committed slot, in a swap alone at the longest swap-read latency, which gives
-  // the copy rate.
+  // the copy rate. Last, one more victim choice in every pod, cut short by a
+  // core reset.
   task automatic test_workload();
     int skips[PODS];
     int pods[$];
@@ -418,10 +419,14 @@
       epoch_pulse(skips, 1'b1);
     end
 
-    // 2: pod 1 alone, its page and page 3001 in counters 35 and 36 both past 1,023
-    //    accesses: both saturate, and the tie goes to the lower counter.
+    // 2: pod 1, its page and page 3001 in counters 35 and 36 both past 1,023
+    //    accesses: both saturate, and the tie goes to the lower counter. Pods 3
+    //    and 2 hold their page alone in counters 36 and 92 for 1,024 accesses,
+    //    which must stop at 1,023 and not wrap.
     begin
       plan_epoch(1, 35, pages[1], 1030, 3001, 1040, 37, 0);
+      plan_epoch(3, 36, pages[3], 1024, -1, 0, 37, 0);
+      plan_epoch(2, 92, pages[2], 1024, -1, 0, 93, 0);
       send_plans();
       register_write(REG_PROMOTE_THRESHOLD, 32'd1023);
       epoch_pulse(skips, 1'b1);
@@ -440,7 +445,49 @@
       epoch_pulse(skips, 1'b1);
     end
 
-    // 4: threshold above every count, then 0 (taken as 1), then 1 in epochs with
+    // 4: the page in one more counter per pod, with free counters above it, so
+    //    that its hits count in the group while the free pointer is elsewhere:
+    //    counters 31, 63, 67 and 71, then 0, 81 (beside 1 in counter 80 and 2 in
+    //    counter 82), and 31 in pods 2 and 3, whose pages have tag bit 3 clear;
+    //    threshold 3. Pod 0 drops a nomination at the end of epoch 6, which hides
+    //    a lost one, so its share here only fills its queue.
+    for (int round = 0; round < 2; round++) begin
+      int targets[PODS];
+      targets = (round == 0) ? '{31, 63, 67, 71} : '{0, 81, 31, 31};
+      for (int pod = 0; pod < PODS; pod++) begin
+        if (targets[pod] == 81) begin
+          plan_epoch(pod, targets[pod], pages[pod], 3, 3101, 2, targets[pod] + 2, 0);
+        end else begin
+          plan_epoch(pod, targets[pod], pages[pod], 3, -1, 0, targets[pod] + 1, 0);
+        end
+      end
+      send_plans();
+      register_write(REG_PROMOTE_THRESHOLD, 32'd3);
+      epoch_pulse(skips, 1'b1);
+    end
+
+    // 5: group maxima taken through each comparison path; threshold 64.
+    //    Pod 0: the page at 64 in counter 81 beside 1 in counter 80 and 2 in
+    //    counter 82 (queue fill only). Pod 1: 64 in counter 54 beside 1 in
+    //    counter 55. Pod 2: 64 in counter 20 beside 1 in counters 21 to 23.
+    //    Pod 3: every counter taken and the page at 64 in counter 4, then a
+    //    decrement borrows through six bits to 63, below the threshold, so pod 3
+    //    nominates nothing.
+    begin
+      plan_epoch(0, 81, pages[0], 64, 3100, 2, 83, 0);
+      plan_epoch(1, 54, pages[1], 64, -1, 0, 56, 0);
+      plan_epoch(2, 20, pages[2], 64, -1, 0, 24, 0);
+      plan_epoch(3, 4, pages[3], 64, -1, 0, TRACKER_COUNTERS, 1);
+      send_plans();
+      if (board.tracker[3].count_of(pages[3]) != 63) begin
+        board.fail($sformatf("tracker model of pod 3: page %0d at count %0d, planned 63", pages[3],
+                             board.tracker[3].count_of(pages[3])));
+      end
+      register_write(REG_PROMOTE_THRESHOLD, 32'd64);
+      epoch_pulse(skips, 1'b1);
+    end
+
+    // 6: threshold above every count, then 0 (taken as 1), then 1 in epochs with
     //    one or two accesses of the page, until pods 1 to 3 have 13 nominations
     //    queued (the 14th push since reset writes the last queue entry) and pod 0
     //    has 14 and drops one. A queue that never drops keeps every difference in
@@ -471,6 +518,11 @@
                              queue_fill[pod], dropped_nominations[pod], goals[pod]));
       end
     end
+    board.note($sformatf("tracker epochs done, lines committed per pod: %0d %0d %0d %0d",
+                         (board.pair[0] == null) ? -1 : board.pair[0].committed,
+                         (board.pair[1] == null) ? -1 : board.pair[1].committed,
+                         (board.pair[2] == null) ? -1 : board.pair[2].committed,
+                         (board.pair[3] == null) ? -1 : board.pair[3].committed));
 
     // Lookups of both pages of each pair and their word neighbours in every region
     // of the mid-swap rule, twice; then back-to-back lookups of each pod in both
@@ -579,6 +631,69 @@
     check_pod_stats(1'b1, skips);
     check_idle_status();
     check_clean_counters();
+
+    victim_probe(skips);
+  endtask
+
+  // first slot from `low` to `high` whose reference bit the model holds clear, else -1
+  function automatic int clear_slot(int pod, int low, int high);
+    for (int slot = low; slot <= high; slot++) begin
+      if (!board.reference[pod][slot]) begin
+        return slot;
+      end
+    end
+    return -1;
+  endfunction
+
+  // One more victim choice in every pod, from where each hand stands after the
+  // swaps above: pod 0 through a group that its last search cleared, to fast slot
+  // 258 past set slots 256 and 257; pod 1 to the first clear slot of 180 to 191,
+  // past set slots 176 to 179; pods 2 and 3 over the background's bits up to the
+  // top slots. Lookups set every clear bit before each target, the victims are
+  // checked at their first swap read, and a core reset then cuts the swaps short.
+  task automatic victim_probe(inout int skips[PODS]);
+    int targets[PODS];
+    int lows[PODS];
+    targets[0] = clear_slot(0, 258, 258);
+    targets[1] = clear_slot(1, 180, 191);
+    targets[2] = clear_slot(2, 496, 511);
+    targets[3] = clear_slot(3, 480, 511);
+    register_write(REG_CTRL, 32'h1);
+    lows = '{258, 180, 496, 480};
+    for (int pod = 0; pod < PODS; pod++) begin
+      int last;
+      last = (targets[pod] < 0) ? lows[pod] : targets[pod];
+      for (int slot = board.hand[pod]; slot < last; slot++) begin
+        if (!board.reference[pod][slot]) begin
+          page_push(pod, board.inverted[pod][slot], $urandom_range(0, LINES_PER_PAGE - 1), slot % 5 == 2);
+        end
+      end
+    end
+    drain();
+    for (int pod = 0; pod < PODS; pod++) begin
+      if (targets[pod] >= 0 && board.predict_victim(pod) != targets[pod]) begin
+        board.fail($sformatf("victim probe: pod %0d would stop at fast slot %0d, not %0d", pod,
+                             board.predict_victim(pod), targets[pod]));
+      end
+    end
+    for (int pod = 0; pod < PODS; pod++) begin
+      int page;
+      page = fresh_slow_page(pod, 3333 + 41 * pod);
+      reserved_page[page_key(pod, page)] = 1;
+      for (int access = 0; access < board.threshold; access++) begin
+        page_push(pod, page, $urandom_range(0, LINES_PER_PAGE - 1), access % 3 == 1);
+      end
+    end
+    epoch_pulse(skips, 1'b0);
+    for (int pod = 0; pod < PODS; pod++) begin
+      wait_pair_started(pod, 4000);
+      if (board.pair[pod] != null) begin
+        board.note($sformatf("victim probe: pod %0d takes fast slot %0d", pod, board.pair[pod].lf));
+      end
+    end
+    #(0.23);
+    pulse_reset(1'b1, 1'b0, minimum_reset());
+    wait_initialised();
   endtask
 
   // ------------------------------------------------------------------
