@@ -75,6 +75,16 @@ set_max_delay -ignore_clock_latency 555 -from [get_ports presetn]
 # presetn is asynchronous, so no hold check applies to it
 set_false_path -hold -from [get_ports presetn]
 
+# In shift mode the reset bypass takes rst_n and presetn straight to the gates that close
+# the handshake outputs, so each output must settle within one shift period less the setup
+# uncertainty, counted with the output delay, as in the functional mode.
+set core_handshake_outputs [get_ports {fab_req_ready hbm_req_valid hbm_srd_valid hbm_swr_valid
+  lp_req_valid lp_srd_valid lp_swr_valid}]
+# rst_n to the clk handshake outputs: one shift period less uncertainty, output delay included
+set_max_delay -ignore_clock_latency 9970 -from [get_ports rst_n] -to $core_handshake_outputs
+# presetn to PREADY: one shift period less uncertainty, output delay included
+set_max_delay -ignore_clock_latency 9970 -from [get_ports presetn] -to [get_ports apb_pready]
+
 # clk and pclk stay asynchronous in shift. Crossings keep the functional mode's bound of
 # one functional clk period less the setup uncertainty.
 set_max_delay -ignore_clock_latency 1080 -from [get_clocks clk] -to [get_clocks pclk]

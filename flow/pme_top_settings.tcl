@@ -16,9 +16,10 @@ set ::env(TOP_POD_PLACEMENT) {
   *u_pod2 MX west south
   *u_pod3 R180 east south
 }
-# Routing channel shared by the two SRAMs of one staging bank. Both SRAMs' 1,042 pins
-# open into it, and global routing overflowed at its pin edges: by 77 tracks at 10.8 um,
-# by 19 at 13.5 um and by 223 at 16.2 um, where the band's ends were crowded.
+# Routing channel shared by a facing pair of staging SRAMs. Both SRAMs' 1,042 pins open
+# into it. With a bank's two halves paired, global routing overflowed at its pin edges:
+# by 77 tracks at 10.8 um, by 19 at 13.5 um and by 223 at 16.2 um, where the band's ends
+# were crowded.
 set ::env(TOP_STAGING_CHANNEL_WIDTH) 13.5
 
 # Pins

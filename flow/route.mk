@@ -21,7 +21,7 @@ pme_pod_ROUTE_INPUTS := $(POD_SDC)
 pme_top_ROUTE_ENV := $(pme_top_ENV) BLOCK_LEFS=$(POD_VIEW_DIR)/pme_pod.lef BLOCK_VIEWS=$(POD_VIEW_DIR)/pme_pod
 pme_top_ROUTE_INPUTS := $(TOP_SDC) $(POD_VIEWS)
 
-.PHONY: pod-route top-route route pod-gds top-gds gds pod-views
+.PHONY: pod-route top-route route pod-gds top-gds gds pod-views top-views
 
 # Stage rule: level, stage, script, previous stage
 define route_stage
@@ -50,13 +50,23 @@ $(POD_VIEW_DIR)/pme_pod_%.lib: $(POD_DIR)/12_route.odb flow/views.tcl $(POD_SDC)
 	  > $(POD_VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(POD_VIEW_DIR)/views_$*.log; exit 1; }
 $(POD_VIEW_DIR)/pme_pod.lef: $(POD_VIEW_DIR)/pme_pod_SS.lib
 
+# Views of the routed top, for the chip, one corner a session as for the partition
+TOP_VIEW_DIR := $(TOP_DIR)/views
+TOP_VIEWS := $(TOP_VIEW_DIR)/pme_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/pme_top_$(corner).lib)
+$(TOP_VIEW_DIR)/pme_top_%.lib: $(TOP_DIR)/12_route.odb flow/views.tcl $(TOP_SDC) $(POD_VIEWS)
+	@mkdir -p $(TOP_VIEW_DIR)
+	env $(LAYOUT_ENV) $(pme_top_ROUTE_ENV) CORNER=$* $(PNR) $(PNR_ARGS) flow/views.tcl \
+	  > $(TOP_VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(TOP_VIEW_DIR)/views_$*.log; exit 1; }
+$(TOP_VIEW_DIR)/pme_top.lef: $(TOP_VIEW_DIR)/pme_top_SS.lib
+
 # GDS: the kit's cell layouts, and the partition's own at the top. The SRAMs ship a LEF
 # only, so they stand as black boxes of their pins.
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-GDS_ALLOW_EMPTY := fakeram.*
+# At the top the partition's SRAMs carry the partition's name as a prefix
+GDS_ALLOW_EMPTY := (pme_pod_)?fakeram.*
 
 # GDS rule: level, extra LEFs, partition GDS files. The routed DEF and the GDS streamed
 # from it go to final/, which sign-off reads.
@@ -74,6 +84,7 @@ $(eval $(call gds_rule,pme_top,$(abspath $(POD_VIEW_DIR)/pme_pod.lef),$(POD_DIR)
 
 pod-route: $(POD_DIR)/12_route.odb
 pod-views: $(POD_VIEWS)
+top-views: $(TOP_VIEWS)
 pod-gds: $(POD_DIR)/final/pme_pod.gds
 top-route: $(TOP_DIR)/12_route.odb
 top-gds: $(TOP_DIR)/final/pme_top.gds

@@ -1,11 +1,12 @@
 # Top macro placement: pods in the corners, staging SRAMs along the band's centre
 #
 # The staging SRAMs form one row in the middle of the band, so that the 512-bit buses
-# run along the band above and below them. Each bank's two SRAMs are mirrored so that
-# their pin edges face a shared channel, which holds the bank's address and data
-# registers; neighbouring banks stand back to back.
+# run along the band above and below them. Each pair of mirrored SRAMs, whose pin edges
+# face a shared channel, holds the same half of a line in the two banks of one direction:
+# both take the same write data, and the read multiplexer between the banks, with its
+# 256 staged-data registers, sits in the channel between their read pins.
 #
-#   | lp_* | A(MY) ch B(R0) | A(MY) ch B(R0) | A(MY) ch B(R0) | A(MY) ch B(R0) | hbm_* |
+#   | lp_* | b0h0(MY) ch b1h0(R0) | b0h1(MY) ch b1h1(R0) | (other direction) | hbm_* |
 
 source $::env(FLOW_DIR)/common.tcl
 open_stage 1_floorplan
@@ -30,18 +31,34 @@ set pod_height [microns [[[lindex [macros pme_pod] 0] getMaster] getHeight]]
 set band_y0 [expr {$core_y0 + $pod_height}]
 set band_y1 [expr {$core_y1 - $pod_height}]
 
-# Staging SRAMs in banks of two, ordered by name
-set staging [macros fakeram7_64x256]
-if {[llength $staging] % 2} {
-  error "staging SRAMs do not pair: [llength $staging]"
+# Staging SRAMs in pairs of one half of a line, bank 0 and bank 1, ordered by name.
+# Keeping bank 0's two halves side by side instead sent each bank's 512 read bits
+# through its channel's ends to the multiplexer in the other bank's channel, and global
+# routing overflowed there.
+set halves {}
+foreach inst [macros fakeram7_64x256] {
+  if {![regexp {^(.*)g_bank\\?\[(\d+)\\?\](.*)$} [$inst getName] -> prefix bank suffix]} {
+    error "no bank index in [$inst getName]"
+  }
+  dict lappend halves $prefix$suffix [list $bank $inst]
+}
+set staging {}
+foreach key [lsort [dict keys $halves]] {
+  set pair [lsort -index 0 -integer [dict get $halves $key]]
+  if {[llength $pair] != 2} {
+    error "staging SRAMs of $key do not pair: [llength $pair]"
+  }
+  foreach entry $pair {
+    lappend staging [lindex $entry 1]
+  }
 }
 set master [[lindex $staging 0] getMaster]
 set sram_width [microns [$master getWidth]]
 set sram_height [microns [$master getHeight]]
 set channel $::env(TOP_STAGING_CHANNEL_WIDTH)
 set gap [expr {2.0 * $halo_x}]
-set banks [expr {[llength $staging] / 2}]
-set row_width [expr {$banks * (2.0 * $sram_width + $channel) + ($banks - 1) * $gap}]
+set pairs [expr {[llength $staging] / 2}]
+set row_width [expr {$pairs * (2.0 * $sram_width + $channel) + ($pairs - 1) * $gap}]
 set x [snap [expr {($core_x0 + $core_x1 - $row_width) / 2.0}] 0.054]
 set y [expr {$band_y0 + [snap [expr {($band_y1 - $band_y0 - $sram_height) / 2.0}] 0.27]}]
 puts [format "staging row %.2f um wide from x %.2f, %.2f um left at each end of the band" \
