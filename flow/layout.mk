@@ -139,3 +139,14 @@ $(POD_DIR)/placed_views/pme_pod_%.lib: $(POD_DIR)/9_detail_place.odb flow/views.
 $(POD_DIR)/placed_views/pme_pod.lef: $(POD_DIR)/placed_views/pme_pod_SS.lib
 
 pod-placed-views: $(POD_PLACED_VIEWS)
+
+# Pictures of the routed levels
+define routed_picture
+$(LAYOUT_DIR)/$(1)_routed.png: $(LAYOUT_DIR)/$(1)/final/$(1).def flow/picture.tcl
+	env $(LAYOUT_ENV) DESIGN=$(1) LEVEL_DIR=$(LAYOUT_DIR)/$(1) DEF_FILE=$$< BLOCK_LEFS="$(2)" \
+	  IMAGE=$$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/$(1)/picture_routed.log 2>&1
+endef
+$(eval $(call routed_picture,pme_pod,))
+$(eval $(call routed_picture,pme_top,$(POD_VIEW_DIR)/pme_pod.lef))
+
+routed-pictures: $(LAYOUT_DIR)/pme_pod_routed.png $(LAYOUT_DIR)/pme_top_routed.png

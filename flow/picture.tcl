@@ -1,4 +1,4 @@
-# Picture of a placed level, from its DEF
+# Picture of a level, from its placed DEF or the one that DEF_FILE names
 
 set platform_dir $::env(PLATFORM_DIR)
 source $::env(TECH_DIR)/tech.tcl
@@ -9,6 +9,6 @@ foreach vt {L R SL} {
 foreach lef [concat $pme_sram_lefs [split $::env(BLOCK_LEFS)]] {
   if {$lef ne ""} { read_lef $lef }
 }
-read_def $::env(LEVEL_DIR)/9_detail_place.def
+read_def [expr {[info exists ::env(DEF_FILE)] ? $::env(DEF_FILE) : "$::env(LEVEL_DIR)/9_detail_place.def"}]
 
 save_image -resolution 0.1 $::env(IMAGE)
