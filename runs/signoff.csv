@@ -1,0 +1,16 @@
+name,figure,value
+pme_pod,bench_copy_bytes_per_kcycle,64000
+pme_pod,bench_lookup_latency_cycles,7
+pme_pod,bench_lookup_per_kcycle,1000
+pme_pod,cell_area_um2,3950.89
+pme_pod,core_area_um2,17986.2
+pme_pod,die_area_um2,18613
+pme_pod,excepted_endpoints,0
+pme_pod,exceptions,4
+pme_pod,hold_slack_ns,0.008008
+pme_pod,period_ns,1.111
+pme_pod,power_mw,17.4961
+pme_pod,setup_slack_ns,0.068723
+pme_pod,synth_cells,23701
+pme_pod,timed_endpoints,20030
+pme_pod,wire_length_um,166275
