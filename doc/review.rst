@@ -54,7 +54,7 @@ severities are in the Swallowtail-PME design review.
      - band too low for the two 512-bit buses
      - band 85 um, outline 398 x 265 um
      - top global route, no overflow in the band
-     - open, the top is not routed yet
+     - closed
    * - DR-9
      - swap-read data in flight at a core reset taken for new data
      - no swap read for 100 cycles after reset, stray data dropped and counted
@@ -96,14 +96,15 @@ clock. Whether a flop can still go metastable cannot be shown in simulation. Tha
 the structure, in which only the two asynchronous stages of each synchroniser see the pin, and
 on the clock-domain crossing check of sign-off, which has not run yet.
 
-DR-8 stays open until the global route of the top shows no overflow in the band. The top has
-not been routed yet.
+DR-8 is closed by the top's layout. Its global route has no overflow in the band and its
+detailed route has no violations, once each SRAM channel pairs the same half of both staging
+banks (the record of the top's global route in runs/ gives the figures).
 
 Runs
 ====
 
-Each test above is a run of the top-level testbench. All six runs pass on the RTL in Verilator,
-and sign-off's bench check passes on the same runs. The figures come from the workload run.
+Each test above is a run of the top-level testbench. All seven runs (the six above and
+``tracker``) pass on the RTL in Verilator, and sign-off's bench check passes on the same runs. The figures come from the workload run.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +113,8 @@ and sign-off's bench check passes on the same runs. The figures come from the wo
    * - Check
      - Result
    * - testbench runs ``workload``, ``midswap``, ``backpressure``, ``resets``, ``apb``,
-       ``window``
-     - all six end with ``BENCH PASS``
+       ``window``, ``tracker``
+     - all seven end with ``BENCH PASS``
    * - ``signoff run signoff/pme_top.toml --only lock,design,bench``
      - bench passed, 10 of 10 items
    * - ``bench_lookup_per_kcycle``

@@ -32,3 +32,33 @@ where the partitions' interface pins (x 147 to 173 inside a partition, so 147 to
 partitions' pin columns over the SRAMs' pin edges. The clock of the top's own registers also
 grows by 26 to 62 ps on global routes in the crowded band, against 2 to 8 ps for the pods'
 clock pins, so the flat skew at global route is about 125 ps with the partitions early.
+
+Fix
+---
+
+Moving the partitions' pins to their corner nearest the centre alone did not clear it: the
+first global route still overflowed at x of about 254 um. The nets in the hot cells were the
+512 read-data outputs of staging bank 0 in each direction. Each goes to the read multiplexer
+that chooses between bank 0 and bank 1 for the same half of a line, which sat in bank 1's
+channel about 80 um away, so 512 bits per direction ran along the band between channels. The
+staging ring writes half h of both banks from the same data and reads both into one
+multiplexer, so the data flow pairs the same half of the two banks. Each SRAM channel now
+holds half h of bank 0 facing half h of bank 1, with positions and orientations unchanged.
+
+=====================================  =================  ==================
+top                                    before             after
+=====================================  =================  ==================
+global route overflow, first / final   0/1 to 113/132     0 / 0
+routing resources used                 27.7%              19.2%
+die share over 100% congestion         15%                4.3%
+setup at global route (SS)             +50.4 ps           +76.4 ps
+detailed route                         not reached        +89.2 ps setup, +4.8 ps hold at FF,
+                                                          0 violations
+top registers' clock after routing     -                  359 to 411 ps at SS
+flat insertion / overall skew          about 125 ps skew  438 ps / 69 ps
+hold buffers (clock tree + GRT)        3,560 + 6,349      3,167 + 3,637
+=====================================  =================  ==================
+
+The flat clock check (``make -f scripts/checks.mk check-clock``) passed all ten figures on the
+routed levels: insertion 438 ps against 595, overall skew 69 ps against 100, each partition's
+insertion 274 to 276 ps against 350 and its skew 38 ps against 80.

@@ -39,3 +39,26 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+gated_by = ["scan_mode"]
+reason = "both resets are asserted asynchronously at the pins and enter only their synchronisers' asynchronous stages; the scan-mode bypass that takes them to the resampling stages is off in function"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request_toggle", "u_apb_target.acknowledge_toggle"]
+reason = "the APB request and acknowledge toggles, each through a two-stage synchroniser into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_index", "u_apb_slave.request_write", "u_apb_slave.request_wdata", "u_apb_target.response_rdata", "u_apb_target.response_error"]
+reason = "request and response words held stable while their toggle crosses; the far side takes them only after its synchronised toggle has changed"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word aligned, so the byte address bits are ignored, and the slave starts an access on PSEL and ends it with PREADY, as the interface specification states, so PENABLE adds nothing"
