@@ -212,8 +212,8 @@ if {$design eq "pme_pod"} {
   set band_y1 [$core yMax]
   foreach pod $pods {
     set box [$pod getBBox]
-    if {[$box xCenter] < $die_centre_x} { set west_edge [expr {max($west_edge, [$box xMax])}] } else { set east_edge [expr {min($east_edge, [$box xMin])}] }
-    if {[$box yCenter] < $die_centre_y} { set band_y0 [expr {max($band_y0, [$box yMax])}] } else { set band_y1 [expr {min($band_y1, [$box yMin])}] }
+    if {([$box xMin] + [$box xMax]) / 2 < $die_centre_x} { set west_edge [expr {max($west_edge, [$box xMax])}] } else { set east_edge [expr {min($east_edge, [$box xMin])}] }
+    if {([$box yMin] + [$box yMax]) / 2 < $die_centre_y} { set band_y0 [expr {max($band_y0, [$box yMax])}] } else { set band_y1 [expr {min($band_y1, [$box yMin])}] }
   }
   set channel [um [expr {$east_edge - $west_edge}]]
   result channel_width [expr {$channel <= $target_channel && $::env(TOP_CHANNEL_WIDTH) <= $target_channel}] \

@@ -14,7 +14,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach lef [concat $pme_sram_lefs [split $::env(BLOCK_LEFS)]] {
+foreach lef [concat $pme_sram_lefs [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]]] {
   if {$lef ne ""} { read_lef $lef }
 }
 foreach lib $pme_lib_files([dict get {SS slow TT typ FF fast} $corner]) {
@@ -22,7 +22,7 @@ foreach lib $pme_lib_files([dict get {SS slow TT typ FF fast} $corner]) {
 }
 
 # Hardened partitions at the top, by their view of the same corner
-foreach view [split $::env(BLOCK_VIEWS)] {
+foreach view [split [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : ""}]] {
   if {$view ne ""} { read_liberty ${view}_$corner.lib }
 }
 read_db $level_dir/$stage.odb
