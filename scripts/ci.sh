@@ -24,9 +24,9 @@ step () {
 }
 
 
-# function: lock, design descriptions, bench and mutants
+# function: lock, design descriptions, bench, coverage and mutants
 step lock signoff lock
-step top-function signoff run signoff/pme_top.toml --only lock,design,bench,mutants --out "$log/top-function"
+step top-function signoff run signoff/pme_top.toml --only lock,design,bench,coverage,mutants --out "$log/top-function"
 step pod-design signoff run signoff/pme_pod.toml --only lock,design --out "$log/pod-design"
 
 # synthesis and placement of both levels
