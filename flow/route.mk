@@ -21,7 +21,7 @@ pme_pod_ROUTE_INPUTS := $(POD_SDC)
 pme_top_ROUTE_ENV := $(pme_top_ENV) BLOCK_LEFS=$(POD_VIEW_DIR)/pme_pod.lef BLOCK_VIEWS=$(POD_VIEW_DIR)/pme_pod
 pme_top_ROUTE_INPUTS := $(TOP_SDC) $(POD_VIEWS)
 
-.PHONY: pod-route top-route route pod-gds top-gds gds pod-views top-views
+.PHONY: pod-route top-route top-eco route pod-gds top-gds gds pod-views top-views
 
 # Stage rule: level, stage, script, previous stage
 define route_stage
@@ -43,6 +43,15 @@ endef
 ROUTE_STAGES := 10_cts:cts:9_detail_place 11_global_route:global_route:10_cts 12_route:route:11_global_route
 $(foreach level,pme_pod pme_top,$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(level),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage)))))))
 
+# Electrical repair of the routed top by an ECO. Its offenders are found on sign-off's
+# extraction of the routed layout where that is at hand, and on the flow's otherwise.
+ECO_PARASITICS ?= $(LAYOUT_DIR)/signoff/top-timing/parasitics
+$(TOP_DIR)/13_eco.odb: export ECO_PARASITICS := $(ECO_PARASITICS)
+$(eval $(call route_stage,pme_top,13_eco,eco,12_route))
+
+# The top's layout for the GDS and views: the ECO's once it exists
+TOP_FINAL_STAGE = $(if $(wildcard $(TOP_DIR)/13_eco.odb),13_eco,12_route)
+
 # Views of the routed partition, one corner a session
 $(POD_VIEW_DIR)/pme_pod_%.lib: $(POD_DIR)/12_route.odb flow/views.tcl $(POD_SDC)
 	@mkdir -p $(POD_VIEW_DIR)
@@ -53,9 +62,9 @@ $(POD_VIEW_DIR)/pme_pod.lef: $(POD_VIEW_DIR)/pme_pod_SS.lib
 # Views of the routed top, for the chip, one corner a session as for the partition
 TOP_VIEW_DIR := $(TOP_DIR)/views
 TOP_VIEWS := $(TOP_VIEW_DIR)/pme_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/pme_top_$(corner).lib)
-$(TOP_VIEW_DIR)/pme_top_%.lib: $(TOP_DIR)/12_route.odb flow/views.tcl $(TOP_SDC) $(POD_VIEWS)
+$(TOP_VIEW_DIR)/pme_top_%.lib: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb flow/views.tcl $(TOP_SDC) $(POD_VIEWS)
 	@mkdir -p $(TOP_VIEW_DIR)
-	env $(LAYOUT_ENV) $(pme_top_ROUTE_ENV) CORNER=$* $(PNR) $(PNR_ARGS) flow/views.tcl \
+	env $(LAYOUT_ENV) $(pme_top_ROUTE_ENV) CORNER=$* VIEW_STAGE=$(TOP_FINAL_STAGE) $(PNR) $(PNR_ARGS) flow/views.tcl \
 	  > $(TOP_VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(TOP_VIEW_DIR)/views_$*.log; exit 1; }
 $(TOP_VIEW_DIR)/pme_top.lef: $(TOP_VIEW_DIR)/pme_top_SS.lib
 
@@ -68,19 +77,19 @@ KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 # At the top the partition's SRAMs carry the partition's name as a prefix
 GDS_ALLOW_EMPTY := (pme_pod_)?fakeram.*
 
-# GDS rule: level, extra LEFs, partition GDS files. The routed DEF and the GDS streamed
-# from it go to final/, which sign-off reads.
+# GDS rule: level, extra LEFs, partition GDS files, stage. The stage's DEF and the GDS
+# streamed from it go to final/, which sign-off reads.
 define gds_rule
-$(LAYOUT_DIR)/$(1)/final/$(1).gds: $(LAYOUT_DIR)/$(1)/12_route.odb flow/gds_merge.py $(3)
+$(LAYOUT_DIR)/$(1)/final/$(1).gds: $(LAYOUT_DIR)/$(1)/$(4).odb flow/gds_merge.py $(3)
 	@mkdir -p $(LAYOUT_DIR)/$(1)/final
-	cp $(LAYOUT_DIR)/$(1)/12_route.def $(LAYOUT_DIR)/$(1)/final/$(1).def
+	cp $(LAYOUT_DIR)/$(1)/$(4).def $(LAYOUT_DIR)/$(1)/final/$(1).def
 	$(KLAYOUT) -zz -r flow/gds_merge.py -rd design=$(1) -rd def_file=$(LAYOUT_DIR)/$(1)/final/$(1).def \
 	  -rd lef_files_arg="$(KIT_LEFS) $(2)" -rd gds_files_arg="$(KIT_GDS)" -rd block_gds="$(3)" \
 	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd out_file=$$@ > $(LAYOUT_DIR)/$(1)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1)/gds.log; exit 1; }
 endef
-$(eval $(call gds_rule,pme_pod,,))
-$(eval $(call gds_rule,pme_top,$(abspath $(POD_VIEW_DIR)/pme_pod.lef),$(POD_DIR)/final/pme_pod.gds))
+$(eval $(call gds_rule,pme_pod,,,12_route))
+$(eval $(call gds_rule,pme_top,$(abspath $(POD_VIEW_DIR)/pme_pod.lef),$(POD_DIR)/final/pme_pod.gds,$(TOP_FINAL_STAGE)))
 
 pod-route: $(POD_DIR)/12_route.odb
 pod-views: $(POD_VIEWS)
@@ -88,5 +97,9 @@ top-views: $(TOP_VIEWS)
 pod-gds: $(POD_DIR)/final/pme_pod.gds
 top-route: $(TOP_DIR)/12_route.odb
 top-gds: $(TOP_DIR)/final/pme_top.gds
+# The GDS is streamed again from the ECO's layout in a second make call, since which
+# stage final/ comes from is fixed when the makefile is read
+top-eco: $(TOP_DIR)/13_eco.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-gds
 route: pod-route pod-views top-route
 gds: pod-gds top-gds

@@ -12,7 +12,7 @@ once and placed four times) and a top (`pme_top`): about 113,000 cells and 24 SR
 ## Targets and results
 
 Figures are from the whole sign-off runs of commit 3749340 (partition, `runs/pme_pod_signoff.txt`)
-and 3749340 (top, `runs/pme_top_signoff.txt`), on the layouts built by the flow at commit e91bf28,
+and e91bf28 (top, `runs/pme_top_signoff.txt`), on the layouts built by the flow at commit e91bf28,
 and from the project's own checks on the same layouts (`runs/project_checks.txt`). Timing is at
 SS 0.63 V 100 C for setup and at FF for hold, with extracted parasitics, 5% derates and the
 specification's uncertainty.
