@@ -89,12 +89,13 @@ severities are in the Swallowtail-PME design review.
      - asynchronous reset assertion reached synchronous-reset logic unsynchronised
      - two plain resampling stages after the reset synchroniser
      - ``test=resets``, sign-off crossing check
-     - open, the crossing check has not run
+     - closed
 
 DR-15 has two parts. The reset run shows that every user sees the reset in step with its
 clock. Whether a flop can still go metastable cannot be shown in simulation. That part rests on
-the structure, in which only the two asynchronous stages of each synchroniser see the pin, and
-on the clock-domain crossing check of sign-off, which has not run yet.
+the structure, in which only the two asynchronous stages of each synchroniser see the pin. The
+clock-domain crossing check of sign-off holds the routed top to that structure, and it passed
+(5 of 5 items, with the reset, synchroniser and held-data entries of the top's configuration).
 
 DR-8 is closed by the top's layout. Its global route has no overflow in the band and its
 detailed route has no violations, once each SRAM channel pairs the same half of both staging

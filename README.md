@@ -48,8 +48,9 @@ violations and has a GDS, but it is not signed off. Its first whole sign-off run
 items that `signoff/pending` lists with their figures and causes: the slew of one hold-buffer
 net and of 19 clock pins at the typical corner, the missing buffer on `apb_pready`, and static
 IR drop of 1.65% against the top's 1.5% share. The run also found 90 crossings and three
-unread APB inputs without an entry in the configuration; they are listed now, with their
-reasons, but no whole run has checked the entries yet. One of the block owner's two measured
+unread APB inputs without an entry in the configuration. They are listed now, with their
+reasons, and the structure and crossing checks then passed on the same layout (`--only`
+run, not a whole one). One of the block owner's two measured
 flow results is missed: with the fitted wire RC, 57.7% of the partition's nets over 20 um
 estimate their capacitance within 10% of extraction, against 95%, while the 200 worst paths
 are within 1.6% of extracted delay. Neither result nor the stage margins has been measured
@@ -72,8 +73,7 @@ What is closed:
 - Flat clock insertion and skew, utilization, channels, outline, SLVT share and flat timing
   across the hierarchy, by the project's own checks on the routed levels.
 
-What is open is listed in `signoff/pending`, and in the review table of the specification
-(DR-15, whose metastability part rests on the crossing check of the top).
+What is open is listed in `signoff/pending` with its figure and cause.
 
 
 ## Building and testing
