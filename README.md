@@ -40,6 +40,18 @@ specification's uncertainty.
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, 5 checks open |
 
 
+Setup and hold slack in ps by mode and corner, from the same runs (extracted parasitics):
+
+| level | func SS | func TT | func FF | shift SS | shift TT | shift FF |
+| --- | --- | --- | --- | --- | --- | --- |
+| `pme_pod` setup / hold | +68.7 / +17.5 | +170.5 / +13.4 | +198.3 / +8.0 | +5,634 / +17.5 | +5,745 / +13.4 | +5,806 / +8.0 |
+| `pme_top` setup / hold | +85.2 / +7.2 | +219.2 / +8.0 | +288.4 / +5.6 | +337.5 / +7.2 | +404.2 / +8.0 | +434.4 / +5.6 |
+
+| level | die | core area | routed wire | IR drop, worst rail | router violations |
+| --- | --- | --- | --- | --- | --- |
+| `pme_pod` | 198.7 x 93.7 um | 17,986 um2 | 166,275 um | 0.35% (2.2 mV) | 0 |
+| `pme_top` | 410.3 x 274.6 um | 111,187 um2 | 785,932 um | 1.65% VDD, 1.57% VSS | 0 |
+
 ## Status
 
 The partition is signed off: `signoff run signoff/pme_pod.toml` gave SIGNOFF PASS at commit
