@@ -28,6 +28,7 @@ router and DRC violations   0                 0
 electrical (sign-off)       10 of 13          13 of 13
 slack (sign-off)            42 of 42          42 of 42
 routing (sign-off)          6 of 6            6 of 6
+clock slew at TT            64.8 ps, 19 pins  60.9 ps, 2 pins (limit 60)
 ==========================  ================  ================
 
 The sign-off figures come from ``signoff run signoff/pme_top.toml --only

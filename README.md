@@ -7,7 +7,7 @@ end swaps the hottest slow pages with cold fast ones, 64 bytes each way per cycl
 traffic goes on. It is implemented in ASAP7 at 900 MHz as a partition (`pme_pod`, hardened
 once and placed four times) and a top (`pme_top`): about 113,000 cells and 24 SRAMs.
 
-<img src="runs/pme_top_small.png" alt="placed top level" width="400">
+<img src="runs/pme_top_small.png" alt="routed top level" width="400">
 
 ## Targets and results
 
@@ -56,10 +56,13 @@ Setup and hold slack in ps by mode and corner, from the same runs (extracted par
 
 The partition is signed off: `signoff run signoff/pme_pod.toml` gave SIGNOFF PASS at commit
 3749340, with every check passing or not applicable. The top is routed with no router
-violations and has a GDS, but it is not signed off. Its first whole sign-off run failed the
-items that `signoff/pending` lists with their figures and causes: the slew of one hold-buffer
-net and of 19 clock pins at the typical corner, the missing buffer on `apb_pready`, and static
-IR drop of 1.65% against the top's 1.5% share. The run also found 90 crossings and three
+violations and has a GDS, but it is not signed off. Its first whole sign-off run (commit
+e91bf28) failed on the slew of one hold-buffer net and of 19 clock pins at the typical corner,
+the missing buffer on `apb_pready`, and static IR drop of 1.65% against the top's 1.5% share.
+A scripted ECO stage on the routed top (`runs/top_eco.rst`) then cleared the slew and the port
+buffer: electrical, slack and routing pass on its layout in an `--only` run, with hold at FF
+down to +0.4 ps in the flow's own report. The clock slew at the typical corner fell to 60.9 ps on 2 of 7,549 pins, still over the 60 ps limit. No whole run has checked the ECO's
+layout; `signoff/pending` lists what stays open with its figure and cause. The run also found 90 crossings and three
 unread APB inputs without an entry in the configuration. They are listed now, with their
 reasons, and the structure and crossing checks then passed on the same layout (`--only`
 run, not a whole one). One of the block owner's two measured
