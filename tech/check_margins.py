@@ -12,9 +12,15 @@ import parasitics
 
 def read_margins(path):
     found = {}
-    for level, stage, value in re.findall(r"^dict set pme_setup_margin (\S+) (\S+) (\S+)\s*$",
-                                          Path(path).read_text(), re.M):
-        found[(level, stage)] = float(value)
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        match = re.fullmatch(r"dict set pme_setup_margin (\S+) (\S+)\s*", line)
+        if not match or match.group(1) not in margins.STAGES:
+            raise ValueError(f"{path}: unparsed line: {line}")
+        if match.group(1) in found:
+            raise ValueError(f"{path}: {match.group(1)} is set twice")
+        found[match.group(1)] = float(match.group(2))
     return found
 
 
@@ -27,15 +33,19 @@ def main():
 
     # Every endpoint that meets a stage's margin must meet sign-off, and no near-critical
     # endpoint may be more optimistic than the margin, which holds the first for new runs
-    table = read_margins(arguments.table)
+    try:
+        table = read_margins(arguments.table)
+    except (OSError, ValueError) as error:
+        print(f"FAIL {error}")
+        return 1
     failures = []
     for name, *files, signoff_file in arguments.level:
         signoff = parasitics.read_slacks(signoff_file)
         for stage, path in zip(margins.STAGES, files):
-            if (name, stage) not in table:
+            if stage not in table:
                 failures.append(f"{name} {stage}: no margin in {arguments.table}")
                 continue
-            margin = table[(name, stage)]
+            margin = table[stage]
             common, stage_slack, signoff_slack, shift = margins.shifts(parasitics.read_slacks(path), signoff)
             if len(common) < 0.5 * len(signoff):
                 failures.append(f"{name} {stage}: only {len(common)} of {len(signoff)} sign-off endpoints in {path}")

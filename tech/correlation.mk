@@ -61,24 +61,24 @@ RC_FOLDERS := $(foreach level,$(RC_LEVELS),$(RC_DIR)/$(level))
 rc-data: $(foreach level,$(RC_LEVELS),$(RC_DIR)/$(level)/extract/paths.tsv)
 
 rc-fit: rc-data
-	cd tech && $(PYTHON) fit_wire_rc.py $(addprefix ../,$(RC_FOLDERS)) --table ../$(RC_TABLE) --report ../$(RC_DIR)/fit.txt
+	cd tech && $(PYTHON) fit_wire_rc.py $(abspath $(RC_FOLDERS)) --table $(abspath $(RC_TABLE)) --report $(abspath $(RC_DIR))/fit.txt
 
 rc-check: rc-data
-	cd tech && $(PYTHON) check_correlation.py $(addprefix ../,$(RC_FOLDERS)) --table ../$(RC_TABLE) \
-	  --report ../$(RC_DIR)/correlation.txt
+	cd tech && $(PYTHON) check_correlation.py $(abspath $(RC_FOLDERS)) --table $(abspath $(RC_TABLE)) \
+	  --report $(abspath $(RC_DIR))/correlation.txt
 
 # Margins against the sign-off slack of the extraction session
-MARGIN_LEVELS = $(foreach level,$(RC_LEVELS),--level $(level) $(addprefix ../,$(call RC_STAGE_SLACKS,$(level))) \
-  ../$(RC_DIR)/$(level)/extract/signoff.slack.tsv)
+MARGIN_LEVELS = $(foreach level,$(RC_LEVELS),--level $(level) $(abspath $(call RC_STAGE_SLACKS,$(level))) \
+  $(abspath $(RC_DIR)/$(level)/extract/signoff.slack.tsv))
 MARGIN_INPUTS = rc-data $(foreach level,$(RC_LEVELS),$(call RC_STAGE_SLACKS,$(level)))
 MARGIN_TABLE ?= tech/margins.tcl
 
 margins: $(MARGIN_INPUTS)
-	cd tech && $(PYTHON) margins.py $(MARGIN_LEVELS) --table ../$(MARGIN_TABLE) --report ../$(RC_DIR)/margins.txt
+	cd tech && $(PYTHON) margins.py $(MARGIN_LEVELS) --table $(abspath $(MARGIN_TABLE)) --report $(abspath $(RC_DIR))/margins.txt
 
 margins-check: $(MARGIN_INPUTS)
-	cd tech && $(PYTHON) check_margins.py $(MARGIN_LEVELS) --table ../$(MARGIN_TABLE) > ../$(RC_DIR)/margins_check.txt; \
-	  status=$$?; cat ../$(RC_DIR)/margins_check.txt; exit $$status
+	cd tech && $(PYTHON) check_margins.py $(MARGIN_LEVELS) --table $(abspath $(MARGIN_TABLE)) > $(abspath $(RC_DIR))/margins_check.txt; \
+	  status=$$?; cat $(abspath $(RC_DIR))/margins_check.txt; exit $$status
 
 # Bad inputs: a table with doubled capacitance, an extraction of another layout, margins of 0
 RC_TEST_DIR := $(RC_DIR)/test
@@ -88,8 +88,8 @@ rc-check-test: $(RC_DIR)/pme_pod/extract/paths.tsv
 	  $(RC_TEST_DIR)/doubled/pme_pod/extract/
 	$(MAKE) -f tech/correlation.mk RC_DIR=$(RC_TEST_DIR)/doubled RC_TABLE=tests/cases/wire_rc_doubled.tcl \
 	  RC_LEVELS=pme_pod $(RC_TEST_DIR)/doubled/pme_pod/extract/paths.tsv
-	cd tech && ! $(PYTHON) check_correlation.py ../$(RC_TEST_DIR)/doubled/pme_pod \
-	  --table ../tests/cases/wire_rc_doubled.tcl --report ../$(RC_TEST_DIR)/doubled/correlation.txt
+	cd tech && ! $(PYTHON) check_correlation.py $(abspath $(RC_TEST_DIR))/doubled/pme_pod \
+	  --table ../tests/cases/wire_rc_doubled.tcl --report $(abspath $(RC_TEST_DIR))/doubled/correlation.txt
 	grep -q "^FAIL pme_pod: .* of long nets within" $(RC_TEST_DIR)/doubled/correlation.txt
 
 rc-fit-test: $(RC_DIR)/pme_pod/extract/paths.tsv
@@ -98,15 +98,17 @@ rc-fit-test: $(RC_DIR)/pme_pod/extract/paths.tsv
 	cp tests/cases/rc_fit_foreign.spef $(RC_TEST_DIR)/foreign/pme_pod/extract/extract.spef
 	cp tests/cases/rc_fit_foreign_length.csv $(RC_TEST_DIR)/foreign/pme_pod/extract/routed_length.csv
 	cp $(RC_TABLE) $(RC_TEST_DIR)/foreign/wire_rc.tcl
-	cd tech && ! $(PYTHON) fit_wire_rc.py ../$(RC_TEST_DIR)/foreign/pme_pod --table ../$(RC_TEST_DIR)/foreign/wire_rc.tcl \
-	  --report ../$(RC_TEST_DIR)/foreign/fit.txt 2> ../$(RC_TEST_DIR)/foreign/fit.log
+	cd tech && ! $(PYTHON) fit_wire_rc.py $(abspath $(RC_TEST_DIR))/foreign/pme_pod --table $(abspath $(RC_TEST_DIR))/foreign/wire_rc.tcl \
+	  --report $(abspath $(RC_TEST_DIR))/foreign/fit.txt 2> $(abspath $(RC_TEST_DIR))/foreign/fit.log
 	grep -q "not of one layout" $(RC_TEST_DIR)/foreign/fit.log
 	cmp $(RC_TABLE) $(RC_TEST_DIR)/foreign/wire_rc.tcl
 
 margins-check-test: $(MARGIN_INPUTS)
 	@mkdir -p $(RC_TEST_DIR)
 	cd tech && ! $(PYTHON) check_margins.py $(MARGIN_LEVELS) --table ../tests/cases/margins_zero.tcl \
-	  > ../$(RC_TEST_DIR)/margins_zero.txt
-	grep -q "^FAIL .* beyond the margin" $(RC_TEST_DIR)/margins_zero.txt
+	  > $(abspath $(RC_TEST_DIR))/margins_zero.txt
+	for level in $(RC_LEVELS); do \
+	  grep -q "^FAIL $$level .* beyond the margin" $(RC_TEST_DIR)/margins_zero.txt || exit 1; \
+	done
 
 rc-test: rc-check-test rc-fit-test margins-check-test

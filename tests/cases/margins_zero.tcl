@@ -1,7 +1,4 @@
-# Setup margins of 0 ps at every stage; the margin check must reject them
-dict set pme_setup_margin pme_pod placement 0
-dict set pme_setup_margin pme_pod clock_tree 0
-dict set pme_setup_margin pme_pod global_route 0
-dict set pme_setup_margin pme_top placement 0
-dict set pme_setup_margin pme_top clock_tree 0
-dict set pme_setup_margin pme_top global_route 0
+# Setup margins of 0 ps at every stage; the margin check must reject them on both levels
+dict set pme_setup_margin placement 0
+dict set pme_setup_margin clock_tree 0
+dict set pme_setup_margin global_route 0
