@@ -26,8 +26,11 @@ foreach view [split [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS
   if {$view ne ""} { read_liberty ${view}_$corner.lib }
 }
 read_db $level_dir/$stage.odb
-if {$stage eq "12_route"} {
-  read_spef $level_dir/12_route.spef
+# A routed stage, the top's ECO included, is timed on its own extraction
+set stage_spef $level_dir/$stage.spef
+set extracted [file exists $stage_spef]
+if {$extracted} {
+  read_spef $stage_spef
 }
 
 # The model would count the input ports' driving cell into every arc, so the views are
@@ -51,7 +54,7 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 # The model carries the partition's own clock tree; the latency of the source is the top's
 set_clock_latency -source 0 [all_clocks]
-if {$stage ne "12_route"} {
+if {!$extracted} {
   source $::env(WIRE_RC_FILE)
   estimate_parasitics -placement
 }
