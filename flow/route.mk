@@ -103,3 +103,23 @@ top-eco: $(TOP_DIR)/13_eco.odb
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-gds
 route: pod-route pod-views top-route
 gds: pod-gds top-gds
+
+# Parasitics of each level's final layout for the hand-off, one SPEF for each corner that
+# sign-off times. The kit has one set of extraction rules, so every corner's file holds
+# the same extraction (see flow/parasitics.tcl).
+define spef_rule
+$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/$(1)/views/$(1)_$(corner).spef) &: \
+  $(LAYOUT_DIR)/$(1)/final/$(1).gds flow/parasitics.tcl tech/wire_rc.tcl $(2)
+	@mkdir -p $(LAYOUT_DIR)/$(1)/views
+	env TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) WIRE_RC_FILE=tech/wire_rc.tcl DESIGN=$(1) \
+	  LEVEL_DIR=$(LAYOUT_DIR)/$(1) BLOCK_LEFS="$(2)" CORNERS="$(VIEW_CORNERS)" \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/parasitics.tcl \
+	  > $(LAYOUT_DIR)/$(1)/views/parasitics.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1)/views/parasitics.log; exit 1; }
+endef
+$(eval $(call spef_rule,pme_pod,))
+$(eval $(call spef_rule,pme_top,$(POD_VIEW_DIR)/pme_pod.lef))
+
+pod-spef: $(foreach corner,$(VIEW_CORNERS),$(POD_DIR)/views/pme_pod_$(corner).spef)
+top-spef: $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/pme_top_$(corner).spef)
+.PHONY: pod-spef top-spef handoff-views
+handoff-views: pod-views top-views pod-spef top-spef
