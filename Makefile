@@ -6,13 +6,14 @@
 #   make layout     floorplan to detailed placement of both levels
 #   make route      clock tree, routing and partition views
 #   make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+#   make handoff-test  the hand-off seen to fail on a missing view and a pre-ECO layout
 #   make signoff    every level from a clean checkout to GDS, then the sign-off runs
 
 SHELL = /bin/bash
 THREADS ?= 8
 SUBMAKE = $(MAKE) --no-print-directory
 
-.PHONY: test bench model synth layout route gds handoff signoff signoff-pod signoff-top clean
+.PHONY: test bench model synth layout route gds handoff handoff-test signoff signoff-pod signoff-top clean
 
 test:
 	THREADS=$(THREADS) scripts/ci.sh
@@ -36,7 +37,12 @@ gds: route
 	$(SUBMAKE) -f flow/route.mk gds THREADS=$(THREADS)
 
 handoff: gds
+	$(SUBMAKE) -f flow/route.mk handoff-views THREADS=$(THREADS)
 	scripts/handoff.sh build/handoff
+
+# The hand-off must fail on a build with a view missing or the top's pre-ECO layout
+handoff-test: handoff
+	tests/cases/handoff_bad_build.sh build build/handoff-test
 
 signoff-pod: gds
 	signoff run signoff/pme_pod.toml --out build/signoff/pme_pod

@@ -1,39 +1,77 @@
 #!/bin/bash
-# Collects the hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC.
-set -eu
+# Collects the hand-off views of both levels from each level's final layout: GDS, LEF,
+# Liberty and SPEF for each corner, netlist, and SDC for each mode. Fails on any view that
+# is missing, empty or older than the layout it must come from.
+#   scripts/handoff.sh [OUT]         BUILD_DIR names the build folder (default build)
+set -u
 cd "$(dirname "$0")/.."
-out=${1:-build/handoff}
-mkdir -p "$out"
+build=${BUILD_DIR:-build}
+out=${1:-$build/handoff}
+corners="SS TT FF"
+modes="func shift"
+[ -n "$out" ] && [ "$out" != / ] || { echo "handoff: no output folder"; exit 1; }
+rm -rf "$out.new"
+mkdir -p "$out.new"
 missing=0
 
+# take SOURCE TARGET [REFERENCE]: copy SOURCE, which must exist, hold data and be no older
+# than REFERENCE
 take () {
-  local source=$1 target=$2
-  if [ -s "$source" ]; then
-    cp "$source" "$out/$target"
-  else
+  local source=$1 target=$2 reference=${3:-}
+  if [ ! -s "$source" ]; then
     echo "handoff: missing $source"
     missing=1
+  elif [ -n "$reference" ] && [ "$source" -ot "$reference" ]; then
+    echo "handoff: $source is older than $reference"
+    missing=1
+  else
+    cp "$source" "$out.new/$target"
+    printf '%s  %s  %s\n' "$(sha256sum < "$source" | cut -d' ' -f1)" "$target" "$source" >> "$out.new/manifest.txt"
   fi
 }
 
 for level in pme_pod pme_top; do
-  take build/$level/final/$level.gds $level.gds
-  take build/$level/12_route.v $level.v
-  take build/$level/12_route.spef $level.spef
-  take constraints/${level}_func.sdc ${level}_func.sdc
-  take constraints/${level}_shift.sdc ${level}_shift.sdc
-done
+  dir=$build/$level
 
-# abstract and timing views of each level, one corner each
-for level in pme_pod pme_top; do
-  take build/$level/views/$level.lef $level.lef
-  for corner in SS TT FF; do
-    take build/$level/views/${level}_$corner.lib ${level}_$corner.lib
+  # The top's ECO stage, where it has run, holds the final layout
+  stage=12_route
+  if [ "$level" = pme_top ] && [ -e "$dir/13_eco.odb" ]; then
+    stage=13_eco
+  fi
+  layout=$dir/$stage.odb
+  echo "handoff: $level from $stage"
+  if [ ! -s "$layout" ]; then
+    echo "handoff: missing $layout"
+    missing=1
+    continue
+  fi
+
+  # The GDS and the SPEF come from final/, which must hold that stage's DEF
+  final_def=$dir/final/$level.def
+  if [ ! -s "$final_def" ]; then
+    echo "handoff: missing $final_def"
+    missing=1
+  elif ! cmp -s "$final_def" "$dir/$stage.def"; then
+    echo "handoff: $final_def is not the $stage layout"
+    missing=1
+  fi
+
+  take "$dir/final/$level.gds" "$level.gds" "$final_def"
+  take "$dir/$stage.v" "$level.v" "$layout"
+  take "$dir/views/$level.lef" "$level.lef" "$layout"
+  for corner in $corners; do
+    take "$dir/views/${level}_$corner.lib" "${level}_$corner.lib" "$layout"
+    take "$dir/views/${level}_$corner.spef" "${level}_$corner.spef" "$final_def"
+  done
+  for mode in $modes; do
+    take "constraints/${level}_$mode.sdc" "${level}_$mode.sdc"
   done
 done
 
 if [ "$missing" -ne 0 ]; then
-  echo "handoff: incomplete in $out"
+  echo "handoff: incomplete, nothing replaced in $out (partial views in $out.new)"
   exit 1
 fi
-echo "handoff: complete in $out"
+rm -rf "$out"
+mv "$out.new" "$out"
+echo "handoff: complete in $out ($(wc -l < "$out/manifest.txt") files)"

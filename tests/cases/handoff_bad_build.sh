@@ -1,0 +1,59 @@
+#!/bin/bash
+# Runs the hand-off on copies of a build folder made of links: whole, with one view
+# removed, and with the top's final DEF taken from before its ECO. The first must pass
+# and the other two must fail with the line that names the fault.
+#   tests/cases/handoff_bad_build.sh [BUILD] [WORK]
+set -u
+cd "$(dirname "$0")/../.."
+build=$(realpath "${1:-build}")
+work=${2:-build/handoff-test}
+rm -rf "$work"
+mkdir -p "$work"
+work=$(realpath "$work")
+passed=0
+failed=0
+
+# mirror NAME: a folder of links to the build's level folders
+mirror () {
+  mkdir -p "$work/$1"
+  cp -as "$build/pme_pod" "$build/pme_top" "$work/$1/"
+}
+
+# expect NAME STATUS PATTERN: the hand-off of copy NAME must exit with STATUS (0 or 1)
+# and print PATTERN
+expect () {
+  local name=$1 status=$2 pattern=$3
+  BUILD_DIR="$work/$name" scripts/handoff.sh "$work/$name/handoff" > "$work/$name.log" 2>&1
+  local got=$?
+  local seen=$([ "$got" -eq 0 ] && echo 0 || echo 1)
+  if [ "$seen" -eq "$status" ] && grep -q -- "$pattern" "$work/$name.log"; then
+    passed=$((passed + 1))
+    echo "PASS $name: $(grep -m1 -- "$pattern" "$work/$name.log")"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name: exit $got, expected $status with '$pattern' ($work/$name.log)"
+  fi
+  rm -rf "$work/$name/handoff" "$work/$name/handoff.new"
+}
+
+# whole build
+mirror whole
+expect whole 0 "handoff: complete"
+
+# one corner's SPEF of the top removed
+mirror no_spef
+rm "$work/no_spef/pme_top/views/pme_top_FF.spef"
+expect no_spef 1 "missing .*/pme_top/views/pme_top_FF.spef"
+
+# the top's GDS and SPEF streamed from the routed layout although the ECO's is final
+mirror before_eco
+if [ -e "$build/pme_top/13_eco.odb" ]; then
+  ln -sf "$build/pme_top/12_route.def" "$work/before_eco/pme_top/final/pme_top.def"
+  expect before_eco 1 "final/pme_top.def is not the 13_eco layout"
+else
+  failed=$((failed + 1))
+  echo "FAIL before_eco: $build/pme_top has no ECO stage to test against"
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
