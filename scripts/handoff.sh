@@ -1,7 +1,7 @@
 #!/bin/bash
 # Collects the hand-off views of both levels from each level's final layout: GDS, LEF,
-# Liberty and SPEF for each corner, netlist, and SDC for each mode. Fails on any view that
-# is missing, empty or older than the layout it must come from.
+# Liberty and SPEF for each corner, netlist, SDC for each mode, and the top's pin list.
+# Fails on any view that is missing, empty or older than the layout it must come from.
 #   scripts/handoff.sh [OUT]         BUILD_DIR names the build folder (default build)
 set -u
 cd "$(dirname "$0")/.."
@@ -67,6 +67,18 @@ for level in pme_pod pme_top; do
     take "constraints/${level}_$mode.sdc" "${level}_$mode.sdc"
   done
 done
+
+# The top's signal pins in their order along each edge, from its final DEF
+final_def=$build/pme_top/final/pme_top.def
+if [ -s "$final_def" ]; then
+  if python3 scripts/pin_table.py "$final_def" --csv "$out.new/pme_top_pins.csv" > /dev/null; then
+    printf '%s  %s  %s\n' "$(sha256sum < "$out.new/pme_top_pins.csv" | cut -d' ' -f1)" pme_top_pins.csv \
+      "scripts/pin_table.py $final_def" >> "$out.new/manifest.txt"
+  else
+    echo "handoff: no pin list from $final_def"
+    missing=1
+  fi
+fi
 
 if [ "$missing" -ne 0 ]; then
   echo "handoff: incomplete, nothing replaced in $out (partial views in $out.new)"
