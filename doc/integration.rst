@@ -10,6 +10,10 @@ and the controllers by tag, and a controller must treat a request as ordered at 
 of its header on the engine port. The ports themselves are specified in the Swallowtail-PME
 interface specification.
 
+The engine is delivered as one hard macro, ``pme_top``, which holds four copies of the
+partition ``pme_pod``. The figures of the layout (outline, pin spans, clock arrival, power and
+IR drop) stand in one table at the end, "Layout figures", with the run that gave each.
+
 Memory controllers
 ==================
 
@@ -22,15 +26,41 @@ writes. The engine relies on the following.
   before the swap write. If the controller changed that order, the write would be lost in the
   swap. Transfers to different lines may be served in any order.
 * **Swap-read latency.** The swap-read data of a line arrives at most 100 ``clk`` cycles after
-  the swap-read handshake, whatever else the controller is doing, refresh included. The engine
-  keeps 64 bytes each way per cycle up to this latency, and after a core reset it waits this
-  long before its first swap read, so that late data from before the reset cannot be taken for
-  new data. Data returns in the order of the swap reads, and the data port has no back-pressure.
-  The engine has at most 128 swap reads outstanding at one controller.
-* **Out-of-window requests.** The LPDDR5X controller must answer a request with
-  ``lp_req_error`` = 1 with an error response and must not access memory. Such a request
-  carries the fabric address unchanged, which may fall inside the LPDDR5X region of this or
-  another engine.
+  the swap-read handshake, whatever else the controller is doing, refresh included. Data
+  returns in the order of the swap reads, and the data port has no back-pressure. The engine
+  has at most 128 swap reads outstanding at one controller.
+* **Out-of-window requests.** A request with ``lp_req_error`` = 1 (valid with
+  ``lp_req_valid``) carries the fabric address unchanged, which may fall inside the LPDDR5X
+  region of this or another engine. The LPDDR5X controller must answer it with an error
+  response and must not access memory. The order between such requests and translated
+  ones is free, and out-of-window requests leave in arrival order.
+
+The limit of 100 cycles serves two purposes. The copy engine keeps 64 bytes each way per cycle
+up to that latency, and after a core reset it waits 100 cycles before its first swap read, so
+that late data from before the reset cannot be taken for new data. The rate itself holds a
+little further, because a line occupies its staging slot for the latency plus seven cycles and
+each direction has 128 slots. The Swallowtail-PME specification, section "Copy engine and
+staging buffer", gives these measurements with both tiers always ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Swap-read latency
+     - Bytes per 1,000 cycles, each tier
+     - Where measured
+   * - 100 (the limit)
+     - 64,000
+     - testbench workload run, and the copy engine alone
+   * - 121
+     - 64,000
+     - copy engine alone
+   * - 125
+     - 62,119
+     - copy engine alone
+
+A controller must keep to 100 cycles even where the rate would hold at 121, because the wait
+after a core reset is 100 cycles.
 
 Address regions
 ===============
@@ -76,60 +106,74 @@ swap active) reads 0, and then writes the base. Writes at other times fail with 
 Fabric traffic to the window should be stopped while a base changes, because a request in
 flight may be translated with either value.
 
-Core reset
-==========
-
-A core reset (``rst_n``) returns the mapping of all pages to the identity, but it does
-not move any data back. The contents of each page swapped since the previous core reset,
-including a swap cut short by the reset, are then at a location that the new mapping does not
-point to. After a core reset the chip must therefore treat the contents of the window as lost
-and reload what it needs. Requests that the engine had accepted but not yet passed to a
-controller are dropped, so the fabric must also retire its outstanding requests to the window.
-
-An APB reset (``presetn``) alone does not touch the mapping, the registers or the traffic.
-
 Clocks and resets
 =================
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 14 18 18 50
 
    * - Port
-     - Frequency
+     - Functional
+     - Scan shift
      - Notes
    * - ``clk``
      - 900 MHz
-     - core clock, insertion up to 595 ps from the port to any sink
+     - 100 MHz
+     - core clock, enters at the centre of the south edge
    * - ``pclk``
+     - 100 MHz
      - 100 MHz
      - APB clock, asynchronous to ``clk``
    * - ``rst_n``
      -
+     -
      - core reset, active low, asserted asynchronously, released at any time
    * - ``presetn``
      -
+     -
      - APB reset, active low, asserted asynchronously, released at any time
 
-Each reset must be held low for at least 8 cycles of ``pclk`` and 8 cycles of ``clk``, 80 ns at
-the nominal clocks (derived in the Swallowtail-PME specification, section "Resets"). The two
-resets may be asserted alone or together, in any order. In scan shift both clocks run at
-100 MHz.
+Each reset must be held low for at least 8 cycles of ``pclk`` and 8 cycles of ``clk``, which is
+80 ns at the nominal clocks and also in scan shift. The length covers the reset synchronisers
+and the register handshake between the clocks (Swallowtail-PME specification, section
+"Resets"). The two resets may be asserted alone or together and released in any order. The
+testbench applies each reset alone and both together at this length, in traffic and mid-swap.
 
 When ``rst_n`` falls, the engine drops ``fab_req_ready`` and the valid outputs of all its tier
 ports at once, also in the middle of a handshake, so that no port takes a transfer while the
 logic behind it is in reset. The fabric and the controllers must accept such a withdrawn
-handshake at a core reset. When ``presetn`` falls, ``apb_pready`` drops in the same way.
+handshake. When ``presetn`` falls, ``apb_pready`` drops in the same way. After ``rst_n`` rises,
+``fab_req_ready`` stays low until the pods have initialised their tables, within 300 ``clk``
+cycles, APB accesses end with ``PSLVERR`` until then, and no swap read is issued for 100
+cycles.
 
-The neighbouring controllers match their clock insertion to that of the engine, and the port
-budgets below are counted from the mean clock arrival at the registers. Clock uncertainty is
-30 ps for setup and 8 ps for hold.
+A core reset returns the mapping of all pages to the identity, but it does not move any data
+back. The contents of each page swapped since the previous core reset, including a swap cut
+short by the reset, are then at a location that the new mapping does not point to. After a core
+reset the chip must therefore treat the contents of the window as lost and reload what it
+needs. Requests that the engine had accepted but not yet passed to a controller are dropped, so
+the fabric must also retire its outstanding requests to the window. An APB reset alone does not
+touch the mapping, the registers or the traffic.
+
+Clock arrival and port budgets
+==============================
+
+The insertion from the ``clk`` port to any register may be up to 595 ps, and the skew over the
+whole design up to 100 ps. The port budgets count from the mean clock arrival at the top
+level's own registers, so the neighbouring controllers and the fabric match their own clock
+insertion to that mean. The mean arrival of ``clk`` and ``pclk`` at each corner, and how far
+the port registers lie from it, are in the table of layout figures. Clock uncertainty is 30 ps for
+setup and 8 ps for hold.
+
+In the functional mode the delay outside the engine may be up to the value below, counted on
+the clock given, and the engine meets hold with no delay outside (minimum 0).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 46 16 38
 
-   * - Interface
+   * - Ports
      - Clock
      - Delay outside the engine
    * - fabric (``fab_*``)
@@ -144,66 +188,208 @@ budgets below are counted from the mean clock arrival at the registers. Clock un
    * - APB (``apb_*``)
      - ``pclk``
      - 4 ns
+   * - ``scan_en``, ``scan_mode``, ``scan_in[22:0]``, ``scan_out[22:0]``
+     - ``clk``
+     - 500 ps
+   * - ``scan_in[23]``, ``scan_out[23]``
+     - ``pclk``
+     - 500 ps
+   * - ``rst_n``, ``presetn``
+     - asynchronous
+     - no budget, see "Clocks and resets"
 
-Pins and outline
-================
+In scan shift every port but the clocks and resets has 4 ns of the 10 ns test clock outside the
+engine, on the clock of its chain or interface. In both modes every input is timed as driven
+by a ``BUFx2_ASAP7_75t_R`` and every port with a load of 5 fF.
 
-The outline is about 398 x 265 um (estimate until the final layout). Signals use M1 to M7, and
-M8 and M9 carry power, which is fed from bumps on M9.
+Outline, pins and layers
+========================
+
+The outline is a rectangle of 410.3 x 274.6 um, and each of the four partitions inside it is
+198.7 x 93.7 um. The pins keep to the sides of the plan:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 12 50 38
 
    * - Edge
      - Ports
-     - Pins
+     - Placement
    * - north
-     - fabric, over the channel between the upper pods
-     - 55
+     - fabric
+     - over the channel between the upper partitions, on M5 and M7
    * - east
-     - HBM3 controller, within the middle 85 um of the edge, on M4 and M6
-     - 1,164
-   * - west
-     - LPDDR5X controller, within the middle 85 um of the edge, on M4 and M6
-     - 1,165
+     - HBM3 controller
+     - the span of the band between the partition rows, on M4 and M6
    * - south
-     - ``clk`` and ``rst_n`` at the centre, ``pclk``, APB and test, over the channel between the
-       lower pods
-     - 135
+     - ``clk`` and ``rst_n`` at the centre, ``pclk``, ``presetn``, APB and test
+     - over the channel between the lower partitions, on M5 and M7
+   * - west
+     - LPDDR5X controller
+     - the span of the band, on M4 and M6
 
-Scan
-====
+The pin placer sets the order of the pins along each edge, and no bus is in bit order. The
+exact order and position of every pin are in the LEF abstract and in the pin list of the
+hand-off, both from the final DEF. The table below gives each port's edge, layers and span along its edge,
+measured from the south-west corner of the outline.
+
+.. include:: integration_pins.inc
+
+Signals use the layers up to M7 inside the engine, and M8 and M9 carry power only. The LEF
+abstract blocks every layer from M1 to M9 over the whole outline, so chip wires must go around
+the engine. The supply pins ``VDD`` and ``VSS`` are vertical M9 stripes over the full height, one
+of each in every 21.6 um, which the chip's bumps or M9 grid must meet.
+
+Power and IR drop
+=================
+
+The supply is 0.63 V at the slow corner, where the targets hold. The static IR drop limit of
+2.5% per rail is shared between the two levels of the engine, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part of the supply path
+     - Share
+     - Note
+   * - chip grid, to the engine's M9 supply pins
+     - none of the 2.5%
+     - sign-off feeds each rail at the M9 pins, so the chip's drop adds to the engine's
+   * - engine top grid, M9 pins to cells and partition pins
+     - 1.5% (9.45 mV)
+     - measured figure in "Layout figures"
+   * - partition grid, its M6 pins to cells
+     - 1.0% (6.3 mV)
+     - measured figure in "Layout figures"
+
+The chip's grid must therefore take its own drop out of the chip's budget, not out of the
+engine's. The measured power of the engine, with which the drop was computed, is in the table
+of layout figures.
+
+Scan and test pins
+==================
 
 The engine is fully scanned except for the asynchronous stages of its reset synchronisers. It
 has 24 chains on ``scan_in[23:0]`` and ``scan_out[23:0]``: four for each pod on ``clk`` (bits
 4p+3 to 4p for pod p), seven for the top on ``clk`` (bits 22 to 16) and one for the top on
-``pclk`` (bit 23). No chain mixes the two clocks or is longer than about 1,600 flops.
+``pclk`` (bit 23). No chain mixes the two clocks or is longer than about 1,600 flops. Their
+lengths are in the table of layout figures.
+
 ``scan_en`` = 1 selects shift and opens all clock gates. ``scan_mode`` = 1 for the whole test
 bypasses the asynchronous reset stages, so that the reset pins drive the resets directly. Both
-are 0 in functional operation.
+are 0 in functional operation. In shift both clocks run at 100 MHz. A shift simulation
+through every chain of the routed netlists passes.
 
 Delivered views
 ===============
 
-The engine is delivered as a hard macro, built by the Makefile of its repository from a clean
-checkout.
+``make handoff`` builds both levels and collects their views into ``build/handoff``, with a
+manifest of each file's source and checksum. The partition's views come from its routed layout,
+and the top's from the layout of its ECO stage once that stage has run. The collection fails
+if any view is missing, or older than the layout it must come from, or if the GDS and SPEF were
+not made from that layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 20 80
 
    * - View
-     - Content
+     - Content, for ``pme_top`` and ``pme_pod``
    * - GDS
-     - final layout of the top level with the four pods merged
+     - final layout, the top's with the four partitions merged in. The SRAMs, which the kit
+       ships without layout, stand as their LEF pins.
    * - LEF
-     - abstract with signal and power pins and routing blockages
+     - abstract with signal and supply pins and the blockage over the outline
    * - Liberty
-     - timing model for each sign-off corner
+     - timing model at SS, TT and FF, each written alone from the functional constraints on
+       the extracted layout. The top's model takes the partitions by their own models.
    * - netlist
-     - final Verilog netlist of the top and the pod
+     - final Verilog netlist without fill cells
    * - SPEF
-     - extracted parasitics of the top and the pod
+     - extracted parasitics, one file for each of SS, TT and FF
    * - SDC
-     - constraints for the functional and scan shift modes
+     - constraints of the functional and the scan shift modes
+   * - pin list
+     - the top's signal pins in their order along each edge (CSV)
+
+The kit has one set of extraction rules. Sign-off therefore times its slow, typical and fast
+corners on one extraction, and the three SPEF files of a level hold that same extraction, made
+as sign-off makes it. For the top's ECO layout the hand-off SPEF was compared with sign-off's
+own extraction, and the two differ only in their date line.
+
+The SDC files count each port budget from the mean clock arrival through a helper of the
+sign-off command, which they source, so a timer that reads them needs that command installed.
+The functional SDC holds ``scan_en`` and ``scan_mode`` at 0, as sign-off times it, only when
+the environment variable ``SIGNOFF_MODE`` is set. Without it the test pins stay free, as the
+flow needs for hold repair on the shift paths.
+
+Layout figures
+==============
+
+These figures follow the layout and are replaced when it changes. Each names the run and the
+layout it comes from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Figure
+     - Value
+     - Run
+   * - outline of the top
+     - 410.292 x 274.590 um
+     - DEF of the top's ECO layout, commit 590a711
+   * - outline of the partition
+     - 198.666 x 93.690 um
+     - DEF of the routed partition, commit 41a71d5
+   * - north pins
+     - 55, x from 203.09 to 208.09 um
+     - DEF of the top's ECO layout, commit 590a711
+   * - east pins
+     - 1,164, y from 94.80 to 179.79 um
+     - DEF of the top's ECO layout, commit 590a711
+   * - south pins
+     - 135, x from 199.84 to 210.49 um, with ``clk`` at 205.39 and ``rst_n`` at 204.25
+     - DEF of the top's ECO layout, commit 590a711
+   * - west pins
+     - 1,165, y from 94.80 to 179.79 um
+     - DEF of the top's ECO layout, commit 590a711
+   * - supply pins
+     - 19 M9 stripes each of ``VDD`` and ``VSS``, 1.6 um wide, pitch 21.6 um, ``VSS`` 3.2 um
+       west of ``VDD``, y from 1.071 to 273.519 um
+     - DEF of the top's ECO layout, commit 590a711
+   * - ``clk`` mean arrival at the registers, SS / TT / FF
+     - 386.5 / 287.3 / 231.7 ps
+     - sign-off, clocks check alone, on the ECO layout of commit 590a711
+   * - ``clk`` port registers, largest distance from the mean, SS / TT / FF
+     - 34.2 / 24.1 / 18.6 ps
+     - sign-off, clocks check alone, on the ECO layout of commit 590a711
+   * - ``pclk`` mean arrival at the registers, SS / TT / FF
+     - 120.0 / 82.7 / 61.9 ps
+     - sign-off, clocks check alone, on the ECO layout of commit 590a711
+   * - ``pclk`` port registers, largest distance from the mean, SS / TT / FF
+     - 6.1 / 2.9 / 1.6 ps
+     - sign-off, clocks check alone, on the ECO layout of commit 590a711
+   * - ``clk`` insertion to any sink, flat, at SS
+     - 438 ps
+     - project checks on the routed layout of commit e91bf28
+   * - ``clk`` skew over the whole design, flat, at SS
+     - 69 ps
+     - project checks on the routed layout of commit e91bf28
+   * - ``clk`` insertion and skew inside a partition, at SS
+     - 274 to 276 ps, 38 ps
+     - project checks on the routed layout of commit e91bf28
+   * - power of the engine, workload at SS, partitions at their own runs' power
+     - 122.6 mW
+     - whole sign-off of the top, commit e91bf28
+   * - static IR drop, top grid
+     - 1.65% on ``VDD``, 1.57% on ``VSS`` (over the 1.5% share)
+     - whole sign-off of the top, commit e91bf28
+   * - static IR drop, partition grid
+     - 0.35%
+     - whole sign-off of the partition, commit 3749340
+   * - scan chain lengths
+     - 1,147, 1,147, 1,147 and 1,148 flops in each pod, six of 1,065 and one of 1,066 on the
+       top's ``clk``, and 85 on ``pclk``
+     - chain lists of the routed layouts (partition of commit 41a71d5, top of commit e91bf28)
