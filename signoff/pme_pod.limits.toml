@@ -32,3 +32,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline, fixed at RTL freeze. The frozen partition netlist's cells and SRAMs (about
+# 9,660 um2) at 53% utilization need 18,220 um2 of core, 18,900 um2 with the core margin.
+[[goal]]
+figure = "die_area_um2"
+max = 18900

@@ -106,3 +106,9 @@ min = 63500
 # Fabric request in to translated request out, without contention.
 figure = "bench_lookup_latency_cycles"
 max = 8
+
+# Outline, fixed at RTL freeze: four partitions of 18,900 um2 at 53% utilization in two rows
+# of two, the channel between the columns, the band between the rows and the core margin.
+[[goal]]
+figure = "die_area_um2"
+max = 114000
