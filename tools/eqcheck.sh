@@ -71,7 +71,7 @@ start=$(date +%s)
 case $netlist in
   *.odb)
     [ -f "$netlist" ] || fail "missing database $netlist"
-    env FLOW_DIR=flow TECH_DIR=build/tech WIRE_RC_FILE=tech/wire_rc.tcl \
+    env FLOW_DIR=flow TECH_DIR=build/tech WIRE_RC_FILE=tech/wire_rc.tcl MARGIN_FILE=tech/margins.tcl \
       PLATFORM_DIR="${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}" \
       DESIGN="$top" LEVEL_DIR="$(dirname "$netlist")" THREADS="$threads" \
       BLOCK_LEFS= BLOCK_LIBS= \
