@@ -26,7 +26,7 @@ RC_STAGE_SLACKS = $(if $(filter 1,$(RC_RETIME)),$(foreach stage,9_detail_place 1
   $(RC_DIR)/$(1)/stages/$(stage).slack.tsv) $(RC_DIR)/$(1)/estimate/estimate.slack.tsv, \
   $(foreach stage,9_detail_place 10_cts 11_global_route,$(RC_GLOBAL_DIR_$(1))/$(stage).slack.tsv))
 
-.PHONY: rc-data rc-fit rc-check margins margins-check rc-test rc-check-test rc-fit-test margins-check-test
+.PHONY: rc-data rc-fit rc-check rc-breakdown margins margins-check rc-test rc-check-test rc-fit-test margins-check-test
 
 # Estimate and unit probes on the global routes, with the table under test
 define rc_level
@@ -45,6 +45,13 @@ $(RC_DIR)/$(1)/extract/paths.tsv: $(RC_DIR)/$(1)/estimate/estimate.spef $(RC_ROU
 	  RC_OUT=$(RC_DIR)/$(1)/extract RC_RULES=$(RC_RULES) RC_PATHS=$(RC_PATHS) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) tech/rc_extract.tcl \
 	  > $(RC_DIR)/$(1)/extract.log 2>&1 || { tail -20 $(RC_DIR)/$(1)/extract.log; exit 1; }
+
+# Global-route guides, for the congestion figure of the capacitance breakdown
+$(RC_DIR)/$(1)/estimate/guides.txt: $(RC_GLOBAL_DIR_$(1))/$(RC_GLOBAL_STAGE).odb tech/rc_guides.tcl
+	@mkdir -p $(RC_DIR)/$(1)/estimate
+	env LEVEL_DIR=$(RC_GLOBAL_DIR_$(1)) RC_STAGE=$(RC_GLOBAL_STAGE) RC_GUIDES=$$@ \
+	  $(PNR) $(PNR_ARGS) tech/rc_guides.tcl > $(RC_DIR)/$(1)/guides.log 2>&1 \
+	  || { tail -20 $(RC_DIR)/$(1)/guides.log; exit 1; }
 
 $(RC_DIR)/$(1)/stages/%.slack.tsv: $(RC_GLOBAL_DIR_$(1))/%.odb $(RC_TABLE) tech/stage_slack.tcl
 	@mkdir -p $(RC_DIR)/$(1)/stages
@@ -66,6 +73,13 @@ rc-fit: rc-data
 rc-check: rc-data
 	cd tech && $(PYTHON) check_correlation.py $(abspath $(RC_FOLDERS)) --table $(abspath $(RC_TABLE)) \
 	  --report $(abspath $(RC_DIR))/correlation.txt
+
+# Capacitance error by layer, length, coupling, neighbour occupancy and vias, with the
+# fits that show what an estimate of each form can follow
+rc-breakdown: rc-data $(foreach level,$(RC_LEVELS),$(RC_DIR)/$(level)/estimate/guides.txt)
+	cd tech && $(PYTHON) rc_breakdown.py $(foreach level,$(RC_LEVELS),--level $(level) $(abspath $(RC_DIR)/$(level)) \
+	  $(abspath $(RC_ROUTED_DEF_$(level))) $(abspath $(RC_DIR)/$(level)/estimate/guides.txt)) \
+	  --report $(abspath $(RC_DIR))/breakdown.txt
 
 # Margins against the sign-off slack of the extraction session
 MARGIN_LEVELS = $(foreach level,$(RC_LEVELS),--level $(level) $(abspath $(call RC_STAGE_SLACKS,$(level))) \

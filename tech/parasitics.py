@@ -109,3 +109,42 @@ def read_table(path):
     if not layers or not vias:
         raise ValueError(f"{path}: no pme_layer_rc or pme_via_rc table")
     return layers, vias, text
+
+
+def read_spef_coupling(path):
+    """Net name to (total, coupling) capacitance in fF; coupling is the part to other nets."""
+    scale = 1e3
+    names = {}
+    totals = {}
+    net = None
+    section = None
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                scale = float(value) * CAPACITANCE_UNITS[unit.upper()]
+            elif line.startswith("*NAME_MAP"):
+                section = "names"
+            elif line.startswith("*D_NET"):
+                fields = line.split()
+                net = names.get(fields[1], fields[1])
+                totals[net] = [float(fields[2]) * scale, 0.0]
+                section = None
+            elif line.startswith("*CAP"):
+                section = "cap"
+            elif line.startswith("*END"):
+                net = None
+                section = None
+            elif line.startswith("*"):
+                if section == "names" and line[1:2].isdigit():
+                    key, name = line.split(maxsplit=1)
+                    names[key] = net_name(name.strip())
+                elif section != "names":
+                    section = None
+            elif section == "cap" and net is not None:
+                fields = line.split()
+                if len(fields) == 4:
+                    totals[net][1] += float(fields[3]) * scale
+    if not totals:
+        raise ValueError(f"{path}: no *D_NET in the file")
+    return {name: tuple(values) for name, values in totals.items()}
