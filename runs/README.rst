@@ -1,0 +1,82 @@
+Runs
+====
+
+This folder keeps the layout and sign-off runs of both levels. The table in ``runs.csv``, shown
+below, lists every run that left a stage log, a sign-off report or a commit message, failed
+ones included, in the order they started. Each run that decided something also has a short
+record, listed under Records.
+
+.. csv-table:: Layout and sign-off runs
+   :file: runs.csv
+   :header-rows: 1
+
+Reading the table
+-----------------
+
+Times are UTC to the minute, taken from the stage log lines or from the start and end of the
+sign-off run's folder. The two whole runs made with ``--record`` kept no time of their own, so
+their times are bounded by the commits around them. A run belongs to the last commit before it
+started. Where the flow files that a run used were not committed yet, the commit column says
+"working tree after" that commit and names in parentheses the commit where the change landed,
+as far as the commit messages and the figures tell.
+
+Layout figures come from the last line that the run wrote to its level's stage log
+(``pme_pod/stages.txt`` and ``pme_top/stages.txt`` in the build folder). They are the setup WNS
+and TNS at SS in ps, the worst hold at FF in ps, the overflow of the first and the final global
+route, and the router violations after detailed route or the ECO. Where a run stopped in its
+first global route, the figures are those of the clock tree. The utilization is the stage log's
+(standard cells and macros over the core). At the top it counts the partitions and the staging
+SRAMs as macros, so it cannot be compared with the partition's 53% target.
+
+Sign-off figures come from the command's report. Setup is the worst over both modes at SS, hold
+the worst over all corners, which was at FF wherever the report splits it by corner, and the area is the report's cell area
+and utilization where the run measured them. Rows marked scratch are trials on a copy of a
+stage database outside the flow, kept because the records cite several of them. A dash means
+that the run did not record the figure.
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Record
+     - Rows
+     - Runs it covers
+   * - ``pod_route.rst``
+     - 6, 13, 14, 15, 16, 41, 43
+     - The two detailed routes that stopped on the SRAM pins (6, 14), the scratch route with the
+       SRAMs moved (13), the first routed partition (15) and its first whole sign-off (16), and
+       the route (41) and partial sign-off (43) of its stage table.
+   * - ``top_global_route.rst``
+     - 12, 19, 22, 24, 25, 29, 30, 33, 34, 37, 39, 42, 47, 48
+     - Its "first run" is row 12. Its "no repair on global routes" row takes the clock tree and
+       first global route from row 19 and the hold and overflow from row 24. Rows 29, 37, 39
+       and 42 are the later rows of its trial table. The trials taken back are rows 22 (clock
+       nets on M5 to M7), 25 (more congestion iterations), 30 (overflow 218) and 34 (overflow
+       223). Row 33 stopped in the first global route, as the record reports for a placement
+       density of 0.45, though the logs do not name the setting. Row 47 moved the pins to the
+       corner alone, and row 48 is the route after the fix.
+   * - ``top_eco.rst``
+     - 54, 56, 57, 62, 63
+     - The first whole sign-off of the top (54), the ECO's first try and the one kept (56, 57),
+       and the sign-off runs on the ECO layout (62, 63).
+   * - ``mutants.rst``
+     - 20, 32
+     - The first and second mutant runs of the top's bench.
+   * - ``bench_reset_and_apb.rst``
+     - 18
+     - The sign-off bench check that it quotes.
+   * - ``wire_rc_and_margins.rst``
+     - 15
+     - The routed partition on which the wire RC was fitted and the margins measured. The fit
+       itself is an analysis, not a layout run.
+   * - ``tracker_size.rst``
+     - none
+     - Three synthesis runs, which this table does not list.
+
+The reports of the two ``--record`` runs (rows 53 and 54) are in ``pme_pod_signoff.txt`` and
+``pme_top_signoff.txt``, which also holds row 55, and their figures are in ``signoff.csv``. The
+project's own checks on the layouts of rows 45 and 48 are in ``project_checks.txt``. The table
+ends with the sign-off runs on the ECO layout.

@@ -1,0 +1,64 @@
+row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,overflow_first_final,violations,area,result,record,source
+1,2026-12-22 22:40,working tree after 69cbf16 (route stages landed in 25f26ac),pme_pod,global route trial,25.0,0.0,8.9,0 / 0,-,53.82 % util. (core 17123.8 um2),"pass, no overflow",-,scratch log
+2,2026-12-22 22:41-22:43,working tree after 69cbf16,pme_top,"sign-off --early (netlist, partition views)",-,-,-,-,-,-,FAIL sdc: partitions derated 5 % with a typical view only (at least 10 % each way),-,sign-off log
+3,2026-12-22 22:45,working tree after 5c6f444,pme_pod,"sign-off --only lock,design",-,-,-,-,-,-,"PARTIAL, 2 of 2 checks pass",-,sign-off log
+4,2026-12-22 22:46-22:47,working tree after d6f4ff1,pme_pod,sign-off --early (netlist),-,-,-,-,-,-,"PARTIAL, sdc, constrained and exceptions pass (9786 endpoints)",-,sign-off log
+5,2026-12-22 22:48-22:50,working tree after d6f4ff1,pme_top,"sign-off --early (netlist, partition views)",-,-,-,-,-,-,"PARTIAL, sdc, constrained and exceptions pass",-,sign-off log
+6,2026-12-22 22:49-22:51,working tree after d6f4ff1 (route stages landed in 25f26ac),pme_pod,"layout, clock tree to detailed route (stopped)",24.9,0.0,9.6,0 / 0,-,-,"fail: detailed route stopped, 1,024 pins of the table SRAMs have no access point",pod_route.rst,"stage log, make log"
+7,2026-12-22 23:11,working tree after f6fab3a,pme_top,"scratch trial, global route (stopped)",-263.1,-16575.5,-44.3,36179 / -,-,-,"fail: first global route overflow 36,179, stage stopped",-,scratch log
+8,2026-12-22 23:14,working tree after 046a8c7,pme_top,"scratch trial, global route with layer adjustments A",-144.5,-,-42.3,208,-,-,fail: overflow 208 (adjustments not logged),-,scratch log
+9,2026-12-22 23:14,working tree after c58fc16,pme_top,"scratch trial, global route with layer adjustments B",-144.5,-,-43.6,0,-,-,"no overflow, setup still negative (adjustments not logged)",-,scratch log
+10,2026-12-22 23:15-23:16,working tree after c58fc16,pme_top,"scratch trial, global route with layer adjustments C",-151.3,-,-48.0,0,-,-,"no overflow, setup still negative (adjustments not logged)",-,scratch log
+11,2026-12-22 23:22,working tree after 62688c7,pme_top,"scratch probe, global route and clock tree repair",-168.5,-,-25.9,-,-,-,"probe of clock arrival after global route, no stage written",-,scratch log
+12,2026-12-22 23:22-23:27,working tree after 62688c7,pme_top,"scratch trial, clock tree to global route (stopped)",-150.3,-21081.7,-19.0,0 / -,-,82.72 % util. at clock tree (core 106892 um2),"fail: second global route stopped after repair (-159.2 ps setup, 5,894 hold buffers)",top_global_route.rst,scratch log
+13,2026-12-22 23:29-23:30,working tree after 62688c7,pme_pod,"scratch trial, clock tree to detailed route, SRAM origins moved from y 3.510 to 3.504 um before detailed route",51.6,0.0,8.3,0 / 0,0,53.71 % util. (core 17123.8 um2),"pass, 0 router violations",pod_route.rst,scratch log
+14,2026-12-22 23:31-23:32,working tree after 62688c7 (route stages landed in 25f26ac),pme_pod,"layout, clock tree to detailed route (stopped)",31.2,0.0,9.0,0 / 0,-,-,"fail: detailed route stopped, 1,024 SRAM pins have no access point",pod_route.rst,"stage log, make log"
+15,2026-12-22 23:48-23:49,working tree after 8d48f8c (macro track alignment landed in e1c2c9e),pme_pod,"layout, floorplan to detailed route",60.7,0.0,9.0,1 / 0,0,-,pass,"pod_route.rst, wire_rc_and_margins.rst","stage log, make log"
+16,2026-12-22 23:50-00:33,working tree after 8d48f8c (layout of row 15),pme_pod,sign-off whole,73.1,-,9.3,-,"0 DRC, 0 router","53.56 % util., cell 3944.9 um2 (sign-off)","SIGNOFF FAIL: structure (scan_mode unread), electrical (5 unbuffered ports), mutants 14/30 and 10/20, record (no row)",pod_route.rst,sign-off log
+17,2026-12-22 23:51-23:52,working tree after 8d48f8c,pme_pod,"layout, floorplan to detailed route (rerun)",60.7,0.0,9.0,1 / 0,0,-,"pass, same figures as row 15",-,"stage log, make log"
+18,2026-12-22 23:52-23:54,working tree after 8d48f8c (bench landed in e54d812),pme_top,"sign-off --only lock,design,bench",-,-,-,-,-,-,"PARTIAL, 3 of 3 pass (1000 lookups per kcycle, 7 cycles, 64000 bytes per kcycle)",bench_reset_and_apb.rst,sign-off log
+19,2026-12-22 23:54-00:02,working tree after 8d48f8c,pme_top,"layout, floorplan to global route",-38.6,-218.9,-46.9,71 / 1494,-,-,"fail: global route overflow 1,494",top_global_route.rst,stage log
+20,2026-12-22 23:54-00:08,e54d812,pme_top,"sign-off --only coverage,mutants",-,-,-,-,-,-,FAIL mutants: 24 of 30 (bar 85 %) and 11 of 20 control (bar 70 %); coverage pass,mutants.rst,sign-off log
+21,2026-12-23 00:05,working tree after e54d812,pme_top,"scratch probe, global route of the top",-111.1,-470.8,-22.3,74,-,-,probe of clock arrival growth on global routes,-,scratch log
+22,2026-12-23 00:17,working tree after 7b50978,pme_top,"scratch probe, global route with the 657 clock nets on M5 to M7",-76.7,-349.9,-17.8,76,-,-,"overflow 76, taken back",top_global_route.rst,scratch log
+23,2026-12-23 00:18-00:20,working tree after 7b50978 (flow changes landed in e1c2c9e),pme_pod,"layout, clock tree to detailed route",34.3,0.0,9.5,0 / 0,0,-,pass,-,"stage log, make log"
+24,2026-12-23 00:21-00:24,working tree after 7b50978,pme_top,"layout, floorplan to global route",-3990.9,-6094.7,-0.5,86 / 77,-,82.97 % util. (stage log),fail: global route overflow 77,top_global_route.rst,"stage log, make log"
+25,2026-12-23 00:28,working tree after 7b50978,pme_top,"scratch trial, global route with 150 congestion iterations on the saved overflow database",-,-,-,90,-,-,"fail: overflow 90, taken back",top_global_route.rst,scratch log
+26,2026-12-23 00:29-00:30,working tree after 7b50978,pme_pod,"layout, clock tree to detailed route (rerun)",34.3,0.0,9.5,0 / 0,0,-,"pass, same figures as row 23",-,"stage log, make log"
+27,2026-12-23 00:31-00:33,working tree after 7b50978,pme_top,"layout, floorplan to global route",-3544.6,-5088.7,2.6,307 / 317,-,83.13 % util. (stage log),fail: global route overflow 317,-,"stage log, make log"
+28,2026-12-23 00:38-00:39,working tree after 6cec5ba (flow changes landed in e1c2c9e),pme_pod,"layout, detailed placement to detailed route",44.5,0.0,9.0,0 / 0,0,-,pass,-,"stage log, make log"
+29,2026-12-23 00:40-00:42,working tree after 6cec5ba,pme_top,"layout, floorplan to global route",46.5,0.0,6.3,15 / 19,-,83.16 % util. (stage log),fail: global route overflow 19,top_global_route.rst,"stage log, make log"
+30,2026-12-23 00:45-00:46,working tree after 6cec5ba,pme_top,"layout, macro placement to global route",-11.6,-11.6,3.7,218 / 235,-,83.16 % util. (stage log),fail: global route overflow 235,top_global_route.rst,"stage log, make log"
+31,2026-12-23 00:45-00:46,working tree after 2743124,pme_top,"sign-off --only lock,design,bench",-,-,-,-,-,-,"PARTIAL, 3 of 3 pass",-,sign-off log
+32,2026-12-23 00:46-00:54,working tree after 2743124 (tests landed in 8a913a6),pme_top,"sign-off --only coverage,mutants",-,-,-,-,-,-,"PARTIAL, pass: mutants 28 of 30 and 19 of 20 control, lines 99.4 %",mutants.rst,sign-off log
+33,2026-12-23 00:49-00:52,working tree after 2743124,pme_top,"layout, floorplan to global route (stopped)",20.5,0.0,5.5,-,-,-,"fail: first global route stopped with an error, figures are the clock tree's",top_global_route.rst,"stage log, make log"
+34,2026-12-23 00:53-00:55,working tree after 2743124,pme_top,"layout, floorplan to global route",-4.0,-4.0,4.0,252 / 223,-,83.23 % util. (stage log),fail: global route overflow 223,top_global_route.rst,"stage log, make log"
+35,2026-12-23 00:57-00:58,working tree after 2743124,pme_pod,"layout, clock tree to detailed route (rerun)",44.5,0.0,9.0,0 / 0,0,-,"pass, same figures as row 28",-,"stage log, make log"
+36,2026-12-23 00:57-01:02,8a913a6,pme_pod,"sign-off --only bench,mutants",-,-,-,-,-,-,"FAIL mutants: 17 of 30 (bar 85 %), control 15 of 20 passes",-,sign-off log
+37,2026-12-23 00:59-01:01,working tree after 2743124,pme_top,"layout, floorplan to global route",47.6,0.0,7.0,7 / 3,-,83.14 % util. (stage log),fail: global route overflow 3,top_global_route.rst,"stage log, make log"
+38,2026-12-23 01:02-01:03,working tree after 8a913a6,pme_pod,"layout, clock tree to detailed route (rerun)",44.5,0.0,9.0,0 / 0,0,-,"pass, same figures as row 28",-,"stage log, make log"
+39,2026-12-23 01:03-01:05,working tree after 8a913a6,pme_top,"layout, clock tree to global route",29.4,0.0,6.6,0 / 1,-,83.15 % util. (stage log),fail: global route overflow 1,top_global_route.rst,"stage log, make log"
+40,2026-12-23 01:05-01:07,working tree after 8a913a6,pme_top,"sign-off --early (placed, placed partition views)",-,-,-,-,-,-,"PARTIAL, placement, sdc, constrained and exceptions pass (37848 endpoints)",-,sign-off log
+41,2026-12-23 01:06,working tree after 8a913a6 (landed in e1c2c9e),pme_pod,"layout, global route to detailed route (changed nets rerouted)",43.4,0.0,8.9,0 / 0,0,-,pass,pod_route.rst,"stage log, make log"
+42,2026-12-23 01:07-01:09,working tree after 8a913a6,pme_top,"layout, floorplan to global route",50.4,0.0,7.0,113 / 132,-,83.25 % util. (stage log),fail: global route overflow 132,top_global_route.rst,"stage log, make log"
+43,2026-12-23 01:10-01:25,working tree after 8a913a6 (layout of row 41),pme_pod,"sign-off --only slack,electrical,clocks,routing",55.7,-,8.2,-,0 router,-,"PARTIAL, 4 of 4 pass",pod_route.rst,sign-off log
+44,2026-12-23 01:30,e1c2c9e,pme_pod,sign-off whole (no verdict),-,-,-,-,-,-,no result: the log stops after three not-applicable lines,-,sign-off log
+45,2026-12-23 01:31-01:33,working tree after e1c2c9e (landed in 41a71d5),pme_pod,"layout, pin placement to detailed route",52.5,0.0,7.7,0 / 0,0,53.69 % util. (stage log),pass,-,"stage log, make log"
+46,2026-12-23 01:34-01:47,working tree after e1c2c9e (layout of row 45),pme_pod,"sign-off --only slack,electrical,clocks,routing",68.7,-,8.0,-,0 router,-,"PARTIAL, 4 of 4 pass",-,sign-off log
+47,2026-12-23 01:35-01:40,working tree after e1c2c9e,pme_top,"layout, floorplan to global route (stopped)",55.0,0.0,5.7,-,-,-,"fail: first global route stopped with an error, figures are the clock tree's",top_global_route.rst,"stage log, make log"
+48,2026-12-23 01:46-01:51,working tree after e1c2c9e (landed in 41a71d5 and e91bf28),pme_top,"layout, floorplan to detailed route",89.2,0.0,4.8,0 / 0,0,82.81 % util. (stage log),pass,top_global_route.rst,"stage log, make log"
+49,2026-12-23 01:55-02:12,working tree after e1c2c9e (layout of row 48),pme_top,"sign-off --only slack,electrical,clocks,routing",-3852.7,-30190,5.6,-,0 router,-,"FAIL: slack (8 shift-mode outputs from rst_n, worst hbm_swr_valid), electrical (2 slew pins, apb_pready port), clocks (TT slew 64.8 ps)",-,sign-off log
+50,2026-12-23 01:57-02:03,working tree after e1c2c9e (tests landed in 3749340),pme_pod,sign-off --only mutants,-,-,-,-,-,-,"PARTIAL, pass: 27 of 30 and 18 of 20 control",-,sign-off log
+51,2026-12-23 02:07-02:09,working tree after 41a71d5,pme_top,"sign-off --only lock,design,bench",-,-,-,-,-,-,"PARTIAL, 3 of 3 pass",-,sign-off log
+52,2026-12-23 02:09-02:17,working tree after 41a71d5 (tests landed in 3749340),pme_top,"sign-off --only coverage,mutants",-,-,-,-,-,-,"PARTIAL, pass: 28 of 30 and 19 of 20 control",-,sign-off log
+53,"2026-12-23, between 02:21 and 02:36","3749340 (layout of 41a71d5, row 45)",pme_pod,sign-off whole --record,68.7,-,8.0,-,"0 DRC, 0 router","53.69 % util., cell 3950.89 um2 (sign-off)","SIGNOFF PASS, 27 checks pass",-,"pme_pod_signoff.txt, signoff.csv"
+54,"2026-12-23, between 02:34 and 03:00",e91bf28 (layout of row 48),pme_top,sign-off whole --record,85.2,-,5.6,-,"0 DRC, 0 router","cell 5028.86 um2, core 111187 um2 (sign-off)","SIGNOFF FAIL: structure (3 unread APB inputs), crossings (90 unlisted), electrical (2 slew pins, apb_pready port), ir (VDD 1.654 %, VSS 1.573 %, at most 1.5), clocks (TT slew 64.8 ps)",top_eco.rst,"pme_top_signoff.txt, signoff.csv"
+55,"2026-12-23, between 02:42 and 03:01","after 3028a05, which listed the crossings (the record names 0c198bb); layout of row 48",pme_top,"sign-off --only structure,crossings",-,-,-,-,-,-,"PARTIAL, structure 7 of 7 and crossings 5 of 5 pass",-,pme_top_signoff.txt
+56,2026-12-23 02:48,working tree after 3028a05 (ECO landed in c045263),pme_top,"ECO on the routed top, first try",89.2,0.0,-14.9,-,0,-,fail: hold -39.8 ps at SS and -14.9 ps at FF,top_eco.rst,stage log
+57,2026-12-23 02:48,working tree after 3028a05 (ECO landed in c045263),pme_top,ECO on the routed top,89.2,0.0,0.4,-,0,-,pass,top_eco.rst,stage log
+58,2026-12-23 02:49,working tree after 3028a05 (ECO landed in c045263),pme_top,ECO on the routed top (rerun),89.2,0.0,0.4,-,0,-,"pass, same figures as row 57",-,stage log
+59,2026-12-23 02:49,working tree after 3028a05 (ECO landed in c045263),pme_top,ECO on the routed top (rerun),89.2,0.0,0.4,-,0,-,"pass, same figures as row 57",-,stage log
+60,"2026-12-23, before 02:57",before 08a50e6,pme_top,"CI dry run, flow to global placement and early checks",-,-,-,-,-,-,"fail: floorplan check found no partition centres, view stage needed partition views",-,commit 08a50e6 message
+61,2026-12-23 02:59-03:00,working tree after 0c198bb,pme_top,"sign-off --only lock,design",-,-,-,-,-,-,"PARTIAL, 2 of 2 pass",-,sign-off log
+62,2026-12-23 03:09-03:14,working tree after 20d6064 (ECO landed in c045263),pme_top,"sign-off --only slack,electrical,clocks,routing on the ECO layout (no verdict)",-,-,-,-,-,-,"FAIL electrical 13 of 15 (the two pending rows had nothing left to fail), slack 42 of 42 and routing 6 of 6 pass, log ends before clocks",top_eco.rst,sign-off log
+63,2026-12-23 03:36-03:56,590a711,pme_top,sign-off --only clocks on the ECO layout,-,-,-,-,-,-,OPEN: clock slew at TT 60.9 ps on 2 of 7549 pins (at most 60),top_eco.rst,sign-off log
