@@ -7,13 +7,13 @@
 #   make route      clock tree, routing and partition views
 #   make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
 #   make handoff-test  the hand-off seen to fail on a missing view and a pre-ECO layout
-#   make signoff    every level from a clean checkout to GDS, then the sign-off runs
+#   make signoff    every level from a clean checkout to GDS, the sign-off runs and the project checks
 
 SHELL = /bin/bash
 THREADS ?= 8
 SUBMAKE = $(MAKE) --no-print-directory
 
-.PHONY: test bench model synth layout route gds handoff handoff-test signoff signoff-pod signoff-top clean
+.PHONY: test bench model synth layout route gds handoff handoff-test signoff clean
 
 test:
 	THREADS=$(THREADS) scripts/ci.sh
@@ -44,13 +44,16 @@ handoff: gds
 handoff-test: handoff
 	tests/cases/handoff_bad_build.sh build build/handoff-test
 
-signoff-pod: gds
-	signoff run signoff/pme_pod.toml --out build/signoff/pme_pod
-
-signoff-top: gds signoff-pod
-	signoff run signoff/pme_top.toml --out build/signoff/pme_top
-
-signoff: signoff-pod signoff-top
+# Both levels to GDS, the ECO included, then sign-off of the partition and the top in
+# every mode, and the project's own checks; every step runs, and any failure fails the target
+SIGNOFF_ARGS ?= --record
+signoff: gds
+	@status=0; \
+	signoff run signoff/pme_pod.toml $(SIGNOFF_ARGS) --out build/signoff/pme_pod || status=1; \
+	signoff run signoff/pme_top.toml $(SIGNOFF_ARGS) --out build/signoff/pme_top || status=1; \
+	$(SUBMAKE) -k -f scripts/checks.mk checks checks-selftest || status=1; \
+	echo "make signoff: $$( [ $$status -eq 0 ] && echo every step passed || echo some step failed )"; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -973,7 +973,13 @@ utilisation of 53%, measured as standard cells plus macros over core area:
      -
      - 17,366
 
-At 90 um this is 193 um wide. The four SRAMs stand in a row with the remap SRAMs nearest the
+At 90 um this is 193 um wide. The outline was fixed as numbers at RTL freeze, from the frozen
+netlist in the same way: its cells with the 16% that scan flops, taps and repair add, and its
+SRAMs, need 17,986 um² of core at 53%. With the core 91.53 um (339 rows) tall, that is
+196.506 um wide, and the 1.08 um core margin makes a die of 198.666 x 93.690 um (18,613 um²).
+The flow takes these numbers and no longer derives them from each synthesis.
+
+The four SRAMs stand in a row with the remap SRAMs nearest the
 interface pins, then the inverted SRAMs and the sequencer, and the tracker in the remaining
 area. The pod is drawn with its pins on the south edge next to its east end,
 so the orientations in the picture (R0, MY, MX, R180) put the pins of all four pods on the band edge
@@ -982,8 +988,10 @@ next to the centre.
 Outline and pins
 ----------------
 
-The outline is 2 x 193 um plus a 12 um channel, 398 um wide, and 2 x 90 um plus the 85 um band,
-265 um tall, which is 3:2. The channels carry the fabric nets down from the north edge and the
+The plan's outline is 2 x 193 um plus a 12 um channel, 398 um wide, and 2 x 90 um plus the
+85 um band, 265 um tall, which is 3:2. Fixed at RTL freeze from the partition's die, it is
+2 x 198.666 um plus a 10.8 um channel and 2 x 93.690 um plus an 85.05 um band, a core of
+408.132 x 272.430 um and a die of 410.292 x 274.590 um (112,662 um², 1.49:1). The channels carry the fabric nets down from the north edge and the
 clock, APB, reset and test nets up from the south edge (55 and 135 pins). Nothing crosses a pod
 on M1 to M6, and nets that must cross a pod use M7.
 

@@ -29,13 +29,13 @@ proc read_libraries {} {
 
 # Opens the database of the previous stage, with timing set up
 proc open_stage {previous} {
-  global level_dir platform_dir pme_dont_use
+  global level_dir platform_dir pme_dont_use pme_hold_buffers
   read_libraries
   read_db $level_dir/$previous.odb
   read_sdc $::env(SDC_FILE)
   source $::env(WIRE_RC_FILE)
   set_layer_rc_upper
-  set_dont_use $pme_dont_use
+  set_dont_use [concat $pme_dont_use $pme_hold_buffers]
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
@@ -46,6 +46,13 @@ proc set_layer_rc_upper {} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
   }
+}
+
+# Setup margin of a stage in ps, from the measured margin table
+source $::env(MARGIN_FILE)
+proc setup_margin {stage} {
+  global pme_setup_margin
+  return [dict get $pme_setup_margin $stage]
 }
 
 proc save_stage {name} {

@@ -36,8 +36,31 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 # Tree
 clock_tree_synthesis -buf_list $pme_clock_buffers \
   -max_skew [route_setting cts_max_skew] \
-  -max_slew [route_setting cts_max_slew]
+  -max_sink_slew [route_setting cts_max_sink_slew] \
+  -sink_clustering_size [route_setting cts_cluster_size] \
+  -sink_clustering_max_diameter [route_setting cts_cluster_diameter]
 report_cts -out_file $level_dir/10_cts.tree.txt
+
+# Clock pins that the tree left on a clock port's own net get a buffer of their own, so
+# that the port drives only the tree (pclk's two reset synchroniser flops beside its pin)
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set direct {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $source] -filter "direction == input"] {
+      set cell [get_lib_cells -of_objects [get_cells -of_objects $load]]
+      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+        lappend direct $load
+      }
+    }
+    if {[llength $direct] == 0} continue
+    set name [get_name $clock]_port_loads
+    set bterm [[block] findBTerm [get_full_name $source]]
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell [lindex $pme_clock_buffers 0] -load_pins $direct \
+      -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name $name -net_name $name
+    puts "clock [get_name $clock]: [llength $direct] clock pins on the port's net moved behind $name"
+  }
+}
 route_clock_trunks
 
 # Leaves of the tree that reach registers without passing a clock gate, with the
@@ -144,7 +167,7 @@ report_clock_arrivals $level_dir/10_cts.tree.clock.tsv
 
 # Setup, then hold with the delay cells of the hold-buffer list
 set_opt_config -area_per_period [route_setting area_per_period]
-repair_timing -setup -skip_pin_swap -setup_margin [route_setting cts_setup_margin]
+repair_timing -setup -skip_pin_swap -setup_margin [setup_margin clock_tree]
 repair_hold [route_setting hold_margin]
 detailed_placement
 check_placement -verbose

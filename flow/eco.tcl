@@ -5,22 +5,13 @@ source $::env(FLOW_DIR)/route_common.tcl
 source $::env(FLOW_DIR)/route_settings.tcl
 open_routing_stage 12_route 1
 
-# The offenders are found on sign-off's own extraction of this layout where it is given
-# and newer than the layout, since its via resistances differ from the flow's
+# Parasitics from the routed layout's own extraction
 foreach corner {SS TT FF} {
-  set spef $level_dir/12_route.spef
-  if {[info exists ::env(ECO_PARASITICS)]} {
-    set given $::env(ECO_PARASITICS)/$corner.spef
-    if {[file exists $given] && [file mtime $given] > [file mtime $level_dir/12_route.odb]} {
-      set spef $given
-    }
-  }
-  puts "eco: parasitics at $corner from $spef"
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $level_dir/12_route.spef
 }
 
 set data_buffer BUFx4_ASAP7_75t_R
-set clock_slew_limit [route_setting clock_slew_limit]
+set clock_slew_limit [expr {[route_setting clock_slew_limit] * (1.0 - [route_setting eco_slew_margin] / 100.0)}]
 set changed {}
 
 # Slew at one pin and corner, the worse of rise and fall
@@ -104,8 +95,12 @@ proc split_clock_driver {inst} {
 remove_fillers
 global_route -start_incremental
 
-# Data slew at SS: a buffer beside the driver takes over the long wire
+# Data slew at SS: a buffer beside the driver takes over the long wire. The limits are
+# held short of the library's by the ECO's slew margin.
+set data_slew_limit [expr {[route_setting data_slew_limit] * (1.0 - [route_setting eco_slew_margin] / 100.0)}]
+set_max_transition $data_slew_limit [current_design]
 with_output_to_variable text {report_check_types -max_slew -violators -scene SS}
+puts $text
 set slow_nets {}
 foreach line [split $text "\n"] {
   if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
@@ -122,7 +117,7 @@ foreach name $slow_nets {
   set location [driver_location [driver_pin $net]]
   set buffer [insert_buffer -buffer_cell $data_buffer -net $net -location $location \
     -buffer_name eco_slew -net_name eco_slew_net]
-  puts "eco: slew at SS on $name, buffer [get_full_name $buffer] at $location"
+  puts "eco: slew at SS on $name over $data_slew_limit ps in the report above, buffer [get_full_name $buffer] at $location"
   lappend changed [get_full_name $buffer]
 }
 
@@ -138,11 +133,13 @@ foreach port [all_outputs] {
   set box [$bterm getBBox]
   set location [list [microns [$box xMin]] [microns [$box yMin]]]
   set buffer [insert_buffer -buffer_cell $data_buffer -net $net -location $location -buffer_name eco_port -net_name eco_port_net]
-  puts "eco: port [get_full_name $port] driven by [get_name $cell], buffer [get_full_name $buffer]"
+  puts "eco: port [get_full_name $port] driven by [get_name $cell], not a buffer, buffer [get_full_name $buffer]"
   lappend changed [get_full_name $buffer]
 }
 
-# Clock slew at TT: the drivers of register clock pins over the limit are upsized
+# Clock slew at TT: the drivers of register clock pins over the limit less the margin are
+# upsized, or split when at the largest size
+check_clock_trees $clock_slew_limit
 set clock_drivers {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $clock_slew_limit} continue
@@ -156,7 +153,7 @@ dict for {name sinks} $clock_drivers {
   set stronger [stronger_buffer $master]
   if {$stronger ne ""} {
     replace_cell [get_cells $name] $stronger
-    puts "eco: clock driver $name from $master to $stronger, $sinks sinks over $clock_slew_limit ps at TT"
+    puts "eco: clock driver $name from $master to $stronger, $sinks sinks over $clock_slew_limit ps at TT (check_clock_trees below lists them)"
     lappend changed $name
   } else {
     set twin [split_clock_driver $inst]

@@ -24,7 +24,17 @@ set_opt_config -area_per_period [route_setting area_per_period]
 if {[route_setting repair_design_on_routes]} {
   repair_design
 }
-repair_timing -setup -skip_pin_swap -setup_margin [route_setting route_setup_margin]
+# The repair aims a little past the margin that the routing stage's gate judges at: the
+# gate's own session read the top's worst endpoint 2.9 ps below this stage's report
+set route_setup_target [expr {[setup_margin global_route] + 5}]
+repair_timing -setup -skip_pin_swap -setup_margin $route_setup_target
+# Endpoints left under the target get a second repair that changes a few cells at a time
+# on their paths alone. The whole-design repair weighs area against slack over all paths,
+# and left the top's two clock gate enables from the hbm_swr_ready port 2 ps short.
+estimate_parasitics -global_routing
+if {[worst_slack -max -corner SS] < $route_setup_target} {
+  repair_timing -setup -skip_pin_swap -few_cells -setup_margin $route_setup_target
+}
 repair_hold [route_setting hold_margin]
 detailed_placement
 check_placement -verbose

@@ -41,8 +41,9 @@ pme_top_ENV := DESIGN=pme_top NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) LEVEL_D
   ASYNC_INPUTS="rst_n presetn"
 pme_top_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(POD_TOP_LEF) $(POD_TOP_LIB)
 
-LAYOUT_ENV = FLOW_DIR=flow WIRE_RC_FILE=tech/wire_rc.tcl TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
-COMMON_INPUTS := flow/common.tcl flow/plan_settings.tcl tech/wire_rc.tcl $(TECH_DIR)/tech.tcl
+MARGIN_FILE ?= tech/margins.tcl
+LAYOUT_ENV = FLOW_DIR=flow WIRE_RC_FILE=tech/wire_rc.tcl MARGIN_FILE=$(MARGIN_FILE) TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+COMMON_INPUTS := flow/common.tcl flow/plan_settings.tcl tech/wire_rc.tcl $(MARGIN_FILE) $(TECH_DIR)/tech.tcl
 
 .PHONY: layout pod-layout top-layout layout-report pictures check-floorplan check-floorplan-test layout-clean FORCE
 FORCE:

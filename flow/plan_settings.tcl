@@ -1,8 +1,5 @@
 # Chip plan figures shared by the partition and the top (architecture, section 6)
 
-# Top outline width over height
-set ::env(TOP_ASPECT) 1.5
-
 # Channel between the pod columns
 set ::env(TOP_CHANNEL_WIDTH) 10.8
 

@@ -1,12 +1,15 @@
 # Partition settings, by stage
 
-# Floorplan
+# Floorplan. The core is fixed at RTL freeze: 196.506 x 91.530 um inside a 1.08 um margin,
+# a die of 198.666 x 93.690 um (18,613 um2).
+set ::env(CORE_WIDTH) 196.506
+set ::env(CORE_HEIGHT) 91.530
 set ::env(CORE_UTILIZATION) 53
 set ::env(CORE_UTILIZATION_TOLERANCE) 3
 set ::env(CORE_MARGIN) 1.08
 set ::env(PLACE_SITE) asap7sc7p5t
-# Area that scan flops, taps and repair add to the netlist's standard cells, so that the
-# placed partition lands on the target rather than above it
+# Area that scan flops, taps and repair add to the netlist's standard cells, used for the
+# utilization that the netlist alone would ask for, printed beside the fixed core
 set ::env(AREA_GROWTH) 0.16
 
 # Macros

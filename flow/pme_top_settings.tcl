@@ -1,6 +1,9 @@
 # Top settings, by stage
 
-# Floorplan
+# Floorplan. The core is fixed at RTL freeze: 408.132 x 272.430 um inside a 1.08 um margin,
+# a die of 410.292 x 274.590 um (112,662 um2).
+set ::env(CORE_WIDTH) 408.132
+set ::env(CORE_HEIGHT) 272.430
 set ::env(CORE_MARGIN) 1.08
 set ::env(PLACE_SITE) asap7sc7p5t
 

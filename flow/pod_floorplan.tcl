@@ -1,4 +1,4 @@
-# Partition floorplan: outline from the cell count, rows and tracks
+# Partition floorplan: outline, rows and tracks
 
 source $::env(FLOW_DIR)/common.tcl
 read_libraries
@@ -8,35 +8,37 @@ read_sdc $::env(SDC_FILE)
 
 # Area to hold
 lassign [cell_area] standard macro
-set row_height 0.27
-set site_width 0.054
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_area [expr {($standard * (1.0 + $::env(AREA_GROWTH)) + $macro) / $utilization}]
 puts [format "netlist: %d instances, standard cells %.1f um2, macros %.1f um2, core target %.1f um2" \
   [llength [[block] getInsts]] $standard $macro $core_area]
 
-# Outline that makes the top about 3:2. With pods of die size w x h in two rows and two
-# columns, the top is (2w + channel) by (2h + band); for a top aspect a this gives
-# w = a*h + a*band/2 - channel/2, and for the core inside the margin m,
-# core width = a * core height + k with k = a*band/2 - channel/2 + 2m(a - 1).
+# Outline, fixed at RTL freeze. The specification derives it from 53% utilization of the
+# frozen netlist and the top's 3:2 aspect; the netlist's own figure is printed beside it.
 set margin $::env(CORE_MARGIN)
-set aspect $::env(TOP_ASPECT)
-set k [expr {$aspect * $::env(TOP_BAND_HEIGHT) / 2.0 - $::env(TOP_CHANNEL_WIDTH) / 2.0 + 2.0 * $margin * ($aspect - 1.0)}]
-set core_height [expr {(-$k + sqrt($k * $k + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set die_width [expr {$core_width + 2.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um (%.1f um2, %.1f %% of the netlist's target)" \
+  $die_width $die_height $core_width $core_height [expr {$core_width * $core_height}] \
+  [expr {100.0 * $core_width * $core_height / $core_area}]]
 
-# Every SRAM stands upright over nearly the whole height, with a halo and a row above
-# and below it
+# Rows and sites must tile the core, and every SRAM stands upright over nearly the whole
+# height, with a halo and a row above and below it
+set row_height 0.27
+set site_width 0.054
+foreach {name value grid} [list width $core_width $site_width height $core_height $row_height] {
+  if {abs($value / $grid - round($value / $grid)) > 1e-6} {
+    error "core $name $value um is not a multiple of $grid um"
+  }
+}
 set sram [lindex [macros fakeram_256x128] 0]
 set sram_height [microns [[$sram getMaster] getHeight]]
 set least_height [expr {$sram_height + 2.0 * $::env(MACRO_ROWS_HALO_Y) + 2.0 * $row_height}]
 if {$core_height < $least_height} {
-  set core_height $least_height
+  error "core height $core_height um is below the $least_height um that an upright SRAM needs"
 }
-set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-puts [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \

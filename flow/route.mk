@@ -12,7 +12,7 @@ KLAYOUT ?= klayout
 VIEW_CORNERS := SS TT FF
 POD_VIEWS := $(POD_VIEW_DIR)/pme_pod.lef $(foreach corner,$(VIEW_CORNERS),$(POD_VIEW_DIR)/pme_pod_$(corner).lib)
 ROUTE_INPUTS := flow/common.tcl flow/route_common.tcl flow/route_settings.tcl flow/plan_settings.tcl \
-  tech/wire_rc.tcl $(TECH_DIR)/tech.tcl
+  tech/wire_rc.tcl $(MARGIN_FILE) $(TECH_DIR)/tech.tcl
 
 # The top reads the routed partition's views, not the early abstract of its placement,
 # from placement on (see the layout makefile)
@@ -43,14 +43,10 @@ endef
 ROUTE_STAGES := 10_cts:cts:9_detail_place 11_global_route:global_route:10_cts 12_route:route:11_global_route
 $(foreach level,pme_pod pme_top,$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(level),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage)))))))
 
-# Electrical repair of the routed top by an ECO. Its offenders are found on sign-off's
-# extraction of the routed layout where that is at hand, and on the flow's otherwise.
-ECO_PARASITICS ?= $(LAYOUT_DIR)/signoff/top-timing/parasitics
-$(TOP_DIR)/13_eco.odb: export ECO_PARASITICS := $(ECO_PARASITICS)
+# Electrical repair of the routed top by an ECO stage, which every build runs: it finds
+# its offenders in reports on the routed layout and changes nothing where none is found
 $(eval $(call route_stage,pme_top,13_eco,eco,12_route))
-
-# The top's layout for the GDS and views: the ECO's once it exists
-TOP_FINAL_STAGE = $(if $(wildcard $(TOP_DIR)/13_eco.odb),13_eco,12_route)
+TOP_FINAL_STAGE := 13_eco
 
 # Views of the routed partition, one corner a session
 $(POD_VIEW_DIR)/pme_pod_%.lib: $(POD_DIR)/12_route.odb flow/views.tcl $(POD_SDC)
@@ -95,12 +91,9 @@ pod-route: $(POD_DIR)/12_route.odb
 pod-views: $(POD_VIEWS)
 top-views: $(TOP_VIEWS)
 pod-gds: $(POD_DIR)/final/pme_pod.gds
-top-route: $(TOP_DIR)/12_route.odb
+top-route: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb
 top-gds: $(TOP_DIR)/final/pme_top.gds
-# The GDS is streamed again from the ECO's layout in a second make call, since which
-# stage final/ comes from is fixed when the makefile is read
 top-eco: $(TOP_DIR)/13_eco.odb
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-gds
 route: pod-route pod-views top-route
 gds: pod-gds top-gds
 

@@ -6,21 +6,24 @@ read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 read_sdc $::env(SDC_FILE)
 
-# The core follows the pods: two columns with the channel between them, two rows
-# with the band between them
+# Outline, fixed at RTL freeze. The pods stand in two columns with the channel between
+# them and two rows with the band between them; the channel and band are what the fixed
+# core leaves beside the pods.
 set pod_master [[ord::get_db] findMaster pme_pod]
 set pod_width [microns [$pod_master getWidth]]
 set pod_height [microns [$pod_master getHeight]]
-set site_width 0.054
-set row_height 0.27
 set margin $::env(CORE_MARGIN)
-set core_width [expr {2.0 * $pod_width + ceil($::env(TOP_CHANNEL_WIDTH) / $site_width - 1e-6) * $site_width}]
-set core_height [expr {2.0 * $pod_height + ceil($::env(TOP_BAND_HEIGHT) / $row_height - 1e-6) * $row_height}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
+set channel [expr {$core_width - 2.0 * $pod_width}]
+set band [expr {$core_height - 2.0 * $pod_height}]
 puts [format "pods %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f, channel %.3f um, band %.3f um" \
-  $pod_width $pod_height $die_width $die_height [expr {$die_width / $die_height}] \
-  [expr {$core_width - 2.0 * $pod_width}] [expr {$core_height - 2.0 * $pod_height}]]
+  $pod_width $pod_height $die_width $die_height [expr {$die_width / $die_height}] $channel $band]
+if {$channel < $::env(TOP_CHANNEL_WIDTH) - 1e-6 || $band < $::env(TOP_BAND_HEIGHT) - 1e-6} {
+  error "the fixed core leaves a channel of $channel um and a band of $band um, below the plan's $::env(TOP_CHANNEL_WIDTH) and $::env(TOP_BAND_HEIGHT) um"
+}
 
 # Rows cover the whole core; the pods and SRAMs cut them at the taps stage
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

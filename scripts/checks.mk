@@ -10,8 +10,8 @@ CHECK_TOOL_ENV ?= TECH_DIR=build/tech
 
 # Final views of each level; the placed-views target can stand in before routing
 POD_FINAL ?= build/pme_pod/12_route
-TOP_FINAL ?= build/pme_top/12_route
-POD_LEF ?= build/pme_pod/pme_pod.lef
+TOP_FINAL ?= build/pme_top/13_eco
+POD_LEF ?= build/pme_pod/views/pme_pod.lef
 CLOCK_TREE_BUILT ?= 1
 VIEWS = POD_NETLIST=$(POD_FINAL).v TOP_NETLIST=$(TOP_FINAL).v POD_SPEF=$(POD_FINAL).spef \
   TOP_SPEF=$(TOP_FINAL).spef CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT)

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 level=${1:-top}
 pod=${2:-build/pme_pod/12_route.v}
-top=${3:-build/pme_top/12_route.v}
+top=${3:-build/pme_top/13_eco.v}
 longest=${SCAN_LONGEST:-1600}
 out=${SCAN_OUT_DIR:-build/checks/scan}/$level
 mkdir -p "$out"

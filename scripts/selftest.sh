@@ -6,11 +6,11 @@ set -u
 cd "$(dirname "$0")/.."
 
 pod_netlist=${POD_NETLIST:-build/pme_pod/12_route.v}
-top_netlist=${TOP_NETLIST:-build/pme_top/12_route.v}
+top_netlist=${TOP_NETLIST:-build/pme_top/13_eco.v}
 pod_spef=${POD_SPEF:-build/pme_pod/12_route.spef}
-top_spef=${TOP_SPEF:-build/pme_top/12_route.spef}
-top_def=${TOP_DEF:-build/pme_top/12_route.def}
-pod_lef=${POD_LEF:-build/pme_pod/pme_pod.lef}
+top_spef=${TOP_SPEF:-build/pme_top/13_eco.spef}
+top_def=${TOP_DEF:-build/pme_top/13_eco.def}
+pod_lef=${POD_LEF:-build/pme_pod/views/pme_pod.lef}
 timer="${PNR:-openroad} -no_init -no_splash -exit -threads 1"
 # a register at the partition's pins, fed from the top
 boundary_register=${BOUNDARY_REGISTER:-rst_n_pin\$_DFF_P_}
