@@ -3,12 +3,12 @@
 # shift of a near-critical endpoint's slack against sign-off on any level measured, plus a
 # guard of 5 ps, in steps of 5 ps.
 
-# pme_pod: largest shift +127.6 ps over 1607 near-critical endpoints, 135 ps alone
-# pme_top: largest shift +95.5 ps over 185 near-critical endpoints, 105 ps alone
+# pme_pod: largest shift +125.4 ps over 1720 near-critical endpoints, 135 ps alone
+# pme_top: largest shift +97.2 ps over 215 near-critical endpoints, 105 ps alone
 dict set pme_setup_margin placement 135
-# pme_pod: largest shift +41.4 ps over 1837 near-critical endpoints, 50 ps alone
-# pme_top: largest shift +86.1 ps over 309 near-critical endpoints, 95 ps alone
-dict set pme_setup_margin clock_tree 95
-# pme_pod: largest shift +12.2 ps over 1871 near-critical endpoints, 20 ps alone
-# pme_top: largest shift +52.9 ps over 315 near-critical endpoints, 60 ps alone
+# pme_pod: largest shift +34.5 ps over 1927 near-critical endpoints, 40 ps alone
+# pme_top: largest shift +70.8 ps over 358 near-critical endpoints, 80 ps alone
+dict set pme_setup_margin clock_tree 80
+# pme_pod: largest shift +12.3 ps over 1895 near-critical endpoints, 20 ps alone
+# pme_top: largest shift +54.4 ps over 322 near-critical endpoints, 60 ps alone
 dict set pme_setup_margin global_route 60
