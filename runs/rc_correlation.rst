@@ -138,11 +138,69 @@ Note that no endpoint misses sign-off on either level (worst +68.7 and +89.2 ps)
 judged no failing endpoint, and the claim rests on no near-critical shift lying beyond its
 stage's margin.
 
+Margins by endpoint class
+-------------------------
+
+With one margin a stage, the closure layouts stopped at the gate before detailed routing: two
+clock gate enables fed from the ``hbm_swr_ready`` and ``lp_req_ready`` ports stayed at 45 to
+58 ps against the 60 ps global-route margin, while every register data pin met it (see the
+closure layout record). That margin is set by the top's long ``lp_srd_data`` wires, and the
+same measurement shows clock gate enables moving the other way. The table now keeps the two
+classes apart (``margins.py``, same slack files as the second table above)::
+
+  stage          class        partition   top     margin
+  placement      data           +66.3     +97.2   105 ps
+  clock_tree     data           +34.5     +70.8    80 ps
+  global_route   data           +12.3     +54.4    60 ps
+  placement      clock_gate    +125.4     +89.9   135 ps
+  clock_tree     clock_gate      +4.5     +31.0    40 ps
+  global_route   clock_gate     +10.1      +8.6    20 ps
+
+``margins-check`` passes on both levels with this table, and fails with margins of zero.
+
+The next pass
+-------------
+
+Both levels were laid out again with the table and margins of commit a238f8b and with flow
+changes that were not committed yet. We measured that pass the same way (partition routed and
+top's ECO layout, scripts and tables of commit 4cbc05c, the flow's own stage slacks):
+
+===========================================  =========  ======
+Next pass                                    partition  top
+===========================================  =========  ======
+capacitance within 10% (bar 95%)             58.4%      42.3%
+median error                                 -2.1%      -9.3%
+200 worst paths, worst delay error (bar 5%)  1.7%       19.6%
+paths over 5%                                0          62
+worst sign-off slack                         +87.9 ps   +58.5 ps
+===========================================  =========  ======
+
+The top's wiring is more crowded in this pass (median 0.191 fF per routed um, against 0.173),
+so the table now reads 9% low on every layer there. The breakdown is the same: the error follows
+neighbour occupancy (correlation 0.93 and 0.95 with the extracted capacitance per um), and a
+refit of one value a layer would give 56.6% and 50.7%. Of the 62 paths, 44 are again
+``lp_srd_data`` inputs and 11 scan inputs.
+
+``margins-check`` fails on this pass::
+
+  pme_pod clock_tree: margin 80 ps, 10015 endpoints, 10015 meet it, 0 of those miss sign-off,
+    75 near-critical shifts beyond the margin
+  FAIL pme_pod clock_tree: u_tracker.g_group[7].u_group.g_counter[3].count[2]$_SDFFE_PP0P_/D
+    shifts +112.9 ps, beyond the margin
+
+Those tracker counters and clock-gate enables lose about 120 ps from the tree to global route
+(213.3 ps after the tree, 91.8 at global route, 100.4 at sign-off), far more than in the first
+pass (+41.4 ps at most). The saved stages timed again under the table give the same shifts. The
+margins measured on this pass would be 120, 120 and 65 ps. Neither table was regenerated from
+it, since its flow is not committed and both levels were being laid out again while it was
+measured.
+
 Open
 ----
 
 - The capacitance bar is missed on both levels (60.7% and 46.2%, bar 95%), and the path bar
   at the top (34 of 200 over 5%, worst 17.3%). The cause is coupling to the neighbouring
   tracks and the router's layer changes on long wires, which detailed routing decides.
-- No layout has run yet with the table and margins of commit a238f8b. Its margins come from
-  the saved stages timed again under the table, not from the flow's repair with it.
+- The margin table of commit a238f8b does not hold on the next pass: 75 of the partition's
+  near-critical endpoints shift beyond the clock-tree margin of 80 ps (at most +112.9 ps).
+  Its margins would be 120, 120 and 65 ps.
