@@ -12,15 +12,17 @@ import parasitics
 
 def read_margins(path):
     found = {}
+    names = {name: kind for kind, name in margins.TABLE_NAMES.items()}
     for line in Path(path).read_text().splitlines():
         if not line.strip() or line.lstrip().startswith("#"):
             continue
-        match = re.fullmatch(r"dict set pme_setup_margin (\S+) (\S+)\s*", line)
-        if not match or match.group(1) not in margins.STAGES:
+        match = re.fullmatch(r"dict set (\S+) (\S+) (\S+)\s*", line)
+        if not match or match.group(1) not in names or match.group(2) not in margins.STAGES:
             raise ValueError(f"{path}: unparsed line: {line}")
-        if match.group(1) in found:
-            raise ValueError(f"{path}: {match.group(1)} is set twice")
-        found[match.group(1)] = float(match.group(2))
+        key = (match.group(2), names[match.group(1)])
+        if key in found:
+            raise ValueError(f"{path}: {match.group(1)} {match.group(2)} is set twice")
+        found[key] = float(match.group(3))
     return found
 
 
@@ -42,26 +44,31 @@ def main():
     for name, *files, signoff_file in arguments.level:
         signoff = parasitics.read_slacks(signoff_file)
         for stage, path in zip(margins.STAGES, files):
-            if stage not in table:
-                failures.append(f"{name} {stage}: no margin in {arguments.table}")
-                continue
-            margin = table[stage]
             common, stage_slack, signoff_slack, shift = margins.shifts(parasitics.read_slacks(path), signoff)
             if len(common) < 0.5 * len(signoff):
                 failures.append(f"{name} {stage}: only {len(common)} of {len(signoff)} sign-off endpoints in {path}")
                 continue
-            missed = [(common[index], stage_slack[index], signoff_slack[index]) for index in range(len(common))
-                      if stage_slack[index] >= margin and signoff_slack[index] < 0]
-            beyond = [(common[index], shift[index]) for index in range(len(common))
-                      if stage_slack[index] <= margins.NEAR_CRITICAL_PS and shift[index] > margin]
-            print(f"{name} {stage}: margin {margin:g} ps, {len(common)} endpoints, "
-                  f"{sum(stage_slack >= margin)} meet it, {len(missed)} of those miss sign-off, "
-                  f"{len(beyond)} near-critical shifts beyond the margin")
-            for endpoint, stage_value, signoff_value in missed[:5]:
-                failures.append(f"{name} {stage}: {endpoint} meets the margin with {stage_value:.1f} ps "
-                                f"and misses sign-off with {signoff_value:.1f} ps")
-            for endpoint, value in sorted(beyond, key=lambda item: -item[1])[:5]:
-                failures.append(f"{name} {stage}: {endpoint} shifts {value:+.1f} ps, beyond the margin")
+            for kind in margins.CLASSES:
+                members = [index for index in range(len(common)) if margins.endpoint_class(common[index]) == kind]
+                if not members:
+                    continue
+                if (stage, kind) not in table:
+                    failures.append(f"{name} {stage} {kind}: no margin in {arguments.table}")
+                    continue
+                margin = table[(stage, kind)]
+                missed = [(common[index], stage_slack[index], signoff_slack[index]) for index in members
+                          if stage_slack[index] >= margin and signoff_slack[index] < 0]
+                beyond = [(common[index], shift[index]) for index in members
+                          if stage_slack[index] <= margins.NEAR_CRITICAL_PS and shift[index] > margin]
+                meet = sum(1 for index in members if stage_slack[index] >= margin)
+                print(f"{name} {stage} {kind}: margin {margin:g} ps, {len(members)} endpoints, "
+                      f"{meet} meet it, {len(missed)} of those miss sign-off, "
+                      f"{len(beyond)} near-critical shifts beyond the margin")
+                for endpoint, stage_value, signoff_value in missed[:5]:
+                    failures.append(f"{name} {stage}: {endpoint} meets the margin with {stage_value:.1f} ps "
+                                    f"and misses sign-off with {signoff_value:.1f} ps")
+                for endpoint, value in sorted(beyond, key=lambda item: -item[1])[:5]:
+                    failures.append(f"{name} {stage}: {endpoint} shifts {value:+.1f} ps, beyond the margin")
     for failure in failures:
         print(f"FAIL {failure}")
     if not failures:
