@@ -48,11 +48,21 @@ proc set_layer_rc_upper {} {
   }
 }
 
-# Setup margin of a stage in ps, from the measured margin table
+# Setup margins of a stage in ps, from the measured margin table: one for register data
+# pins and one for clock gate enables. Repair aims at the larger.
 source $::env(MARGIN_FILE)
-proc setup_margin {stage} {
+proc data_margin {stage} {
   global pme_setup_margin
   return [dict get $pme_setup_margin $stage]
+}
+
+proc clock_gate_margin {stage} {
+  global pme_clock_gate_margin
+  return [dict get $pme_clock_gate_margin $stage]
+}
+
+proc setup_margin {stage} {
+  return [expr {max([data_margin $stage], [clock_gate_margin $stage])}]
 }
 
 proc save_stage {name} {

@@ -4,16 +4,23 @@ source $::env(FLOW_DIR)/route_common.tcl
 source $::env(FLOW_DIR)/route_settings.tcl
 open_routing_stage 11_global_route 1
 
-# Detailed routing starts only where every endpoint meets the global-route setup margin,
-# so that it meets sign-off, and hold at FF is met
+# Detailed routing starts only where every endpoint meets its class's global-route setup
+# margin, so that it meets sign-off, and hold at FF is met
 if {![grt::have_routes]} {
   error "11_global_route holds no global routes"
 }
 estimate_parasitics -global_routing
-set functional [functional_setup_slack]
-if {$functional < [setup_margin global_route] || [worst_slack -min -corner FF] < 0} {
-  error [format "global-route timing not near closure: functional setup %.1f ps (margin %s ps), hold at FF %.1f ps" \
-    $functional [setup_margin global_route] [worst_slack -min -corner FF]]
+set worst [class_setup_slacks]
+set short {}
+foreach {kind margin} [list data [data_margin global_route] clock_gate [clock_gate_margin global_route]] {
+  set slack [dict get $worst $kind]
+  if {$slack ne "" && $slack < $margin} {
+    lappend short [format "%s %.1f ps (margin %s ps)" $kind $slack $margin]
+  }
+}
+if {[llength $short] || [worst_slack -min -corner FF] < 0} {
+  error [format "global-route timing not near closure: setup of %s, hold at FF %.1f ps" \
+    [join $short ", "] [worst_slack -min -corner FF]]
 }
 
 # Fill goes in ahead of the route, so that the router sees every cell it wires beside;

@@ -104,6 +104,24 @@ proc summary {values} {
 # Worst setup slack at SS of paths that do not start at scan_en. The flow's constraints
 # leave scan_en free so that shift paths get hold repair, which also times scan_en at the
 # functional period; sign-off holds it at 0 in the functional mode.
+# Worst functional setup slack at SS of register data pins and of clock gate enables
+proc class_setup_slacks {} {
+  set worst [dict create data "" clock_gate ""]
+  set paths [find_timing_paths -path_delay max -corner SS -sort_by_slack \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    if {[get_full_name [get_property $path startpoint]] eq "scan_en"} continue
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set kind [expr {[string match */ENA $endpoint] ? "clock_gate" : "data"}]
+    if {[dict get $worst $kind] eq ""} {
+      dict set worst $kind [get_property $path slack]
+      puts [format "worst %s endpoint: %s %.1f ps" $kind $endpoint [get_property $path slack]]
+    }
+    if {[dict get $worst data] ne "" && [dict get $worst clock_gate] ne ""} break
+  }
+  return $worst
+}
+
 proc functional_setup_slack {} {
   set paths [find_timing_paths -path_delay max -corner SS -sort_by_slack \
     -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint]

@@ -31,6 +31,27 @@ set pod_height [microns [[[lindex [macros pme_pod] 0] getMaster] getHeight]]
 set band_y0 [expr {$core_y0 + $pod_height}]
 set band_y1 [expr {$core_y1 - $pod_height}]
 
+# The channel between the pod columns carries the fabric nets down from the north edge
+# and the clock, APB, reset and test nets up from the south edge. The placer had filled
+# it with about 1,600 cells of the band's logic, and global routing overflowed where the
+# channel meets the band. Soft blockages beside the pods keep logic out and let repair
+# put buffers there.
+set west_edge $core_x0
+set east_edge $core_x1
+foreach pod [macros pme_pod] {
+  set box [$pod getBBox]
+  if {[microns [$box xMin]] < ($core_x0 + $core_x1) / 2.0} {
+    set west_edge [expr {max($west_edge, [microns [$box xMax]])}]
+  } else {
+    set east_edge [expr {min($east_edge, [microns [$box xMin]])}]
+  }
+}
+foreach {y0 y1} [list $core_y0 $band_y0 $band_y1 $core_y1] {
+  set blockage [odb::dbBlockage_create [block] [dbu $west_edge] [dbu $y0] [dbu $east_edge] [dbu $y1]]
+  $blockage setSoft
+  puts [format "channel blockage (soft) %.3f %.3f %.3f %.3f" $west_edge $y0 $east_edge $y1]
+}
+
 # Staging SRAMs in pairs of one half of a line, bank 0 and bank 1, ordered by name.
 # Keeping bank 0's two halves side by side instead sent each bank's 512 read bits
 # through its channel's ends to the multiplexer in the other bank's channel, and global
