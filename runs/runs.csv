@@ -62,3 +62,18 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 61,2026-12-23 02:59-03:00,working tree after 0c198bb,pme_top,"sign-off --only lock,design",-,-,-,-,-,-,"PARTIAL, 2 of 2 pass",-,sign-off log
 62,2026-12-23 03:09-03:14,working tree after 20d6064 (ECO landed in c045263),pme_top,"sign-off --only slack,electrical,clocks,routing on the ECO layout (no verdict)",-,-,-,-,-,-,"FAIL electrical 13 of 15 (the two pending rows had nothing left to fail), slack 42 of 42 and routing 6 of 6 pass, log ends before clocks",top_eco.rst,sign-off log
 63,2026-12-23 03:36-03:56,590a711,pme_top,sign-off --only clocks on the ECO layout,-,-,-,-,-,-,OPEN: clock slew at TT 60.9 ps on 2 of 7549 pins (at most 60),top_eco.rst,sign-off log
+64,2026-12-23 04:21-04:31,590a711,pme_top,sign-off --only ir on the first pass's ECO layout (partition power missing),-,-,-,-,-,-,"FAIL pending row: 1.03% with no partition power, the partition run was not on that GDS",top_ir_drop.rst,sign-off log
+65,2026-12-23 04:25,working tree after 058639a,pme_pod,"layout to global route (margins 90/35/25, M3 0.3)",76.2,0.0,20.0,1 / 1,-,52.82 % util.,FAIL overflow 1 on M3 in the lookup channel,closure_layout.rst,stages.txt
+66,2026-12-23 04:28,working tree after 058639a,pme_pod,layout to detailed route (M3 0.25),57.7,0.0,17.9,0 / 0,0,52.82 % util.,pass,closure_layout.rst,stages.txt
+67,2026-12-23 04:36,working tree after 058639a,pme_top,layout to global route (margin 25),25.4,0.0,15.0,0 / 0,-,-,FAIL gate: 22.5 ps against the 25 ps margin,closure_layout.rst,stages.txt
+68,2026-12-23 04:38-04:41,working tree after 058639a,pme_top,layout to ECO (repair 5 ps past the margin),71.5,0.0,11.8,0 / 0,0,-,pass; clock slew 46.6 ps any corner,clock_slew.rst,stages.txt
+69,2026-12-23 04:45-04:47,working tree after 058639a,pme_top,"layout to global route (margins 135/95/60, HB1xp67 port buffers)",50.2,0.0,15.0,1 / 1,-,82.69 % util.,FAIL overflow 1 at the channel's north mouth; pclk left 2 pins on its port,closure_layout.rst,stages.txt
+70,2026-12-23 04:53-04:54,working tree after 058639a,pme_top,layout to global route (hold cells barred),58.0,0.0,15.0,0 / 0,-,-,FAIL gate: two clock gate enables under the 60 ps margin,closure_layout.rst,stages.txt
+71,2026-12-23 05:03-05:04,working tree after 058639a,pme_top,layout to global route (hold margin 10),45.3,0.0,10.0,0 / 0,-,-,FAIL gate: 44.7 ps against 60,closure_layout.rst,stages.txt
+72,2026-12-23 05:09-05:12,"working tree after 058639a, landed in 0a57d5d",pme_top,"layout to ECO (area price 40, second repair pass)",80.6,0.0,7.7,0 / 0,0,-,pass; ECO found nothing to change,closure_layout.rst,stages.txt
+73,2026-12-23 05:17-05:28,0a57d5d,pme_top,"sign-off --only ir, old grid, partition at 17.49 mW",-,-,-,-,-,-,"OPEN 1.65% VDD, 1.57% VSS (limit 1.5)",top_ir_drop.rst,sign-off log
+74,2026-12-23 05:29-05:40,0a57d5d,pme_top,"sign-off --only ir, new grid, partition at 17.49 mW",-,-,-,-,-,-,"0.67% VDD, 0.66% VSS: passes its bar (the run failed only on the pending row, since removed)",top_ir_drop.rst,sign-off log
+75,2026-12-23 05:17-05:53,0a57d5d (synthesis of an earlier commit's constraints),pme_pod,"sign-off, whole",+78.3,-,+18.9,-,0,4065 um2 cells,FAIL record only (figures moved); 28 passed,-,sign-off log
+76,2026-12-23 05:40-05:51,working tree after 10063c8,both,layout with the joint wire RC table of a238f8b,+70.0 / +90.4,0.0,17.8 / 7.9,0 / 0,0,-,"pass (stale synthesis, see next row)",-,stages.txt
+77,2026-12-23 05:56-06:00,10063c8,both,make signoff from a clean clone,"96.3 (top, global route)",0.0,10.0,1 / 1,-,82.96 % util.,"FAIL top global route: overflow 1 at the channel's north mouth, about 1,600 cells placed in the channel",closure_layout.rst,make log
+78,2026-12-23 06:04-06:08,working tree after 10063c8,pme_top,layout with soft blockages over the channel,46.3,0.0,10.0,0 / 0,-,-,FAIL gate: u_lp_merge.u_output_gate ENA 46.3 ps against 60,rc_correlation.rst,stages.txt
