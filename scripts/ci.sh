@@ -44,7 +44,7 @@ step pod-views make -f flow/layout.mk pod-placed-views THREADS=$threads
 step top-early signoff run signoff/pme_top.toml --early build/pme_top/9_detail_place.def -D pod_views=build/pme_pod/placed_views --out "$log/top-early"
 
 # the placed partition's netlist against the RTL
-step eqcheck-pod make -f tools/eqcheck.mk eqcheck-pod EQCHECK_THREADS=$threads
+step equivalence-pod make -f tools/equivalence.mk equivalence-pod EQUIVALENCE_THREADS=$threads
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
