@@ -93,7 +93,7 @@
   // every slow lookup before it is presented to the tracker well before cycle T.
 
   localparam int NOMINATION_QUEUE = TRACKER_COUNTERS / TRACKER_GROUP;
-  localparam int TRACKER_PULSE_CYCLES = 160;
+  localparam int TRACKER_PULSE_CYCLES = 120;
 
   int queue_fill[PODS];
   int dropped_nominations[PODS];
@@ -174,10 +174,11 @@
 
   // The accesses of one pod in an epoch that starts with clear counters: fillers take
   // the counters below `target` in order, the page under test takes counter `target`
-  // and a second page counter target + 1, fillers take the rest up to `fill_to`, then
-  // both pages are accessed up to their counts and `extra` new pages follow.
+  // and a second page counter target + 1, fillers take the rest up to `fill_to`, and
+  // with `fillers_twice` each filler is then accessed once more, in the same order.
+  // Last, both pages are accessed up to their counts and `extra` new pages follow.
   function automatic void plan_epoch(int pod, int target, int page, int page_count, int second_page, int second_count,
-                                     int fill_to, int extra);
+                                     int fill_to, int extra, bit fillers_twice = 0);
     int filler;
     int first_left;
     int second_left;
@@ -190,6 +191,11 @@
       end else begin
         epoch_plans[pod].push_back(filler_page(filler));
         filler++;
+      end
+    end
+    if (fillers_twice) begin
+      for (int index = 0; index < filler; index++) begin
+        epoch_plans[pod].push_back(filler_page(index));
       end
     end
     first_left = page_count - 1;
@@ -269,7 +275,7 @@
       int page;
       do begin
         page = FAST_SLOTS * $urandom_range(0, FIELDS - 1) + 256 * (index % 2) + $urandom_range(0, 255);
-      end while (pod == 0 && (board.remap[pod][page] == 0 || page == 0 || page == 4096));
+      end while (pod == 0 && (board.remap[pod][page] == 0 || page == 0 || page == 2048));
       page_push(pod, page, $urandom_range(0, LINES_PER_PAGE - 1), (index % 5) == 2);
     end
   endtask
@@ -278,14 +284,15 @@
   // Sustained traffic. The lookup rate and latency first; then all four pods
   // swapping at once, three of them on pairs whose table commits share a word,
   // share an SRAM, or use both SRAMs. While they swap, tracker epochs with every
-  // counter taken, decrements, saturation, ties and thresholds at 0, 1 and above
-  // the counts fill each pod's nomination queue with exactly predicted
-  // nominations; lookups of both pages in every region of the mid-swap rule, and
-  // back-to-back lookups while each table commit holds the remap SRAMs. Then
-  // lookups of every page in the written words, and a second victim choice at a
-  // committed slot, in a swap alone at the longest swap-read latency, which gives
-  // the copy rate. Last, one more victim choice in every pod, cut short by a
-  // core reset.
+  // counter taken, decrements, saturation, ties, pages accessed twice and
+  // thresholds at 0, 1 and above the counts fill each pod's nomination queue with
+  // exactly predicted nominations; lookups of both pages in every region of the
+  // mid-swap rule, and back-to-back lookups while each table commit holds the
+  // remap SRAMs. Then lookups of every page in the written words, a second victim
+  // choice at a committed slot after a lap of the clock hand, and a third after
+  // it, each in a swap alone at the longest swap-read latency, which gives the
+  // copy rate. Last, one more victim choice in every pod, cut short by a core
+  // reset.
   task automatic test_workload();
     int skips[PODS];
     int pods[$];
@@ -362,15 +369,15 @@
     background_load = 40;
 
     // All four pods at once. The first victim of pod 0 is fast slot 0, so F = 0
-    // in word 0 of SRAM 0, and S = 4096 shares word 0 with F in both tables (fields
-    // 8 and 0). Pod 2: S = 612 is in word 100 of the same SRAM as F = 201. Pod 3:
+    // in word 0 of SRAM 0, and S = 2048 shares word 0 with F in both tables (fields
+    // 4 and 0). Pod 2: S = 612 is in word 100 of the same SRAM as F = 201. Pod 3:
     // S = 773 is in word 261, in the other SRAM. Two fast pages of each pod
     // are made far hotter than S in the same epoch; the tracker must ignore them.
     // Pods 1, 2 and 3 first set the reference bits of fast slots 0 to 99, 200 and
     // 150, so that their hands clear those and take slots 100, 201 and 151 (both F
     // still in SRAM 0).
     pods = {0, 1, 2, 3};
-    pages = {4096, 2238, 612, 773};
+    pages = {2048, 2238, 612, 773};
     victims = '{0, 100, 201, 151};
     for (int pod = 1; pod < PODS; pod++) begin
       for (int slot = 0; slot < victims[pod]; slot++) begin
@@ -449,7 +456,7 @@
     //    that its hits count in the group while the free pointer is elsewhere:
     //    counters 31, 63, 67 and 71, then 0, 81 (beside 1 in counter 80 and 2 in
     //    counter 82), and 31 in pods 2 and 3, whose pages have tag bit 3 clear;
-    //    threshold 3. Pod 0 drops a nomination at the end of epoch 6, which hides
+    //    threshold 3. Pod 0 drops a nomination at the end of epoch 7, which hides
     //    a lost one, so its share here only fills its queue.
     for (int round = 0; round < 2; round++) begin
       int targets[PODS];
@@ -487,7 +494,31 @@
       epoch_pulse(skips, 1'b1);
     end
 
-    // 6: threshold above every count, then 0 (taken as 1), then 1 in epochs with
+    // 6: every counter taken by a page accessed twice, and the page at 3 in counter
+    //    47, 13, 58 or 100; threshold 3. Nothing decrements, so a counter that
+    //    misses a hit on its own page, or a free pointer that names no counter or
+    //    two, leaves a page without a counter, and the decrement that follows takes
+    //    the page below the threshold.
+    begin
+      int targets[PODS];
+      targets = '{47, 13, 58, 100};
+      for (int pod = 0; pod < PODS; pod++) begin
+        plan_epoch(pod, targets[pod], pages[pod], 3, -1, 0, TRACKER_COUNTERS, 0, 1'b1);
+      end
+      send_plans();
+      for (int pod = 0; pod < PODS; pod++) begin
+        if (board.tracker[pod].count_of(pages[pod]) != 3 || board.tracker[pod].index_of(pages[pod]) != targets[pod] ||
+            board.tracker[pod].count_of(filler_page(0)) != 2) begin
+          board.fail($sformatf("tracker model of pod %0d: page %0d in counter %0d with count %0d, planned 3 in counter %0d with fillers at 2",
+                               pod, pages[pod], board.tracker[pod].index_of(pages[pod]),
+                               board.tracker[pod].count_of(pages[pod]), targets[pod]));
+        end
+      end
+      register_write(REG_PROMOTE_THRESHOLD, 32'd3);
+      epoch_pulse(skips, 1'b1);
+    end
+
+    // 7: threshold above every count, then 0 (taken as 1), then 1 in epochs with
     //    one or two accesses of the page, until pods 1 to 3 have 13 nominations
     //    queued (the 14th push since reset writes the last queue entry) and pod 0
     //    has 14 and drops one. A queue that never drops keeps every difference in
@@ -593,9 +624,9 @@
 
     // Pod 0 again, alone, at the longest swap-read latency. Reference bits on
     // fast slots 1 to 511 send the hand round to slot 0, so the victim page is
-    // read from the inverted entry that the commit wrote (4096). S = 1124 is in
-    // word 100 and F = 4096 in word 0 of both tables, so each table commit writes
-    // two words of one SRAM.
+    // read from the inverted entry that the commit wrote (2048). S = 1124 is in
+    // word 100 and F = 2048 in word 0 of both tables, so each table commit writes
+    // two words of one SRAM, and remap[F] goes into field 4.
     register_write(REG_CTRL, 32'h1);
     for (int slot = 1; slot < FAST_SLOTS; slot++) begin
       page_push(0, board.inverted[0][slot], $urandom_range(0, LINES_PER_PAGE - 1), 1'b0);
@@ -609,7 +640,7 @@
     epoch_pulse(skips, 1'b0);
     wait_swaps(swaps_before + 5, 40000);
     drain();
-    if (board.done_f[board.done_f.size() - 1] != 4096) begin
+    if (board.done_f[board.done_f.size() - 1] != 2048) begin
       board.fail("the second swap of pod 0 did not take fast slot 0 again");
     end
     register_write(REG_CTRL, 32'h0);
@@ -619,6 +650,40 @@
       affected_lookups(0, words, -1);
     end
     drain();
+
+    // Pod 0 a third time, alone. The lap left the hand at fast slot 1 and cleared
+    // every bit that it passed, all of them set. Lookups set the clear bits up to
+    // the first clear slot of 432 to 447, so the hand stops there; a group whose
+    // bits the hand failed to clear in the lap sends it further.
+    begin
+      int target;
+      int page;
+      int words[$];
+      target = clear_slot(0, 432, 447);
+      register_write(REG_CTRL, 32'h1);
+      for (int slot = board.hand[0]; slot < target; slot++) begin
+        if (!board.reference[0][slot]) begin
+          page_push(0, board.inverted[0][slot], $urandom_range(0, LINES_PER_PAGE - 1), slot % 5 == 2);
+        end
+      end
+      drain();
+      if (target < 0 || board.predict_victim(0) != target) begin
+        board.fail($sformatf("third swap of pod 0: the hand would stop at fast slot %0d, not %0d",
+                             board.predict_victim(0), target));
+      end
+      page = fresh_slow_page(0, 1760);
+      reserved_page[page_key(0, page)] = 1;
+      for (int access = 0; access < 8; access++) begin
+        page_push(0, page, $urandom_range(0, LINES_PER_PAGE - 1), access % 3 == 1);
+      end
+      epoch_pulse(skips, 1'b0);
+      wait_swaps(swaps_before + 6, 40000);
+      drain();
+      register_write(REG_CTRL, 32'h0);
+      words = {target, page % FAST_SLOTS};
+      affected_lookups(0, words, -1);
+      drain();
+    end
     if (board.copy_full_count == 0) begin
       board.fail("copy rate: no swap ran alone at the longest swap-read latency");
     end else begin
@@ -646,11 +711,12 @@
   endfunction
 
   // One more victim choice in every pod, from where each hand stands after the
-  // swaps above: pod 0 through a group that its last search cleared, to fast slot
-  // 258 past set slots 256 and 257; pod 1 to the first clear slot of 180 to 191,
-  // past set slots 176 to 179; pods 2 and 3 over the background's bits up to the
-  // top slots. Lookups set every clear bit before each target, the victims are
-  // checked at their first swap read, and a core reset then cuts the swaps short.
+  // swaps above: pod 0 round the top slots and through a group that its last
+  // search cleared, to fast slot 258 past set slots 256 and 257; pod 1 to the
+  // first clear slot of 180 to 191, past set slots 176 to 179; pods 2 and 3 over
+  // the background's bits up to the top slots. Lookups set every clear bit before
+  // each target, the victims are checked at their first swap read, and a core
+  // reset then cuts the swaps short.
   task automatic victim_probe(inout int skips[PODS]);
     int targets[PODS];
     int lows[PODS];
@@ -663,7 +729,7 @@
     for (int pod = 0; pod < PODS; pod++) begin
       int last;
       last = (targets[pod] < 0) ? lows[pod] : targets[pod];
-      for (int slot = board.hand[pod]; slot < last; slot++) begin
+      for (int slot = board.hand[pod]; slot != last; slot = (slot + 1) % FAST_SLOTS) begin
         if (!board.reference[pod][slot]) begin
           page_push(pod, board.inverted[pod][slot], $urandom_range(0, LINES_PER_PAGE - 1), slot % 5 == 2);
         end
