@@ -121,6 +121,32 @@ foreach name $slow_nets {
   lappend changed [get_full_name $buffer]
 }
 
+# Input ports whose net reaches logic other than a buffer get a buffer beside the port.
+# Timing repair after placement can take a port's buffer out again, as it did on presetn.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [all_inputs] {
+  if {[get_full_name $port] in $clock_ports} continue
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} continue
+  set logic {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $load]]
+    if {![get_property $cell is_buffer]} { lappend logic [get_full_name $load] }
+  }
+  if {![llength $logic]} continue
+  set bterm [[block] findBTerm [get_full_name $port]]
+  set box [$bterm getBBox]
+  set location [list [microns [$box xMin]] [microns [$box yMin]]]
+  set buffer [insert_buffer -buffer_cell $data_buffer -net $net -location $location -buffer_name eco_port -net_name eco_port_net]
+  puts "eco: port [get_full_name $port] reaches [join $logic { }] with no buffer, buffer [get_full_name $buffer]"
+  lappend changed [get_full_name $buffer]
+}
+
 # Output ports driven by logic other than a buffer or inverter get a buffer beside the port
 foreach port [all_outputs] {
   set net [get_nets -quiet -of_objects $port]
