@@ -238,7 +238,7 @@ measured from the south-west corner of the outline.
 Signals use the layers up to M7 inside the engine, and M8 and M9 carry power only. The LEF
 abstract blocks every layer from M1 to M9 over the whole outline, so chip wires must go around
 the engine. The supply pins ``VDD`` and ``VSS`` are vertical M9 stripes over the full height, one
-of each in every 21.6 um, which the chip's bumps or M9 grid must meet.
+of each in every 10.8 um, which the chip's bumps or M9 grid must meet.
 
 Power and IR drop
 =================

@@ -1078,3 +1078,9 @@ the pod pins, and we share the limit between the levels.
 
 The SRAM powers are assumed figures, because the SRAM models are abstract. Cell power comes
 from the activity of the workload run of the testbench.
+
+Sign-off draws each pod's current from its M6 pins at the pod's centre line, so the top's M7
+straps are placed in VSS and VDD pairs astride the centre lines of both pod columns, at the
+largest pitch up to 10.8 um that fits both (10.47 um). The M8 and M9 mesh carries no signals
+and has a pitch of 10.8 um. With M7 at a fixed 10.8 um pitch and the mesh at 21.6 um, the
+east pods, whose centre line lay 4.3 um from the nearest strap, read 1.65% of drop at the top.

@@ -76,4 +76,27 @@ area price 40, second repair pass     +161.0    +84.7       +61.4         +80.6 
 
 Setup slack at SS and hold at FF in ps, the flow's own figures; "(gate)" marks a run that the
 gate stopped before detailed routing. The last row routed with no violations and the ECO
-stage found nothing to change. Its sign-off figures are in the closing run (README).
+stage found nothing to change.
+
+The first clean ``make signoff`` (commit 10063c8) then stopped at the top's global route with
+one track of overflow at the channel's north mouth (``capacity:12 usage:13`` at 210.3,
+179.0 um). The clean build synthesized from the current constraints, while the runs above had
+reused an earlier synthesis, so its placement differed. About 1,600 of the band's cells (374
+scan flops among them) had been placed in the channel between the pod columns. Soft
+placement blockages over the channel beside the pods (``flow/top_macros.tcl``) cleared the
+overflow. That placement then stopped at the gate on a clock gate enable fed from
+``lp_req_ready`` (46.3 ps against 60 ps), with every register data pin at 102.9 ps or more.
+The margin of 60 ps comes from the top's long ``lp_srd_data`` wires, while clock gate enables
+had shifted by at most 10.1 ps between global route and sign-off. The margin table now keeps
+the two classes apart (20 ps for clock gate enables at global route; see the wire RC and
+margin record), and the gate holds each class to its own margin.
+
+=====================================  ========  ==========  ============  ========  =======
+run                                    placed    clock tree  global route  routed    hold FF
+=====================================  ========  ==========  ============  ========  =======
+clean build, commit 10063c8            not kept  +87.6       overflow 1    -         -
+channel blockages, one margin          not kept  +81.5       +46.3 (gate)  -         -
+channel blockages, margins by class    not kept  +81.5       +46.3         see below -
+=====================================  ========  ==========  ============  ========  =======
+
+The closing sign-off runs on a clean build of commit fd9bf9e; its figures are in the README.
