@@ -27,7 +27,7 @@ step () {
 # function: lock, design descriptions, bench, coverage and mutants
 step lock signoff lock
 step top-function signoff run signoff/pme_top.toml --only lock,design,bench,coverage,mutants --out "$log/top-function"
-step pod-design signoff run signoff/pme_pod.toml --only lock,design --out "$log/pod-design"
+step pod-function signoff run signoff/pme_pod.toml --only lock,design,bench,coverage,mutants --out "$log/pod-function"
 
 # synthesis and placement of both levels
 step synth make -f flow/synth.mk tech synth-pod synth-top cells PME_THREADS=$threads
