@@ -26,11 +26,97 @@ run        all (bar 26/30)   control (bar 14/20)
 =========  ================  ====================
 first      24 of 30          11 of 20
 second     28 of 30          19 of 20
+third      29 of 30          20 of 20
 =========  ================  ====================
 
-Two survivors remain in the all-modules draw. One (the sequencer's ``inverted_same_word``
-stuck at 1) adds a read and a rewrite of the same inverted word with the same value, which no
-port can show. The other (``candidate_before[7]`` of one pod's tracker) was not traced to a
-cause. One survivor remains in the control draw: the match of one counter of a group whose
-filler pages are each accessed once, so a wrong match there changes no count that an
-epoch nominates; accessing every filler page twice would reach it. The bench's eight runs take 28.7 s together in its own runner.
+The second run left two survivors in the all-modules draw and one in the control draw.
+The partition's draws, which mutate all four pods at once, left three and two at the same
+testbench (``signoff run signoff/pme_pod.toml --only bench,coverage,mutants``).
+
+Survivors traced
+----------------
+
+We ran each survivor in a bench built on its draw's mutated design. For the first one we
+also printed the tracker's counters and nominations from a copy of the RTL with the same
+change, beside those of the unchanged design.
+
+* ``candidate_before[7]`` of pod 3's tracker inverted (top, all modules). While groups 0 to 6
+  hold a free counter, the free-counter pointer names the lowest free counter of group 7 as
+  well, so the next eight new pages each take two counters, and eight counters are lost. In
+  epoch 1 the page under test took two counters and was nominated twice, and in epoch 3 it
+  was lost to a decrement that came eight pages early. The bench sees the nominations of a
+  busy sequencer only in the skip count, and that came out equal.
+* ``valid_copy & nonzero`` inverted in the match of one counter of pod 1's group 3 (top,
+  control). A counter that holds a page no longer matches that page, but every filler page
+  was accessed once, so no counter saw a second access to its own page.
+* Bit 0 of the constant inverted in ``field_second == 4'(index)`` of the remap merge
+  (partition, all modules). Field 4 then takes ``remap[F]`` when ``F`` is in field 5, and never
+  when ``F`` is in field 4. Every victim page had been in field 0 or field 8.
+* ``hand[FAST_W-1:4] == 5'(group)`` stuck at 0 in the clear of reference-bit group 27 (fast
+  slots 432 to 447; partition, control). The hand passes set bits of that group without
+  clearing them, which shows only when a later search stops in the group after a lap.
+
+The new tests, all in ``test=workload``:
+
+* Tracker epoch 6 takes every counter with a page accessed twice and holds the page under
+  test at 3 with threshold 3. Nothing decrements in the design, so a counter that misses a
+  hit on its own page, or a pointer that names no counter or two, leaves a page without a
+  counter, and the decrement that follows takes the page under test below the threshold.
+* Pod 0 promotes page 2048 (field 4 of word 0) first, where it promoted 4096 before, so that
+  its second swap demotes a page of field 4. The table commit's case (``S`` and ``F`` in one
+  word of both tables) is the same.
+* Pod 0 makes a third victim choice after the lap of its clock hand. Lookups set every clear
+  bit up to the first clear slot of 432 to 447, which the lap cleared, and the hand must stop
+  there. Its swap runs alone at the longest swap-read latency and adds a copy rate sample.
+
+The tracker epochs must end while the four pods' first swaps run, and epoch 6 made them run
+past pod 0's last chunk, so the epoch timer is now pulsed for 120 cycles instead of 160.
+With the new tests the four survivors fail as follows::
+
+  candidate_before[7]   POD_STATS 3 counts 12 skipped nominations, expected 13
+  match in pod 1        POD_STATS 1 counts 12 skipped nominations, expected 13
+  remap merge           read pod 0 page 2048 line 0: expected location 1124, seen HBM3 location 0
+  reference group 27    pod 0 victim: expected fast slot 432 (hand at 1), seen 448
+
+Every mutant that the second run caught is still caught, in both draws. The checks were
+rerun at ``-j 4``: before at commit 1b8200a (top, ``--only mutants``) and fd9bf9e (partition,
+``--only bench,coverage,mutants``), both with the testbench of commit 3749340, and after at
+commit 9290089 with ``--only lock,design,bench,coverage,mutants`` on both levels. Bench and
+coverage pass on both levels after, at 99.4% of lines and 99.0% of branches for the top and
+100% and 99.5% for the partition.
+
+==============================  ==========  ==========
+draw                            before      after
+==============================  ==========  ==========
+top, all (bar 26 of 30)         28 of 30    29 of 30
+top, control (bar 14 of 20)     19 of 20    20 of 20
+partition, all (bar 26 of 30)   27 of 30    28 of 30
+partition, control (14 of 20)   18 of 20    19 of 20
+==============================  ==========  ==========
+
+Survivors that stay
+-------------------
+
+* The sequencer's ``inverted_same_word`` stuck at 1 in ``inverted_access`` (top, all
+  modules). When both inverted entries share a word but the remap entries do not, the
+  mutant adds a read and a rewrite of the same inverted word in the commit's second pair of
+  steps, which writes back the value of the first write. The table's contents stay the
+  same and lookups never read it, so no port can show the mutant.
+* ``write_second || (write_first && inverted_same_word)`` stuck at 0 in the inverted merge,
+  and bit 24 of the write data of the second inverted SRAM inverted (partition, all
+  modules). The first never writes ``inv[Ls] = F``. The second inverts bit 11 of field 1 in
+  words 256 to 511, which hold the entries of slow locations 768 to 1023. The inverted table
+  is read only for the victim, at a fast slot, whose entry is field 0 of its word. Entries
+  of slow locations are written by every commit, but no output depends on them, so both
+  mutants are equivalent at the ports.
+* ``valid_copy`` stuck at 1 in the tag clock enable of counter 108 (partition, control). The
+  counter then loads the last page into its tag in cycles with no access as well. Outside
+  the clearing cycle, which targets counter 0, the pointer only names a counter whose count
+  is 0. The tag of a free counter is read by neither the match nor the nomination, and it is
+  loaded again in the cycle in which the counter takes a page, so the mutant is equivalent in
+  every state reached from reset. The proof, from a start of zeros, did not decide.
+
+The bench's eight runs take 34.8 s and 36.2 s together in its own runner (``tb/run.sh``) in
+two runs at commit 9290089, against 32.7 s both times for those of commit 3749340 run beside
+them on the shared machine. The third pod 0 swap adds about 4,200 cycles to
+``test=workload``, which takes 12.7 s and 14.6 s of those totals.
