@@ -145,9 +145,15 @@ pod-placed-views: $(POD_PLACED_VIEWS)
 define routed_picture
 $(LAYOUT_DIR)/$(1)_routed.png: $(LAYOUT_DIR)/$(1)/final/$(1).def flow/picture.tcl
 	env $(LAYOUT_ENV) DESIGN=$(1) LEVEL_DIR=$(LAYOUT_DIR)/$(1) DEF_FILE=$$< BLOCK_LEFS="$(2)" \
-	  IMAGE=$$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/$(1)/picture_routed.log 2>&1
+	  IMAGE=$$@ RESOLUTION=$(3) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/$(1)/picture_routed.log 2>&1
 endef
-$(eval $(call routed_picture,pme_pod,))
-$(eval $(call routed_picture,pme_top,$(POD_VIEW_DIR)/pme_pod.lef))
+# About 1,000 and 1,200 pixels wide
+$(eval $(call routed_picture,pme_pod,,0.2))
+$(eval $(call routed_picture,pme_top,$(POD_VIEW_DIR)/pme_pod.lef,0.34))
 
-routed-pictures: $(LAYOUT_DIR)/pme_pod_routed.png $(LAYOUT_DIR)/pme_top_routed.png
+# The README's small picture of the routed top, about 420 pixels wide
+$(LAYOUT_DIR)/pme_top_small.png: $(LAYOUT_DIR)/pme_top/final/pme_top.def flow/picture.tcl
+	env $(LAYOUT_ENV) DESIGN=pme_top LEVEL_DIR=$(LAYOUT_DIR)/pme_top DEF_FILE=$< BLOCK_LEFS="$(POD_VIEW_DIR)/pme_pod.lef" \
+	  IMAGE=$@ RESOLUTION=0.98 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/pme_top/picture_small.log 2>&1
+
+routed-pictures: $(LAYOUT_DIR)/pme_pod_routed.png $(LAYOUT_DIR)/pme_top_routed.png $(LAYOUT_DIR)/pme_top_small.png

@@ -11,4 +11,6 @@ foreach lef [concat $pme_sram_lefs [split $::env(BLOCK_LEFS)]] {
 }
 read_def [expr {[info exists ::env(DEF_FILE)] ? $::env(DEF_FILE) : "$::env(LEVEL_DIR)/9_detail_place.def"}]
 
-save_image -resolution 0.1 $::env(IMAGE)
+# um a pixel
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}]
+save_image -resolution $resolution $::env(IMAGE)
