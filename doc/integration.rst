@@ -339,57 +339,57 @@ layout it comes from.
      - Run
    * - outline of the top
      - 410.292 x 274.590 um
-     - DEF of the top's ECO layout, commit 590a711
+     - DEF of the top's ECO layout, clean build of commit 3209f1a
    * - outline of the partition
      - 198.666 x 93.690 um
-     - DEF of the routed partition, commit 41a71d5
+     - DEF of the routed partition, same build
    * - north pins
-     - 55, x from 203.09 to 208.09 um
-     - DEF of the top's ECO layout, commit 590a711
+     - 55, x from 199.84 to 210.49 um
+     - DEF of the top's ECO layout, same build
    * - east pins
      - 1,164, y from 94.80 to 179.79 um
-     - DEF of the top's ECO layout, commit 590a711
+     - DEF of the top's ECO layout, same build
    * - south pins
-     - 135, x from 199.84 to 210.49 um, with ``clk`` at 205.39 and ``rst_n`` at 204.25
-     - DEF of the top's ECO layout, commit 590a711
+     - 135, x from 199.84 to 210.49 um, with ``clk`` at 204.24 and ``rst_n`` at 206.08
+     - DEF of the top's ECO layout, same build
    * - west pins
      - 1,165, y from 94.80 to 179.79 um
-     - DEF of the top's ECO layout, commit 590a711
+     - DEF of the top's ECO layout, same build
    * - supply pins
-     - 19 M9 stripes each of ``VDD`` and ``VSS``, 1.6 um wide, pitch 21.6 um, ``VSS`` 3.2 um
-       west of ``VDD``, y from 1.071 to 273.519 um
-     - DEF of the top's ECO layout, commit 590a711
+     - 38 M9 stripes each of ``VDD`` and ``VSS``, 1.6 um wide, pitch 10.8 um, ``VSS`` 3.2 um
+       west of ``VDD``, over the full height of the core
+     - DEF of the top's ECO layout, same build
    * - ``clk`` mean arrival at the registers, SS / TT / FF
-     - 386.5 / 287.3 / 231.7 ps
-     - sign-off, clocks check alone, on the ECO layout of commit 590a711
+     - 415.8 / 306.5 / 245.1 ps
+     - whole sign-off of the top, clocks check, same build
    * - ``clk`` port registers, largest distance from the mean, SS / TT / FF
-     - 34.2 / 24.1 / 18.6 ps
-     - sign-off, clocks check alone, on the ECO layout of commit 590a711
+     - 40.8 / 28.6 / 21.7 ps
+     - whole sign-off of the top, clocks check, same build
    * - ``pclk`` mean arrival at the registers, SS / TT / FF
-     - 120.0 / 82.7 / 61.9 ps
-     - sign-off, clocks check alone, on the ECO layout of commit 590a711
+     - 173.4 / 122.8 / 94.4 ps
+     - whole sign-off of the top, clocks check, same build
    * - ``pclk`` port registers, largest distance from the mean, SS / TT / FF
-     - 6.1 / 2.9 / 1.6 ps
-     - sign-off, clocks check alone, on the ECO layout of commit 590a711
+     - 1.8 / 1.3 / 2.7 ps
+     - whole sign-off of the top, clocks check, same build
    * - ``clk`` insertion to any sink, flat, at SS
-     - 438 ps
-     - project checks on the routed layout of commit e91bf28
+     - 491 ps
+     - project checks on the same build
    * - ``clk`` skew over the whole design, flat, at SS
-     - 69 ps
-     - project checks on the routed layout of commit e91bf28
+     - 91 ps
+     - project checks on the same build
    * - ``clk`` insertion and skew inside a partition, at SS
-     - 274 to 276 ps, 38 ps
-     - project checks on the routed layout of commit e91bf28
-   * - power of the engine, workload at SS, partitions at their own runs' power
-     - 122.6 mW
-     - whole sign-off of the top, commit e91bf28
+     - 300 to 302 ps, 42 ps
+     - project checks on the same build
+   * - power of the engine, workload at TT, partitions at their own runs' power
+     - 124.2 mW
+     - whole sign-off of the top, same build
    * - static IR drop, top grid
-     - 1.65% on ``VDD``, 1.57% on ``VSS`` (over the 1.5% share)
-     - whole sign-off of the top, commit e91bf28
+     - 0.67% on ``VDD``, 0.66% on ``VSS`` (1.5% share)
+     - whole sign-off of the top, same build
    * - static IR drop, partition grid
-     - 0.35%
-     - whole sign-off of the partition, commit 3749340
+     - 0.35% (1.0% share)
+     - whole sign-off of the partition, same build
    * - scan chain lengths
      - 1,147, 1,147, 1,147 and 1,148 flops in each pod, six of 1,065 and one of 1,066 on the
        top's ``clk``, and 85 on ``pclk``
-     - chain lists of the routed layouts (partition of commit 41a71d5, top of commit e91bf28)
+     - scan stitching of the same build

@@ -195,12 +195,40 @@ margins measured on this pass would be 120, 120 and 65 ps. Neither table was reg
 it, since its flow is not committed and both levels were being laid out again while it was
 measured.
 
+Closing layouts
+---------------
+
+Both bars and the margin check were measured again on the layouts of the closing
+``make signoff`` (clean build of commit 3209f1a, made with the table of a238f8b and the margin
+table by class), with the flow's own stage slacks
+(``make -f tech/correlation.mk rc-check margins-check`` pointed at that build)::
+
+  pme_pod  nets over 20 um: 2017; capacitance within 10%: 58.3% (bar 95%); worst 82.0%; median -1.5%
+  pme_pod  worst 200 paths: delay error worst 11.1%, 5 over 5% (bar 0)
+  pme_top  nets over 20 um: 14097; capacitance within 10%: 41.8% (bar 95%); worst 106.4%; median -9.6%
+  pme_top  worst 200 paths: delay error worst 17.4%, 40 over 5% (bar 0)
+
+  FAIL pme_pod placement: u_tracker.g_group[12].u_group.result_page[2]$_DFF_P_/D shifts +117.6 ps, beyond the margin
+  FAIL pme_top placement: u_copy.u_hbm_to_lp.read_line[1]$_DFF_P_/D shifts +113.2 ps, beyond the margin
+  FAIL pme_top global_route: u_copy.u_hbm_to_lp.u_write_count.u_gate.u_icg/ENA shifts +20.3 ps, beyond the margin
+
+No endpoint missed sign-off on either level, so every endpoint that met its margin at global
+route met sign-off. The bound on the shifts failed three times by up to 12.6 ps. The table
+that ``margins.py`` derives from these layouts is 125, 65 and 60 ps for register data and 310,
+45 and 30 ps for clock gate enables; the 310 ps comes from the rule that takes the largest
+shift of all endpoints where none is near critical, and no clock gate enable is near critical
+at placement. Adopting it would need another closing pass on layouts that it moves, so the
+handed-over table stays the one the closing layouts were made with, and the misses stand in
+the open list.
+
 Open
 ----
 
-- The capacitance bar is missed on both levels (60.7% and 46.2%, bar 95%), and the path bar
-  at the top (34 of 200 over 5%, worst 17.3%). The cause is coupling to the neighbouring
-  tracks and the router's layer changes on long wires, which detailed routing decides.
-- The margin table of commit a238f8b does not hold on the next pass: 75 of the partition's
-  near-critical endpoints shift beyond the clock-tree margin of 80 ps (at most +112.9 ps).
-  Its margins would be 120, 120 and 65 ps.
+- The capacitance bar is missed on both closing layouts (58.3% and 41.8%, bar 95%), and the
+  path bar on both (5 and 40 of 200 over 5%, worst 11.1% and 17.4%). The cause is coupling to
+  the neighbouring tracks and the router's layer changes on long wires, which detailed
+  routing decides.
+- The margin check fails on the closing layouts on three shifts past their margins, while no
+  endpoint misses sign-off (see above).
+- The measurement of the pass before the closing one (the 75 clock-tree shifts beyond 80 ps)
+  was made on layouts from an earlier synthesis and is kept as a record only.
