@@ -77,3 +77,9 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 76,2026-12-23 05:40-05:51,working tree after 10063c8,both,layout with the joint wire RC table of a238f8b,+70.0 / +90.4,0.0,17.8 / 7.9,0 / 0,0,-,"pass (stale synthesis, see next row)",-,stages.txt
 77,2026-12-23 05:56-06:00,10063c8,both,make signoff from a clean clone,"96.3 (top, global route)",0.0,10.0,1 / 1,-,82.96 % util.,"FAIL top global route: overflow 1 at the channel's north mouth, about 1,600 cells placed in the channel",closure_layout.rst,make log
 78,2026-12-23 06:04-06:08,working tree after 10063c8,pme_top,layout with soft blockages over the channel,46.3,0.0,10.0,0 / 0,-,-,FAIL gate: u_lp_merge.u_output_gate ENA 46.3 ps against 60,rc_correlation.rst,stages.txt
+79,2026-12-23 06:19-08:04,fd9bf9e,both,"make signoff from a clean clone (synthesis to GDS, both sign-offs, project checks)",+103.3 / +61.9,0.0,+17.3 / +8.7,0 / 0,0,54.3 % util. (partition),"partition SIGNOFF PASS (28 passed); top SIGNOFF FAIL, electrical port_buffers: presetn with no buffer (28 passed); every project check passed",closure_layout.rst,make log
+80,2026-12-23 06:30-06:44,fd9bf9e,both,"wire RC and margin measurement on the closing layouts (rc-check, margins-check)",-,-,-,-,-,-,"FAIL bars: 58.3% and 41.8% of nets within 10%, 5 and 40 paths over 5%; margin check: 3 shifts past their margins, no endpoint missing sign-off",rc_correlation.rst,correlation log
+81,2026-12-23 07:07-08:45,3209f1a,both,"make signoff from a clean clone (synthesis to GDS, both sign-offs, project checks)",+103.3 / +61.9,0.0,+17.3 / +8.7,0 / 0,0,54.3 % util. (partition),SIGNOFF PASS at both levels (28 and 29 passed); see the README for the project checks,closure_layout.rst,make log
+82,2026-12-23 07:34-07:55,bd555d6,both,.ci/run on a clean clone with an empty HOME,-,-,-,-,-,-,"12 passed, 0 failed in 1,291 s",-,CI log
+83,2026-12-23 08:03-08:18,3209f1a,both,wire RC and margin measurement on the closing layouts,-,-,-,-,-,-,as for fd9bf9e: the same figures,rc_correlation.rst,correlation log
+84,2026-12-23 08:22-08:27,3209f1a,both,make handoff on the closing build,-,-,-,-,-,-,"complete, 23 files",-,runs/handoff.txt
