@@ -75,8 +75,23 @@ Records
    * - ``tracker_size.rst``
      - none
      - Three synthesis runs, which this table does not list.
+   * - ``closure_layout.rst``
+     - 65 to 72, 77, 79, 81
+     - The closure layouts of both levels with the measured margins and hold margin, the two
+       clean ``make signoff`` runs that stopped (77, 79) and the closing one (81).
+   * - ``clock_slew.rst``
+     - 68, 72
+     - The clock trees built to the sink slew set from the measured SS-to-TT ratio.
+   * - ``top_ir_drop.rst``
+     - 64, 73, 74
+     - The IR checks on the first pass's grid and on the new one.
+   * - ``rc_correlation.rst``
+     - 78, 80, 83
+     - The wire RC and margin measurements on the closure and closing layouts, and the margin
+       table by endpoint class.
 
-The reports of the two ``--record`` runs (rows 53 and 54) are in ``pme_pod_signoff.txt`` and
-``pme_top_signoff.txt``, which also holds row 55, and their figures are in ``signoff.csv``. The
-project's own checks on the layouts of rows 45 and 48 are in ``project_checks.txt``. The table
-ends with the sign-off runs on the ECO layout.
+The reports of the closing ``make signoff`` (row 81), made with ``--record``, are in
+``pme_pod_signoff.txt`` and ``pme_top_signoff.txt`` and their figures in ``signoff.csv``; the
+project's own checks of that run are in ``project_checks.txt``, its hand-off in
+``handoff.txt`` and the ``--release`` runs on its build in ``release.txt``. Earlier runs'
+reports are in the history of those files.
