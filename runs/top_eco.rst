@@ -25,12 +25,15 @@ top                         routed            after the ECO
 setup at SS (flow)          +89.2 ps          +89.2 ps
 hold at FF (flow)           +4.8 ps           +0.4 ps
 router and DRC violations   0                 0
-electrical (sign-off)       10 of 13          13 of 13
+electrical (sign-off)       10 of 13          13 of 15 (see below)
 slack (sign-off)            42 of 42          42 of 42
 routing (sign-off)          6 of 6            6 of 6
 clock slew at TT            64.8 ps, 19 pins  60.9 ps, 2 pins (limit 60)
 ==========================  ================  ================
 
 The sign-off figures come from ``signoff run signoff/pme_top.toml --only
-slack,electrical,clocks,routing`` on the ECO's layout. The hold margin at FF is now thin. No
+slack,electrical,clocks,routing`` on the ECO's layout. Its electrical check passed every
+limit; the two items that failed were the open list's rows for the slew and the port buffer,
+under which nothing failed any more, and they were removed. That run's log ended before the
+clock check, whose figure comes from an ``--only clocks`` run on the same layout. The hold margin at FF is now thin. No
 whole sign-off has run on the ECO's layout yet.
