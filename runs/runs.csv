@@ -83,3 +83,5 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 82,2026-12-23 07:34-07:55,bd555d6,both,.ci/run on a clean clone with an empty HOME,-,-,-,-,-,-,"12 passed, 0 failed in 1,291 s",-,CI log
 83,2026-12-23 08:03-08:18,3209f1a,both,wire RC and margin measurement on the closing layouts,-,-,-,-,-,-,as for fd9bf9e: the same figures,rc_correlation.rst,correlation log
 84,2026-12-23 08:22-08:27,3209f1a,both,make handoff on the closing build,-,-,-,-,-,-,"complete, 23 files",-,runs/handoff.txt
+85,2026-12-23 08:47-09:03,09c38b5,both,.ci/run on a clean clone with an empty HOME,-,-,-,-,-,-,"12 passed, 0 failed in 964 s",-,CI log
+86,2026-12-23 08:24-08:45,7873903 (build of 3209f1a),both,signoff run --release on the closing build,+103.3 / +61.9,-,+17.3 / +8.7,-,0,-,SIGNOFF PASS at both levels (29 and 30 passed),-,runs/release.txt
