@@ -66,4 +66,153 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# Swap data registers at their pins. Each read data port's input register and each
+# write data port's output register stands in columns at its side's end of the band, in
+# the row of its pin, so that the port wire is short and straight and the band crossing
+# lies between register and SRAM, where the path has a whole cycle. They are placed FIRM
+# with room for their scan twins, and the placer leaves them there. This comes after the
+# taps, because the tap stage cuts no row that holds a placed cell.
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {($input && [$iterm isInputSignal]) || (!$input && [$iterm isOutputSignal])} {
+        set next [$iterm getInst]
+        break
+      }
+    }
+    if {$next eq ""} {
+      error "port [$bterm getName] reaches no register"
+    }
+    if {[regexp {^(DFF|SDF)} [[$next getMaster] getName]]} {
+      return $next
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$next getMaster] getName]]} {
+      error "port [$bterm getName] meets [$next getName] before a register"
+    }
+    foreach iterm [$next getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && (($input && [$iterm isOutputSignal]) || (!$input && [$iterm isInputSignal]))} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set rows {}
+foreach row [[block] getRows] {
+  dict set rows [lindex [$row getOrigin] 1] $row
+}
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set column_pitch [dbu $::env(TOP_PORT_REGISTER_PITCH)]
+set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+set bus_registers {read {} write {}}
+set occupied {}
+foreach inst [[block] getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+proc slot_free {occupied y x0 x1} {
+  if {[dict exists $occupied $y]} {
+    foreach span [dict get $occupied $y] {
+      if {[lindex $span 0] < $x1 && [lindex $span 1] > $x0} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+foreach {side pattern} {west lp_* east hbm_*} {
+  set ports {}
+  foreach bterm [[block] getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [regexp {_(srd|swr)_data\[} [$bterm getName]]} {
+      lappend ports [list [[lindex [$bterm getBPins] 0] getBBox] $bterm]
+    }
+  }
+  set placed 0
+  foreach entry $ports {
+    lassign $entry box bterm
+    set register [port_register $bterm]
+    dict lappend bus_registers [expr {[$bterm getIoType] eq "INPUT" ? "read" : "write"}] $register
+    set pin_row [expr {round(double([$box yCenter] - [dbu $core_y0]) / $row_height)}]
+    set slot ""
+    for {set column 0} {$column < 10 && $slot eq ""} {incr column} {
+      set offset [expr {[dbu $::env(TOP_PORT_REGISTER_OFFSET)] + $column * $column_pitch}]
+      if {$side eq "west"} {
+        set x [expr {[dbu $core_x0] + $offset}]
+      } else {
+        set x [expr {[dbu $core_x1] - $offset - $column_pitch}]
+      }
+      set x [expr {[dbu $core_x0] + ($x - [dbu $core_x0]) / $site_width * $site_width}]
+      foreach step {0 1 -1 2 -2 3 -3} {
+        set y [expr {[dbu $core_y0] + ($pin_row + $step) * $row_height}]
+        if {[dict exists $rows $y] && [slot_free $occupied $y $x [expr {$x + $column_pitch}]]} {
+          set slot [list $x $y]
+          break
+        }
+      }
+    }
+    if {$slot eq ""} {
+      error "no room for the register of [$bterm getName]"
+    }
+    lassign $slot x y
+    dict lappend occupied $y [list $x [expr {$x + $column_pitch}]]
+    $register setOrient [[dict get $rows $y] getOrient]
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    incr placed
+  }
+  puts "$side: $placed swap data registers at their pins"
+}
+
+# Layers of the band crossing. Read data runs from the input register to the SRAMs'
+# write pins along M6 over the SRAM row, write data from the read multiplexer's register
+# in the SRAM channel to the output register along M4 beside it, and both turn on M5.
+# The global and the detailed router both keep a net's range, and repair buffers take it
+# over, so the two routes agree on the layers of these long wires.
+proc register_nets {register direction} {
+  set nets {}
+  set queue {}
+  foreach iterm [$register getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && ![string match S* [[$iterm getMTerm] getName]] \
+          && [[$iterm getMTerm] getName] ne "CLK" \
+          && (($direction eq "out" && [$iterm isOutputSignal]) || ($direction eq "in" && [$iterm isInputSignal]))} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      if {($direction eq "out" && [$iterm isInputSignal]) || ($direction eq "in" && [$iterm isOutputSignal])} {
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+            lappend queue [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+foreach {kind direction layers} [list read out [dict get $::env(TOP_BUS_LAYERS) read] \
+                                      write in [dict get $::env(TOP_BUS_LAYERS) write]] {
+  set names {}
+  foreach register [dict get $bus_registers $kind] {
+    foreach net [register_nets $register $direction] {
+      lappend names [$net getName]
+    }
+  }
+  set names [lsort -unique $names]
+  set_net_routing -layers $layers [get_nets $names]
+  puts "$kind data: [llength $names] nets on $layers"
+}
 save_stage 5_pdn
