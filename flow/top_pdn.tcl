@@ -170,11 +170,10 @@ foreach {side pattern} {west lp_* east hbm_*} {
   puts "$side: $placed swap data registers at their pins"
 }
 
-# Layers of the band crossing. Read data runs from the input register to the SRAMs'
-# write pins along M6 over the SRAM row, write data from the read multiplexer's register
-# in the SRAM channel to the output register along M4 beside it, and both turn on M5.
-# The global and the detailed router both keep a net's range, and repair buffers take it
-# over, so the two routes agree on the layers of these long wires.
+# Layers of the band crossings: the nets from each read data register to the SRAMs'
+# write pins, and from the read multiplexer's register to each write data register, keep
+# off M2 and M3. The global and the detailed router both keep a net's range, and repair
+# buffers take it over, so the two routes agree more closely on these long wires.
 proc register_nets {register direction} {
   set nets {}
   set queue {}
