@@ -32,13 +32,6 @@ set ::env(IO_PLACER_V) {M5 M7}
 # with room for a scan flop and a port buffer)
 set ::env(TOP_PORT_REGISTER_OFFSET) 3.24
 set ::env(TOP_PORT_REGISTER_PITCH) 2.16
-# Layers of the 512-bit crossings, off M2 and M3. With read data held to M5-M6 the
-# detailed router left 123,474 violations, 61,343 of them M6 shorts in the SRAM channels:
-# each write data net joins the facing pins of both banks across the channel, which M4
-# does straight and M6 cannot at the pins' pitch. With M4-M6 the buses' turns all fell
-# on M5, and global routing overflowed by one M5 track at the north mouth of the channel
-# between the pods.
-set ::env(TOP_BUS_LAYERS) {read M4-M7 write M4-M7}
 set ::env(TOP_PIN_SIDES) {
   {clk rst_n} centre
   {fab_*} north

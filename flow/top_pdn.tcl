@@ -70,9 +70,9 @@ pdngen
 # Swap data registers at their pins. Each read data port's input register and each
 # write data port's output register stands in columns at its side's end of the band, in
 # the row of its pin, so that the port wire is short and straight and the band crossing
-# lies between register and SRAM, where the path has a whole cycle. They are placed FIRM
-# with room for their scan twins, and the placer leaves them there. This comes after the
-# taps, because the tap stage cuts no row that holds a placed cell.
+# lies between register and SRAM, where the path has a whole cycle. They are placed FIRM,
+# and the placer leaves them there. This comes after the taps, because the tap stage cuts
+# no row that holds a placed cell.
 proc port_register {bterm} {
   set net [$bterm getNet]
   set input [expr {[$bterm getIoType] eq "INPUT"}]
@@ -102,20 +102,55 @@ proc port_register {bterm} {
 }
 
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
+# The scan swap stage makes each flop anew without its placement, so these registers
+# take their scan twins here, wired as that stage wires them
+proc scan_twin {register} {
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [[$register getMaster] getName] -> drive vt]} {
+    error "[$register getName] is no DFFHQN"
+  }
+  set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  set name [$register getName]
+  set connections {}
+  foreach term {D CLK QN} {
+    lappend connections $term [[$register findITerm $term] getNet]
+  }
+  odb::dbInst_destroy $register
+  set twin [odb::dbInst_create [block] $master $name]
+  foreach {term net} $connections {
+    if {$net ne "NULL"} {
+      [$twin findITerm $term] connect $net
+    }
+  }
+  [$twin findITerm SE] connect [[[block] findBTerm scan_en] getNet]
+  return $twin
+}
+
 set rows {}
 foreach row [[block] getRows] {
-  dict set rows [lindex [$row getOrigin] 1] $row
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $row]
 }
 set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
 set column_pitch [dbu $::env(TOP_PORT_REGISTER_PITCH)]
 set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
-set bus_registers {read {} write {}}
 set occupied {}
 foreach inst [[block] getInsts] {
   if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
   }
+}
+# Row under the span x0 to x1 at y, or empty
+proc row_under {rows y x0 x1} {
+  if {[dict exists $rows $y]} {
+    foreach entry [dict get $rows $y] {
+      lassign $entry row_x0 row_x1 row
+      if {$row_x0 <= $x0 && $row_x1 >= $x1} {
+        return $row
+      }
+    }
+  }
+  return ""
 }
 proc slot_free {occupied y x0 x1} {
   if {[dict exists $occupied $y]} {
@@ -137,8 +172,7 @@ foreach {side pattern} {west lp_* east hbm_*} {
   set placed 0
   foreach entry $ports {
     lassign $entry box bterm
-    set register [port_register $bterm]
-    dict lappend bus_registers [expr {[$bterm getIoType] eq "INPUT" ? "read" : "write"}] $register
+    set register [scan_twin [port_register $bterm]]
     set pin_row [expr {round(double([$box yCenter] - [dbu $core_y0]) / $row_height)}]
     set slot ""
     for {set column 0} {$column < 10 && $slot eq ""} {incr column} {
@@ -149,10 +183,12 @@ foreach {side pattern} {west lp_* east hbm_*} {
         set x [expr {[dbu $core_x1] - $offset - $column_pitch}]
       }
       set x [expr {[dbu $core_x0] + ($x - [dbu $core_x0]) / $site_width * $site_width}]
-      foreach step {0 1 -1 2 -2 3 -3} {
+      # nearest free row, up to 16 rows away, as the pods' halos hold no rows
+      foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15 16 -16} {
         set y [expr {[dbu $core_y0] + ($pin_row + $step) * $row_height}]
-        if {[dict exists $rows $y] && [slot_free $occupied $y $x [expr {$x + $column_pitch}]]} {
-          set slot [list $x $y]
+        set row [row_under $rows $y $x [expr {$x + $column_pitch}]]
+        if {$row ne "" && [slot_free $occupied $y $x [expr {$x + $column_pitch}]]} {
+          set slot [list $x $y $row]
           break
         }
       }
@@ -160,9 +196,9 @@ foreach {side pattern} {west lp_* east hbm_*} {
     if {$slot eq ""} {
       error "no room for the register of [$bterm getName]"
     }
-    lassign $slot x y
+    lassign $slot x y row
     dict lappend occupied $y [list $x [expr {$x + $column_pitch}]]
-    $register setOrient [[dict get $rows $y] getOrient]
+    $register setOrient [$row getOrient]
     $register setLocation $x $y
     $register setPlacementStatus FIRM
     incr placed
@@ -170,48 +206,4 @@ foreach {side pattern} {west lp_* east hbm_*} {
   puts "$side: $placed swap data registers at their pins"
 }
 
-# Layers of the band crossings: the nets from each read data register to the SRAMs'
-# write pins, and from the read multiplexer's register to each write data register, keep
-# off M2 and M3. The global and the detailed router both keep a net's range, and repair
-# buffers take it over, so the two routes agree more closely on these long wires.
-proc register_nets {register direction} {
-  set nets {}
-  set queue {}
-  foreach iterm [$register getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && ![string match S* [[$iterm getMTerm] getName]] \
-          && [[$iterm getMTerm] getName] ne "CLK" \
-          && (($direction eq "out" && [$iterm isOutputSignal]) || ($direction eq "in" && [$iterm isInputSignal]))} {
-      lappend queue [$iterm getNet]
-    }
-  }
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-      if {($direction eq "out" && [$iterm isInputSignal]) || ($direction eq "in" && [$iterm isOutputSignal])} {
-        foreach other [$inst getITerms] {
-          if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
-            lappend queue [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return $nets
-}
-foreach {kind direction layers} [list read out [dict get $::env(TOP_BUS_LAYERS) read] \
-                                      write in [dict get $::env(TOP_BUS_LAYERS) write]] {
-  set names {}
-  foreach register [dict get $bus_registers $kind] {
-    foreach net [register_nets $register $direction] {
-      lappend names [$net getName]
-    }
-  }
-  set names [lsort -unique $names]
-  set_net_routing -layers $layers [get_nets $names]
-  puts "$kind data: [llength $names] nets on $layers"
-}
 save_stage 5_pdn
