@@ -28,10 +28,6 @@ set ::env(TOP_STAGING_CHANNEL_WIDTH) 13.5
 # Pins
 set ::env(IO_PLACER_H) {M4 M6}
 set ::env(IO_PLACER_V) {M5 M7}
-# Swap data registers in columns at the band's ends (um from the core edge, column pitch
-# with room for a scan flop and a port buffer)
-set ::env(TOP_PORT_REGISTER_OFFSET) 3.24
-set ::env(TOP_PORT_REGISTER_PITCH) 2.16
 set ::env(TOP_PIN_SIDES) {
   {clk rst_n} centre
   {fab_*} north

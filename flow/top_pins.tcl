@@ -63,5 +63,4 @@ foreach bterm [[block] getBTerms] {
 }
 
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 -min_distance_in_tracks
-
 save_stage 3_pins
