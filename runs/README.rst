@@ -89,6 +89,10 @@ Records
      - 78, 80, 83
      - The wire RC and margin measurements on the closure and closing layouts, and the margin
        table by endpoint class.
+   * - ``top_route_plan.rst``
+     - 87 to 92
+     - The top's wire RC check before the plan, the three layer ranges for the swap buses,
+       and the data registers at their pins with the scratch route that measured them.
 
 The reports of the closing ``make signoff`` (row 81), made with ``--record``, are in
 ``pme_pod_signoff.txt`` and ``pme_top_signoff.txt`` and their figures in ``signoff.csv``; the

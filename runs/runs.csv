@@ -85,3 +85,9 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 84,2026-12-23 08:22-08:27,3209f1a,both,make handoff on the closing build,-,-,-,-,-,-,"complete, 23 files",-,runs/handoff.txt
 85,2026-12-23 08:47-09:03,09c38b5,both,.ci/run on a clean clone with an empty HOME,-,-,-,-,-,-,"12 passed, 0 failed in 964 s",-,CI log
 86,2026-12-23 08:24-08:45,7873903 (build of 3209f1a),both,signoff run --release on the closing build,+103.3 / +61.9,-,+17.3 / +8.7,-,0,-,SIGNOFF PASS at both levels (29 and 30 passed),-,runs/release.txt
+87,2026-12-23 12:18-12:24,e36879d (build as copied),pme_top,wire RC check on the current top (before figures of the route plan),-,-,-,-,-,-,"FAIL both bars: 41.8% within 10%, 40 of 200 paths over 5% (worst 17.4%)",top_route_plan.rst,correlation log
+88,2026-12-23 12:34-12:41,dd207a0,pme_top,layout to detailed route: swap bus crossings on M5-M6 (read) and M4-M5 (write),+85.3 (global route),0.0,+10.0,0 / 0,"123,474",-,FAIL detailed route: 61343 M6 shorts in the SRAM channels,top_route_plan.rst,stages log
+89,2026-12-23 12:42-12:46,working tree after dd207a0,pme_top,layout to global route: crossings on M4-M6,+93.4,0.0,+10.1,1 / 1,-,-,FAIL overflow 1 (M5) at the north mouth of the channel between the pods,top_route_plan.rst,stages log
+90,2026-12-23 12:46-12:52,212f524,pme_top,layout to detailed route: crossings on M4-M7,+65.2 (global route),0.0,+10.2,0 / 0,"126,037 (first pass)",-,"stopped: 70,466 M6 shorts in the band's rows beside the SRAM row",top_route_plan.rst,stages log
+91,2026-12-23 13:00-13:04,c6ad3bf,pme_top,layout to global route: swap data registers at their pins,+65.2,0.0,+10.1,1 / 1,-,83.23 % util.,FAIL overflow 1 (M3) at the south mouth of the east half's first SRAM channel,top_route_plan.rst,stages log
+92,2026-12-23 13:04-13:08,c6ad3bf (scratch route without the gate),pme_top,detailed route of row 91's global route,+82.4,0.0,+8.7,1 / 1,0,-,"FAIL both bars: 42.1% within 10%, 13 of 200 paths over 5% (worst 13.2%); no swap data path among the 200",top_route_plan.rst,scratch log
