@@ -58,20 +58,20 @@ Plan
 Runs
 ----
 
-=====================================  =========  =========  =========  =========  =========
-top                                    before     ranges     ranges     ranges     registers
-                                                  M5-M6      M4-M6      M4-M7      at pins
-=====================================  =========  =========  =========  =========  =========
-flow commit                            e36879d    dd207a0    see below  212f524    c6ad3bf
-setup after clock tree (ps)            +81.5      +94.8      +98.4      +49.8      +98.0
-first global route overflow            89,141     65,692     80,141     81,687     90,777
-final overflow                         0          0          1          0          1
-global route wire (um)                 974,773    935,665    912,179    915,528    983,329
-setup at global route (ps)             +46.3      +85.3      +93.4      +65.2      +65.2
-hold at FF, global route (ps)          +10.0      +10.0      +10.1      +10.2      +10.1
-detailed route violations              0          123,474    -          126,037    0 (scratch)
-routed setup / hold FF (ps)            +58.6/+8.7 -          -          -          +82.4/+8.7
-=====================================  =========  =========  =========  =========  =========
+=====================================  ==========  ==========  ==========  ==========  ==========
+top                                    before      ranges      ranges      ranges      registers
+                                                   M5-M6       M4-M6       M4-M7       at pins
+=====================================  ==========  ==========  ==========  ==========  ==========
+flow commit                            e36879d     dd207a0     see below   212f524     c6ad3bf
+setup after clock tree (ps)            +81.5       +94.8       +98.4       +49.8       +98.0
+overflow of the first routes (tracks)  89,141      65,692      80,141      81,687      90,777
+global route overflow, final           0           0           1           0           1
+global route wire (um)                 974,773     935,665     912,179     915,528     983,329
+setup at global route (ps)             +46.3       +85.3       +93.4       +65.2       +65.2
+hold at FF, global route (ps)          +10.0       +10.0       +10.1       +10.2       +10.1
+detailed route violations              0           123,474     -           126,037     0 (scratch)
+routed setup / hold FF (ps)            +58.6/+8.7  -           -           -           +82.4/+8.7
+=====================================  ==========  ==========  ==========  ==========  ==========
 
 Setup is the flow's own figure at SS, hold at FF; the global-route columns are after its
 repair. The M4-M6 run was the working tree after dd207a0. The layer-range runs kept the
