@@ -12,8 +12,8 @@ Every run below starts from a copy of the current build (main at e36879d; its to
 the closing layouts' figures, 41.8%, 40 paths and 17.4%), with the top laid out again by
 ``make -f flow/layout.mk layout`` and ``make -f flow/route.mk route`` at 4 threads, and
 measured by ``make -f tech/correlation.mk rc-check RC_LEVELS=pme_top`` with the table of
-a238f8b (folders ``rc_before`` and ``rc_run4`` of the build). The bus figures come from a scratch query of the nets from each read data port
-through its register to the SRAMs' write pins, and from the read multiplexer's register
+a238f8b (folders ``rc_before`` and ``rc_run4`` of the build). The bus figures come from a
+scratch query of the nets from each read data port through its register to the SRAMs' write pins, and from the read multiplexer's register
 through the write data register to each write data port (about 20,400 nets).
 
 Cause
@@ -24,18 +24,19 @@ west half of the band and those of the other direction the east half, so each re
 crosses the band once. The placer had put the ``hbm_srd_data`` input registers anywhere from
 x 110 to 407 um (port to register 59.5 um median, 337 um at most, 2 to 6 repeaters), and
 the ``lp_srd_data`` ones up to 163 um from their pins. The band crossing thus fell, bit by
-bit, on the port path instead of on the register-to-SRAM path, which has a whole cycle (the port path has 681 ps after the 400 ps
-input delay and 30 ps of uncertainty).
+bit, on the port path (681 ps after the 400 ps input delay and 30 ps of uncertainty)
+instead of on the register-to-SRAM path, which has a whole cycle.
 
 Why the global routes run long. Inside the band the global routes are 31% longer than the
 placement's Steiner estimate, against 3% for the detailed routes; outside the band both
 are within 3%. The global route makes no detour in the plane: it hops between layers along
 straight runs. A 2-pin net of 74.6 um at y 166 um (``net23706``) changes layer 11 times in
 the global route (M4, M2, M4, M2, M4, M2, M4, M6, M4, M2, M6, M4), and the estimate counts
-110.6 um of wire, against 84.8 um routed, since each change adds the via stack's gcells
-on every layer it passes. The first route overflows by 89,141 tracks, with no capacity held
+110.6 um of wire, against 84.8 um routed; we take the difference to be the via stacks'
+gcells that each change adds on the layers it passes. The first route overflows by 89,141 tracks, with no capacity held
 back on M2, M4 and M6, and we take the hopping to come from the rounds that clear that
-overflow edge by edge; we did not trace them. Lines of the breakdown over the top's 14,097 long nets::
+overflow edge by edge; we did not trace them. Lines of the breakdown over the top's 14,097
+long nets::
 
   inside band    13411 nets  GR/DR median 1.222   GR/Steiner 1.309   DR/Steiner 1.027
   outside band     686 nets  GR/DR median 1.023   GR/Steiner 1.028   DR/Steiner 1.001
