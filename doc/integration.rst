@@ -303,19 +303,22 @@ not made from that layout.
      - abstract with signal and supply pins and the blockage over the outline
    * - Liberty
      - timing model at SS, TT and FF, each written alone from the functional constraints on
-       the extracted layout. The top's model takes the partitions by their own models.
+       the delivered SPEF. The top's model takes the partitions by their own models.
    * - netlist
      - final Verilog netlist without fill cells
    * - SPEF
-     - extracted parasitics, one file for each of SS, TT and FF
+     - extracted parasitics, one file that serves SS, TT and FF
+       (``pme_top_all_corners.spef``, ``pme_pod_all_corners.spef``)
    * - SDC
      - constraints of the functional and the scan shift modes
    * - pin list
      - the top's signal pins in their order along each edge (CSV)
 
 The kit has one set of extraction rules. Sign-off therefore times its slow, typical and fast
-corners on one extraction, and the three SPEF files of a level hold that same extraction, made
-as sign-off makes it. For the top's ECO layout the hand-off SPEF was compared with sign-off's
+corners on one extraction, and each level is delivered with that one extraction, made as
+sign-off makes it, in a file whose name says that it serves every corner. The Liberty models
+are timed on the same file, so the partition's model, which the top is laid out against,
+comes from the partition's final layout and its delivered SPEF. For the top's ECO layout the hand-off SPEF was compared with sign-off's
 own extraction, and the two differ only in their date line.
 
 The SDC files count each port budget from the mean clock arrival through a helper of the

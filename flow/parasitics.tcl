@@ -1,5 +1,5 @@
-# Parasitics of a level's final layout for the hand-off, extracted from the DEF that the
-# GDS is streamed from, and written for each corner that sign-off times
+# Parasitics of a level's final layout for the hand-off and for the level's Liberty views,
+# extracted from the DEF that the GDS is streamed from
 
 source $::env(TECH_DIR)/tech.tcl
 set platform_dir $::env(PLATFORM_DIR)
@@ -46,14 +46,8 @@ foreach {via resistance} $pme_via_rc {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 
-# One extraction, one file per corner; each is renamed into place once all are written
-set corners [split $::env(CORNERS)]
-set first $view_dir/${design}_[lindex $corners 0].spef.new
-write_spef $first
-foreach corner [lrange $corners 1 end] {
-  file copy -force $first $view_dir/${design}_$corner.spef.new
-}
-foreach corner $corners {
-  file rename -force $view_dir/${design}_$corner.spef.new $view_dir/${design}_$corner.spef
-  puts "parasitics: $view_dir/${design}_$corner.spef"
-}
+# The one extraction serves every corner, and its file says so by its name
+set spef $view_dir/${design}_all_corners.spef
+write_spef $spef.new
+file rename -force $spef.new $spef
+puts "parasitics: $spef"

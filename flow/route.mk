@@ -48,19 +48,23 @@ $(foreach level,pme_pod pme_top,$(foreach stage,$(ROUTE_STAGES),$(eval $(call ro
 $(eval $(call route_stage,pme_top,13_eco,eco,12_route))
 TOP_FINAL_STAGE := 13_eco
 
-# Views of the routed partition, one corner a session
-$(POD_VIEW_DIR)/pme_pod_%.lib: $(POD_DIR)/12_route.odb flow/views.tcl $(POD_SDC)
+# Views of the routed partition, one corner a session, timed on the SPEF that is handed
+# off, so that the top is laid out against the partition's final GDS and its extraction
+POD_SPEF := $(POD_VIEW_DIR)/pme_pod_all_corners.spef
+$(POD_VIEW_DIR)/pme_pod_%.lib: $(POD_DIR)/12_route.odb $(POD_SPEF) flow/views.tcl $(POD_SDC)
 	@mkdir -p $(POD_VIEW_DIR)
-	env $(LAYOUT_ENV) $(pme_pod_ROUTE_ENV) CORNER=$* $(PNR) $(PNR_ARGS) flow/views.tcl \
+	env $(LAYOUT_ENV) $(pme_pod_ROUTE_ENV) CORNER=$* SPEF_FILE=$(POD_SPEF) $(PNR) $(PNR_ARGS) flow/views.tcl \
 	  > $(POD_VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(POD_VIEW_DIR)/views_$*.log; exit 1; }
 $(POD_VIEW_DIR)/pme_pod.lef: $(POD_VIEW_DIR)/pme_pod_SS.lib
 
 # Views of the routed top, for the chip, one corner a session as for the partition
 TOP_VIEW_DIR := $(TOP_DIR)/views
 TOP_VIEWS := $(TOP_VIEW_DIR)/pme_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/pme_top_$(corner).lib)
-$(TOP_VIEW_DIR)/pme_top_%.lib: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb flow/views.tcl $(TOP_SDC) $(POD_VIEWS)
+TOP_SPEF := $(TOP_VIEW_DIR)/pme_top_all_corners.spef
+$(TOP_VIEW_DIR)/pme_top_%.lib: $(TOP_DIR)/$(TOP_FINAL_STAGE).odb $(TOP_SPEF) flow/views.tcl $(TOP_SDC) $(POD_VIEWS)
 	@mkdir -p $(TOP_VIEW_DIR)
-	env $(LAYOUT_ENV) $(pme_top_ROUTE_ENV) CORNER=$* VIEW_STAGE=$(TOP_FINAL_STAGE) $(PNR) $(PNR_ARGS) flow/views.tcl \
+	env $(LAYOUT_ENV) $(pme_top_ROUTE_ENV) CORNER=$* VIEW_STAGE=$(TOP_FINAL_STAGE) SPEF_FILE=$(TOP_SPEF) \
+	  $(PNR) $(PNR_ARGS) flow/views.tcl \
 	  > $(TOP_VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(TOP_VIEW_DIR)/views_$*.log; exit 1; }
 $(TOP_VIEW_DIR)/pme_top.lef: $(TOP_VIEW_DIR)/pme_top_SS.lib
 
@@ -97,22 +101,22 @@ top-eco: $(TOP_DIR)/13_eco.odb
 route: pod-route pod-views top-route
 gds: pod-gds top-gds
 
-# Parasitics of each level's final layout for the hand-off, one SPEF for each corner that
-# sign-off times. The kit has one set of extraction rules, so every corner's file holds
-# the same extraction (see flow/parasitics.tcl).
+# Parasitics of each level's final layout, for the hand-off and the level's own views. The
+# kit has one set of extraction rules, so one SPEF serves every corner (see
+# flow/parasitics.tcl).
 define spef_rule
-$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/$(1)/views/$(1)_$(corner).spef) &: \
-  $(LAYOUT_DIR)/$(1)/final/$(1).gds flow/parasitics.tcl tech/wire_rc.tcl $(2)
+$(LAYOUT_DIR)/$(1)/views/$(1)_all_corners.spef: $(LAYOUT_DIR)/$(1)/final/$(1).gds flow/parasitics.tcl tech/wire_rc.tcl $(2)
 	@mkdir -p $(LAYOUT_DIR)/$(1)/views
 	env TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) WIRE_RC_FILE=tech/wire_rc.tcl DESIGN=$(1) \
-	  LEVEL_DIR=$(LAYOUT_DIR)/$(1) BLOCK_LEFS="$(2)" CORNERS="$(VIEW_CORNERS)" \
+	  LEVEL_DIR=$(LAYOUT_DIR)/$(1) BLOCK_LEFS="$(2)" \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/parasitics.tcl \
 	  > $(LAYOUT_DIR)/$(1)/views/parasitics.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1)/views/parasitics.log; exit 1; }
 endef
 $(eval $(call spef_rule,pme_pod,))
 $(eval $(call spef_rule,pme_top,$(POD_VIEW_DIR)/pme_pod.lef))
 
-pod-spef: $(foreach corner,$(VIEW_CORNERS),$(POD_DIR)/views/pme_pod_$(corner).spef)
-top-spef: $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/pme_top_$(corner).spef)
+pod-spef: $(POD_SPEF)
+top-spef: $(TOP_SPEF)
+
 .PHONY: pod-spef top-spef handoff-views
 handoff-views: pod-views top-views pod-spef top-spef

@@ -2,7 +2,8 @@
 #
 # One corner per session: with several corners loaded, every model would get the slow
 # corner's clock-to-output, which hides hold misses at the top. The routed database is the
-# default; CI, which stops at placement, takes the placed one with estimated parasitics.
+# default, timed on the hand-off's extraction of the final layout (SPEF_FILE); CI, which
+# stops at placement, takes the placed one with estimated parasitics.
 
 source $::env(FLOW_DIR)/common.tcl
 set corner $::env(CORNER)
@@ -26,11 +27,10 @@ foreach view [split [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS
   if {$view ne ""} { read_liberty ${view}_$corner.lib }
 }
 read_db $level_dir/$stage.odb
-# A routed stage, the top's ECO included, is timed on its own extraction
-set stage_spef $level_dir/$stage.spef
-set extracted [file exists $stage_spef]
+# A routed level is timed on the one extraction that is also handed off as its SPEF
+set extracted [expr {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""}]
 if {$extracted} {
-  read_spef $stage_spef
+  read_spef $::env(SPEF_FILE)
 }
 
 # The model would count the input ports' driving cell into every arc, so the views are

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Collects the hand-off views of both levels from each level's final layout: GDS, LEF,
-# Liberty and SPEF for each corner, netlist, SDC for each mode, and the top's pin list.
+# Liberty for each corner, one SPEF for every corner, netlist, SDC for each mode, and the
+# top's pin list.
 # Fails on any view that is missing, empty or older than the layout it must come from.
 #   scripts/handoff.sh [OUT]         BUILD_DIR names the build folder (default build)
 set -u
@@ -59,9 +60,12 @@ for level in pme_pod pme_top; do
   take "$dir/final/$level.gds" "$level.gds" "$final_def"
   take "$dir/$stage.v" "$level.v" "$layout"
   take "$dir/views/$level.lef" "$level.lef" "$layout"
+  # The kit has one set of extraction rules, so one SPEF serves every corner, and the
+  # Liberty views are timed on it
+  spef=$dir/views/${level}_all_corners.spef
+  take "$spef" "${level}_all_corners.spef" "$final_def"
   for corner in $corners; do
-    take "$dir/views/${level}_$corner.lib" "${level}_$corner.lib" "$layout"
-    take "$dir/views/${level}_$corner.spef" "${level}_$corner.spef" "$final_def"
+    take "$dir/views/${level}_$corner.lib" "${level}_$corner.lib" "$spef"
   done
   for mode in $modes; do
     take "constraints/${level}_$mode.sdc" "${level}_$mode.sdc"

@@ -40,10 +40,10 @@ expect () {
 mirror whole
 expect whole 0 "handoff: complete"
 
-# one corner's SPEF of the top removed
+# the top's SPEF removed
 mirror no_spef
-rm "$work/no_spef/pme_top/views/pme_top_FF.spef"
-expect no_spef 1 "missing .*/pme_top/views/pme_top_FF.spef"
+rm "$work/no_spef/pme_top/views/pme_top_all_corners.spef"
+expect no_spef 1 "missing .*/pme_top/views/pme_top_all_corners.spef"
 
 # the top's GDS and SPEF streamed from the routed layout although the ECO's is final
 mirror before_eco
