@@ -5,8 +5,8 @@
 #   make synth      technology set-up and synthesis of both levels
 #   make layout     floorplan to detailed placement of both levels
 #   make route      clock tree, routing and partition views
-#   make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-#   make handoff-test  the hand-off seen to fail on a missing view and a pre-ECO layout
+#   make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, and their timing
+#   make handoff-test  the hand-off seen to fail on a missing view, a pre-ECO layout and bad SDCs
 #   make signoff    every level from a clean checkout to GDS, the sign-off runs and the project checks
 
 SHELL = /bin/bash
@@ -39,10 +39,13 @@ gds: route
 handoff: gds
 	$(SUBMAKE) -f flow/route.mk handoff-views THREADS=$(THREADS)
 	scripts/handoff.sh build/handoff
+	THREADS=$(THREADS) scripts/handoff_timing.sh build/handoff
 
-# The hand-off must fail on a build with a view missing or the top's pre-ECO layout
+# The hand-off must fail on a build with a view missing or the top's pre-ECO layout, and
+# its timing on an SDC that names a missing port or leaves an endpoint unconstrained
 handoff-test: handoff
 	tests/cases/handoff_bad_build.sh build build/handoff-test
+	tests/cases/handoff_bad_sdc.sh build/handoff build/handoff-sdc-test
 
 # Both levels to GDS, the ECO included, then sign-off of the partition and the top in
 # every mode, and the project's own checks; every step runs, and any failure fails the target

@@ -118,5 +118,23 @@ $(eval $(call spef_rule,pme_top,$(POD_VIEW_DIR)/pme_pod.lef))
 pod-spef: $(POD_SPEF)
 top-spef: $(TOP_SPEF)
 
-.PHONY: pod-spef top-spef handoff-views
-handoff-views: pod-views top-views pod-spef top-spef
+# Stand-alone SDC of each level and mode for the hand-off, written from the committed SDC
+# as sign-off evaluates it on the final layout and its extraction: level, mode, final
+# stage, partition LEFs, partition views
+HANDOFF_MODES := func shift
+define handoff_sdc_rule
+$(LAYOUT_DIR)/$(1)/views/$(1)_$(2).sdc: $(LAYOUT_DIR)/$(1)/final/$(1).gds $(LAYOUT_DIR)/$(1)/views/$(1)_all_corners.spef \
+  constraints/$(1)_$(2).sdc flow/handoff_sdc.tcl $(if $(5),$(POD_VIEWS))
+	env TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) LEVEL_DIR=$(LAYOUT_DIR)/$(1) STAGE=$(3) \
+	  MODE=$(2) SDC_FILE=constraints/$(1)_$(2).sdc SPEF_FILE=$(LAYOUT_DIR)/$(1)/views/$(1)_all_corners.spef \
+	  BLOCK_LEFS="$(4)" BLOCK_VIEWS="$(5)" OUT_FILE=$$@ \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/handoff_sdc.tcl \
+	  > $(LAYOUT_DIR)/$(1)/views/handoff_sdc_$(2).log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1)/views/handoff_sdc_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,pme_pod,$(mode),12_route,,)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,pme_top,$(mode),$(TOP_FINAL_STAGE),$(POD_VIEW_DIR)/pme_pod.lef,$(POD_VIEW_DIR)/pme_pod)))
+HANDOFF_SDC := $(foreach level,pme_pod pme_top,$(foreach mode,$(HANDOFF_MODES),$(LAYOUT_DIR)/$(level)/views/$(level)_$(mode).sdc))
+
+.PHONY: pod-spef top-spef handoff-sdc handoff-views
+handoff-sdc: $(HANDOFF_SDC)
+handoff-views: pod-views top-views pod-spef top-spef handoff-sdc

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Collects the hand-off views of both levels from each level's final layout: GDS, LEF,
-# Liberty for each corner, one SPEF for every corner, netlist, SDC for each mode, and the
-# top's pin list.
+# Liberty for each corner, one SPEF for every corner, netlist, the stand-alone SDC of each
+# mode, and the top's pin list.
 # Fails on any view that is missing, empty or older than the layout it must come from.
 #   scripts/handoff.sh [OUT]         BUILD_DIR names the build folder (default build)
 set -u
@@ -68,7 +68,7 @@ for level in pme_pod pme_top; do
     take "$dir/views/${level}_$corner.lib" "${level}_$corner.lib" "$spef"
   done
   for mode in $modes; do
-    take "constraints/${level}_$mode.sdc" "${level}_$mode.sdc"
+    take "$dir/views/${level}_$mode.sdc" "${level}_$mode.sdc" "$spef"
   done
 done
 
