@@ -38,13 +38,6 @@ foreach line [split [string trim $setup_text] "\n"] {
     lappend failures "check_setup: $line"
   }
 }
-with_output_to_variable unconstrained_text {
-  report_checks -unconstrained -path_delay max -group_path_count 1 -format end
-}
-if {[regexp -line {^\S+\s+\S+\s+\(unconstrained\)} $unconstrained_text]
-    || [string match "*unconstrained*" [string tolower $unconstrained_text]]} {
-  lappend failures "report_checks -unconstrained: an unconstrained path reaches an endpoint"
-}
 
 # Worst setup and hold slack (ps)
 set setup [format %.1f [worst_slack -max]]

@@ -26,6 +26,32 @@ for corner in $corners; do
     echo "handoff timing: no Liberty list for $corner in $tech_dir/tech.tcl"; exit 1; }
 done
 
+# In the kit's clock gates, the clock-to-gated-clock arc holds only when ENA or SE is 1, and
+# the timer then passes no clock edge through a gate whose SE is held at 1, as scan_en is in
+# shift, which leaves every register behind a gate untimed. A run-time copy of each such
+# library drops that condition on the timing arc alone, as sign-off times the gates.
+gate_condition='when : "(ENA) + (!ENA * SE)";'
+mkdir -p "$logs/liberty"
+for corner in $corners; do
+  libs=
+  for lib in ${kit_libs[$corner]}; do
+    if grep -qF "$gate_condition" "$lib"; then
+      copy=$logs/liberty/$(basename "$lib")
+      awk -v condition="$gate_condition" '
+        /^ *timing *\( *\)/ { in_timing = 1; type = "" }
+        /^ *internal_power *\( *\)/ { in_timing = 0 }
+        /^ *timing_type *:/ { type = $3 }
+        in_timing && type == "combinational_fall;" && index($0, condition) { dropped++; next }
+        { print }
+        END { print "handoff timing: " dropped " clock gate arcs freed in " FILENAME > "/dev/stderr"; exit dropped == 0 }
+      ' "$lib" > "$copy" 2>> "$logs/liberty.log" || { echo "handoff timing: no clock gate arc found in $lib"; exit 1; }
+      lib=$copy
+    fi
+    libs="$libs $lib"
+  done
+  kit_libs[$corner]=$libs
+done
+
 # One line a session: level mode corner
 sessions=$logs/sessions.txt
 : > "$sessions"

@@ -49,9 +49,11 @@ mirror missing_port
 echo "set_load 5 [get_ports no_such_port]" >> "$work/missing_port/$sdc"
 expect missing_port 1 "FAIL sdc: .*no_such_port"
 
-# sts_init_done taken out of every output delay, which leaves its endpoint unconstrained
+# sts_init_done taken out of every output delay, which leaves its endpoint unconstrained;
+# continued lines are joined first
 mirror unconstrained
-sed -i '/^set_output_delay/ s/ sts_init_done\([ }]\)/\1/' "$work/unconstrained/$sdc"
+sed -i -e ':join' -e '/\\$/N; s/\\\n//; t join' "$work/unconstrained/$sdc"
+sed -i '/^set_output_delay/ s/\([ {]\)sts_init_done\([ }]\)/\1\2/' "$work/unconstrained/$sdc"
 if grep -q '^set_output_delay.*sts_init_done' "$work/unconstrained/$sdc" \
    || ! grep -q '^set_output_delay' "$work/unconstrained/$sdc"; then
   failed=$((failed + 1))
