@@ -310,7 +310,10 @@ not made from that layout.
      - extracted parasitics, one file that serves SS, TT and FF
        (``pme_top_all_corners.spef``, ``pme_pod_all_corners.spef``)
    * - SDC
-     - constraints of the functional and the scan shift modes
+     - stand-alone constraints of the functional and the scan shift modes
+   * - timing report
+     - worst setup and hold slack of each level, mode and corner, timed from the files above
+       (``timing.txt``)
    * - pin list
      - the top's signal pins in their order along each edge (CSV)
 
@@ -321,11 +324,33 @@ are timed on the same file, so the partition's model, which the top is laid out 
 comes from the partition's final layout and its delivered SPEF. For the top's ECO layout the hand-off SPEF was compared with sign-off's
 own extraction, and the two differ only in their date line.
 
-The SDC files count each port budget from the mean clock arrival through a helper of the
-sign-off command, which they source, so a timer that reads them needs that command installed.
-The functional SDC holds ``scan_en`` and ``scan_mode`` at 0, as sign-off times it, only when
-the environment variable ``SIGNOFF_MODE`` is set. Without it the test pins stay free, as the
-flow needs for hold repair on the shift paths.
+The SDC files stand alone: they hold no variable, procedure or sourced file, and their first
+line names the script and the layout they were written from. ``flow/handoff_sdc.tcl`` writes
+them from the committed constraints, evaluated as sign-off evaluates them (the mode's case
+analysis on, the clock tree built) on the final DEF and the delivered SPEF with the slow,
+typical and fast corners loaded together. Each port budget counts from one register clock pin,
+the one whose arrival is nearest the mean arrival of the clock's registers at every corner, and
+the file's opening comment gives that pin's arrival against the mean at each corner (within
+1 ps on the current layouts). Sign-off, which loads one corner at a time, picks its reference
+pin for each corner alone, so its pin may differ from the file's by a register whose arrival
+is equally close to the mean. At the top the partitions are timed by their Liberty models, so
+the reference pins are top-level registers, which exist in the delivered netlist. Every
+exception and case analysis carries the reason from the committed constraints as a comment
+right above it.
+
+``make handoff`` then times each level in each mode and corner from the delivered files
+alone, as chip integration reads them (``scripts/handoff_timing.sh``): the netlist, the kit's
+Liberty of the corner with the SRAM views, the partition's delivered model at the top, the
+delivered SPEF and SDC. It fails on any warning or error while the SDC is read and on any
+finding of ``check_setup``, an unconstrained endpoint among them, and writes the worst setup
+and hold slack of every session into ``timing.txt`` in the hand-off folder.
+
+Note that the kit's clock gates (``ICGx*``) give their clock-to-gated-clock arc the condition
+that ENA or SE is 1. OpenSTA then passes no clock edge through a gate whose SE is held at 1, so
+in shift, where ``scan_en`` is 1, every register behind a gate is left untimed (12,283 endpoints
+of the top). The hand-off timing therefore reads a run-time copy of each library with that
+condition removed from the timing arc alone, as sign-off times the gates. A timer that reads
+the kit's libraries unchanged must do the same for the shift mode.
 
 Layout figures
 ==============

@@ -18,11 +18,52 @@ set spef_file $::env(SPEF_FILE)
 set out_file $::env(OUT_FILE)
 set corners {SS TT FF}
 
+# In the kit's clock gates, the clock-to-gated-clock arc holds only when ENA or SE is 1, and
+# the timer then passes no clock edge through a gate whose SE is held at 1 (scan_en in
+# shift), which would leave the registers behind gates out of the mean arrival. A run-time
+# copy of such a library drops that condition on the timing arc alone, as sign-off does.
+set gate_condition {when : "(ENA) + (!ENA * SE)";}
+proc freed_library {lib copy_dir} {
+  set source [open $lib]
+  set text [read $source]
+  close $source
+  if {[string first $::gate_condition $text] < 0} { return $lib }
+  set kept {}
+  set in_timing 0
+  set type ""
+  set dropped 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+      set in_timing 1
+      set type ""
+    } elseif {[regexp {^\s*internal_power\s*\(\s*\)} $line]} {
+      set in_timing 0
+    } else {
+      regexp {^\s*timing_type\s*:\s*(\S+)} $line -> type
+    }
+    if {$in_timing && $type eq "combinational_fall;" && [string first $::gate_condition $line] >= 0} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  if {!$dropped} { error "handoff_sdc: no clock gate arc found in $lib" }
+  # Sessions of other modes may write the same copy at once
+  file mkdir $copy_dir
+  set copy $copy_dir/[file tail $lib]
+  set out [open $copy.[pid] w]
+  puts -nonewline $out [join $kept "\n"]
+  close $out
+  file rename -force $copy.[pid] $copy
+  puts "handoff_sdc: $dropped clock gate arcs freed in $lib"
+  return $copy
+}
+
 # Every corner in one session, so that one reference pin serves them all
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib $pme_lib_files([dict get {SS slow TT typ FF fast} $corner]) {
-    read_liberty -corner $corner $lib
+    read_liberty -corner $corner [freed_library $lib $level_dir/views/liberty_$corner]
   }
   foreach view [split [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : ""}]] {
     if {$view ne ""} { read_liberty -corner $corner ${view}_$corner.lib }
