@@ -89,6 +89,10 @@ Records
      - 78, 80, 83
      - The wire RC and margin measurements on the closure and closing layouts, and the margin
        table by endpoint class.
+   * - ``handoff_timing.rst``
+     - 87, 88
+     - The hand-off timed from its own files against sign-off on the closing layouts, and the
+       clock gate condition that left the shift mode's gated registers untimed.
 
 The reports of the closing ``make signoff`` (row 81), made with ``--record``, are in
 ``pme_pod_signoff.txt`` and ``pme_top_signoff.txt`` and their figures in ``signoff.csv``; the
