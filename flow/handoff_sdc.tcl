@@ -18,6 +18,24 @@ set spef_file $::env(SPEF_FILE)
 set out_file $::env(OUT_FILE)
 set corners {SS TT FF}
 
+# SDC commands that are recorded and written out
+set recorded_commands {create_clock create_generated_clock set_clock_uncertainty set_clock_latency
+  set_propagated_clock set_timing_derate set_case_analysis set_driving_cell set_load
+  set_input_transition set_input_delay set_output_delay set_max_delay set_min_delay
+  set_false_path set_multicycle_path set_clock_groups set_disable_timing set_max_transition
+  set_max_fanout set_max_capacitance}
+set exception_commands {set_case_analysis set_max_delay set_min_delay set_false_path
+  set_multicycle_path set_clock_groups set_disable_timing create_generated_clock}
+
+# A constraint command that is not recorded would be lost from the hand-off: stop on it
+set source [open $sdc_file]
+foreach {all command} [regexp -all -inline -line {^\s*((?:set|create|group|remove|reset)_\w+)} [read $source]] {
+  if {$command ni $recorded_commands} {
+    error "handoff_sdc: $sdc_file uses $command, which is not written to the hand-off"
+  }
+}
+close $source
+
 # In the kit's clock gates, the clock-to-gated-clock arc holds only when ENA or SE is 1, and
 # the timer then passes no clock edge through a gate whose SE is held at 1 (scan_en in
 # shift), which would leave the registers behind gates out of the mean arrival. A run-time
@@ -82,14 +100,6 @@ foreach corner $corners {
   read_spef -corner $corner $spef_file
 }
 
-# Recording wrappers
-set recorded_commands {create_clock create_generated_clock set_clock_uncertainty set_clock_latency
-  set_propagated_clock set_timing_derate set_case_analysis set_driving_cell set_load
-  set_input_transition set_input_delay set_output_delay set_max_delay set_min_delay
-  set_false_path set_multicycle_path set_clock_groups set_disable_timing set_max_transition
-  set_max_fanout set_max_capacitance}
-set exception_commands {set_case_analysis set_max_delay set_min_delay set_false_path
-  set_multicycle_path set_clock_groups set_disable_timing create_generated_clock}
 set sdc_path [file normalize $sdc_file]
 set records {}
 
