@@ -12,7 +12,8 @@ copied from ``/var/cache/pme-build``), whose final DEFs, routed netlists and par
 byte for byte those of the closing build (checked by checksum). On them we ran the hand-off
 steps of commit 6c1370e (``flow/parasitics.tcl``, the partition's and the top's views,
 ``flow/handoff_sdc.tcl``, ``scripts/handoff.sh``, ``scripts/handoff_timing.sh``), 2026-12-23
-12:55 to 13:04. The top's layout was not rerun. The SPEF of each level equals the hand-off SPEF
+12:55 to 13:04, and again at commit eee5e93 from 13:06 to 13:15, whose generator wrote the same
+four SDCs byte for byte and whose timing gave the same figures. The top's layout was not rerun. The SPEF of each level equals the hand-off SPEF
 of the closing build save its date line, and the top's also equals sign-off's own extraction.
 Sign-off's figures are the ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` of
 ``signoff run --record`` on the closing build (its ``report.json``; see ``pme_pod_signoff.txt``

@@ -86,4 +86,4 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 85,2026-12-23 08:47-09:03,09c38b5,both,.ci/run on a clean clone with an empty HOME,-,-,-,-,-,-,"12 passed, 0 failed in 964 s",-,CI log
 86,2026-12-23 08:24-08:45,7873903 (build of 3209f1a),both,signoff run --release on the closing build,+103.3 / +61.9,-,+17.3 / +8.7,-,0,-,SIGNOFF PASS at both levels (29 and 30 passed),-,runs/release.txt
 87,2026-12-23 12:47-12:55,7b6e7ac and 8ce669a (layouts of the build of 3209f1a),both,hand-off timing from the delivered files,+103.3 / +62.0,-,+17.3 / +8.7,-,-,-,"at 7b6e7ac 12,283 top endpoints untimed in shift (clock gate condition, fixed in 8ce669a); at 8ce669a every session clean but pod shift setup 11.9 ps under sign-off's at SS (reference pin picked without the gated registers, fixed in 6c1370e)",runs/handoff_timing.rst,build/handoff/timing.txt
-88,2026-12-23 13:01-13:04,6c1370e (layouts of the build of 3209f1a),both,hand-off timing from the delivered files,+103.3 / +62.0,-,+17.3 / +8.7,-,-,-,"every session clean, each figure within 0.7 ps of sign-off's",runs/handoff_timing.rst,build/handoff/timing.txt
+88,2026-12-23 13:01-13:15,6c1370e and eee5e93 (layouts of the build of 3209f1a),both,hand-off timing from the delivered files,+103.3 / +62.0,-,+17.3 / +8.7,-,-,-,"every session clean, each figure within 0.7 ps of sign-off's",runs/handoff_timing.rst,build/handoff/timing.txt
