@@ -93,6 +93,10 @@ Records
      - 87 to 92
      - The top's wire RC check before the plan, the three layer ranges for the swap buses,
        and the data registers at their pins with the scratch route that measured them.
+   * - ``handoff_timing.rst``
+     - 93, 94
+     - The hand-off timed from its own files against sign-off on the closing layouts, and the
+       clock gate condition that left the shift mode's gated registers untimed.
 
 The reports of the closing ``make signoff`` (row 81), made with ``--record``, are in
 ``pme_pod_signoff.txt`` and ``pme_top_signoff.txt`` and their figures in ``signoff.csv``; the

@@ -91,3 +91,5 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 90,2026-12-23 12:46-12:52,212f524,pme_top,layout to detailed route: crossings on M4-M7,+65.2 (global route),0.0,+10.2,0 / 0,"126,037 (first pass)",-,"stopped: 70,466 M6 shorts in the band's rows beside the SRAM row",top_route_plan.rst,stages log
 91,2026-12-23 13:00-13:04,c6ad3bf,pme_top,layout to global route: swap data registers at their pins,+65.2,0.0,+10.1,1 / 1,-,83.23 % util.,FAIL overflow 1 (M3) at the south mouth of the east half's first SRAM channel,top_route_plan.rst,stages log
 92,2026-12-23 13:04-13:08,c6ad3bf (scratch route without the gate),pme_top,detailed route of row 91's global route,+82.4,0.0,+8.7,1 / 1,0,-,"FAIL both bars: 42.1% within 10%, 13 of 200 paths over 5% (worst 13.2%); no swap data path among the 200",top_route_plan.rst,scratch log
+93,2026-12-23 12:47-12:55,7b6e7ac and 8ce669a (layouts of the build of 3209f1a),both,hand-off timing from the delivered files,+103.3 / +62.0,-,+17.3 / +8.7,-,-,-,"at 7b6e7ac 12,283 top endpoints untimed in shift (clock gate condition, fixed in 8ce669a); at 8ce669a every session clean but pod shift setup 11.9 ps under sign-off's at SS (reference pin picked without the gated registers, fixed in 6c1370e)",runs/handoff_timing.rst,build/handoff/timing.txt
+94,2026-12-23 13:01-13:15,6c1370e and eee5e93 (layouts of the build of 3209f1a),both,hand-off timing from the delivered files,+103.3 / +62.0,-,+17.3 / +8.7,-,-,-,"every session clean, each figure within 0.7 ps of sign-off's",runs/handoff_timing.rst,build/handoff/timing.txt
