@@ -65,6 +65,31 @@ proc setup_margin {stage} {
   return [expr {max([data_margin $stage], [clock_gate_margin $stage])}]
 }
 
+# Before the tree, clock gates get the clock arrival that the built tree gave them, ahead
+# of the registers (tech/DESIGN_clock_gate_latency.tcl, measured on a routed build), so
+# that their enables are timed as after the tree. An ideal clock's latency set on a pin
+# carries on to everything behind it, so the gated outputs are set back to the
+# registers' arrival of 0.
+proc set_clock_gate_latency {} {
+  set table $::env(FLOW_DIR)/../tech/$::env(DESIGN)_clock_gate_latency.tcl
+  set pme_clock_gate_latency [dict create]
+  source $table
+  set listed 0
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*"]
+  foreach gate $gates {
+    set name [get_full_name $gate]
+    if {[dict exists $pme_clock_gate_latency $name]} {
+      set latency [dict get $pme_clock_gate_latency $name]
+      incr listed
+    } else {
+      set latency [dict get $pme_clock_gate_latency default]
+    }
+    set_clock_latency $latency [get_pins $name/CLK]
+    set_clock_latency 0 [get_pins $name/GCLK]
+  }
+  puts "clock gate latency: [llength $gates] gates, $listed from [file tail $table], the rest at the default"
+}
+
 proc save_stage {name} {
   global level_dir
   write_db $level_dir/$name.odb

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 open_stage 8_scan_stitch
+set_clock_gate_latency
 
 # scan_en reaches every scan flop. Repair passes over a net held by case analysis, so
 # the case is lifted while the fanout bound gives scan_en its buffer tree.

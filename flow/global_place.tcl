@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 open_stage 6_scan_swap
+set_clock_gate_latency
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 

@@ -26,7 +26,23 @@ RC_STAGE_SLACKS = $(if $(filter 1,$(RC_RETIME)),$(foreach stage,9_detail_place 1
   $(RC_DIR)/$(1)/stages/$(stage).slack.tsv) $(RC_DIR)/$(1)/estimate/estimate.slack.tsv, \
   $(foreach stage,9_detail_place 10_cts 11_global_route,$(RC_GLOBAL_DIR_$(1))/$(stage).slack.tsv))
 
-.PHONY: rc-data rc-fit rc-check rc-breakdown margins margins-check rc-test rc-check-test rc-fit-test margins-check-test
+# Clock arrival of each clock gate's clock pin on the routed levels, relative to its
+# clock's registers: the latency that the placement stages give the gates. Run by hand
+# after a routed build; LATENCY_RUN names that build in the tables' first line.
+LATENCY_STAGE_pme_pod ?= 12_route
+LATENCY_STAGE_pme_top ?= $(TOP_FINAL_STAGE)
+LATENCY_RUN ?= the build in $(LAYOUT_DIR)
+define latency_level
+clock-gate-latency-$(1):
+	env $(LAYOUT_ENV) $($(1)_ROUTE_ENV) LATENCY_STAGE=$(LATENCY_STAGE_$(1)) LATENCY_TABLE=tech/$(1)_clock_gate_latency.tcl \
+	  LATENCY_RUN="$(LATENCY_RUN)" $(PNR) $(PNR_ARGS) tech/clock_gate_latency.tcl > $(LAYOUT_DIR)/$(1)/clock_gate_latency.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/$(1)/clock_gate_latency.log; exit 1; }
+	grep "^clock gates:" $(LAYOUT_DIR)/$(1)/clock_gate_latency.log
+endef
+$(foreach level,$(RC_LEVELS),$(eval $(call latency_level,$(level))))
+clock-gate-latency: $(foreach level,$(RC_LEVELS),clock-gate-latency-$(level))
+
+.PHONY: clock-gate-latency rc-data rc-fit rc-check rc-breakdown margins margins-check rc-test rc-check-test rc-fit-test margins-check-test
 
 # Estimate and unit probes on the global routes, with the table under test
 define rc_level

@@ -3,6 +3,7 @@
 if {$::env(RC_STAGE_KIND) eq "placement"} {
   source $::env(FLOW_DIR)/common.tcl
   open_stage $::env(RC_STAGE)
+  set_clock_gate_latency
   estimate_parasitics -placement
 } else {
   source $::env(FLOW_DIR)/route_common.tcl
