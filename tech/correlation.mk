@@ -42,7 +42,7 @@ endef
 $(foreach level,$(RC_LEVELS),$(eval $(call latency_level,$(level))))
 clock-gate-latency: $(foreach level,$(RC_LEVELS),clock-gate-latency-$(level))
 
-.PHONY: clock-gate-latency rc-data rc-fit rc-check rc-breakdown margins margins-check rc-test rc-check-test rc-fit-test margins-check-test
+.PHONY: clock-gate-latency rc-data rc-fit rc-check rc-breakdown margins margins-measure margins-check rc-test rc-check-test rc-fit-test margins-check-test
 
 # Estimate and unit probes on the global routes, with the table under test
 define rc_level
@@ -103,8 +103,18 @@ MARGIN_LEVELS = $(foreach level,$(RC_LEVELS),--level $(level) $(abspath $(call R
 MARGIN_INPUTS = rc-data $(foreach level,$(RC_LEVELS),$(call RC_STAGE_SLACKS,$(level)))
 MARGIN_TABLE ?= tech/margins.tcl
 
-margins: $(MARGIN_INPUTS)
-	cd tech && $(PYTHON) margins.py $(MARGIN_LEVELS) --table $(abspath $(MARGIN_TABLE)) --report $(abspath $(RC_DIR))/margins.txt
+# Each pass's shifts are kept in a measurement file of their own, named by MARGIN_PASS and
+# described by MARGIN_RUN in its first line; the table is derived from all of them
+MARGIN_PASSES := $(sort $(wildcard tech/margin_passes/*.tsv))
+MARGIN_CLOCK_GATE_LATENCY ?= yes
+margins-measure: $(MARGIN_INPUTS)
+	@test -n "$(MARGIN_PASS)" -a -n "$(MARGIN_RUN)" || { echo "margins-measure: set MARGIN_PASS and MARGIN_RUN"; exit 1; }
+	cd tech && $(PYTHON) margins.py measure $(MARGIN_LEVELS) --pass-name "$(MARGIN_PASS)" --run "$(MARGIN_RUN)" \
+	  --clock-gate-latency $(MARGIN_CLOCK_GATE_LATENCY) --out margin_passes/$(MARGIN_PASS).tsv
+
+margins:
+	cd tech && $(PYTHON) margins.py derive $(abspath $(MARGIN_PASSES)) --table $(abspath $(MARGIN_TABLE)) \
+	  --report $(abspath $(RC_DIR))/margins.txt
 
 margins-check: $(MARGIN_INPUTS)
 	cd tech && $(PYTHON) check_margins.py $(MARGIN_LEVELS) --table $(abspath $(MARGIN_TABLE)) > $(abspath $(RC_DIR))/margins_check.txt; \

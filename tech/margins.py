@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Derives the setup margins of placement, clock tree and global route from slack shifts."""
+"""Setup margins of placement, clock tree and global route from measured slack shifts.
+
+measure: one pass's shifts, from its stage slack files and sign-off slack, into a small
+measurement file under tech/margin_passes/. derive: the margin table from every
+measurement file."""
 
 import argparse
 import math
@@ -12,23 +16,33 @@ import parasitics
 
 # An endpoint's shift is its slack at a stage minus its sign-off slack, so a positive shift
 # is an optimistic stage. A stage's margin covers the largest shift among the endpoints that
-# are near critical there, plus a guard for the spread between runs, in steps of 5 ps.
-# Endpoints with much slack are left out: their shifts come mostly from hold buffers on
-# short paths, which cannot make them critical.
+# are near critical there, over every pass measured, plus a guard for the spread between
+# runs, in steps of 5 ps. Endpoints with much slack are left out: their shifts come mostly
+# from hold buffers on short paths, which cannot make them critical.
 STAGES = ("placement", "clock_tree", "global_route")
 # Endpoints fall in two classes with their own margins. A clock gate's enable is clocked
 # near the root of the tree, far earlier than the registers that port budgets count from,
 # so its slack moves between stages unlike a register's data pin's.
 CLASSES = ("data", "clock_gate")
 TABLE_NAMES = {"data": "pme_setup_margin", "clock_gate": "pme_clock_gate_margin"}
-
-
-def endpoint_class(endpoint):
-    return "clock_gate" if endpoint.endswith("/ENA") else "data"
 PERIOD_PS = 1111.0
 NEAR_CRITICAL_PS = 0.2 * PERIOD_PS
 GUARD_PS = 5.0
 STEP_PS = 5.0
+FIELDS = ("level", "stage", "class", "endpoints", "near", "largest_near", "largest_all", "p99_near",
+          "median", "worst_stage", "worst_signoff")
+
+# Passes made before the placement stages set the clock gates' latency (the
+# clock_gate_latency line of a measurement file) timed enables at placement against an
+# ideal clock at the registers' arrival. Their placement shift of that class measures a
+# flow that no longer exists and is left out; every other stage and class is timed alike
+# in both flows and counts.
+def counts(pass_info, stage, kind):
+    return pass_info["clock_gate_latency"] == "yes" or (stage, kind) != ("placement", "clock_gate")
+
+
+def endpoint_class(endpoint):
+    return "clock_gate" if endpoint.endswith("/ENA") else "data"
 
 
 def shifts(stage_slacks, signoff_slacks):
@@ -38,9 +52,13 @@ def shifts(stage_slacks, signoff_slacks):
     return common, stage, signoff, stage - signoff
 
 
-def derive(level, stage_files, signoff_file):
+def margin_of(shift):
+    return max(STEP_PS, math.ceil((shift + GUARD_PS) / STEP_PS) * STEP_PS)
+
+
+def measure(level, stage_files, signoff_file):
     signoff_slacks = parasitics.read_slacks(signoff_file)
-    results = {}
+    rows = []
     for stage, path in stage_files.items():
         common, stage_slack, signoff_slack, shift = shifts(parasitics.read_slacks(path), signoff_slacks)
         if len(common) < 0.5 * len(signoff_slacks):
@@ -52,95 +70,158 @@ def derive(level, stage_files, signoff_file):
             if not member.any():
                 continue
             near = member & (stage_slack <= NEAR_CRITICAL_PS)
-            largest = float(shift[near].max()) if near.any() else float(shift[member].max())
-            margin = max(STEP_PS, math.ceil((largest + GUARD_PS) / STEP_PS) * STEP_PS)
-            results[(stage, kind)] = {
-                "file": str(path), "endpoints": int(member.sum()), "near": int(near.sum()),
-                "largest_near": largest, "largest_all": float(shift[member].max()),
+            rows.append({
+                "level": level, "stage": stage, "class": kind, "endpoints": int(member.sum()),
+                "near": int(near.sum()),
+                "largest_near": float(shift[near].max()) if near.any() else float("nan"),
+                "largest_all": float(shift[member].max()),
                 "p99_near": float(np.percentile(shift[near], 99)) if near.any() else float("nan"),
-                "median": float(np.median(shift[member])), "margin": margin,
+                "median": float(np.median(shift[member])),
                 "worst_stage": float(stage_slack[member].min()),
                 "worst_signoff": float(signoff_slack[member].min()),
-            }
-    return results
+            })
+    return rows
 
 
-def table_margins(results):
-    """One margin a stage and class for the process: the largest over the levels measured."""
-    table = {}
-    for kind in CLASSES:
-        for stage in STAGES:
-            found = [stages[(stage, kind)]["margin"] for stages in results.values() if (stage, kind) in stages]
-            if found:
-                table[(stage, kind)] = max(found)
-    return table
+def largest(row):
+    """The shift a margin must cover: the near-critical endpoints', or every endpoint's where none is near."""
+    return row["largest_near"] if row["near"] else row["largest_all"]
 
 
-def table_text(results):
-    lines = [
-        "# Generated by tech/margins.py; do not edit. Rerun it through tech/correlation.mk.",
-        "# Setup margins in ps for timing repair, by stage, for every level: the largest optimistic",
-        "# shift of a near-critical endpoint's slack against sign-off on any level measured, plus a",
-        f"# guard of {GUARD_PS:g} ps, in steps of {STEP_PS:g} ps. Register data pins and clock gate",
-        "# enables have margins of their own.",
-    ]
-    for (stage, kind), margin in table_margins(results).items():
-        lines.append("")
-        for level, stages in results.items():
-            if (stage, kind) in stages:
-                figures = stages[(stage, kind)]
-                lines.append(f"# {level} {kind}: largest shift {figures['largest_near']:+.1f} ps over "
-                             f"{figures['near']} near-critical endpoints, {figures['margin']:g} ps alone")
-        lines.append(f"dict set {TABLE_NAMES[kind]} {stage} {margin:g}")
+def measurement_text(name, run, latency, rows):
+    lines = [f"# Generated by tech/margins.py measure from {run}; do not edit.",
+             f"pass\t{name}", f"clock_gate_latency\t{latency}", "\t".join(FIELDS)]
+    for row in rows:
+        lines.append("\t".join(f"{row[field]:.1f}" if isinstance(row[field], float) else str(row[field])
+                               for field in FIELDS))
     return "\n".join(lines) + "\n"
 
 
-def report_text(results, signoff_files):
+def read_measurement(path):
+    lines = Path(path).read_text().splitlines()
+    if len(lines) < 4 or not lines[0].startswith("# Generated by tech/margins.py measure from "):
+        raise ValueError(f"{path}: not a measurement file of tech/margins.py")
+    info = {"file": Path(path).name, "run": lines[0][len("# Generated by tech/margins.py measure from "):]}
+    for line in lines[1:3]:
+        key, _, value = line.partition("\t")
+        info[key] = value
+    if info.get("clock_gate_latency") not in ("yes", "no") or not info.get("pass"):
+        raise ValueError(f"{path}: no pass name or clock_gate_latency line")
+    if lines[3].split("\t") != list(FIELDS):
+        raise ValueError(f"{path}: unexpected header {lines[3]}")
+    rows = []
+    for line in lines[4:]:
+        values = line.split("\t")
+        if len(values) != len(FIELDS) or values[1] not in STAGES or values[2] not in CLASSES:
+            raise ValueError(f"{path}: unparsed line: {line}")
+        row = dict(zip(FIELDS, values))
+        for field in FIELDS[3:]:
+            row[field] = int(row[field]) if field in ("endpoints", "near") else float(row[field])
+        rows.append(row)
+    if not rows:
+        raise ValueError(f"{path}: no measurements")
+    info["rows"] = rows
+    return info
+
+
+def derive(passes):
+    """Margin of each stage and class: the largest shift over the passes and levels that count."""
+    table = {}
+    for stage in STAGES:
+        for kind in CLASSES:
+            found = [(largest(row), info["pass"], row["level"]) for info in passes if counts(info, stage, kind)
+                     for row in info["rows"] if (row["stage"], row["class"]) == (stage, kind)]
+            if not found:
+                raise ValueError(f"{stage} {kind}: no pass measures it")
+            shift, name, level = max(found)
+            table[(stage, kind)] = {"margin": margin_of(shift), "shift": shift, "pass": name, "level": level}
+    return table
+
+
+def table_text(passes, table):
+    lines = [
+        "# Generated by tech/margins.py derive from " + ", ".join(info["file"] for info in passes) + "; do not edit.",
+        "# Setup margins in ps for timing repair, by stage and endpoint class: the largest optimistic",
+        "# shift of a near-critical endpoint's slack against sign-off over every pass and level",
+        f"# measured, plus a guard of {GUARD_PS:g} ps, in steps of {STEP_PS:g} ps. Passes without the",
+        "# clock gates' latency at placement do not count for clock gate enables there.",
+    ]
+    for kind in CLASSES:
+        for stage in STAGES:
+            lines.append("")
+            for info in passes:
+                for row in info["rows"]:
+                    if (row["stage"], row["class"]) != (stage, kind):
+                        continue
+                    note = "" if counts(info, stage, kind) else ", not counted"
+                    if row["near"]:
+                        over = f"over {row['near']} near-critical endpoints"
+                    else:
+                        over = f"over all {row['endpoints']} endpoints, none near critical"
+                    lines.append(f"# {info['pass']} {row['level']}: largest shift {largest(row):+.1f} ps {over}{note}")
+            lines.append(f"dict set {TABLE_NAMES[kind]} {stage} {table[(stage, kind)]['margin']:g}")
+    return "\n".join(lines) + "\n"
+
+
+def report_text(passes, table):
     lines = ["Setup margins from slack shifts against sign-off", "",
              f"Shift = stage slack - sign-off slack; near critical = stage slack at most {NEAR_CRITICAL_PS:.0f} ps "
              f"(20% of the period). Clock gate enables (pin ENA) and register data pins are taken apart.", ""]
-    for level, stages in results.items():
-        lines.append(f"{level} (sign-off slack from {signoff_files[level]})")
-        lines.append("  stage         class       endpoints  near  worst stage  worst sign-off  median shift  "
-                     "p99 near  largest near  largest all  margin")
-        for kind in CLASSES:
-            for stage in STAGES:
-                if (stage, kind) not in stages:
-                    continue
-                figures = stages[(stage, kind)]
-                lines.append(f"  {stage:<13} {kind:<10} {figures['endpoints']:9d} {figures['near']:5d}  "
-                             f"{figures['worst_stage']:9.1f}  {figures['worst_signoff']:12.1f}  "
-                             f"{figures['median']:+11.1f}  {figures['p99_near']:+8.1f}  "
-                             f"{figures['largest_near']:+11.1f}  {figures['largest_all']:+10.1f}  {figures['margin']:5.0f}")
+    for info in passes:
+        lines.append(f"{info['pass']} ({info['run']}; clock gate latency at placement: {info['clock_gate_latency']})")
+        lines.append("  level    stage         class       endpoints  near  worst stage  worst sign-off  median shift  "
+                     "p99 near  largest near  largest all")
+        for row in info["rows"]:
+            lines.append(f"  {row['level']:<8} {row['stage']:<13} {row['class']:<10} {row['endpoints']:9d} "
+                         f"{row['near']:5d}  {row['worst_stage']:9.1f}  {row['worst_signoff']:12.1f}  "
+                         f"{row['median']:+11.1f}  {row['p99_near']:+8.1f}  {row['largest_near']:+11.1f}  "
+                         f"{row['largest_all']:+10.1f}")
         lines.append("")
-    lines.append("Table, the largest over the levels: " + ", ".join(
-        f"{stage} {kind} {margin:g} ps" for (stage, kind), margin in table_margins(results).items()))
+    lines.append("Table:")
+    for (stage, kind), entry in table.items():
+        lines.append(f"  {stage:<13} {kind:<10} {entry['margin']:4g} ps  from {entry['shift']:+.1f} ps "
+                     f"({entry['pass']} {entry['level']})")
     return "\n".join(lines) + "\n"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--level", action="append", nargs=5, required=True,
-                        metavar=("NAME", "PLACEMENT", "CLOCK_TREE", "GLOBAL_ROUTE", "SIGNOFF"),
-                        help="a level with its stage slack files and its sign-off slack file")
-    parser.add_argument("--table", default="tech/margins.tcl")
-    parser.add_argument("--report", required=True)
+    steps = parser.add_subparsers(dest="step", required=True)
+    measuring = steps.add_parser("measure", help="one pass's shifts into a measurement file")
+    measuring.add_argument("--level", action="append", nargs=5, required=True,
+                           metavar=("NAME", "PLACEMENT", "CLOCK_TREE", "GLOBAL_ROUTE", "SIGNOFF"),
+                           help="a level with its stage slack files and its sign-off slack file")
+    measuring.add_argument("--pass-name", required=True)
+    measuring.add_argument("--run", required=True, help="the build and extraction measured, for the first line")
+    measuring.add_argument("--clock-gate-latency", choices=("yes", "no"), required=True,
+                           help="whether the pass's placement set the clock gates' latency")
+    measuring.add_argument("--out", required=True)
+    deriving = steps.add_parser("derive", help="the margin table from every measurement file")
+    deriving.add_argument("measurements", nargs="+")
+    deriving.add_argument("--table", default="tech/margins.tcl")
+    deriving.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
-    results = {}
-    signoff_files = {}
     try:
-        for name, placement, clock_tree, global_route, signoff in arguments.level:
-            results[name] = derive(name, dict(zip(STAGES, (placement, clock_tree, global_route))), signoff)
-            signoff_files[name] = signoff
+        if arguments.step == "measure":
+            rows = []
+            for name, placement, clock_tree, global_route, signoff in arguments.level:
+                rows += measure(name, dict(zip(STAGES, (placement, clock_tree, global_route))), signoff)
+            text = measurement_text(arguments.pass_name, arguments.run, arguments.clock_gate_latency, rows)
+            Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
+            Path(arguments.out).write_text(text)
+            print(text, end="")
+            return 0
+        passes = [read_measurement(path) for path in sorted(arguments.measurements)]
+        table = derive(passes)
     except (OSError, ValueError) as error:
         print(f"margins: {error}", file=sys.stderr)
         return 1
 
-    text = table_text(results)
+    text = table_text(passes, table)
     if not Path(arguments.table).exists() or Path(arguments.table).read_text() != text:
         Path(arguments.table).write_text(text)
-    report = report_text(results, signoff_files)
+    report = report_text(passes, table)
     Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.report).write_text(report)
     print(report, end="")
