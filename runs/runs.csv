@@ -85,3 +85,6 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 84,2026-12-23 08:22-08:27,3209f1a,both,make handoff on the closing build,-,-,-,-,-,-,"complete, 23 files",-,runs/handoff.txt
 85,2026-12-23 08:47-09:03,09c38b5,both,.ci/run on a clean clone with an empty HOME,-,-,-,-,-,-,"12 passed, 0 failed in 964 s",-,CI log
 86,2026-12-23 08:24-08:45,7873903 (build of 3209f1a),both,signoff run --release on the closing build,+103.3 / +61.9,-,+17.3 / +8.7,-,0,-,SIGNOFF PASS at both levels (29 and 30 passed),-,runs/release.txt
+87,2026-12-23 12:17-12:22,29a0857,both,"layout, floorplan to ECO, clock gate latency at placement, margins of e36879d",+73.0 / +72.4,0.0,+16.4 / +8.6,0 / 0 and 1 / 0,0,-,"pass, routed without violations",setup_margins.rst,stage log
+88,2026-12-23 12:24-12:39,52ccffd (layout of row 87),both,margin measurement (extraction of the routed levels),-,-,-,-,-,-,"shifts kept as tech/margin_passes/latency-52ccffd.tsv; enables' median placement shift +49.1 / +73.8 ps, from +110.3 / +182.1",setup_margins.rst,correlation log
+89,2026-12-23 12:42-12:48,d292029,both,"layout, floorplan to ECO, margins 125/65/60 and 140/45/30",+89.5 / +79.1,0.0,+18.5 / +8.2,0 / 0 and 0 / 0,0,-,"pass, routed without violations",setup_margins.rst,stage log
