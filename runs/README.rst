@@ -89,6 +89,10 @@ Records
      - 78, 80, 83
      - The wire RC and margin measurements on the closure and closing layouts, and the margin
        table by endpoint class.
+   * - ``setup_margins.rst``
+     - 87 to 93
+     - The clock gate latency at placement, the margin table from every measured pass and the
+       check of each table on the pass that ran with it.
 
 The reports of the closing ``make signoff`` (row 81), made with ``--record``, are in
 ``pme_pod_signoff.txt`` and ``pme_top_signoff.txt`` and their figures in ``signoff.csv``; the
