@@ -90,7 +90,7 @@ Records
      - The wire RC and margin measurements on the closure and closing layouts, and the margin
        table by endpoint class.
    * - ``setup_margins.rst``
-     - 87 to 93
+     - 87 to 94
      - The clock gate latency at placement, the margin table from every measured pass and the
        check of each table on the pass that ran with it.
 

@@ -92,3 +92,4 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 91,2026-12-23 13:00-13:05,a3ed0bf,both,"layout, floorplan to ECO, margins 125/65/80 and 140/45/30",+89.5 / +78.9,0.0,+18.5 / +8.2,0 / 0 and 0 / 0,0,-,"pass, routed without violations; top global route +75.0 ps (a clock gate enable), data +103.3 ps at the gate",setup_margins.rst,stage log
 92,2026-12-23 13:06-13:17,a3ed0bf (layout of row 91),both,"margin measurement and check of the table of a3ed0bf (extraction of the routed levels)",-,-,-,-,-,-,"check FAIL: pme_top clock tree, req_tag[6] +65.3 ps beyond 65 ps; every endpoint that met its margin met the extraction's slack; shifts kept as tech/margin_passes/margins-a3ed0bf.tsv",setup_margins.rst,correlation log
 93,2026-12-23 13:17-13:22,132dff2,both,"layout, floorplan to ECO, margins 125/75/80 and 140/45/30",+103.7 / +66.2,0.0,+18.6 / +9.1,0 / 0 and 0 / 0,0,-,"pass, routed without violations; top clock tree +67.0 ps and global route +37.4 ps (clock gate enables of the copy engine), data +110.4 ps at the gate",setup_margins.rst,stage log
+94,2026-12-23 13:30-13:35,12a1319,both,"layout, floorplan to ECO, margins 125/75/85 and 135/45/35",+87.3 / +92.7,0.0,+18.9 / +7.4,0 / 0 and 0 / 0,0,-,"pass, routed without violations; not measured against extraction",setup_margins.rst,stage log

@@ -42,11 +42,19 @@ not kept in the database.
 
 The measured shifts of each pass are kept in ``tech/margin_passes/`` by ``margins.py measure``.
 ``margins.py derive`` takes, for each stage and class, the largest shift of a near-critical
-endpoint (stage slack at most 222 ps, or of every endpoint where none is near critical) over
-all passes and both levels, adds 5 ps and rounds up to 5 ps. The closing pass was timed at
+endpoint (stage slack at most 222 ps) over all passes and both levels, adds 5 ps and rounds up
+to 5 ps. A pass with no near-critical endpoint of a class at a stage does not count there,
+which is also all that ``check_margins.py`` judges. Up to commit 132dff2 the rule took the
+largest shift of every endpoint in that case, and so set the enables' placement margin from
+partition enables with more than 222 ps of slack (+130.5 ps, and +214.5 ps in
+margins-132dff2). The closing pass was timed at
 placement against an ideal clock at the registers' arrival, so its placement shift of clock
 gate enables measures a flow that no longer exists and is not counted. Its other stages and
-classes are timed as in the current flow and count.
+classes are timed as in the current flow and count. The measurement files of the later passes
+were written by ``make -f tech/correlation.mk margins-measure``; those of the closing pass and
+of latency-52ccffd by the same ``margins.py measure`` command run by hand on the files named
+below, the first because its build is kept read-only, the second while its top's extraction
+session was still writing its path table.
 
 Passes
 ------
@@ -66,31 +74,33 @@ margins-a3ed0bf      build of commit a3ed0bf (global-route data margin 80 ps), b
                      from the floorplan, and its extraction in ``build/rcC``; the partition's
                      layout is the same as in margins-d292029, since nothing in it came near
                      the changed margin
+margins-132dff2      build of commit 132dff2 (clock-tree data margin 75 ps), both levels from
+                     the floorplan, and its extraction in ``build/rcD``
 ===================  ==========================================================================
 
 Shifts before and after
 -----------------------
 
-Median shift and the largest shift that the rule takes (near-critical endpoints, or all with
-a star where none was near critical), in ps. Shift is stage slack minus sign-off slack of
+Median shift and the largest shift of a near-critical endpoint, in ps; where none was near
+critical, the largest of all endpoints with a star, which the rule does not count. Shift is stage slack minus sign-off slack of
 the extraction, functional mode at SS:
 
-  =======  ============  ======  ================  ===============  ===============  ===============
-  level    stage         class   closing-3209f1a   latency-52ccffd  margins-d292029  margins-a3ed0bf
-  =======  ============  ======  ================  ===============  ===============  ===============
-  pme_pod  placement     data    +43.1 / +117.6    +46.7 / +99.4    +47.9 / +105.3   +47.9 / +105.3
-  pme_pod  placement     enable  +110.3 / +229.7*  +49.1 / +130.5*  +59.6 / +123.0*  +59.6 / +123.0*
-  pme_pod  clock_tree    data    -0.8 / +35.9      -0.8 / +39.1     -0.6 / +43.7     -0.6 / +43.7
-  pme_pod  clock_tree    enable  -11.1 / -9.7      -12.0 / -6.1     -18.2 / -6.2     -18.2 / -6.2
-  pme_pod  global_route  data    -0.1 / +7.2       -0.3 / +10.0     -0.2 / +12.6     -0.2 / +12.6
-  pme_pod  global_route  enable  +1.6 / -8.1       -2.1 / -2.9      -0.7 / +2.3      -0.7 / +2.3
-  pme_top  placement     data    +64.5 / +113.2    +60.9 / +96.6    +50.6 / +100.2   +50.9 / +107.9
-  pme_top  placement     enable  +182.1 / +303.2*  +73.8 / +120.9   +63.1 / +93.5    +56.5 / +92.3
-  pme_top  clock_tree    data    +17.2 / +56.5     +12.6 / +34.1    +9.1 / +51.4     +9.4 / +65.3
-  pme_top  clock_tree    enable  +5.5 / +35.7      +13.5 / +15.8    +11.7 / +34.5    +10.8 / +31.3
-  pme_top  global_route  data    +2.3 / +53.4      +2.6 / +44.5     +2.5 / +70.3     +2.5 / +69.8
-  pme_top  global_route  enable  +6.6 / +20.3      +15.8 / +5.4     +11.2 / +16.0    +10.0 / +11.6
-  =======  ============  ======  ================  ===============  ===============  ===============
+=======  ============  ======  ================  ================  ================  ================  ================
+level    stage         class   closing-3209f1a   latency-52ccffd   margins-d292029   margins-a3ed0bf   margins-132dff2
+=======  ============  ======  ================  ================  ================  ================  ================
+pme_pod  placement     data    +43.1 / +117.6    +46.7 / +99.4     +47.9 / +105.3    +47.9 / +105.3    +48.5 / +92.4
+pme_pod  placement     enable  +110.3 / +229.7*  +49.1 / +130.5*   +59.6 / +123.0*   +59.6 / +123.0*   +41.0 / +214.5*
+pme_pod  clock_tree    data    -0.8 / +35.9      -0.8 / +39.1      -0.6 / +43.7      -0.6 / +43.7      -0.9 / +42.8
+pme_pod  clock_tree    enable  -11.1 / -9.7      -12.0 / -6.1      -18.2 / -6.2      -18.2 / -6.2      -17.9 / +7.4
+pme_pod  global_route  data    -0.1 / +7.2       -0.3 / +10.0      -0.2 / +12.6      -0.2 / +12.6      -0.4 / +8.0
+pme_pod  global_route  enable  +1.6 / -8.1       -2.1 / -2.9       -0.7 / +2.3       -0.7 / +2.3       -0.2 / +14.3
+pme_top  placement     data    +64.5 / +113.2    +60.9 / +96.6     +50.6 / +100.2    +50.9 / +107.9    +57.4 / +72.4
+pme_top  placement     enable  +182.1 / +303.2*  +73.8 / +120.9    +63.1 / +93.5     +56.5 / +92.3     +52.5 / +126.3
+pme_top  clock_tree    data    +17.2 / +56.5     +12.6 / +34.1     +9.1 / +51.4      +9.4 / +65.3      +8.9 / +61.2
+pme_top  clock_tree    enable  +5.5 / +35.7      +13.5 / +15.8     +11.7 / +34.5     +10.8 / +31.3     +3.8 / +34.5
+pme_top  global_route  data    +2.3 / +53.4      +2.6 / +44.5      +2.5 / +70.3      +2.5 / +69.8      +1.1 / +76.9
+pme_top  global_route  enable  +6.6 / +20.3      +15.8 / +5.4      +11.2 / +16.0     +10.0 / +11.6     +15.6 / +29.1
+=======  ============  ======  ================  ================  ================  ================  ================
 
 The model took the enables' median placement shift from +110.3 to +49.1 ps in the partition
 and from +182.1 to +73.8 ps at the top, close to the data pins' +46.7 and +60.9 ps. What is
@@ -101,26 +111,26 @@ spread between runs.
 Table
 -----
 
-``tech/margins.tcl`` as derived from the four passes (``make -f tech/correlation.mk margins``),
+``tech/margins.tcl`` as derived from the five passes (``make -f tech/correlation.mk margins``),
 against the table of commit e36879d:
 
 =============  =============  ===============  ================================================
 stage          data (before,  enable (before,  binding shift, ps
                now), ps       now), ps
 =============  =============  ===============  ================================================
-placement      105, 125       135, 140         data +117.6 (closing-3209f1a, pme_pod), enable
-                                               +130.5* (latency-52ccffd, pme_pod)
+placement      105, 125       135, 135         data +117.6 (closing-3209f1a, pme_pod), enable
+                                               +126.3 (margins-132dff2, pme_top)
 clock_tree     80, 75         40, 45           data +65.3 (margins-a3ed0bf, pme_top), enable
                                                +35.7 (closing-3209f1a, pme_top)
-global_route   60, 80         20, 30           data +70.3 (margins-d292029, pme_top), enable
-                                               +20.3 (closing-3209f1a, pme_top)
+global_route   60, 85         20, 35           data +76.9 and enable +29.1 (margins-132dff2,
+                                               pme_top)
 =============  =============  ===============  ================================================
 
-Repair aims at the larger class margin of a stage, so placement now aims at 140 ps (135
-before), the clock tree stage at 75 ps (80) and global route at 85 ps (65), and the gate
-before detailed routing holds data pins to 80 ps and enables to 30 ps. The data margins at
-the clock tree and global route rose because of two top endpoints with much slack at
-sign-off, each just inside the near-critical window of 222 ps at its stage:
+Repair aims at the larger class margin of a stage, so placement aims at 135 ps as before,
+the clock tree stage at 75 ps (80) and global route at 90 ps (65), and the gate before detailed
+routing holds data pins to 85 ps and enables to 35 ps. The data margins at the clock tree and
+global route rose first because of two top endpoints with much slack at sign-off, each just
+inside the near-critical window of 222 ps at its stage:
 
 ==================================================  ============  ======  ========  ======
 endpoint (pme_top)                                  stage         slack   sign-off  shift
@@ -147,21 +157,27 @@ table            checked on           result  beyond the margin
 140/45/30                                     against 60 ps
 125/65/80,       margins-a3ed0bf      FAIL    pme_top clock tree, ``req_tag[6]`` +65.3 ps
 140/45/30                                     against 65 ps
-125/75/80,       not yet run          -       -
+125/75/80,       margins-132dff2      PASS    none
 140/45/30
+125/75/85,       not run              -       -
+135/45/35
 ===============  ===================  ======  =================================================
 
-In both checks every other stage and class stayed within its margin, and no endpoint that met
-its stage's margin missed the extraction's slack (9,798 and 18,802 data pins, 217 and 120
-enables). As in the earlier records, the extraction's worst slack was positive (pass
-margins-a3ed0bf: partition +108.1 ps for data pins and +140.2 ps for enables, top +95.5 and
-+76.7 ps), so that half of the check judged no failing endpoint. The table now committed
-covers every shift measured, which makes a check on any of these four passes pass by
-construction, so it still needs a pass of its own.
+In the failing checks every other stage and class stayed within its margin. In all three no
+endpoint that met its stage's margin missed the extraction's slack (9,798 and 18,802 data
+pins, 217 and 120 enables). As in the earlier records, the extraction's worst slack was positive (pass
+margins-132dff2: partition +119.2 ps for data pins and +162.8 ps for enables, top +115.8 and
++60.1 ps), so that half of the check judged no failing endpoint. The check on
+margins-132dff2 was run by ``check_margins.py`` with the arguments of the make rule while the
+top's extraction session was still writing its path table. Adding that pass moved the table
+again (global route 85 ps for data and 35 ps for enables, and 135 ps for enables at
+placement under the rule above). That table covers every shift measured, so a check on any of
+these passes passes by construction, and it still needs a pass of its own.
 
 ``margins-check-test`` passed on margins-a3ed0bf: the table of zeros in
 ``tests/cases/margins_zero.tcl`` failed on both levels (16 lines for the partition and 30 for
-the top, the check printing at most five per stage), and likewise on margins-d292029.
+the top, the check printing at most five per stage), and likewise on margins-d292029. On
+margins-132dff2 the same command failed on both levels (24 and 27 lines).
 
 Not run or open
 ---------------
@@ -169,13 +185,22 @@ Not run or open
 - No ``signoff run`` was made on these builds. Sign-off slack here is the extraction session
   of ``tech/rc_extract.tcl`` (the kit's rules, functional mode at SS), as in the earlier margin
   records.
-- The table 125/75/80 and 140/45/30 ps has not been measured on a layout that ran with it.
-  The layout of that commit was started before this record was written (see the run table).
+- The table 125/75/80 and 140/45/30 ps was laid out and routed on both levels (commit 132dff2,
+  run table row 93): no overflow, no router violations, setup +103.7 and +66.2 ps in the flow.
+  The top's two copy engine enables (``u_hbm_to_lp.u_staged_gate`` and ``u_out_gate``) came out
+  of global route at +37.4 and +39.6 ps, against +75.0 ps in margins-a3ed0bf, only 7 ps over
+  their 30 ps margin at the gate before detailed routing; the cause was not looked into. The
+  partition's new clock tree margin changed its tree and views, and with them the top's
+  placement. Measured (margins-132dff2), the table passed the margin check on both levels.
+- The table 125/75/85 and 135/45/35 ps was not measured on a layout of its own. Its layout (commit 12a1319, run table row 94)
+  routed both levels with no overflow and no router violations, setup +87.3 and +92.7 ps and
+  hold at FF +18.9 and +7.4 ps in the flow, and the top's worst enable at the gate before
+  detailed routing had +87.0 ps. Its extraction was not run.
 - The clock gate latency tables were measured once, on the closing build. The trees of the new
   builds were not measured again, since a new table reruns placement.
-- With no enable near critical at placement, the rule takes the largest shift of all of them,
-  so the enables' placement margin (140 ps) comes from an endpoint of the partition with
-  more than 222 ps of slack at placement.
+- The partition's enables had no endpoint near critical at placement in any pass, so their
+  placement shift (up to +214.5 ps) is not covered by a margin. Their worst slack at
+  extraction was +140.2 ps or more in every pass.
 - What remains of the placement shift (a median of +47 to +65 ps for every endpoint) is the
   wire and repair change between placement and sign-off, which is not modelled. Neither is
   the gate's setup time, which at placement is read at an ideal clock slew.
