@@ -97,6 +97,10 @@ Records
      - 93, 94
      - The hand-off timed from its own files against sign-off on the closing layouts, and the
        clock gate condition that left the shift mode's gated registers untimed.
+   * - ``setup_margins.rst``
+     - 95 to 102
+     - The clock gate latency at placement, the margin table from every measured pass and the
+       check of each table on the pass that ran with it.
 
 The reports of the closing ``make signoff`` (row 81), made with ``--record``, are in
 ``pme_pod_signoff.txt`` and ``pme_top_signoff.txt`` and their figures in ``signoff.csv``; the

@@ -93,3 +93,11 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 92,2026-12-23 13:04-13:08,c6ad3bf (scratch route without the gate),pme_top,detailed route of row 91's global route,+82.4,0.0,+8.7,1 / 1,0,-,"FAIL both bars: 42.1% within 10%, 13 of 200 paths over 5% (worst 13.2%); no swap data path among the 200",top_route_plan.rst,scratch log
 93,2026-12-23 12:47-12:55,7b6e7ac and 8ce669a (layouts of the build of 3209f1a),both,hand-off timing from the delivered files,+103.3 / +62.0,-,+17.3 / +8.7,-,-,-,"at 7b6e7ac 12,283 top endpoints untimed in shift (clock gate condition, fixed in 8ce669a); at 8ce669a every session clean but pod shift setup 11.9 ps under sign-off's at SS (reference pin picked without the gated registers, fixed in 6c1370e)",runs/handoff_timing.rst,build/handoff/timing.txt
 94,2026-12-23 13:01-13:15,6c1370e and eee5e93 (layouts of the build of 3209f1a),both,hand-off timing from the delivered files,+103.3 / +62.0,-,+17.3 / +8.7,-,-,-,"every session clean, each figure within 0.7 ps of sign-off's",runs/handoff_timing.rst,build/handoff/timing.txt
+95,2026-12-23 12:17-12:22,29a0857,both,"layout, floorplan to ECO, clock gate latency at placement, margins of e36879d",+73.0 / +72.4,0.0,+16.4 / +8.6,0 / 0 and 1 / 0,0,-,"pass, routed without violations",setup_margins.rst,stage log
+96,2026-12-23 12:24-12:39,52ccffd (layout of row 95),both,margin measurement (extraction of the routed levels),-,-,-,-,-,-,"shifts kept as tech/margin_passes/latency-52ccffd.tsv; enables' median placement shift +49.1 / +73.8 ps, from +110.3 / +182.1",setup_margins.rst,correlation log
+97,2026-12-23 12:42-12:48,d292029,both,"layout, floorplan to ECO, margins 125/65/60 and 140/45/30",+89.5 / +79.1,0.0,+18.5 / +8.2,0 / 0 and 0 / 0,0,-,"pass, routed without violations",setup_margins.rst,stage log
+98,2026-12-23 12:49-13:00,d292029 (layout of row 97),both,"margin measurement and check of the table of d292029 (extraction of the routed levels)",-,-,-,-,-,-,"check FAIL: pme_top global route, in_data[19] +70.3 ps beyond 60 ps; every endpoint that met its margin met the extraction's slack; shifts kept as tech/margin_passes/margins-d292029.tsv",setup_margins.rst,correlation log
+99,2026-12-23 13:00-13:05,a3ed0bf,both,"layout, floorplan to ECO, margins 125/65/80 and 140/45/30",+89.5 / +78.9,0.0,+18.5 / +8.2,0 / 0 and 0 / 0,0,-,"pass, routed without violations; top global route +75.0 ps (a clock gate enable), data +103.3 ps at the gate",setup_margins.rst,stage log
+100,2026-12-23 13:06-13:17,a3ed0bf (layout of row 99),both,"margin measurement and check of the table of a3ed0bf (extraction of the routed levels)",-,-,-,-,-,-,"check FAIL: pme_top clock tree, req_tag[6] +65.3 ps beyond 65 ps; every endpoint that met its margin met the extraction's slack; shifts kept as tech/margin_passes/margins-a3ed0bf.tsv",setup_margins.rst,correlation log
+101,2026-12-23 13:17-13:22,132dff2,both,"layout, floorplan to ECO, margins 125/75/80 and 140/45/30",+103.7 / +66.2,0.0,+18.6 / +9.1,0 / 0 and 0 / 0,0,-,"pass, routed without violations; top clock tree +67.0 ps and global route +37.4 ps (clock gate enables of the copy engine), data +110.4 ps at the gate",setup_margins.rst,stage log
+102,2026-12-23 13:30-13:35,12a1319,both,"layout, floorplan to ECO, margins 125/75/85 and 135/45/35",+87.3 / +92.7,0.0,+18.9 / +7.4,0 / 0 and 0 / 0,0,-,"pass, routed without violations; not measured against extraction",setup_margins.rst,stage log
