@@ -367,7 +367,7 @@ layout it comes from.
      - Run
    * - outline of the top
      - 410.292 x 274.590 um
-     - DEF of the top's ECO layout, clean build of commit 3209f1a
+     - DEF of the top's ECO layout, clean build of commit 0dc85c3
    * - outline of the partition
      - 198.666 x 93.690 um
      - DEF of the routed partition, same build
@@ -388,34 +388,34 @@ layout it comes from.
        west of ``VDD``, over the full height of the core
      - DEF of the top's ECO layout, same build
    * - ``clk`` mean arrival at the registers, SS / TT / FF
-     - 415.8 / 306.5 / 245.1 ps
+     - 395.9 / 291.1 / 232.5 ps
      - whole sign-off of the top, clocks check, same build
    * - ``clk`` port registers, largest distance from the mean, SS / TT / FF
-     - 40.8 / 28.6 / 21.7 ps
+     - 27.8 / 16.2 / 13.3 ps
      - whole sign-off of the top, clocks check, same build
    * - ``pclk`` mean arrival at the registers, SS / TT / FF
-     - 173.4 / 122.8 / 94.4 ps
+     - 176.9 / 126.6 / 98.8 ps
      - whole sign-off of the top, clocks check, same build
    * - ``pclk`` port registers, largest distance from the mean, SS / TT / FF
-     - 1.8 / 1.3 / 2.7 ps
+     - 2.3 / 2.3 / 4.7 ps
      - whole sign-off of the top, clocks check, same build
    * - ``clk`` insertion to any sink, flat, at SS
-     - 491 ps
+     - 451 ps
      - project checks on the same build
    * - ``clk`` skew over the whole design, flat, at SS
-     - 91 ps
+     - 71 ps
      - project checks on the same build
    * - ``clk`` insertion and skew inside a partition, at SS
-     - 300 to 302 ps, 42 ps
+     - 279 to 280 ps, 43 ps
      - project checks on the same build
-   * - power of the engine, workload at TT, partitions at their own runs' power
-     - 124.2 mW
+   * - power of the engine, workload at SS, partitions at their own runs' power
+     - 123.8 mW
      - whole sign-off of the top, same build
    * - static IR drop, top grid
      - 0.67% on ``VDD``, 0.66% on ``VSS`` (1.5% share)
      - whole sign-off of the top, same build
    * - static IR drop, partition grid
-     - 0.35% (1.0% share)
+     - 0.42% (1.0% share)
      - whole sign-off of the partition, same build
    * - scan chain lengths
      - 1,147, 1,147, 1,147 and 1,148 flops in each pod, six of 1,065 and one of 1,066 on the

@@ -94,16 +94,17 @@ Records
      - The top's wire RC check before the plan, the three layer ranges for the swap buses,
        and the data registers at their pins with the scratch route that measured them.
    * - ``handoff_timing.rst``
-     - 93, 94
+     - 93, 94, 106
      - The hand-off timed from its own files against sign-off on the closing layouts, and the
        clock gate condition that left the shift mode's gated registers untimed.
    * - ``setup_margins.rst``
-     - 95 to 102
-     - The clock gate latency at placement, the margin table from every measured pass and the
-       check of each table on the pass that ran with it.
+     - 95 to 103, 105
+     - The clock gate latency at placement, the margin table from every measured pass, the
+       check of each table on the pass that ran with it, and the closing run of release 1.1.
 
-The reports of the closing ``make signoff`` (row 81), made with ``--record``, are in
-``pme_pod_signoff.txt`` and ``pme_top_signoff.txt`` and their figures in ``signoff.csv``; the
-project's own checks of that run are in ``project_checks.txt``, its hand-off in
-``handoff.txt`` and the ``--release`` runs on its build in ``release.txt``. Earlier runs'
+The reports of the closing ``make signoff`` of release 1.1 (row 103), made with ``--record``,
+are in ``pme_pod_signoff.txt`` and ``pme_top_signoff.txt`` and their figures in
+``signoff.csv``; the project's own checks of that run are in ``project_checks.txt`` and its
+hand-off in ``handoff.txt``. ``release.txt`` holds the ``--release`` runs of release 1.0 (row
+86). Earlier runs'
 reports are in the history of those files.

@@ -101,3 +101,7 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 100,2026-12-23 13:06-13:17,a3ed0bf (layout of row 99),both,"margin measurement and check of the table of a3ed0bf (extraction of the routed levels)",-,-,-,-,-,-,"check FAIL: pme_top clock tree, req_tag[6] +65.3 ps beyond 65 ps; every endpoint that met its margin met the extraction's slack; shifts kept as tech/margin_passes/margins-a3ed0bf.tsv",setup_margins.rst,correlation log
 101,2026-12-23 13:17-13:22,132dff2,both,"layout, floorplan to ECO, margins 125/75/80 and 140/45/30",+103.7 / +66.2,0.0,+18.6 / +9.1,0 / 0 and 0 / 0,0,-,"pass, routed without violations; top clock tree +67.0 ps and global route +37.4 ps (clock gate enables of the copy engine), data +110.4 ps at the gate",setup_margins.rst,stage log
 102,2026-12-23 13:30-13:35,12a1319,both,"layout, floorplan to ECO, margins 125/75/85 and 135/45/35",+87.3 / +92.7,0.0,+18.9 / +7.4,0 / 0 and 0 / 0,0,-,"pass, routed without violations; not measured against extraction",setup_margins.rst,stage log
+103,2026-12-23 13:35-14:41,0dc85c3,both,"make signoff from a clean clone (synthesis to GDS, both sign-offs, project checks)",+99.7 / +71.1,0.0,+15.3 / +7.5,0 / 0,0,54.3 % util. (partition),"SIGNOFF PASS at both levels (28 and 29 passed), every project check passed, 3,952 s",setup_margins.rst,make signoff log
+104,2026-12-23 13:37-13:55,0dc85c3,both,.ci/run on a clean clone with an empty HOME,-,-,-,-,-,-,"12 passed, 0 failed in 1,085 s",-,CI log
+105,2026-12-23 14:03-14:11,0dc85c3,both,wire RC and margin measurement on the closing layouts,-,-,-,-,-,-,"FAIL both capacitance bars (56.7% and 40.6%), top path bar (35 over 5%, worst 16.7%; partition 0, worst 2.5%); margin check: every endpoint meeting its margin met the extracted slack, 3 near-critical top shifts past their margins (+154.3 and +149.4 ps enables at placement, +85.2 ps data at global route)",setup_margins.rst,correlation log
+106,2026-12-23 14:24-14:37,0dc85c3,both,make handoff on the closing build,+99.7 / +69.7,-,+14.9 / +7.5,-,-,-,"complete, 19 files; every level, mode and corner timed from the delivered files without an SDC warning or unconstrained endpoint, within 1.7 ps of sign-off",handoff_timing.rst,runs/handoff.txt

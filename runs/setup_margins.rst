@@ -179,6 +179,27 @@ these passes passes by construction, and it still needs a pass of its own.
 the top, the check printing at most five per stage), and likewise on margins-d292029. On
 margins-132dff2 the same command failed on both levels (24 and 27 lines).
 
+Closing layouts
+---------------
+
+The clean ``make signoff`` of commit 0dc85c3 made both closing layouts with the table
+125/75/85 ps (data) and 135/45/35 ps (enables), and ``make -f tech/correlation.mk
+margins-check`` ran on them (extraction session of ``tech/rc_extract.tcl``). Every endpoint
+that met its margin met the extracted slack on both levels, and the partition had no shift past
+a margin. Three near-critical endpoints of the top did shift past theirs::
+
+  pme_top placement clock_gate: margin 135 ps, 120 endpoints, 120 meet it, 0 of those miss sign-off, 2 near-critical shifts beyond the margin
+  pme_top global_route data: margin 85 ps, 18802 endpoints, 18802 meet it, 0 of those miss sign-off, 1 near-critical shifts beyond the margin
+  FAIL pme_top placement: u_copy.u_lp_to_hbm.u_out_gate.u_icg/ENA shifts +154.3 ps, beyond the margin
+  FAIL pme_top placement: u_copy.u_lp_to_hbm.u_staged_gate.u_icg/ENA shifts +149.4 ps, beyond the margin
+  FAIL pme_top global_route: u_copy.u_lp_to_hbm.swr_addr[21]$_DFF_P_/D shifts +85.2 ps, beyond the margin
+
+The two enables are the copy unit's LPDDR5X-to-HBM3 gates, which the latency table, measured
+once on the earlier closing build, places at that tree's arrival; the tree of this layout was
+not measured, so whether their arrival moved is open. The closing pass is not in
+``tech/margin_passes/``: adding it would raise the table to about 160 ps for enables at
+placement and 95 ps for data at global route, which would need layouts of their own.
+
 Not run or open
 ---------------
 
@@ -192,10 +213,9 @@ Not run or open
   their 30 ps margin at the gate before detailed routing; the cause was not looked into. The
   partition's new clock tree margin changed its tree and views, and with them the top's
   placement. Measured (margins-132dff2), the table passed the margin check on both levels.
-- The table 125/75/85 and 135/45/35 ps was not measured on a layout of its own. Its layout (commit 12a1319, run table row 102)
-  routed both levels with no overflow and no router violations, setup +87.3 and +92.7 ps and
-  hold at FF +18.9 and +7.4 ps in the flow, and the top's worst enable at the gate before
-  detailed routing had +87.0 ps. Its extraction was not run.
+- The table 125/75/85 and 135/45/35 ps was first laid out at commit 12a1319 (run table row
+  102), which routed both levels with no overflow and no router violations but was not
+  extracted. Its measurement is the closing run's, below.
 - The clock gate latency tables were measured once, on the closing build. The trees of the new
   builds were not measured again, since a new table reruns placement.
 - The partition's enables had no endpoint near critical at placement in any pass, so their
@@ -206,5 +226,3 @@ Not run or open
   the gate's setup time, which at placement is read at an ideal clock slew.
 - ``flow/report_placement.tcl`` and the clock tree stage's report of the placed design
   (``10_cts.placed.slack.tsv``) still time the gates against the registers' ideal arrival.
-- ``signoff/pending`` still describes the margin check on the closing layouts. It is outside
-  this change.
