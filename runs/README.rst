@@ -94,7 +94,7 @@ Records
      - The top's wire RC check before the plan, the three layer ranges for the swap buses,
        and the data registers at their pins with the scratch route that measured them.
    * - ``handoff_timing.rst``
-     - 93, 94, 106
+     - 93, 94, 106, 107
      - The hand-off timed from its own files against sign-off on the closing layouts, and the
        clock gate condition that left the shift mode's gated registers untimed.
    * - ``setup_margins.rst``

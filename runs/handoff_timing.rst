@@ -103,3 +103,10 @@ and the partition's hold at FF 0.4 ps lower. We take these to come from the one 
 that the hand-off SDC holds for all three corners, against sign-off's pin chosen for each
 corner alone, as on the earlier layouts; the worst paths of those sessions were not compared
 pin by pin.
+
+The cases of ``make handoff-test`` ran on the same build (``handoff.txt``). The bad-SDC cases
+failed as they must. The pre-ECO case of ``tests/cases/handoff_bad_build.sh`` first failed
+itself: the ECO stage changed nothing on this layout (``eco: nothing to change``), so the
+routed DEF that the case offered as the stale layout was byte for byte the ECO's, and the
+hand-off rightly took it. The case now moves one cell in its copy where the two are equal, and
+the hand-off then refused it with ``final/pme_top.def is not the 13_eco layout``.

@@ -105,3 +105,4 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 104,2026-12-23 13:37-13:55,0dc85c3,both,.ci/run on a clean clone with an empty HOME,-,-,-,-,-,-,"12 passed, 0 failed in 1,085 s",-,CI log
 105,2026-12-23 14:03-14:11,0dc85c3,both,wire RC and margin measurement on the closing layouts,-,-,-,-,-,-,"FAIL both capacitance bars (56.7% and 40.6%), top path bar (35 over 5%, worst 16.7%; partition 0, worst 2.5%); margin check: every endpoint meeting its margin met the extracted slack, 3 near-critical top shifts past their margins (+154.3 and +149.4 ps enables at placement, +85.2 ps data at global route)",setup_margins.rst,correlation log
 106,2026-12-23 14:24-14:37,0dc85c3,both,make handoff on the closing build,+99.7 / +69.7,-,+14.9 / +7.5,-,-,-,"complete, 19 files; every level, mode and corner timed from the delivered files without an SDC warning or unconstrained endpoint, within 1.7 ps of sign-off",handoff_timing.rst,runs/handoff.txt
+107,2026-12-23 15:14-15:20,da7655f (build of 0dc85c3),both,make handoff-test cases on the closing build,-,-,-,-,-,-,"bad SDC: 3 passed; bad build: pre-ECO case failed (the ECO changed nothing, so its stale DEF equalled the final one), passed 3 of 3 once the case moved one cell in its copy",handoff_timing.rst,runs/handoff.txt

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Runs the hand-off on copies of a build folder made of links: whole, with one view
-# removed, and with the top's final DEF taken from before its ECO. The first must pass
+# removed, and with the top's final DEF taken from before its ECO (one cell moved where the
+# ECO changed nothing). The first must pass
 # and the other two must fail with the line that names the fault.
 #   tests/cases/handoff_bad_build.sh [BUILD] [WORK]
 set -u
@@ -48,8 +49,20 @@ expect no_spef 1 "missing .*/pme_top/views/pme_top_all_corners.spef"
 # the top's GDS and SPEF streamed from the routed layout although the ECO's is final
 mirror before_eco
 if [ -e "$build/pme_top/13_eco.odb" ]; then
-  ln -sf "$build/pme_top/12_route.def" "$work/before_eco/pme_top/final/pme_top.def"
-  expect before_eco 1 "final/pme_top.def is not the 13_eco layout"
+  stale=$work/before_eco/pme_top_12_route.def
+  cp "$build/pme_top/12_route.def" "$stale"
+  # Where the ECO changed nothing, the routed DEF is the final layout itself, so one cell is
+  # moved in the copy to make it another layout
+  if cmp -s "$stale" "$build/pme_top/13_eco.def"; then
+    sed -i '0,/ + PLACED ( \([0-9]\)/s// + PLACED ( 1\1/' "$stale"
+  fi
+  if cmp -s "$stale" "$build/pme_top/13_eco.def"; then
+    failed=$((failed + 1))
+    echo "FAIL before_eco: no DEF other than the 13_eco layout could be made"
+  else
+    ln -sf "$stale" "$work/before_eco/pme_top/final/pme_top.def"
+    expect before_eco 1 "final/pme_top.def is not the 13_eco layout"
+  fi
 else
   failed=$((failed + 1))
   echo "FAIL before_eco: $build/pme_top has no ECO stage to test against"
