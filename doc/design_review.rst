@@ -4,7 +4,8 @@ Swallowtail-PME design review
 
 The plan was reviewed before any RTL was written, by readers who had no part in it and who
 worked concrete cases through it. It was reviewed again after the changes that followed, and
-DR-13 to DR-15 come from that second review. Each finding below was shown with a failing case,
+DR-13 to DR-15 come from that second review. The tier request counters added by ECO in
+release 1.2 were reviewed in the same way, and ECO-1 to ECO-4 come from that review. Each finding below was shown with a failing case,
 and the plan was fixed. The specification and the interface specification describe the fixed
 design.
 
@@ -131,3 +132,39 @@ design.
      - Two plain flops resample the synchroniser output, and each user then sees both edges of the
        reset in step with its clock.
      - ``test=resets``, and the clock-domain crossing check of sign-off
+   * - ECO-1
+     - 1,000 requests leave on ``hbm_req``, then ``rst_n`` is held low for its minimum length
+       with no traffic. A read of ``HBM_REQUESTS`` returns 1,000, and X after power-up in a
+       four-state simulation, because the counter flops reset synchronously and the clock gate
+       of the counter was enabled by the registered handshake alone, which is 0 throughout the
+       reset.
+     - serious
+     - The gate is enabled by the registered handshake or ``!rst_n``, as every gated register
+       of the block is.
+     - ``test=resets`` (core reset alone at its minimum length while requests leave on both
+       tiers, then reads of 0), the four-state simulation of the ECO top
+   * - ECO-2
+     - The netlist difference attaches the new AND gate to net ``hbm_req_ready`` and the new
+       clock gates to ``scan_en`` by name. In the routed start those names are on the port side
+       of the input buffers, so the port drives logic directly and the port buffer check fails.
+     - serious
+     - New loads attach behind the port buffer that the layout added, found by query from its
+       driver.
+     - electrical check of sign-off on the ECO top, hold at FF on the new handshake flops
+   * - ECO-3
+     - An ``ICGx1`` on a late leaf buffer driving 32 scan flops adds about 160 ps at SS with
+       a slew of about 330 ps. Insertion becomes about 610 ps against 595 ps and overall skew
+       about 230 ps against 100 ps, with hold risk on the shift hops into those flops.
+     - serious
+     - The new gates take their clock from the net of the ``EPOCH_CYCLES`` gate
+       (``u_registers.u_epoch_gate``) with a copy of its subtree.
+     - flat clock measurement of the project, and the clock and slack checks of sign-off on the
+       ECO top
+   * - ECO-4
+     - The counters sit beside the 85 ``pclk`` flops of chain 23 of the APB slave. A counter
+       bit whose nearest chain flop is one of them puts a ``clk`` flop into the ``pclk``
+       chain, which the scan rules forbid and which shift mode must then repair for hold.
+     - moderate
+     - New flops join the nearest ``clk`` chain (16 to 22).
+     - scan shift simulation through every chain of the ECO top, and the scan check on the
+       placed design

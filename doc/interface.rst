@@ -494,6 +494,20 @@ writes.
      - 0
      - [15:0] swaps committed in pod p, [31:16] nominations skipped in pod p (page already
        fast), both wrapping
+   * - 0x040
+     - ``HBM_REQUESTS``
+     - RO
+     - 0
+     - [31:0] requests that left on ``hbm_req`` since the last core reset, wrapping (from
+       release 1.2)
+   * - 0x044
+     - ``LP_REQUESTS``
+     - RO
+     - 0
+     - [31:0] requests that left on ``lp_req`` with ``lp_req_error`` = 0 since the last core
+       reset, wrapping (from release 1.2)
+
+Offsets 0x02C and 0x048 and above are unmapped.
 
 ``rst_n`` alone restores all reset values, and ``presetn`` changes no register.
 
@@ -514,6 +528,17 @@ reset. Read ``OOW_ADDR_HI`` first. Once its valid bit is 1 both registers stay c
 
 Each counter is sampled in one ``clk`` cycle, so a read returns its value either before or
 after a concurrent update, and the two halves of ``POD_STATS`` come from the same cycle.
+
+``HBM_REQUESTS`` and ``LP_REQUESTS`` give the share of the traffic that the fast tier serves. A
+request leaves when valid and ready of its tier request port are both 1 at a ``clk`` edge, so
+a request that waits with ready low is counted once, when it leaves. ``LP_REQUESTS`` counts
+only requests with ``lp_req_error`` = 0. Out-of-window requests are counted by ``OOW_COUNT``
+and not by ``LP_REQUESTS``. Each counter takes a request one ``clk`` cycle after it leaves.
+A read returns the value of one ``clk`` cycle within the access, as for the other counters, so
+it includes every request that left before the access began and may or may not include one
+that leaves while it is in progress. Every request is counted exactly once. Both counters
+return to 0 on a core reset and wrap from 0xFFFF_FFFF to 0, and ``presetn`` leaves them as
+they are.
 
 APB access
 ==========
@@ -548,8 +573,8 @@ and a write returns read data 0.
    * - Condition
    * - The core domain is in reset, as seen through the synchronised copy of ``rst_n``.
    * - Any pod has not yet initialised its tables.
-   * - A write to a read-only offset, or any access to an unmapped offset (0x02C, 0x040 and
-       above).
+   * - A write to a read-only offset (including ``HBM_REQUESTS`` at 0x040 and ``LP_REQUESTS``
+       at 0x044), or any access to an unmapped offset (0x02C, 0x048 and above).
    * - A write to ``WINDOW_BASE``, ``HBM_BASE`` or ``LP_BASE`` while ``CTRL.enable`` = 1, while
        any pod reports a swap active, while the copy engine holds a granted chunk that has not
        committed, or within 8 ``clk`` cycles after ``CTRL.enable`` was cleared.
@@ -610,6 +635,10 @@ meet on one address or resource.
    * - out-of-window addresses
      - Passed to ``lp_req`` with ``lp_req_error`` = 1, counted, first address kept. They do not
        reach a pod or the tracker.
+   * - a counter read and a request leaving on a tier port
+     - The read of ``HBM_REQUESTS`` or ``LP_REQUESTS`` may or may not include a request that
+       leaves while the access is in progress, and every later read until the next core reset
+       includes it.
    * - APB access during a core reset or table initialisation
      - ``PSLVERR`` and no effect. A write that reached the registers just before the reset is
        undone by it.

@@ -289,6 +289,11 @@ the sending domain until the toggle has crossed. Because the registers live on `
 ``presetn`` alone leaves them as they are. ``WINDOW_BASE``, ``HBM_BASE`` and ``LP_BASE`` accept
 writes only while the engine is disabled, no swap is active and the copy engine holds no chunk,
 because a base that changes during a swap would split the lines of one page over two regions.
+From release 1.2 the block also holds ``HBM_REQUESTS`` and ``LP_REQUESTS``, which count the
+requests that leave on each tier request port so that software can judge the share of traffic
+served by the fast tier. Each handshake is registered in one flop beside that port's output
+register and added a cycle later, by a counter behind its own clock gate that is also enabled
+while the core is in reset, so that the synchronous reset clears it.
 The register map and the access rules are in the Swallowtail-PME interface specification.
 
 Pod
