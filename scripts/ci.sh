@@ -34,6 +34,10 @@ step synth make -f flow/synth.mk tech synth-pod synth-top cells PME_THREADS=$thr
 step pod-layout make -f flow/layout.mk pod-layout THREADS=$threads
 step top-layout make -f flow/layout.mk top-layout THREADS=$threads
 
+# the ECO top's description and bench on its patched copy; the ECO's makefile reads the
+# technology set-up, so this follows synthesis
+step top-eco-function sh -c "make -f flow/eco.mk eco-source && signoff run signoff/pme_top_eco.toml --only lock,design,bench --out $log/top-eco-function"
+
 # gates on the placed levels, each also seen to fail on a bad input
 step check-placed make -f flow/layout.mk check-placed check-placed-test THREADS=$threads
 step check-floorplan make -f flow/layout.mk check-floorplan check-floorplan-test THREADS=$threads
