@@ -538,7 +538,12 @@ A read returns the value of one ``clk`` cycle within the access, as for the othe
 it includes every request that left before the access began and may or may not include one
 that leaves while it is in progress. Every request is counted exactly once. Both counters
 return to 0 on a core reset and wrap from 0xFFFF_FFFF to 0, and ``presetn`` leaves them as
-they are.
+they are. Note that the counters take the handshake of the tier output register, not of the
+pin. The two differ only while ``rst_n`` asserts, because the pins close at once and the
+output registers stop about five ``clk`` cycles later, when the synchronised reset reaches
+them and clears the counters too. A read that completes in those cycles may therefore include
+a request that the closed pin did not pass. The pin's valid is not sampled, since it carries
+the asynchronous assertion of the reset.
 
 APB access
 ==========

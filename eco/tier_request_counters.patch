@@ -98,21 +98,23 @@ diff -ruN a/rtl/pme_top.sv b/rtl/pme_top.sv
  
    // reset synchronisers, one per reset and clock
    pme_reset_sync u_core_reset_sync (
-@@ -473,6 +476,13 @@
+@@ -473,6 +476,15 @@
    assign lp_swr_valid = lp_swr_open && core_early_n;
    assign apb_pready = apb_ready_open && apb_early_n;
  
 +  // Each tier handshake is registered beside its output register and counted a
-+  // cycle later. No reset is needed, since the closed valid clears it in reset.
++  // cycle later. It takes the output register's own valid, because the early
++  // reset that closes the pins asserts asynchronously and no register may sample
++  // it. That valid is 0 in reset, so the flop needs no reset of its own.
 +  always_ff @(posedge clk) begin
-+    hbm_request_left <= hbm_req_valid && hbm_req_ready;
-+    lp_request_left <= lp_req_valid && lp_req_ready && !lp_req_error;
++    hbm_request_left <= hbm_req_open && hbm_req_ready;
++    lp_request_left <= lp_req_open && lp_req_ready && !lp_req_error;
 +  end
 +
    // copy engine and staging buffer
    pme_copy_engine u_copy (
      .clk                   (clk),
-@@ -584,6 +594,8 @@
+@@ -584,6 +596,8 @@
      .oow_first_addr  (oow_first_addr),
      .oow_first_valid (oow_first_valid),
      .drop_count      (drop_count),
