@@ -1,5 +1,7 @@
 # The project's own checks of the targets that sign-off does not measure.
 # From the repository's root: make -f scripts/checks.mk checks (or one check-* target).
+# The ECO top's run (make -f flow/eco_release.mk eco-checks) sets TOP_FINAL, CHECK_DIR and
+# XCHECK_SOURCE.
 
 include tools/layout.mk
 
@@ -16,6 +18,9 @@ CLOCK_TREE_BUILT ?= 1
 VIEWS = POD_NETLIST=$(POD_FINAL).v TOP_NETLIST=$(TOP_FINAL).v POD_SPEF=$(POD_FINAL).spef \
   TOP_SPEF=$(TOP_FINAL).spef CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT)
 
+# Folder holding the rtl/ and tb/ of the four-state check; empty for the repository's own
+XCHECK_SOURCE ?=
+
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 
@@ -26,7 +31,7 @@ checks: check-xcheck check-clock check-floorplan-figures check-slvt check-flat-t
 
 # No control output unknown after reset, on the RTL
 check-xcheck:
-	tools/xcheck.sh
+	env XCHECK_SOURCE=$(XCHECK_SOURCE) XCHECK_OUT=$(CHECK_DIR)/xcheck tools/xcheck.sh
 
 # Clock insertion and skew, flat over both levels
 check-clock:
@@ -61,12 +66,12 @@ check-flat-timing:
 
 # Shift through every chain of the stitched netlists
 check-scan:
-	scripts/scan_shift.sh top $(POD_FINAL).v $(TOP_FINAL).v
+	env SCAN_OUT_DIR=$(CHECK_DIR)/scan scripts/scan_shift.sh top $(POD_FINAL).v $(TOP_FINAL).v
 
 # Every check on its bad input
 checks-selftest:
 	env $(VIEWS) POD_DEF=$(POD_FINAL).def TOP_DEF=$(TOP_FINAL).def POD_LEF=$(POD_LEF) PNR=$(PNR) \
-	  scripts/selftest.sh
+	  SELFTEST_OUT=$(CHECK_DIR)/selftest XCHECK_SOURCE=$(XCHECK_SOURCE) scripts/selftest.sh
 
 # Netlists and estimated parasitics of the placed levels, for runs before routing:
 # make -f scripts/checks.mk placed-views, then POD_FINAL=build/checks/placed/pod

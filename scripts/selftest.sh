@@ -14,7 +14,9 @@ pod_lef=${POD_LEF:-build/pme_pod/views/pme_pod.lef}
 timer="${PNR:-openroad} -no_init -no_splash -exit -threads 1"
 # a register at the partition's pins, fed from the top
 boundary_register=${BOUNDARY_REGISTER:-rst_n_pin\$_DFF_P_}
-out=build/checks/selftest
+out=${SELFTEST_OUT:-build/checks/selftest}
+# RTL of the four-state check: the repository's, or the folder that XCHECK_SOURCE names
+xcheck_rtl=${XCHECK_SOURCE:+$XCHECK_SOURCE/}rtl
 mkdir -p "$out"
 passed=0
 failed=0
@@ -39,7 +41,7 @@ views="TECH_DIR=build/tech POD_NETLIST=$pod_netlist TOP_NETLIST=$top_netlist POD
 
 # four-state check: the APB error flag without its reset
 expect xcheck "XCHECK apb_pslverr is unknown" \
-  tools/xcheck.sh rtl/pme_apb_slave.sv tests/cases/xcheck_pslverr_without_reset.sed
+  env XCHECK_OUT="$out/xcheck" tools/xcheck.sh "$xcheck_rtl/pme_apb_slave.sv" tests/cases/xcheck_pslverr_without_reset.sed
 
 # clock: one partition register clocked through 40 buffers
 python3 tests/cases/insert_buffers.py "$pod_netlist" "$out/pod_late_clock.v" "$boundary_register" CLK 40 \
