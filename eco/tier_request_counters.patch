@@ -19,12 +19,19 @@ diff -ruN a/rtl/pme_registers.sv b/rtl/pme_registers.sv
  
    localparam logic [COUNT_W-1:0] THRESHOLD_RESET = COUNT_W'(16);
    localparam logic [7:0] LP_BASE_RESET = 8'h01;
-@@ -70,12 +74,16 @@
-   logic        refused;
+@@ -67,15 +71,22 @@
+   logic        mapped;
+   logic        writable;
+   logic        is_base;
+-  logic        refused;
++  (* keep *) logic        refused;
    logic        write_done;
    logic [31:0] read_value;
 +  logic [31:0] hbm_requests;
 +  logic [31:0] lp_requests;
++  logic        counter_read;
++  logic [31:0] counter_value;
++  (* keep *) logic [31:0] register_rdata;
  
    logic        window_clock;
    logic        hbm_clock;
@@ -36,20 +43,27 @@ diff -ruN a/rtl/pme_registers.sv b/rtl/pme_registers.sv
  
    assign all_init_done = &pod_init_done;
    assign any_swap_active = |pod_swap_active;
-@@ -142,6 +150,12 @@
-       INDEX_DROP_COUNT: begin
-         read_value = drop_count;
-       end
-+      INDEX_HBM_REQUESTS: begin
-+        read_value = hbm_requests;
-+      end
-+      INDEX_LP_REQUESTS: begin
-+        read_value = lp_requests;
-+      end
-       default: begin
-         mapped = is_pod_stats;
-         read_value = {pod_skip_count[pod_index], pod_swap_count[pod_index]};
-@@ -251,4 +265,35 @@
+@@ -153,8 +164,17 @@
+   assign is_base = (access_index == INDEX_WINDOW_BASE) || (access_index == INDEX_HBM_BASE) || (access_index == INDEX_LP_BASE);
+   assign refused = !all_init_done || !mapped || (access_write && !writable) || (access_write && is_base && base_locked);
+   assign write_done = access_valid && access_write && !refused;
+-  assign access_error = refused;
+-  assign access_rdata = (refused || access_write) ? '0 : read_value;
++  assign register_rdata = (refused || access_write) ? '0 : read_value;
++
++  // The tier request counters are selected after the multiplexer of the other
++  // registers, whose read data and refusal are kept as nets, so that a layout
++  // change can leave that multiplexer as it was before they were added. Their
++  // offsets are unmapped for that multiplexer, so it refuses them and reads 0.
++  assign counter_read = all_init_done && !access_write &&
++    ((access_index == INDEX_HBM_REQUESTS) || (access_index == INDEX_LP_REQUESTS));
++  assign counter_value = (access_index == INDEX_HBM_REQUESTS) ? hbm_requests : lp_requests;
++  assign access_error = refused && !counter_read;
++  assign access_rdata = counter_read ? counter_value : register_rdata;
+ 
+   // control
+   always_ff @(posedge clk) begin
+@@ -251,4 +271,35 @@
      end
    end
  

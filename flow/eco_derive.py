@@ -613,6 +613,26 @@ def main():
     library = Library(args.lib, wanted)
     library.function_cells = {cell for cell, _ in library.function}
 
+    # Synthesis names a register by its RTL name and the kind of flop it inferred, and
+    # the kind can change with logic elsewhere ($_DFF_P_ for $_SDFF_PP0_): such a
+    # register takes the layout's name
+    def base_name(name):
+        return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+    start_by_base = {base_name(name): name for name, (master, _) in start.instances.items()
+                     if master not in library.function_cells}
+    for netlist in (patched, frozen):
+        renamed = 0
+        for name in list(netlist.instances):
+            master = netlist.instances[name][0]
+            layout_name = start_by_base.get(base_name(name))
+            if master in library.function_cells or layout_name in (None, name) or layout_name in netlist.instances:
+                continue
+            netlist.instances[layout_name] = netlist.instances.pop(name)
+            renamed += 1
+        if renamed:
+            print(f"eco_derive: {renamed} registers of {netlist.path} take their layout names")
+
     leaf_index = {}
     old = Model(start, library, leaf_index)
     new = Model(patched, library, leaf_index)
@@ -661,6 +681,22 @@ def main():
             proved += 1
         else:
             changed.append(key)
+    # Nets in the start cones of the changed inputs, nearest first, whatever their value:
+    # random patterns seldom reach a refused or decoded read, so such nets often look
+    # constant, and only a proof can pair them
+    cone_nets = defaultdict(list)
+    seen = set()
+    frontier = [old_sinks[key] for key in changed if key in old_sinks]
+    while frontier and len(seen) < 20000:
+        following = []
+        for net in frontier:
+            if net in seen:
+                continue
+            seen.add(net)
+            cone_nets[old.evaluate(net)].append(net)
+            if old.key_of(net) is None:
+                following.extend(input_net for _, input_net in old.inputs_of(net))
+        frontier = following
     twins = {}
     for net in frozen_model.driver:
         twins.setdefault(frozen_model.structure(net), net)
@@ -703,9 +739,15 @@ def main():
             layout_net = start.instances[name][1].get(pin)
             if layout_net is not None and old.evaluate(layout_net) == value:
                 candidates.append(layout_net)
-        candidates += [candidate for candidate in by_value.get(value, [])
-                       if old.supports[candidate] & ~support == 0 and candidate not in candidates]
-        verified = [candidate for candidate in candidates[:8] if prover.equal(new, net, old, candidate)]
+        for candidate in cone_nets.get(value, [])[:24] + by_value.get(value, []):
+            if candidate not in candidates and candidate not in old.port_nets:
+                candidates.append(candidate)
+        verified = []
+        for candidate in candidates[:32]:
+            if prover.equal(new, net, old, candidate):
+                verified.append(candidate)
+                if len(verified) == 4:
+                    break
         if verified:
             return {"old": verified}
         return build(net)

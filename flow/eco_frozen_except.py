@@ -7,8 +7,8 @@ import sys
 
 report, config = sys.argv[1:3]
 names = [line.split()[1] for line in open(report) if line.startswith("removed ")]
-if not names:
-    sys.exit("eco_frozen_except: the report lists no removed cell")
+if not any(line.startswith("start cells removed") for line in open(report)):
+    sys.exit("eco_frozen_except: the report does not say which start cells were removed")
 text = open(config).read()
 listed = "except = [\n" + "".join(f'  "{name}",\n' for name in names) + "]"
 text, count = re.subn(r"except = \[[^\]]*\]", listed, text)
