@@ -1,6 +1,6 @@
 # Release 1.2 on the ECO top: its hand-off views, and the project's checks and placement
 # gates on its final layout. The ECO's own stages come from flow/eco.mk.
-#   make -f flow/eco_release.mk handoff-views   partition and ECO top views for the hand-off
+#   make -f flow/eco_release.mk release-views   partition and ECO top views for the hand-off
 #   make -f flow/eco_release.mk eco-checks      every project check on the ECO top
 include flow/eco.mk
 .DEFAULT_GOAL := eco-checks
@@ -15,7 +15,7 @@ ECO_VIEWS := $(ECO_VIEW_DIR)/pme_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_
 ECO_HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(ECO_VIEW_DIR)/pme_top_$(mode).sdc)
 POD_HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(POD_VIEW_DIR)/pme_pod_$(mode).sdc)
 
-.PHONY: eco-views eco-spef eco-handoff-sdc handoff-views eco-checks eco-check-figures \
+.PHONY: eco-views eco-spef eco-handoff-sdc release-views eco-checks eco-check-figures \
   eco-check-floorplan eco-check-placed
 
 # Parasitics of the ECO top's final DEF, as for the frozen top
@@ -49,8 +49,9 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call eco_handoff_sdc_rule,$(mode))))
 eco-handoff-sdc: $(ECO_HANDOFF_SDC)
 
-# Release 1.2 hands off the partition and the ECO top; the frozen top is not delivered
-handoff-views: pod-views pod-spef $(POD_HANDOFF_SDC) eco-views eco-spef eco-handoff-sdc
+# Release 1.2 hands off the partition and the ECO top; the frozen top is not delivered, so
+# this stands apart from the routing makefile's handoff-views, which also makes its views
+release-views: pod-views pod-spef $(POD_HANDOFF_SDC) eco-views eco-spef eco-handoff-sdc
 
 # Project checks on the ECO top, with the routed partition, in a folder of their own
 # Every check runs, and any failure fails the target

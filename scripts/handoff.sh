@@ -4,6 +4,8 @@
 # mode, and the top's pin list.
 # Fails on any view that is missing, empty or older than the layout it must come from.
 #   scripts/handoff.sh [OUT]         BUILD_DIR names the build folder (default build)
+# The top comes from the ECO's folder (pme_top_eco, module pme_top); HANDOFF_TOP=pme_top
+# takes the frozen top of release 1.1 instead.
 set -u
 cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build}
@@ -14,6 +16,7 @@ modes="func shift"
 rm -rf "$out.new"
 mkdir -p "$out.new"
 missing=0
+top_folder=${HANDOFF_TOP:-pme_top_eco}
 
 # take SOURCE TARGET [REFERENCE]: copy SOURCE, which must exist, hold data and be no older
 # than REFERENCE
@@ -32,15 +35,20 @@ take () {
 }
 
 for level in pme_pod pme_top; do
-  dir=$build/$level
+  folder=$level
+  [ "$level" = pme_top ] && folder=$top_folder
+  dir=$build/$folder
 
-  # The top's ECO stage, where it has run, holds the final layout
+  # Final stage: the partition's route, the ECO top's counter stage, and the frozen top's
+  # own ECO stage where it has run
   stage=12_route
-  if [ "$level" = pme_top ] && [ -e "$dir/13_eco.odb" ]; then
+  if [ "$folder" = pme_top_eco ]; then
+    stage=14_counters
+  elif [ "$level" = pme_top ] && [ -e "$dir/13_eco.odb" ]; then
     stage=13_eco
   fi
   layout=$dir/$stage.odb
-  echo "handoff: $level from $stage"
+  echo "handoff: $level from $folder/$stage"
   if [ ! -s "$layout" ]; then
     echo "handoff: missing $layout"
     missing=1
@@ -73,7 +81,7 @@ for level in pme_pod pme_top; do
 done
 
 # The top's signal pins in their order along each edge, from its final DEF
-final_def=$build/pme_top/final/pme_top.def
+final_def=$build/$top_folder/final/pme_top.def
 if [ -s "$final_def" ]; then
   if python3 scripts/pin_table.py "$final_def" --csv "$out.new/pme_top_pins.csv" > /dev/null; then
     printf '%s  %s  %s\n' "$(sha256sum < "$out.new/pme_top_pins.csv" | cut -d' ' -f1)" pme_top_pins.csv \

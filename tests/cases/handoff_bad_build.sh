@@ -1,8 +1,8 @@
 #!/bin/bash
 # Runs the hand-off on copies of a build folder made of links: whole, with one view
-# removed, and with the top's final DEF taken from before its ECO (one cell moved where the
-# ECO changed nothing). The first must pass
-# and the other two must fail with the line that names the fault.
+# removed, and with the ECO top's final DEF taken from the frozen top, from before the
+# counter ECO. The first must pass and the other two must fail with the line that names
+# the fault.
 #   tests/cases/handoff_bad_build.sh [BUILD] [WORK]
 set -u
 cd "$(dirname "$0")/../.."
@@ -17,7 +17,7 @@ failed=0
 # mirror NAME: a folder of links to the build's level folders
 mirror () {
   mkdir -p "$work/$1"
-  cp -as "$build/pme_pod" "$build/pme_top" "$work/$1/"
+  cp -as "$build/pme_pod" "$build/pme_top" "$build/pme_top_eco" "$work/$1/"
 }
 
 # expect NAME STATUS PATTERN: the hand-off of copy NAME must exit with STATUS (0 or 1)
@@ -41,31 +41,23 @@ expect () {
 mirror whole
 expect whole 0 "handoff: complete"
 
-# the top's SPEF removed
+# the ECO top's SPEF removed
 mirror no_spef
-rm "$work/no_spef/pme_top/views/pme_top_all_corners.spef"
-expect no_spef 1 "missing .*/pme_top/views/pme_top_all_corners.spef"
+rm "$work/no_spef/pme_top_eco/views/pme_top_all_corners.spef"
+expect no_spef 1 "missing .*/pme_top_eco/views/pme_top_all_corners.spef"
 
-# the top's GDS and SPEF streamed from the routed layout although the ECO's is final
+# the ECO top's GDS and SPEF streamed from the frozen top's final layout
 mirror before_eco
-if [ -e "$build/pme_top/13_eco.odb" ]; then
-  stale=$work/before_eco/pme_top_12_route.def
-  cp "$build/pme_top/12_route.def" "$stale"
-  # Where the ECO changed nothing, the routed DEF is the final layout itself, so one cell is
-  # moved in the copy to make it another layout
-  if cmp -s "$stale" "$build/pme_top/13_eco.def"; then
-    sed -i '0,/ + PLACED ( \([0-9]\)/s// + PLACED ( 1\1/' "$stale"
-  fi
-  if cmp -s "$stale" "$build/pme_top/13_eco.def"; then
-    failed=$((failed + 1))
-    echo "FAIL before_eco: no DEF other than the 13_eco layout could be made"
-  else
-    ln -sf "$stale" "$work/before_eco/pme_top/final/pme_top.def"
-    expect before_eco 1 "final/pme_top.def is not the 13_eco layout"
-  fi
-else
+stale=$build/pme_top/13_eco.def
+if [ ! -s "$stale" ]; then
   failed=$((failed + 1))
-  echo "FAIL before_eco: $build/pme_top has no ECO stage to test against"
+  echo "FAIL before_eco: $build/pme_top has no final layout to test against"
+elif cmp -s "$stale" "$build/pme_top_eco/14_counters.def"; then
+  failed=$((failed + 1))
+  echo "FAIL before_eco: the frozen top's final DEF is the 14_counters layout itself"
+else
+  ln -sf "$stale" "$work/before_eco/pme_top_eco/final/pme_top.def"
+  expect before_eco 1 "final/pme_top.def is not the 14_counters layout"
 fi
 
 echo "$passed passed, $failed failed"
