@@ -55,6 +55,8 @@ $(ECO_DIR)/synth/1_synth.v: $(ECO_SOURCE)/applied.txt $(PME_BUILD)/tech/tech.mk 
 # The netlist change against the frozen synthesis, in terms of the routed start
 include $(PME_ROOT)/flow/route.mk
 .DEFAULT_GOAL := eco-layout
+# a stage that fails after saving its database leaves nothing that looks up to date
+.DELETE_ON_ERROR:
 ECO_START := $(TOP_DIR)/$(TOP_FINAL_STAGE)
 ECO_LIBS = $(wildcard $(TECH_DIR)/lib/SS/*.lib) $(POD_VIEW_DIR)/pme_pod_SS.lib
 ECO_EDITS := $(ECO_DIR)/eco_edits.tcl

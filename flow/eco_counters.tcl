@@ -100,8 +100,11 @@ foreach cell $eco_cells {
 note "cells added from the netlist change: [llength $added]"
 
 # A port's signal is taken behind the buffers that the layout added at the port, from
-# the buffer tree's net whose driver is nearest to the new load
+# the buffer tree's net whose driver is nearest to the new load, among those that stay
+# within the fanout of the tree's own leaves
+set pme_port_tree_fanout 24
 proc behind_port {port load} {
+  global pme_port_tree_fanout
   set bterm [[block] findBTerm $port]
   if {$bterm eq "NULL"} {
     error "no port $port"
@@ -127,11 +130,15 @@ proc behind_port {port load} {
   }
   set best ""
   foreach net $candidates {
+    if {[llength [$net getITerms]] > $pme_port_tree_fanout} continue
     set gap [distance [centre [driver_inst $net]] [centre $load]]
     if {$best eq "" || $gap < $best_gap} {
       set best $net
       set best_gap $gap
     }
+  }
+  if {$best eq ""} {
+    error "every net behind port $port has $pme_port_tree_fanout loads or more"
   }
   return $best
 }
@@ -333,9 +340,10 @@ proc clock_subtree {net} {
 }
 
 # Copies the subtree below one net onto another: each buffer again, of the same cell,
-# with the new flops shared out in the proportions of the original's sinks and each
-# copy placed at the middle of the flops it clocks
-proc copy_subtree {buffers net flops prefix} {
+# with the new flops shared out in the proportions of the original's sinks. A copy that
+# drives buffers stands where the original stands from its own driver, so that the
+# gate's short first wire is kept; a copy that drives flops stands at their middle.
+proc copy_subtree {buffers net flops prefix driver source_driver} {
   global added
   if {![llength $buffers]} {
     foreach flop $flops {
@@ -390,13 +398,18 @@ proc copy_subtree {buffers net flops prefix} {
       set x [expr {$x + $fx}]
       set y [expr {$y + $fy}]
     }
-    if {[llength $group]} {
+    if {[llength $children]} {
+      lassign [$driver getLocation] driver_x driver_y
+      lassign [$source getLocation] source_x source_y
+      lassign [$source_driver getLocation] origin_x origin_y
+      $copy setLocation [expr {$driver_x + $source_x - $origin_x}] [expr {$driver_y + $source_y - $origin_y}]
+    } elseif {[llength $group]} {
       $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     }
     $copy setPlacementStatus PLACED
     lappend added $copy
     note "clock buffer $name ([[$source getMaster] getName]) copies [$source getName] and clocks [llength $group] flops"
-    copy_subtree $children $output_net $group $name
+    copy_subtree $children $output_net $group $name $copy $source
     incr index
   }
 }
@@ -408,7 +421,7 @@ foreach gate $gates {
   set net [[$gate findITerm GCLK] getNet]
   $net setSigType CLOCK
   set prefix eco_clkbuf_[string map {. _} [regsub {\.u_icg$} $gate_name {}]]
-  copy_subtree $epoch_buffers $net [dict get $gated $gate_name] $prefix
+  copy_subtree $epoch_buffers $net [dict get $gated $gate_name] $prefix $gate $epoch_gate
 }
 
 # The first cell above a clock net that is not a buffer, or the port
@@ -655,6 +668,8 @@ detailed_route -output_drc $level_dir/14_counters.drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_time_limit [route_setting route_time_limit] -verbose 1
 set violations [detailed_route_num_drvs]
+
+note "router violations: $violations"
 set antennas [check_antennas -report_file $level_dir/14_counters.antenna.rpt]
 set opens [check_wiring]
 if {![design_is_routed]} {
