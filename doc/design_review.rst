@@ -142,7 +142,8 @@ design.
      - The gate is enabled by the registered handshake or ``!rst_n``, as every gated register
        of the block is.
      - ``test=resets`` (core reset alone at its minimum length while requests leave on both
-       tiers, then reads of 0), the four-state simulation of the ECO top
+       tiers, then reads of 0), the four-state simulation of the patched RTL (pass, both counters
+       read after each reset)
    * - ECO-2
      - The netlist difference attaches the new AND gate to net ``hbm_req_ready`` and the new
        clock gates to ``scan_en`` by name. In the routed start those names are on the port side
@@ -150,7 +151,9 @@ design.
      - serious
      - New loads attach behind the port buffer that the layout added, found by query from its
        driver.
-     - electrical check of sign-off on the ECO top, hold at FF on the new handshake flops
+     - electrical check of sign-off on the ECO top (13 of 13 passed; ``hbm_req_ready`` reaches its
+       new load through the layout's BUFx3 and ``lp_req_ready`` through its BUFx12f), hold at FF
+       on the new handshake flops (sign-off hold +7.5 ps over the whole top)
    * - ECO-3
      - An ``ICGx1`` on a late leaf buffer driving 32 scan flops adds about 160 ps at SS with
        a slew of about 330 ps. Insertion becomes about 610 ps against 595 ps and overall skew
@@ -158,13 +161,15 @@ design.
      - serious
      - The new gates take their clock from the net of the ``EPOCH_CYCLES`` gate
        (``u_registers.u_epoch_gate``) with a copy of its subtree.
-     - flat clock measurement of the project, and the clock and slack checks of sign-off on the
-       ECO top
+     - flat clock measurement of the project (insertion 454.1 ps, skew 74.4 ps; a first copy
+       with its first buffer away from the gate gave 106.9 ps and failed), and the clock and
+       slack checks of sign-off on the ECO top (both passed)
    * - ECO-4
      - The counters sit beside the 85 ``pclk`` flops of chain 23 of the APB slave. A counter
        bit whose nearest chain flop is one of them puts a ``clk`` flop into the ``pclk``
        chain, which the scan rules forbid and which shift mode must then repair for hold.
      - moderate
      - New flops join the nearest ``clk`` chain (16 to 22).
-     - scan shift simulation through every chain of the ECO top, and the scan check on the
-       placed design
+     - scan shift simulation through every chain of the ECO top (24 chains, 25,963 flops; the
+       counters joined chains 19 and 20, the handshake flops 18 and 21, chain 23 unchanged), and
+       the scan check on the placed design (pass)

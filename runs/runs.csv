@@ -106,3 +106,17 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 105,2026-12-23 14:03-14:11,0dc85c3,both,wire RC and margin measurement on the closing layouts,-,-,-,-,-,-,"FAIL both capacitance bars (56.7% and 40.6%), top path bar (35 over 5%, worst 16.7%; partition 0, worst 2.5%); margin check: every endpoint meeting its margin met the extracted slack, 3 near-critical top shifts past their margins (+154.3 and +149.4 ps enables at placement, +85.2 ps data at global route)",setup_margins.rst,correlation log
 106,2026-12-23 14:24-14:37,0dc85c3,both,make handoff on the closing build,+99.7 / +69.7,-,+14.9 / +7.5,-,-,-,"complete, 19 files; every level, mode and corner timed from the delivered files without an SDC warning or unconstrained endpoint, within 1.7 ps of sign-off",handoff_timing.rst,runs/handoff.txt
 107,2026-12-23 15:14-15:20,da7655f (build of 0dc85c3),both,make handoff-test cases on the closing build,-,-,-,-,-,-,"bad SDC: 3 passed; bad build: pre-ECO case failed (the ECO changed nothing, so its stale DEF equalled the final one), passed 3 of 3 once the case moved one cell in its copy",handoff_timing.rst,runs/handoff.txt
+108,2026-12-23 16:41-16:44,working tree after 8d15f50 (landed in c33e6b3),pme_top_eco,ECO stage: derivation by random patterns alone,-347.4,-7153.6,-24.3,-,0,-,"227 cells added, 0 start inputs rewired: the read data change was not found; no repair",eco_counters.rst,stage log
+109,2026-12-23 16:46-16:49,working tree after 8d15f50 (landed in c33e6b3),pme_top_eco,"ECO stage: SAT proofs, repair at placement",-46.6,-245.0,+8.0,-,0,-,"544 cells added, 312 removed, 133 repair cells",eco_counters.rst,stage log
+110,2026-12-23 16:50-16:53,working tree after 8d15f50 (landed in c33e6b3),pme_top_eco,"ECO stage: repair at global route too",+9.9,0.0,+8.0,-,0,-,FAIL 4 start cells shifted by a site in hold repair,eco_counters.rst,stage log
+111,2026-12-23 17:28-17:32,working tree after 8d15f50 (landed in c33e6b3),pme_top_eco,"ECO stage: start cells put back after repair",+17.7,0.0,+8.0,-,0,-,"0 start cells moved, 770 cells added",eco_counters.rst,stage log
+112,2026-12-23 17:35-17:40,working tree after 8d15f50 (landed in c33e6b3),pme_top_eco,"sign-off --only frozen,equiv,rtl,structure,crossings",-,-,-,-,-,-,"FAIL structure (96 undriven pins), equiv and rtl (32 registers differ), crossings (rst_n reaches hbm_request_left); frozen passed with 312 removed cells listed",eco_counters.rst,sign-off log
+113,2026-12-23 17:56-18:05,working tree after 8d15f50 (landed in c33e6b3),pme_top_eco,"ECO stage: sweep counts new readers, handshake on the output register's valid",-,-,-,-,-,-,"FAIL detailed route left faults, extraction stopped (RCX-0577, 336 faults); 548 cells added, 216 removed",eco_counters.rst,stage log
+114,2026-12-23 18:10-18:25,working tree after c33e6b3,pme_top_eco,"ECO stage: a site of padding on new cells",-,-,-,-,about 1000,-,"FAIL detailed route did not converge, stopped",eco_counters.rst,stage log
+115,2026-12-23 18:34-18:43,working tree after c33e6b3 (landed in db0a6a4),pme_top_eco,"ECO stage: counters selected after the kept multiplexer",+15.4,0.0,+8.0,-,0,-,"354 cells added, 0 removed",eco_counters.rst,stage log
+116,2026-12-23 18:45-19:11,db0a6a4,pme_top_eco,"sign-off --only logic and timing, project checks",+44.9,-,+7.5,-,-,-,"frozen, equiv, rtl, structure, crossings and timing passed; FAIL flat skew 106.92 ps (limit 100), floorplan gate scan enable net of 51 pins",eco_counters.rst,sign-off and check logs
+117,2026-12-23 19:08-19:15,working tree after db0a6a4 (landed in 1e97def),pme_top_eco,"ECO stage scratch: copied subtree's first buffer at the original's offset",+0.1,0.0,+8.0,-,0,-,"flat skew 77.19 ps, insertion 456.85 ps",eco_counters.rst,scratch log
+118,2026-12-23 19:24-19:35,working tree after db0a6a4,pme_top_eco,"ECO stage: counters adding in two halves",-,-,-,-,110,-,FAIL detailed route left 110 violations,eco_counters.rst,stage log
+119,2026-12-23 19:36-20:35,working tree after db0a6a4,pme_top_eco,"ECO stage: rip-up of violating nets; padding 2, 3, 1 and 0 with the scan enable cap",-,-,-,-,100 to 1695,-,"FAIL every variant left violations, stopped",eco_counters.rst,stage and scratch logs
+120,2026-12-23 20:39-21:06,1e97def,pme_top_eco,"ECO stage: single adder, clock fix, scan enable loads within 24 pins",-20.5,-22.8,+8.0,-,0,-,"354 + 75 + 6 cells added, 0 moved or removed; scratch run at 20:46 and the build's run at 21:06 equal",eco_counters.rst,stage log
+121,2026-12-23 21:10-21:43,1e97def,pme_top_eco,whole sign-off --record and eco-checks,+10.6,-,+7.5,-,0,5353.3 um2 cell area,"SIGNOFF FAIL, levels only (the partition's GDS had been streamed again after its own sign-off); 29 passed; every project check passed",eco_counters.rst,runs/pme_top_eco_signoff.txt

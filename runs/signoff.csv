@@ -30,3 +30,19 @@ pme_top,setup_slack_ns,0.071098
 pme_top,synth_cells,17021
 pme_top,timed_endpoints,37848
 pme_top,wire_length_um,815422
+pme_top_eco,bench_copy_bytes_per_kcycle,64000
+pme_top_eco,bench_lookup_latency_cycles,7
+pme_top_eco,bench_lookup_per_kcycle,1000
+pme_top_eco,cell_area_um2,5353.27
+pme_top_eco,core_area_um2,111187
+pme_top_eco,die_area_um2,112662
+pme_top_eco,excepted_endpoints,416
+pme_top_eco,exceptions,24
+pme_top_eco,hold_slack_ns,0.00745
+pme_top_eco,max_delays_ns,11.605
+pme_top_eco,period_ns,1.111
+pme_top_eco,power_mw,53.5722
+pme_top_eco,setup_slack_ns,0.010642
+pme_top_eco,synth_cells,17287
+pme_top_eco,timed_endpoints,38116
+pme_top_eco,wire_length_um,824879

@@ -5,19 +5,43 @@ translates every fabric request in its 4.5 GB window to the tier that holds the 
 moment (512 MB of HBM3, 4 GB of LPDDR5X), counts which slow pages are hot, and at each epoch
 end swaps the hottest slow pages with cold fast ones, 64 bytes each way per cycle, while
 traffic goes on. It is implemented in ASAP7 at 900 MHz as a partition (`pme_pod`, hardened
-once and placed four times) and a top (`pme_top`): about 113,000 cells and 24 SRAMs.
+once and placed four times) and a top (`pme_top`): about 113,000 cells and 24 SRAMs. Release 1.2
+adds two tier request counters to the top's registers by an ECO on the routed top of release 1.1
+(the ECO top, signed off as `pme_top_eco`).
 
 <img src="runs/pme_top_small.png" alt="routed top level" width="400">
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` on a clean clone of commit 0dc85c3 with an
+The figures of the partition and the frozen top come from release 1.1's `make signoff` on a clean clone of commit 0dc85c3 with an
 empty build folder: both levels rebuilt from the RTL to GDS, the top's ECO stage included,
 then `signoff run` whole on the partition and the top in both modes (`runs/pme_pod_signoff.txt`,
 `runs/pme_top_signoff.txt`, `runs/signoff.csv`) and the project's own checks on the same
 layouts (`runs/project_checks.txt`). Timing is at SS 0.63 V 100 C for setup and at FF for
 hold, with extracted parasitics, 5% derates and the specification's uncertainty. The wire RC
 and margin rows come from `tech/correlation.mk` on the same layouts.
+
+The ECO top's figures come from one whole `signoff run signoff/pme_top_eco.toml --record` and
+`make -f flow/eco_release.mk eco-checks` on the ECO layout built at commit 1e97def from the
+release 1.1 build of 0dc85c3, on the working build and not a clean clone (`runs/pme_top_eco_signoff.txt`,
+`runs/eco_counters.rst`). Its verdict is SIGNOFF FAIL on the levels check alone, as the Status
+section explains.
+
+| target | limit | ECO top (`pme_top_eco`, release 1.2) |
+| --- | --- | --- |
+| clock `clk`, setup slack | 900 MHz (1.111 ns) | +10.6 ps |
+| hold, every corner | not negative | +7.5 ps (FF) |
+| clock slew at TT | 60 ps | 33.3 ps |
+| insertion and skew, flat | 595 ps, 100 ps | 454.1 ps, 74.4 ps |
+| cells added, start cells moved | at most 1,000, 0 | 435, 0 (none removed or resized) |
+| static IR drop | 1.5% | 0.62% (top's own power only, see Status) |
+| router violations, DRC | none | 0, 0 |
+| flat timing, func SS setup / FF hold | not negative | +117.0 / +27.1 ps |
+| scan shift, every chain | all flops | 24 chains, 25,963 flops |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.4% lines, 99.0% branches; 28 of 30, 20 of 20 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (levels only; 29 passed) |
+
+The table below is release 1.1's, for the partition and the frozen top:
 
 | target | limit | partition (`pme_pod`) | top (`pme_top`) |
 | --- | --- | --- | --- |
@@ -50,6 +74,7 @@ Setup and hold slack in ps by mode and corner, from the same runs:
 | --- | --- | --- | --- | --- | --- | --- |
 | `pme_pod` setup / hold | +99.7 / +35.9 | +179.2 / +27.2 | +206.5 / +15.3 | +5,682 / +35.9 | +5,781 / +27.2 | +5,830 / +15.3 |
 | `pme_top` setup / hold | +71.1 / +14.9 | +215.7 / +10.7 | +283.5 / +7.5 | +254.0 / +14.9 | +352.0 / +10.7 | +401.8 / +7.5 |
+| `pme_top_eco` setup / hold (working build of 1e97def) | +10.6 / +14.9 | +215.1 / +10.7 | +284.0 / +7.5 | +254.0 / +14.9 | +352.0 / +10.7 | +401.1 / +7.5 |
 
 | level | core area | routed wire | power (workload, SS) | IR drop, worst rail |
 | --- | --- | --- | --- | --- |
@@ -65,71 +90,52 @@ function.
 | release | commit | what changed | `pme_pod` | `pme_top` | run that gave the verdicts |
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 09c38b5 | first signed-off release of both levels | SIGNOFF PASS | SIGNOFF PASS | `make signoff` on a clean clone of 3209f1a, then `signoff run --release` on that build |
-| 1.1 | the commit that carries this README | stand-alone hand-off SDC timed from the delivered files, Liberty and SPEF from one extraction, clock gate latency at placement, setup margins from every measured pass | SIGNOFF PASS | SIGNOFF PASS | `make signoff` on a clean clone of 0dc85c3, then `make handoff` on that build |
+| 1.1 | da7655f | stand-alone hand-off SDC timed from the delivered files, Liberty and SPEF from one extraction, clock gate latency at placement, setup margins from every measured pass | SIGNOFF PASS | SIGNOFF PASS | `make signoff` on a clean clone of 0dc85c3, then `make handoff` on that build |
+| 1.2 (not released) | the commit that carries this README | tier request counters `HBM_REQUESTS` and `LP_REQUESTS` by an ECO on the routed top: patched RTL and bench in `eco/`, derived netlist change applied to the routed database, hand-off of the partition and the ECO top | SIGNOFF PASS (release 1.1 run) | ECO top: SIGNOFF FAIL, levels only | `signoff run signoff/pme_top_eco.toml --record` on the working build of 1e97def; no clean `make signoff` yet |
 
 The repository keeps its main branch only, and a release is named by its commit.
 
 ## Status
 
-This is release 1.1. Both levels are signed off: `make signoff` on a clean clone of commit
-0dc85c3 gave SIGNOFF PASS for `pme_pod` (28 checks passed, the rest not applicable) and for
-`pme_top` (29 passed), and every project check passed (`runs/project_checks.txt`), in 3,952 s. `make
-handoff` on that build delivered every view and timed each level, mode and corner from the
-delivered files alone without an error (`runs/handoff.txt`).
+Release 1.1 (commit da7655f) is signed off at both levels, as its table above shows. Release
+1.2 is not signed off yet.
 
-What is open: three of the block owner's measured flow results are not met. They are not
-sign-off checks, and stand in `signoff/pending` with their figures and cause:
+What release 1.2 has: the two counters in the register map (`doc/interface.rst`), the patched
+RTL and bench (`eco/tier_request_counters.patch`, which `make -f flow/eco.mk eco-source` applies
+to a copy in `build/pme_top_eco/src`), the review rows ECO-1 to ECO-4 (`doc/design_review.rst`),
+and the ECO stage (`flow/eco_derive.py`, `flow/eco_counters.tcl`, `make eco`). On the layout
+that stage made at commit 1e97def (`runs/eco_counters.rst`), one whole sign-off of
+`pme_top_eco` passed 29 checks, among them frozen (no start cell moved, removed or resized),
+equivalence with the patched synthesis and with the patched RTL, crossings, slack in both modes
+at every corner, clocks, electrical, IR drop, DRC and LVS, and the goals (435 cells added
+against 1,000, none moved). Every project check passed on it (`make -f flow/eco_release.mk
+eco-checks`): flat timing, scan shift through all 24 chains, the four-state simulation of the
+patched RTL, flat insertion 454.1 ps and skew 74.4 ps, and both placed-design gates. The bench
+passes on the patched copy in CI.
 
-- Wire capacitance. On the closing layouts 56.7% (partition) and 40.6% (top) of the nets over
-  20 um estimate their capacitance within 10% of extraction, against 95%. The extracted
-  capacitance follows how full the neighbouring tracks are, which the detailed router decides;
-  a per-layer table follows only each layer's mean (`runs/rc_correlation.rst`).
-- Path delay at the top. The partition meets the bar (worst 2.5%), but 35 of the top's 200
-  worst global-route paths are more than 5% off their extracted delay (worst 16.7%), mostly
-  the swap read data inputs and the scan inputs into the partitions. Their global routes hop
-  between layers along straight runs and come out 18 to 20% longer than the detailed routes. A
-  route plan that placed the swap data registers at their pins took the top to 13 paths over
-  5% (worst 13.2%) but left one track of global-route overflow at an SRAM channel's mouth, and
-  was not adopted; layer ranges on the bus crossings failed detailed routing
-  (`runs/top_route_plan.rst`).
-- Setup margins. The table now comes from every measured pass, and placement times each clock
-  gate at the latency that the built tree gave it, which took the top's largest near-critical
-  enable shift at placement from +303 ps to +92 to +154 ps over the later passes
-  (`runs/setup_margins.rst`). On the closing
-  layouts every endpoint that met its margin met the extracted slack, but three near-critical
-  endpoints of the top shifted past their margins: two copy unit clock gate enables by up to
-  +154.3 ps at placement (135 ps) and one register by +85.2 ps at global route (85 ps).
+What is open for release 1.2:
 
-The RTL is frozen at commit 8d48f8c, its last change. The testbench is unchanged since
-release 1.0.
+- The ECO top's sign-off failed its levels check: `pme_pod: no run of its own has judged this
+  GDS`. The partition's GDS of that build had been streamed again from its unchanged routed
+  layout after the partition's own sign-off, so that sign-off no longer matched it. For the same
+  reason the top's power (53.6 mW) leaves out the partitions' power and its IR drop figure is
+  the top's own. A sign-off of the partition on that GDS was started and had not ended when
+  these figures were written.
+- No `make signoff` has run on a clean clone at one commit with all three levels, and `make
+  handoff` has not run on the closing ECO layout. The hand-off of the partition and of an
+  earlier ECO layout (18:43, setup +44.9 ps) passed, with each level, mode and corner timed from
+  the delivered files.
+- The ECO top's setup margin is +10.6 ps at SS, on the 32-bit ripple carry of the counters. A
+  version that adds in two halves did not route clean in four attempts, and the router's outcome
+  in that part of the band changed between runs of nearly the same change
+  (`runs/eco_counters.rst`), so a rebuild that moves one cell can fail detailed routing.
+- Mutant survivor: `lp_requests[31]` stuck at 0. No run of the bench reaches 2^31 requests,
+  so the counters' top bits and their wrap are not tested.
 
-What release 1.1 changed, with its run records:
+The flow results of release 1.1 that stay open are listed in `signoff/pending` (wire
+capacitance, path delay at the top, setup margins), with their figures and cause.
 
-- Hand-off (`runs/handoff_timing.rst`, `doc/integration.rst`): each level and mode gets an
-  SDC that stands alone, written by `flow/handoff_sdc.tcl` from the final layout, with the
-  port budgets' reference pins written out and every exception's reason. `make handoff` reads
-  the delivered netlist, Liberty, SPEF and SDC into the timer as chip integration would, and
-  fails on an SDC warning or an unconstrained endpoint (`tests/cases/handoff_bad_sdc.sh`
-  shows it failing). Its slack was within 0.7 ps of sign-off's at every level, mode and
-  corner on the layouts of release 1.0, and within 1.7 ps on the closing layouts.
-- One extraction: each level is delivered with one SPEF that serves every corner
-  (`pme_pod_all_corners.spef`, `pme_top_all_corners.spef`), and the Liberty models are timed
-  on that same file.
-- Clock gate latency at placement and margins from every pass (`runs/setup_margins.rst`),
-  table 125/75/85 ps for register data and 135/45/35 ps for clock gate enables.
-- The closing layouts moved with the new table: the flat skew went from 91 to 71 ps and the
-  partitions' insertion from 300 to 302 ps to 279 to 280 ps.
-
-The run table is `runs/runs.csv` (`runs/README.rst`), failed runs included.
-
-Known weaknesses, none of them a failing check: the bench takes 34.8 to 36.2 s in its own
-runner under load, against a 40 s bar; fields 1 to 8 of the inverted table are written on
-every commit but no output reads them, so no test can check them (two of the partition's
-mutant survivors sit there); the top's hold at FF is +7.5 ps; the clock gate latency table was
-measured once, on the build of release 1.0, and not again on the closing trees; the stand-alone
-SDC's generator needs the sign-off installation's port budget helper, though the delivered
-SDC does not; the shift mode needs the kit's clock gates timed without their enable condition,
-which a timer reading the kit's libraries unchanged does not do (`doc/integration.rst`).
+The RTL and testbench of release 1.1 are held in the lock; the change exists only as the patch.
 
 ## Building and testing
 
@@ -141,12 +147,13 @@ run. `make model` also needs Rumur (Debian package `rumur`).
 
 | command | what it does |
 | --- | --- |
-| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants on the top and on the partition, synthesis and placement of both levels, the placed-design and floorplan gates, early sign-off of both levels, equivalence of the placed partition; 12 steps passed in 1,085 s on a clean clone with an empty HOME (commit 0dc85c3) |
+| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants on the top and on the partition, synthesis and placement of both levels, the placed-design and floorplan gates, early sign-off of both levels, equivalence of the placed partition, and the ECO top's lock, description and bench on its patched copy; 13 steps passed on a clean clone with an empty HOME (commit 1e97def) |
 | `make bench` | the top-level testbench, every run, in Verilator |
 | `make model` | the Murphi models of the swap protocol and the lookup pipeline, with their fault variants |
 | `make synth`, `make layout`, `make route`, `make gds` | the flow in stages; a stage reruns only when the content of its inputs changes |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels into `build/handoff`, then each level timed from those files alone in every mode and corner |
-| `make signoff` | every level to GDS with the ECO, `signoff run --record` on the partition and then the top, and every project check; fails if any step fails |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of the partition and the ECO top into `build/handoff`, then each level timed from those files alone in every mode and corner |
+| `make eco` | the tier request counter ECO on the frozen top's final layout, to its GDS (needs python-sat) |
+| `make signoff` | the partition, the frozen top and the ECO top to GDS, `signoff run --record` on each in turn, and every project check on both tops; fails if any step fails |
 
 `build/` holds every result and may be a link to a cache folder. The project's own checks
 (scan shift, clock insertion and skew, flat timing, floorplan figures, SLVT share, four-state
