@@ -102,7 +102,7 @@ Records
      - The clock gate latency at placement, the margin table from every measured pass, the
        check of each table on the pass that ran with it, and the closing run of release 1.1.
    * - ``eco_counters.rst``
-     - 108 to 121
+     - 108 to 123
      - The tier request counter ECO on the routed top: how the netlist change is derived and
        applied, the stage's report, the figures before and after, and each run that failed on
        the way.

@@ -66,7 +66,9 @@ failed levels alone::
           fail pme_pod: no run of its own has judged this GDS; see 'signoff help levels'
 
 The partition's GDS of that build had been streamed again from its unchanged routed layout
-after the partition's own sign-off. With the partitions not judged, the top's power (53.6 mW)
+after the partition's own sign-off. A whole sign-off of the partition on that GDS then passed
+(``SIGNOFF PASS pme_pod: 29 passed``), and ``signoff run signoff/pme_top_eco.toml --only
+levels`` passed its partition item. With the partitions not judged in the whole run, the top's power (53.6 mW)
 and IR drop count the top's own cells only, against 123.8 mW with the partitions in release
 1.1, so those two figures do not compare.
 

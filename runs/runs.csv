@@ -120,3 +120,5 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 119,2026-12-23 19:36-20:35,working tree after db0a6a4,pme_top_eco,"ECO stage: rip-up of violating nets; padding 2, 3, 1 and 0 with the scan enable cap",-,-,-,-,100 to 1695,-,"FAIL every variant left violations, stopped",eco_counters.rst,stage and scratch logs
 120,2026-12-23 20:39-21:06,1e97def,pme_top_eco,"ECO stage: single adder, clock fix, scan enable loads within 24 pins",-20.5,-22.8,+8.0,-,0,-,"354 + 75 + 6 cells added, 0 moved or removed; scratch run at 20:46 and the build's run at 21:06 equal",eco_counters.rst,stage log
 121,2026-12-23 21:10-21:43,1e97def,pme_top_eco,whole sign-off --record and eco-checks,+10.6,-,+7.5,-,0,5353.3 um2 cell area,"SIGNOFF FAIL, levels only (the partition's GDS had been streamed again after its own sign-off); 29 passed; every project check passed",eco_counters.rst,runs/pme_top_eco_signoff.txt
+122,2026-12-23 21:45-22:03,7d17c52,pme_pod,whole sign-off on the GDS the ECO top read,+99.7,-,+15.3,-,0,-,SIGNOFF PASS (29 passed),eco_counters.rst,sign-off log
+123,2026-12-23 22:03,7d17c52,pme_top_eco,sign-off --only levels,-,-,-,-,-,-,"levels: pme_pod passed; the pending row for it then failed as stale and was removed",eco_counters.rst,sign-off log

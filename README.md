@@ -39,7 +39,7 @@ section explains.
 | flat timing, func SS setup / FF hold | not negative | +117.0 / +27.1 ps |
 | scan shift, every chain | all flops | 24 chains, 25,963 flops |
 | coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.4% lines, 99.0% branches; 28 of 30, 20 of 20 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (levels only; 29 passed) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (levels only; 29 passed), levels passed in a later run |
 
 The table below is release 1.1's, for the partition and the frozen top:
 
@@ -115,12 +115,13 @@ passes on the patched copy in CI.
 
 What is open for release 1.2:
 
-- The ECO top's sign-off failed its levels check: `pme_pod: no run of its own has judged this
-  GDS`. The partition's GDS of that build had been streamed again from its unchanged routed
-  layout after the partition's own sign-off, so that sign-off no longer matched it. For the same
-  reason the top's power (53.6 mW) leaves out the partitions' power and its IR drop figure is
-  the top's own. A sign-off of the partition on that GDS was started and had not ended when
-  these figures were written.
+- The ECO top's whole sign-off failed its levels check: `pme_pod: no run of its own has
+  judged this GDS`. The partition's GDS of that build had been streamed again from its
+  unchanged routed layout after the partition's own sign-off. A whole sign-off of the partition
+  on that GDS then gave SIGNOFF PASS (29 passed), and `signoff run signoff/pme_top_eco.toml
+  --only levels` passed its partition item afterwards. So every check of the ECO top has passed
+  on this layout, but in two runs, and no single whole run has given SIGNOFF PASS. The whole
+  run's power (53.6 mW) and IR drop leave out the partitions, since levels did not pass in it.
 - No `make signoff` has run on a clean clone at one commit with all three levels, and `make
   handoff` has not run on the closing ECO layout. The hand-off of the partition and of an
   earlier ECO layout (18:43, setup +44.9 ps) passed, with each level, mode and corner timed from
