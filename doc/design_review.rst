@@ -7,7 +7,9 @@ worked concrete cases through it. It was reviewed again after the changes that f
 DR-13 to DR-15 come from that second review. The tier request counters added by ECO in
 release 1.2 were reviewed in the same way, and ECO-1 to ECO-4 come from that review. Each finding below was shown with a failing case,
 and the plan was fixed. The specification and the interface specification describe the fixed
-design.
+design. The figures in rows ECO-2 to ECO-4 come from release 1.2's closing ``make signoff``
+on a clean clone of commit 8176b92 (run record "Tier request counter ECO on the routed top",
+section "Before and after").
 
 .. list-table::
    :header-rows: 1

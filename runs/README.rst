@@ -102,15 +102,15 @@ Records
      - The clock gate latency at placement, the margin table from every measured pass, the
        check of each table on the pass that ran with it, and the closing run of release 1.1.
    * - ``eco_counters.rst``
-     - 108 to 123
+     - 108 to 126
      - The tier request counter ECO on the routed top: how the netlist change is derived and
        applied, the stage's report, the figures before and after, and each run that failed on
        the way.
 
-The reports of the closing ``make signoff`` of release 1.1 (row 103), made with ``--record``,
-are in ``pme_pod_signoff.txt`` and ``pme_top_signoff.txt`` and their figures in
-``signoff.csv``; the project's own checks of that run are in ``project_checks.txt`` and its
-hand-off in ``handoff.txt``. The whole sign-off of the ECO top (row 121) is in
-``pme_top_eco_signoff.txt``, and its figures in ``signoff.csv``. ``release.txt`` holds the ``--release`` runs of release 1.0 (row
-86). Earlier runs'
-reports are in the history of those files.
+The reports of the closing ``make signoff`` of release 1.2 (row 124), made with ``--record`` on
+a clean clone of 8176b92, are in ``pme_pod_signoff.txt``, ``pme_top_signoff.txt`` and
+``pme_top_eco_signoff.txt`` and their figures in ``signoff.csv``; the project's own checks of
+that run, on the frozen top and on the ECO top, are in ``project_checks.txt``, and its hand-off
+and hand-off cases (rows 125 and 126) in ``handoff.txt``. Release 1.1's closing run (row 103)
+gave the same figures for the partition and the frozen top. ``release.txt`` holds the
+``--release`` runs of release 1.0 (row 86). Earlier runs' reports are in the history of those files.

@@ -12,7 +12,11 @@ input from the new gates back to the first net of the routed netlist that is pro
 ``14_counters``): new cells near their connections, every start cell held in place, repair on
 the new and touched nets only, then only the nets whose connections changed routed again.
 
-The stage's report on the closing layout (build of the working tree at commit 1e97def, 21:06)::
+The stage's report on the closing layout. The closing ``make signoff`` of release 1.2, on a
+clean clone of commit 8176b92 with an empty build folder (2026-12-23 22:38 to 23:57 UTC),
+rebuilt the partition, the frozen top and this stage from the RTL, and every line below
+equals that run's ``build/pme_top_eco/14_counters.report.txt``, as it equalled the working
+build's at 21:06::
 
   cells added from the netlist change: 354
   port hbm_req_ready reaches eco_22581/B through rebuffer16196 (BUFx3_ASAP7_75t_SL)
@@ -37,10 +41,11 @@ flop entered the ``pclk`` chain 23.
 Before and after
 ----------------
 
-Sign-off figures of the frozen top come from release 1.1's closing run (``runs/pme_top_signoff.txt``,
-``make signoff`` on a clean clone of 0dc85c3). Those of the ECO top come from one whole
-``signoff run signoff/pme_top_eco.toml --record`` on the ECO layout above, and the project's
-figures from ``make -f flow/eco_release.mk eco-checks`` on the same layout.
+Every figure below comes from the closing ``make signoff`` on the clean clone of 8176b92: the
+sign-off runs of ``pme_top`` and ``pme_top_eco`` (``runs/pme_top_signoff.txt``,
+``runs/pme_top_eco_signoff.txt``, ``runs/signoff.csv``) and the project checks on each
+(``runs/project_checks.txt``). The frozen top's figures equal those of release 1.1's closing run
+on 0dc85c3, since the same commit's scripts rebuilt it to the same layout.
 
 =================================  ====================  ====================
 top                                release 1.1           ECO top
@@ -48,29 +53,33 @@ top                                release 1.1           ECO top
 cells added, moved, removed        -                     435, 0, 0
 cell area (sign-off)               5,296.9 um2           5,353.3 um2
 setup, func SS (sign-off)          +71.1 ps              +10.6 ps
-hold, FF (sign-off)                +7.5 ps               +7.5 ps
+setup, func TT / FF (sign-off)     +215.7 / +283.5 ps    +215.1 / +284.0 ps
+setup, shift SS (sign-off)         +254.0 ps             +254.0 ps
+hold, func SS / TT / FF            +14.9 / +10.7 / +7.5  +14.9 / +10.7 / +7.5
 flat setup / hold, func SS         +192.3 / +67.4 ps     +117.0 / +64.5 ps
 flat hold, FF                      +27.6 ps              +27.1 ps
-flat insertion / overall skew      451 / 71 ps           454.1 / 74.4 ps
+flat insertion / overall skew      450.6 / 70.9 ps       454.1 / 74.4 ps
 clock slew at TT (sign-off)        30.1 ps               33.3 ps
-IR drop, worst rail (sign-off)     0.67%                 0.62%, top only
+power, partitions included         123.78 mW             123.82 mW
+IR drop, worst rail (sign-off)     0.67% (4.2 mV)        0.67% (4.2 mV)
 router violations, DRC             0, 0                  0, 0
 scan flops shifted                 25,897                25,963
-sign-off verdict                   SIGNOFF PASS          SIGNOFF FAIL (levels)
+sign-off verdict                   SIGNOFF PASS (29)     SIGNOFF PASS (30)
 =================================  ====================  ====================
 
-The whole sign-off of the ECO top (``runs/pme_top_eco_signoff.txt``) passed 29 checks and
-failed levels alone::
+The ECO top runs one check more than the frozen top, ``frozen``, which compares it with the
+frozen top's final DEF (5 of 5 passed: ports, placement, pins, pin order and outline). Its
+levels check passed in the same run, since the partition's GDS that it read was the one that
+the partition's own sign-off had judged minutes before. ``make handoff`` on the same build
+delivered the partition and the ECO top (19 files) and timed them from the delivered files:
+the ECO top at +10.6 ps setup (func SS) and +7.4 ps hold (FF), within 0.1 ps of sign-off's hold
+(``runs/handoff.txt``); ``make handoff-test`` then passed its 6 cases.
 
-  FAIL  levels       0 of 1 items passed, 0 s
-          fail pme_pod: no run of its own has judged this GDS; see 'signoff help levels'
-
-The partition's GDS of that build had been streamed again from its unchanged routed layout
-after the partition's own sign-off. A whole sign-off of the partition on that GDS then passed
-(``SIGNOFF PASS pme_pod: 29 passed``), and ``signoff run signoff/pme_top_eco.toml --only
-levels`` passed its partition item. With the partitions not judged in the whole run, the top's power (53.6 mW)
-and IR drop count the top's own cells only, against 123.8 mW with the partitions in release
-1.1, so those two figures do not compare.
+An earlier whole sign-off of the same layout on the working build (21:10 to 21:43) failed its
+levels check alone (``pme_pod: no run of its own has judged this GDS``): the partition's GDS of
+that build had been streamed again from its unchanged routed layout after the partition's own
+sign-off. A sign-off of the partition on that GDS, then ``--only levels`` on the ECO top, passed;
+the closing run settled it in one whole run at one commit.
 
 What failed on the way
 ----------------------
@@ -107,4 +116,5 @@ Each line is one run of the stage on the same start (times UTC on 2026-12-23).
 
 The router's outcome in this corner of the band changed between runs of nearly the same change,
 so a rebuild that places one cell differently can fail detailed routing. The stage is
-deterministic at a pinned thread count, and its rebuild at 21:06 repeated the 20:46 run exactly.
+deterministic at a pinned thread count: its rebuild at 21:06 repeated the 20:46 run exactly, and
+the closing ``make signoff`` on a clean clone of 8176b92 repeated it again.

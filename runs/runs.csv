@@ -122,3 +122,6 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 121,2026-12-23 21:10-21:43,1e97def,pme_top_eco,whole sign-off --record and eco-checks,+10.6,-,+7.5,-,0,5353.3 um2 cell area,"SIGNOFF FAIL, levels only (the partition's GDS had been streamed again after its own sign-off); 29 passed; every project check passed",eco_counters.rst,runs/pme_top_eco_signoff.txt
 122,2026-12-23 21:45-22:03,7d17c52,pme_pod,whole sign-off on the GDS the ECO top read,+99.7,-,+15.3,-,0,-,SIGNOFF PASS (29 passed),eco_counters.rst,sign-off log
 123,2026-12-23 22:03,7d17c52,pme_top_eco,sign-off --only levels,-,-,-,-,-,-,"levels: pme_pod passed; the pending row for it then failed as stale and was removed",eco_counters.rst,sign-off log
+124,2026-12-23 22:38-23:57,8176b92,all three,"make signoff from a clean clone (synthesis to GDS of the partition, the frozen top and the ECO top, three sign-offs, project checks on both tops)",+99.7 / +71.1 / +10.6,0.0,+15.3 / +7.5 / +7.5,0 / 0,0,"435 cells added, 0 moved (ECO top)","SIGNOFF PASS for pme_pod (28 passed), pme_top (29) and pme_top_eco (30); every project check passed on both tops; 4,774 s",eco_counters.rst,"runs/pme_top_eco_signoff.txt, runs/project_checks.txt"
+125,2026-12-23 23:57-00:05,8176b92 (build of row 124),pme_pod and pme_top_eco,make handoff on the closing build,+99.7 / +10.6,-,+14.9 / +7.4,-,-,-,"complete, 19 files; every level, mode and corner timed from the delivered files without an SDC warning or unconstrained endpoint; 458 s",eco_counters.rst,runs/handoff.txt
+126,2026-12-24 00:05-00:07,8176b92 (build of row 124),pme_pod and pme_top_eco,make handoff-test cases on the closing build,-,-,-,-,-,-,"bad build: 3 passed (whole, no SPEF, pre-ECO layout); bad SDC: 3 passed",eco_counters.rst,runs/handoff.txt

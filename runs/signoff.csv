@@ -41,7 +41,7 @@ pme_top_eco,exceptions,24
 pme_top_eco,hold_slack_ns,0.00745
 pme_top_eco,max_delays_ns,11.605
 pme_top_eco,period_ns,1.111
-pme_top_eco,power_mw,53.5722
+pme_top_eco,power_mw,123.819
 pme_top_eco,setup_slack_ns,0.010642
 pme_top_eco,synth_cells,17287
 pme_top_eco,timed_endpoints,38116

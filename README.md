@@ -13,35 +13,33 @@ adds two tier request counters to the top's registers by an ECO on the routed to
 
 ## Targets and results
 
-The figures of the partition and the frozen top come from release 1.1's `make signoff` on a clean clone of commit 0dc85c3 with an
-empty build folder: both levels rebuilt from the RTL to GDS, the top's ECO stage included,
-then `signoff run` whole on the partition and the top in both modes (`runs/pme_pod_signoff.txt`,
-`runs/pme_top_signoff.txt`, `runs/signoff.csv`) and the project's own checks on the same
-layouts (`runs/project_checks.txt`). Timing is at SS 0.63 V 100 C for setup and at FF for
-hold, with extracted parasitics, 5% derates and the specification's uncertainty. The wire RC
-and margin rows come from `tech/correlation.mk` on the same layouts.
-
-The ECO top's figures come from one whole `signoff run signoff/pme_top_eco.toml --record` and
-`make -f flow/eco_release.mk eco-checks` on the ECO layout built at commit 1e97def from the
-release 1.1 build of 0dc85c3, on the working build and not a clean clone (`runs/pme_top_eco_signoff.txt`,
-`runs/eco_counters.rst`). Its verdict is SIGNOFF FAIL on the levels check alone, as the Status
-section explains.
+Every figure below comes from release 1.2's `make signoff` on a clean clone of commit 8176b92
+with an empty build folder (2026-12-23, 4,774 s): the partition, the frozen top (release 1.1's
+top, its timing ECO stage included) and the ECO top rebuilt from the RTL to GDS, then
+`signoff run --record` whole on each of the three in both modes (`runs/pme_pod_signoff.txt`,
+`runs/pme_top_signoff.txt`, `runs/pme_top_eco_signoff.txt`, `runs/signoff.csv`) and the
+project's own checks on both tops (`runs/project_checks.txt`); then `make handoff` and `make
+handoff-test` on that build (`runs/handoff.txt`). The partition and the frozen top came out
+equal to release 1.1's closing run of 0dc85c3, figure for figure. Timing is at SS 0.63 V 100 C
+for setup and at FF for hold, with extracted parasitics, 5% derates and the specification's
+uncertainty. The wire RC and margin rows are release 1.1's, from `tech/correlation.mk` on the
+layouts of 0dc85c3, which this run rebuilt unchanged.
 
 | target | limit | ECO top (`pme_top_eco`, release 1.2) |
 | --- | --- | --- |
-| clock `clk`, setup slack | 900 MHz (1.111 ns) | +10.6 ps |
+| clock `clk`, setup slack | 900 MHz (1.111 ns) | +10.6 ps (SS), +10.6 ps from the delivered files |
 | hold, every corner | not negative | +7.5 ps (FF) |
 | clock slew at TT | 60 ps | 33.3 ps |
 | insertion and skew, flat | 595 ps, 100 ps | 454.1 ps, 74.4 ps |
 | cells added, start cells moved | at most 1,000, 0 | 435, 0 (none removed or resized) |
-| static IR drop | 1.5% | 0.62% (top's own power only, see Status) |
+| static IR drop | 1.5% | 0.67% (4.2 mV, partitions included) |
 | router violations, DRC | none | 0, 0 |
 | flat timing, func SS setup / FF hold | not negative | +117.0 / +27.1 ps |
 | scan shift, every chain | all flops | 24 chains, 25,963 flops |
 | coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.4% lines, 99.0% branches; 28 of 30, 20 of 20 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (levels only; 29 passed), levels passed in a later run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 passed) |
 
-The table below is release 1.1's, for the partition and the frozen top:
+The table below is for the partition and the frozen top, release 1.1's design, from the same run:
 
 | target | limit | partition (`pme_pod`) | top (`pme_top`) |
 | --- | --- | --- | --- |
@@ -74,16 +72,17 @@ Setup and hold slack in ps by mode and corner, from the same runs:
 | --- | --- | --- | --- | --- | --- | --- |
 | `pme_pod` setup / hold | +99.7 / +35.9 | +179.2 / +27.2 | +206.5 / +15.3 | +5,682 / +35.9 | +5,781 / +27.2 | +5,830 / +15.3 |
 | `pme_top` setup / hold | +71.1 / +14.9 | +215.7 / +10.7 | +283.5 / +7.5 | +254.0 / +14.9 | +352.0 / +10.7 | +401.8 / +7.5 |
-| `pme_top_eco` setup / hold (working build of 1e97def) | +10.6 / +14.9 | +215.1 / +10.7 | +284.0 / +7.5 | +254.0 / +14.9 | +352.0 / +10.7 | +401.1 / +7.5 |
+| `pme_top_eco` setup / hold | +10.6 / +14.9 | +215.1 / +10.7 | +284.0 / +7.5 | +254.0 / +14.9 | +352.0 / +10.7 | +401.1 / +7.5 |
 
 | level | core area | routed wire | power (workload, SS) | IR drop, worst rail |
 | --- | --- | --- | --- | --- |
 | `pme_pod` | 17,986 um2 | 167,010 um | 17.6 mW | 0.42% (2.7 mV) |
 | `pme_top` | 111,187 um2 | 815,422 um | 123.8 mW, partitions included | 0.67% (4.2 mV) |
+| `pme_top_eco` | 111,187 um2 | 824,879 um | 123.8 mW, partitions included | 0.67% (4.2 mV) |
 
 Flat timing across the hierarchy (project check, both netlists with their extracted
 parasitics) is positive in both modes at SS and FF: setup +192.3 ps and hold +27.6 ps (FF) in
-function.
+function on the frozen top, +117.0 ps and +27.1 ps on the ECO top.
 
 ## Releases
 
@@ -91,50 +90,43 @@ function.
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 09c38b5 | first signed-off release of both levels | SIGNOFF PASS | SIGNOFF PASS | `make signoff` on a clean clone of 3209f1a, then `signoff run --release` on that build |
 | 1.1 | da7655f | stand-alone hand-off SDC timed from the delivered files, Liberty and SPEF from one extraction, clock gate latency at placement, setup margins from every measured pass | SIGNOFF PASS | SIGNOFF PASS | `make signoff` on a clean clone of 0dc85c3, then `make handoff` on that build |
-| 1.2 (not released) | the commit that carries this README | tier request counters `HBM_REQUESTS` and `LP_REQUESTS` by an ECO on the routed top: patched RTL and bench in `eco/`, derived netlist change applied to the routed database, hand-off of the partition and the ECO top | SIGNOFF PASS (release 1.1 run) | ECO top: SIGNOFF FAIL, levels only | `signoff run signoff/pme_top_eco.toml --record` on the working build of 1e97def; no clean `make signoff` yet |
+| 1.2 | the commit that carries these records (builds as 8176b92) | tier request counters `HBM_REQUESTS` and `LP_REQUESTS` by an ECO on the routed top: patched RTL and bench in `eco/`, derived netlist change applied to the routed database, hand-off of the partition and the ECO top | SIGNOFF PASS | SIGNOFF PASS (frozen top), SIGNOFF PASS (ECO top) | `make signoff` on a clean clone of 8176b92, then `make handoff` and `make handoff-test` on that build |
 
 The repository keeps its main branch only, and a release is named by its commit.
 
 ## Status
 
-Release 1.1 (commit da7655f) is signed off at both levels, as its table above shows. Release
-1.2 is not signed off yet.
+Release 1.2 is signed off: one `make signoff` on a clean clone of commit 8176b92 gave SIGNOFF
+PASS for `pme_pod` (28 passed), `pme_top` (29) and `pme_top_eco` (30), and every project check
+passed on both tops; `make handoff` and `make handoff-test` then passed on that build. Release
+1.1 (commit da7655f) stays signed off, and the same run rebuilt its layouts unchanged.
 
 What release 1.2 has: the two counters in the register map (`doc/interface.rst`), the patched
 RTL and bench (`eco/tier_request_counters.patch`, which `make -f flow/eco.mk eco-source` applies
 to a copy in `build/pme_top_eco/src`), the review rows ECO-1 to ECO-4 (`doc/design_review.rst`),
-and the ECO stage (`flow/eco_derive.py`, `flow/eco_counters.tcl`, `make eco`). On the layout
-that stage made at commit 1e97def (`runs/eco_counters.rst`), one whole sign-off of
-`pme_top_eco` passed 29 checks, among them frozen (no start cell moved, removed or resized),
+and the ECO stage (`flow/eco_derive.py`, `flow/eco_counters.tcl`, `make eco`). The stage adds
+435 cells (354 from the netlist change, 75 from repair, 6 clock buffers) and moves, removes or
+resizes none of the release 1.1 top's cells (`runs/eco_counters.rst`). Sign-off of the ECO top
+covers frozen (ports, placement, pins, pin order and outline of the release 1.1 top),
 equivalence with the patched synthesis and with the patched RTL, crossings, slack in both modes
-at every corner, clocks, electrical, IR drop, DRC and LVS, and the goals (435 cells added
-against 1,000, none moved). Every project check passed on it (`make -f flow/eco_release.mk
-eco-checks`): flat timing, scan shift through all 24 chains, the four-state simulation of the
+at every corner, clocks, electrical, IR drop, DRC, LVS, levels and the goals. The project checks
+on it cover flat timing, scan shift through all 24 chains, the four-state simulation of the
 patched RTL, flat insertion 454.1 ps and skew 74.4 ps, and both placed-design gates. The bench
 passes on the patched copy in CI.
 
-What is open for release 1.2:
+What is open:
 
-- The ECO top's whole sign-off failed its levels check: `pme_pod: no run of its own has
-  judged this GDS`. The partition's GDS of that build had been streamed again from its
-  unchanged routed layout after the partition's own sign-off. A whole sign-off of the partition
-  on that GDS then gave SIGNOFF PASS (29 passed), and `signoff run signoff/pme_top_eco.toml
-  --only levels` passed its partition item afterwards. So every check of the ECO top has passed
-  on this layout, but in two runs, and no single whole run has given SIGNOFF PASS. The whole
-  run's power (53.6 mW) and IR drop leave out the partitions, since levels did not pass in it.
-- No `make signoff` has run on a clean clone at one commit with all three levels, and `make
-  handoff` has not run on the closing ECO layout. The hand-off of the partition and of an
-  earlier ECO layout (18:43, setup +44.9 ps) passed, with each level, mode and corner timed from
-  the delivered files.
 - The ECO top's setup margin is +10.6 ps at SS, on the 32-bit ripple carry of the counters. A
   version that adds in two halves did not route clean in four attempts, and the router's outcome
   in that part of the band changed between runs of nearly the same change
-  (`runs/eco_counters.rst`), so a rebuild that moves one cell can fail detailed routing.
-- Mutant survivor: `lp_requests[31]` stuck at 0. No run of the bench reaches 2^31 requests,
-  so the counters' top bits and their wrap are not tested.
-
-The flow results of release 1.1 that stay open are listed in `signoff/pending` (wire
-capacitance, path delay at the top, setup margins), with their figures and cause.
+  (`runs/eco_counters.rst`), so a change to the stage that moves one cell can fail detailed
+  routing. The stage is deterministic at a pinned thread count (`THREADS=8`), and the closing
+  run repeated the working build's layout exactly.
+- Mutant survivors on the patched RTL: `lp_requests[31]` stuck at 0 (no run of the bench
+  reaches 2^31 requests, so the counters' top bits and their wrap are not tested) and the
+  sequencer's `inverted_same_word` stuck at 1 (listed in `runs/mutants.rst` since release 1.0).
+- The flow results of release 1.1 that stay open are listed in `signoff/pending` (wire
+  capacitance, path delay at the top, setup margins), with their figures and cause.
 
 The RTL and testbench of release 1.1 are held in the lock; the change exists only as the patch.
 
@@ -153,7 +145,7 @@ run. `make model` also needs Rumur (Debian package `rumur`).
 | `make model` | the Murphi models of the swap protocol and the lookup pipeline, with their fault variants |
 | `make synth`, `make layout`, `make route`, `make gds` | the flow in stages; a stage reruns only when the content of its inputs changes |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of the partition and the ECO top into `build/handoff`, then each level timed from those files alone in every mode and corner |
-| `make eco` | the tier request counter ECO on the frozen top's final layout, to its GDS (needs python-sat) |
+| `make eco` | the tier request counter ECO on the frozen top's final layout, to its GDS; needs the Python package python-sat (`python3 -m pip install python-sat`, 1.9.dev24 in the closing run) |
 | `make signoff` | the partition, the frozen top and the ECO top to GDS, `signoff run --record` on each in turn, and every project check on both tops; fails if any step fails |
 
 `build/` holds every result and may be a link to a cache folder. The project's own checks
