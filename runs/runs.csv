@@ -125,3 +125,4 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 124,2026-12-23 22:38-23:57,8176b92,all three,"make signoff from a clean clone (synthesis to GDS of the partition, the frozen top and the ECO top, three sign-offs, project checks on both tops)",+99.7 / +71.1 / +10.6,0.0,+15.3 / +7.5 / +7.5,0 / 0,0,"435 cells added, 0 moved (ECO top)","SIGNOFF PASS for pme_pod (28 passed), pme_top (29) and pme_top_eco (30); every project check passed on both tops; 4,774 s",eco_counters.rst,"runs/pme_top_eco_signoff.txt, runs/project_checks.txt"
 125,2026-12-23 23:57-00:05,8176b92 (build of row 124),pme_pod and pme_top_eco,make handoff on the closing build,+99.7 / +10.6,-,+14.9 / +7.4,-,-,-,"complete, 19 files; every level, mode and corner timed from the delivered files without an SDC warning or unconstrained endpoint; 458 s",eco_counters.rst,runs/handoff.txt
 126,2026-12-24 00:05-00:07,8176b92 (build of row 124),pme_pod and pme_top_eco,make handoff-test cases on the closing build,-,-,-,-,-,-,"bad build: 3 passed (whole, no SPEF, pre-ECO layout); bad SDC: 3 passed",eco_counters.rst,runs/handoff.txt
+127,2026-12-24 00:19-00:31,e575dfb,both,.ci/run on a clean clone with an empty HOME,-,-,-,-,-,-,"13 passed, 0 failed in 702 s",-,CI log

@@ -90,7 +90,7 @@ function on the frozen top, +117.0 ps and +27.1 ps on the ECO top.
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | 09c38b5 | first signed-off release of both levels | SIGNOFF PASS | SIGNOFF PASS | `make signoff` on a clean clone of 3209f1a, then `signoff run --release` on that build |
 | 1.1 | da7655f | stand-alone hand-off SDC timed from the delivered files, Liberty and SPEF from one extraction, clock gate latency at placement, setup margins from every measured pass | SIGNOFF PASS | SIGNOFF PASS | `make signoff` on a clean clone of 0dc85c3, then `make handoff` on that build |
-| 1.2 | the commit that carries these records (builds as 8176b92) | tier request counters `HBM_REQUESTS` and `LP_REQUESTS` by an ECO on the routed top: patched RTL and bench in `eco/`, derived netlist change applied to the routed database, hand-off of the partition and the ECO top | SIGNOFF PASS | SIGNOFF PASS (frozen top), SIGNOFF PASS (ECO top) | `make signoff` on a clean clone of 8176b92, then `make handoff` and `make handoff-test` on that build |
+| 1.2 | e575dfb (records of the run on 8176b92) | tier request counters `HBM_REQUESTS` and `LP_REQUESTS` by an ECO on the routed top: patched RTL and bench in `eco/`, derived netlist change applied to the routed database, hand-off of the partition and the ECO top | SIGNOFF PASS | SIGNOFF PASS (frozen top), SIGNOFF PASS (ECO top) | `make signoff` on a clean clone of 8176b92, then `make handoff` and `make handoff-test` on that build |
 
 The repository keeps its main branch only, and a release is named by its commit.
 
@@ -140,7 +140,7 @@ run. `make model` also needs Rumur (Debian package `rumur`).
 
 | command | what it does |
 | --- | --- |
-| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants on the top and on the partition, synthesis and placement of both levels, the placed-design and floorplan gates, early sign-off of both levels, equivalence of the placed partition, and the ECO top's lock, description and bench on its patched copy; 13 steps passed on a clean clone with an empty HOME (commit 1e97def) |
+| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants on the top and on the partition, synthesis and placement of both levels, the placed-design and floorplan gates, early sign-off of both levels, equivalence of the placed partition, and the ECO top's lock, description and bench on its patched copy; 13 steps passed on a clean clone of e575dfb with an empty HOME, in 702 s |
 | `make bench` | the top-level testbench, every run, in Verilator |
 | `make model` | the Murphi models of the swap protocol and the lookup pipeline, with their fault variants |
 | `make synth`, `make layout`, `make route`, `make gds` | the flow in stages; a stage reruns only when the content of its inputs changes |
