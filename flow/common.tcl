@@ -7,6 +7,19 @@ set_thread_count $::env(THREADS)
 set platform_dir $::env(PLATFORM_DIR)
 set level_dir $::env(LEVEL_DIR)
 
+# A level's own extra steps: procs named step_HOOK in the file that LEVEL_STEPS names,
+# which the stage scripts run at their hooks. Release 1.2's levels have none.
+if {[info exists ::env(LEVEL_STEPS)] && $::env(LEVEL_STEPS) ne ""} {
+  source $::env(LEVEL_STEPS)
+}
+
+proc level_step {hook} {
+  if {[llength [info procs step_$hook]]} {
+    puts "level step: $hook"
+    step_$hook
+  }
+}
+
 proc read_libraries {} {
   global platform_dir pme_lib_files pme_sram_lefs
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -3,8 +3,10 @@
 source $::env(FLOW_DIR)/common.tcl
 open_stage 6_scan_swap
 set_clock_gate_latency
+level_step before_global_place
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+level_step after_global_place
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -28,6 +28,7 @@ if {[route_setting repair_design_on_routes]} {
 # gate's own session read the top's worst endpoint 2.9 ps below this stage's report
 set route_setup_target [expr {[setup_margin global_route] + 5}]
 repair_timing -setup -skip_pin_swap -setup_margin $route_setup_target
+level_step after_route_repair
 # Endpoints left under the target get a second repair that changes a few cells at a time
 # on their paths alone. The whole-design repair weighs area against slack over all paths,
 # and left the top's two clock gate enables from the hbm_swr_ready port 2 ps short.

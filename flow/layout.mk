@@ -36,10 +36,13 @@ endif
 pme_pod_ENV := DESIGN=pme_pod NETLIST=$(POD_NETLIST) SDC_FILE=$(POD_SDC) LEVEL_DIR=$(POD_DIR) \
   BLOCK_LEFS= BLOCK_LIBS= ASYNC_INPUTS=
 pme_pod_INPUTS := $(POD_NETLIST) $(POD_SDC) tech/pme_pod_clock_gate_latency.tcl
+# The top's own extra steps (see flow/common.tcl); release 1.2's top has none
+TOP_LEVEL_STEPS ?=
 pme_top_ENV := DESIGN=pme_top NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) LEVEL_DIR=$(TOP_DIR) \
   BLOCK_LEFS="$(POD_TOP_LEF)" BLOCK_LIBS="$(POD_TOP_LIB)" \
-  ASYNC_INPUTS="rst_n presetn"
-pme_top_INPUTS := $(TOP_NETLIST) $(TOP_SDC) tech/pme_top_clock_gate_latency.tcl $(POD_TOP_LEF) $(POD_TOP_LIB)
+  ASYNC_INPUTS="rst_n presetn" LEVEL_STEPS=$(TOP_LEVEL_STEPS)
+pme_top_INPUTS := $(TOP_NETLIST) $(TOP_SDC) tech/pme_top_clock_gate_latency.tcl $(POD_TOP_LEF) $(POD_TOP_LIB) \
+  $(TOP_LEVEL_STEPS)
 
 MARGIN_FILE ?= tech/margins.tcl
 LAYOUT_ENV = FLOW_DIR=flow WIRE_RC_FILE=tech/wire_rc.tcl MARGIN_FILE=$(MARGIN_FILE) TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)

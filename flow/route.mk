@@ -19,7 +19,7 @@ ROUTE_INPUTS := flow/common.tcl flow/route_common.tcl flow/route_settings.tcl fl
 pme_pod_ROUTE_ENV := $(pme_pod_ENV) BLOCK_VIEWS=
 pme_pod_ROUTE_INPUTS := $(POD_SDC)
 pme_top_ROUTE_ENV := $(pme_top_ENV) BLOCK_LEFS=$(POD_VIEW_DIR)/pme_pod.lef BLOCK_VIEWS=$(POD_VIEW_DIR)/pme_pod
-pme_top_ROUTE_INPUTS := $(TOP_SDC) $(POD_VIEWS)
+pme_top_ROUTE_INPUTS := $(TOP_SDC) $(POD_VIEWS) $(TOP_LEVEL_STEPS)
 
 .PHONY: pod-route top-route top-eco route pod-gds top-gds gds pod-views top-views
 
@@ -122,11 +122,17 @@ top-spef: $(TOP_SPEF)
 # as sign-off evaluates it on the final layout and its extraction: level, mode, final
 # stage, partition LEFs, partition views
 HANDOFF_MODES := func shift
+POD_SHIFT_SDC ?= constraints/pme_pod_shift.sdc
+TOP_SHIFT_SDC ?= constraints/pme_top_shift.sdc
+pme_pod_func_SDC = $(POD_SDC)
+pme_pod_shift_SDC = $(POD_SHIFT_SDC)
+pme_top_func_SDC = $(TOP_SDC)
+pme_top_shift_SDC = $(TOP_SHIFT_SDC)
 define handoff_sdc_rule
 $(LAYOUT_DIR)/$(1)/views/$(1)_$(2).sdc: $(LAYOUT_DIR)/$(1)/final/$(1).gds $(LAYOUT_DIR)/$(1)/views/$(1)_all_corners.spef \
-  constraints/$(1)_$(2).sdc flow/handoff_sdc.tcl $(if $(5),$(POD_VIEWS))
+  $($(1)_$(2)_SDC) flow/handoff_sdc.tcl $(if $(5),$(POD_VIEWS))
 	env TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) LEVEL_DIR=$(LAYOUT_DIR)/$(1) STAGE=$(3) \
-	  MODE=$(2) SDC_FILE=constraints/$(1)_$(2).sdc SPEF_FILE=$(LAYOUT_DIR)/$(1)/views/$(1)_all_corners.spef \
+	  MODE=$(2) SDC_FILE=$($(1)_$(2)_SDC) SPEF_FILE=$(LAYOUT_DIR)/$(1)/views/$(1)_all_corners.spef \
 	  BLOCK_LEFS="$(4)" BLOCK_VIEWS="$(5)" OUT_FILE=$$@ \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/handoff_sdc.tcl \
 	  > $(LAYOUT_DIR)/$(1)/views/handoff_sdc_$(2).log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1)/views/handoff_sdc_$(2).log; exit 1; }

@@ -17,24 +17,25 @@ tech: $(PME_BUILD)/tech/tech.mk
 $(PME_BUILD)/tech/tech.mk: $(PME_ROOT)/tech/setup.py
 	python3 $< --out $(PME_BUILD)/tech
 
-# One synthesis run of a level in the stock flow. It works in a folder of its own and
-# replaces build/LEVEL/synth only when done, as the layout reads from there.
+# One synthesis run of a level in the stock flow: settings flow/$(1).mk, level folder
+# build/$(2). It works in a folder of its own and replaces the level's synth/ only when
+# done, as the layout reads from there.
 define pme_synthesis
-	rm -rf $(PME_BUILD)/$(1)/synth.run
-	mkdir -p $(PME_BUILD)/$(1)/synth.run
+	rm -rf $(PME_BUILD)/$(2)/synth.run
+	mkdir -p $(PME_BUILD)/$(2)/synth.run
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(PME_ROOT)/flow/$(1).mk \
-	  WORK_HOME=$(PME_BUILD)/$(1)/synth.run \
-	  RESULTS_DIR=$(PME_BUILD)/$(1)/synth.run \
-	  REPORTS_DIR=$(PME_BUILD)/$(1)/synth.run/reports \
-	  LOG_DIR=$(PME_BUILD)/$(1)/synth.run/logs \
-	  OBJECTS_DIR=$(PME_BUILD)/$(1)/synth.run/objects \
+	  WORK_HOME=$(PME_BUILD)/$(2)/synth.run \
+	  RESULTS_DIR=$(PME_BUILD)/$(2)/synth.run \
+	  REPORTS_DIR=$(PME_BUILD)/$(2)/synth.run/reports \
+	  LOG_DIR=$(PME_BUILD)/$(2)/synth.run/logs \
+	  OBJECTS_DIR=$(PME_BUILD)/$(2)/synth.run/objects \
 	  NUM_CORES=$(PME_THREADS) \
-	  $(PME_SYNTH_VARIABLES) \
-	  run-yosys 2>&1 | tee $(PME_BUILD)/$(1)/synth.run/synth.log
-	cp $(PME_BUILD)/$(1)/synth.run/1_2_yosys.v $(PME_BUILD)/$(1)/synth.run/1_synth.v
-	rm -rf $(PME_BUILD)/$(1)/synth
-	mv $(PME_BUILD)/$(1)/synth.run $(PME_BUILD)/$(1)/synth
+	  $(call PME_SYNTH_VARIABLES,$(2)) \
+	  run-yosys 2>&1 | tee $(PME_BUILD)/$(2)/synth.run/synth.log
+	cp $(PME_BUILD)/$(2)/synth.run/1_2_yosys.v $(PME_BUILD)/$(2)/synth.run/1_synth.v
+	rm -rf $(PME_BUILD)/$(2)/synth
+	mv $(PME_BUILD)/$(2)/synth.run $(PME_BUILD)/$(2)/synth
 endef
 
 POD_SOURCES = $(PME_ROOT)/rtl/pme_pkg.sv $(wildcard $(PME_ROOT)/rtl/pme_pod*.sv) \
@@ -46,12 +47,12 @@ SYNTH_INPUTS = $(PME_BUILD)/tech/tech.mk $(PME_ROOT)/tech/wire_rc.tcl \
 synth-pod: $(PME_BUILD)/pme_pod/synth/1_synth.v
 $(PME_BUILD)/pme_pod/synth/1_synth.v: $(POD_SOURCES) $(SYNTH_INPUTS) \
     $(PME_ROOT)/flow/pme_pod.mk $(PME_ROOT)/constraints/pme_pod_func.sdc
-	$(call pme_synthesis,pme_pod)
+	$(call pme_synthesis,pme_pod,pme_pod)
 
 synth-top: $(PME_BUILD)/pme_top/synth/1_synth.v
 $(PME_BUILD)/pme_top/synth/1_synth.v: $(TOP_SOURCES) $(SYNTH_INPUTS) \
     $(PME_ROOT)/flow/pme_top.mk $(PME_ROOT)/constraints/pme_top_func.sdc
-	$(call pme_synthesis,pme_top)
+	$(call pme_synthesis,pme_top,pme_top)
 
 # cell counts by Vt; the SLVT share is held to 25% of cells
 cells: $(PME_BUILD)/pme_pod/synth/1_synth.v $(PME_BUILD)/pme_top/synth/1_synth.v

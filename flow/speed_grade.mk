@@ -1,0 +1,59 @@
+# Release 1.3: the 1.0 GHz speed grade of release 1.2, built again from the patched RTL
+# with clk at 1.000 ns into build/1ghz (partition pme_pod_1ghz, top pme_top_1ghz)
+#   make -f flow/speed_grade.mk grade-synth grade-route grade-gds
+include flow/synth.mk
+.DEFAULT_GOAL := grade-gds
+
+GRADE_DIR := $(PME_BUILD)/1ghz
+GRADE_PATH := build/1ghz
+GRADE_SOURCE := $(GRADE_DIR)/src
+GRADE_PATCHES := $(sort $(wildcard $(PME_ROOT)/eco/*.patch))
+FROZEN_SOURCES := $(wildcard $(PME_ROOT)/rtl/*.sv) $(shell find $(PME_ROOT)/tb -type f)
+THREADS ?= 8
+
+.PHONY: grade-source grade-synth grade-cells grade-pod grade-route grade-gds grade-pod-placed
+
+# Release 1.2's RTL and bench: rtl/ and tb/ with the tier request counter patch
+grade-source: $(GRADE_SOURCE)/applied.txt
+$(GRADE_SOURCE)/applied.txt: $(GRADE_PATCHES) $(FROZEN_SOURCES)
+	rm -rf $(GRADE_SOURCE)
+	mkdir -p $(GRADE_SOURCE)
+	cp -r $(PME_ROOT)/rtl $(PME_ROOT)/tb $(GRADE_SOURCE)/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(GRADE_SOURCE) < $$patch || exit 1; \
+	  echo "$$(basename $$patch) $$(sha256sum < $$patch | cut -c1-16)" >> $@.new; \
+	done
+	mv $@.new $@
+
+# Synthesis at 1.000 ns by the release 1.2 levels' scripts
+GRADE_POD_NETLIST := $(GRADE_DIR)/pme_pod/synth/1_synth.v
+GRADE_TOP_NETLIST := $(GRADE_DIR)/pme_top/synth/1_synth.v
+grade-synth: $(GRADE_POD_NETLIST) $(GRADE_TOP_NETLIST)
+$(GRADE_POD_NETLIST): $(GRADE_SOURCE)/applied.txt $(SYNTH_INPUTS) $(PME_ROOT)/flow/pme_pod.mk \
+    $(PME_ROOT)/flow/pme_pod_1ghz.mk $(PME_ROOT)/constraints/pme_pod_1ghz_func.sdc
+	$(call pme_synthesis,pme_pod_1ghz,1ghz/pme_pod)
+$(GRADE_TOP_NETLIST): $(GRADE_SOURCE)/applied.txt $(SYNTH_INPUTS) $(PME_ROOT)/flow/pme_top.mk \
+    $(PME_ROOT)/flow/pme_top_1ghz.mk $(PME_ROOT)/constraints/pme_top_1ghz_func.sdc
+	$(call pme_synthesis,pme_top_1ghz,1ghz/pme_top)
+
+grade-cells: $(GRADE_POD_NETLIST) $(GRADE_TOP_NETLIST)
+	python3 $(PME_ROOT)/flow/cell_report.py --max-slvt 25 $(GRADE_POD_NETLIST)
+	python3 $(PME_ROOT)/flow/cell_report.py --max-slvt 25 $(GRADE_TOP_NETLIST)
+
+# Layout and routing by the release 1.2 levels' stages, in the speed grade's folder, with
+# the top's own extra steps. The top reads only this folder's partition.
+GRADE_LAYOUT = $(MAKE) --no-print-directory -f flow/route.mk LAYOUT_DIR=$(GRADE_PATH) THREADS=$(THREADS) \
+  POD_NETLIST=$(GRADE_PATH)/pme_pod/synth/1_synth.v TOP_NETLIST=$(GRADE_PATH)/pme_top/synth/1_synth.v \
+  POD_SDC=constraints/pme_pod_1ghz_func.sdc TOP_SDC=constraints/pme_top_1ghz_func.sdc \
+  TOP_LEVEL_STEPS=flow/speed_grade_steps.tcl
+grade-pod: grade-synth
+	$(GRADE_LAYOUT) pod-route pod-views pod-gds
+grade-route: grade-pod
+	$(GRADE_LAYOUT) top-route
+grade-gds: grade-route
+	$(GRADE_LAYOUT) top-gds
+
+# The partition through detailed placement with the placed-design gate, for CI's early
+# sign-off of the speed grade
+grade-pod-placed: $(GRADE_POD_NETLIST)
+	$(GRADE_LAYOUT) $(GRADE_PATH)/pme_pod/9_detail_place.odb check-placed-pme_pod
