@@ -55,7 +55,7 @@
    "build/1ghz/src/tb/pme_tb.sv"
   ],
   "inc": [
-   "tb"
+   "build/1ghz/src/tb"
   ],
   "data": [],
   "seconds": 40,
