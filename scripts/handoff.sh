@@ -5,7 +5,9 @@
 # Fails on any view that is missing, empty or older than the layout it must come from.
 #   scripts/handoff.sh [OUT]         BUILD_DIR names the build folder (default build)
 # The top comes from the ECO's folder (pme_top_eco, module pme_top); HANDOFF_TOP=pme_top
-# takes the frozen top of release 1.1 instead.
+# takes the frozen top of release 1.1 instead. HANDOFF_TOP_STAGE names the top's final stage
+# where it must not be guessed. The 1.0 GHz speed grade's set comes from its own build folder:
+#   BUILD_DIR=build/1ghz HANDOFF_TOP=pme_top HANDOFF_TOP_STAGE=13_eco scripts/handoff.sh build/handoff-1ghz
 set -u
 cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build}
@@ -39,10 +41,12 @@ for level in pme_pod pme_top; do
   [ "$level" = pme_top ] && folder=$top_folder
   dir=$build/$folder
 
-  # Final stage: the partition's route, the ECO top's counter stage, and the frozen top's
-  # own ECO stage where it has run
+  # Final stage: the partition's route, the top's stage where one is named, the ECO top's
+  # counter stage, and the frozen top's own ECO stage where it has run
   stage=12_route
-  if [ "$folder" = pme_top_eco ]; then
+  if [ "$level" = pme_top ] && [ -n "${HANDOFF_TOP_STAGE:-}" ]; then
+    stage=$HANDOFF_TOP_STAGE
+  elif [ "$folder" = pme_top_eco ]; then
     stage=14_counters
   elif [ "$level" = pme_top ] && [ -e "$dir/13_eco.odb" ]; then
     stage=13_eco
