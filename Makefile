@@ -6,15 +6,16 @@
 #   make layout     floorplan to detailed placement of both levels
 #   make route      clock tree, routing and partition views
 #   make eco        the tier request counter ECO on the frozen top, to its GDS
-#   make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of the partition and the ECO top, and their timing
-#   make handoff-test  the hand-off seen to fail on a missing view, a pre-ECO layout and bad SDCs
+#   make grade      the 1.0 GHz speed grade's partition and top, to GDS
+#   make handoff    hand-off views of release 1.2 (partition and ECO top) and of the speed grade, and their timing
+#   make handoff-test  the hand-off seen to fail on a missing view, a pre-ECO layout, bad SDCs and the other grade's partition
 #   make signoff    every level from a clean checkout to GDS, the sign-off runs and the project checks
 
 SHELL = /bin/bash
 THREADS ?= 8
 SUBMAKE = $(MAKE) --no-print-directory
 
-.PHONY: test bench model synth layout route gds eco handoff handoff-test signoff clean
+.PHONY: test bench model synth layout route gds eco grade handoff handoff-test signoff clean
 
 test:
 	THREADS=$(THREADS) scripts/ci.sh
@@ -41,29 +42,43 @@ gds: route
 eco: gds
 	$(SUBMAKE) -f flow/eco.mk eco-gds THREADS=$(THREADS) PME_THREADS=$(THREADS)
 
-# Release 1.2 hands off the partition and the ECO top
-handoff: eco
+# The 1.0 GHz speed grade, from the patched RTL, in build/1ghz
+grade: synth
+	$(SUBMAKE) -f flow/speed_grade.mk grade-gds THREADS=$(THREADS) PME_THREADS=$(THREADS)
+
+# Release 1.2 hands off the partition and the ECO top; the speed grade's set goes to a
+# folder of its own, since its cells have the same names
+handoff: eco grade
 	$(SUBMAKE) -f flow/eco_release.mk release-views THREADS=$(THREADS)
 	scripts/handoff.sh build/handoff
 	THREADS=$(THREADS) scripts/handoff_timing.sh build/handoff
+	$(SUBMAKE) -f flow/speed_grade_handoff.mk grade-handoff THREADS=$(THREADS)
 
-# The hand-off must fail on a build with a view missing or the ECO top's pre-ECO layout, and
-# its timing on an SDC that names a missing port or leaves an endpoint unconstrained
+# The hand-off must fail on a build with a view missing or the ECO top's pre-ECO layout, its
+# timing on an SDC that names a missing port or leaves an endpoint unconstrained, and each
+# top's GDS must hold its own partition and not the other grade's
 handoff-test: handoff
 	tests/cases/handoff_bad_build.sh build build/handoff-test
 	tests/cases/handoff_bad_sdc.sh build/handoff build/handoff-sdc-test
+	tests/cases/handoff_partition_gds.sh build/handoff build/handoff-1ghz build/handoff-gds-test
+	$(SUBMAKE) -f flow/speed_grade_handoff.mk grade-handoff-test THREADS=$(THREADS)
 
-# The partition, the frozen top and the ECO top to GDS, then sign-off of all three in every
-# mode, one run at a time, and the project's own checks on the frozen top and on the ECO
-# top; every step runs, and any failure fails the target
+# The partition, the frozen top, the ECO top and the speed grade's two levels to GDS; the
+# rebuilt release 1.2 levels compared with the record of release 1.2's own clean build
+# (and the comparison seen to fail on a changed copy); sign-off of all five levels in
+# every mode, one run at a time; the project's own checks on every top. Every step runs,
+# and any failure fails the target.
 SIGNOFF_ARGS ?= --record
-signoff: eco
+signoff: eco grade
 	@status=0; \
-	signoff run signoff/pme_pod.toml $(SIGNOFF_ARGS) --out build/signoff/pme_pod || status=1; \
-	signoff run signoff/pme_top.toml $(SIGNOFF_ARGS) --out build/signoff/pme_top || status=1; \
-	signoff run signoff/pme_top_eco.toml $(SIGNOFF_ARGS) --out build/signoff/pme_top_eco || status=1; \
+	scripts/release_digest.py check scripts/release_1_2_digest.txt build || status=1; \
+	tests/cases/release_digest_changed.sh build build/digest-test || status=1; \
+	for level in pme_pod pme_top pme_top_eco pme_pod_1ghz pme_top_1ghz; do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out build/signoff/$$level || status=1; \
+	done; \
 	$(SUBMAKE) -k -f scripts/checks.mk checks checks-selftest || status=1; \
 	$(SUBMAKE) -k -f flow/eco_release.mk eco-checks THREADS=$(THREADS) || status=1; \
+	$(SUBMAKE) -k -f flow/speed_grade_checks.mk grade-checks THREADS=$(THREADS) || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo every step passed || echo some step failed )"; \
 	exit $$status
 

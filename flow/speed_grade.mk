@@ -2,10 +2,10 @@
 # with clk at 1.000 ns into build/1ghz (partition pme_pod_1ghz, top pme_top_1ghz)
 #   make -f flow/speed_grade.mk grade-synth grade-route grade-gds
 include flow/synth.mk
+include flow/speed_grade_settings.mk
 .DEFAULT_GOAL := grade-gds
 
 GRADE_DIR := $(PME_BUILD)/1ghz
-GRADE_PATH := build/1ghz
 GRADE_SOURCE := $(GRADE_DIR)/src
 GRADE_PATCHES := $(sort $(wildcard $(PME_ROOT)/eco/*.patch))
 FROZEN_SOURCES := $(wildcard $(PME_ROOT)/rtl/*.sv) $(shell find $(PME_ROOT)/tb -type f)
@@ -42,10 +42,7 @@ grade-cells: $(GRADE_POD_NETLIST) $(GRADE_TOP_NETLIST)
 
 # Layout and routing by the release 1.2 levels' stages, in the speed grade's folder, with
 # the top's own extra steps. The top reads only this folder's partition.
-GRADE_LAYOUT = $(MAKE) --no-print-directory -f flow/route.mk LAYOUT_DIR=$(GRADE_PATH) THREADS=$(THREADS) \
-  POD_NETLIST=$(GRADE_PATH)/pme_pod/synth/1_synth.v TOP_NETLIST=$(GRADE_PATH)/pme_top/synth/1_synth.v \
-  POD_SDC=constraints/pme_pod_1ghz_func.sdc TOP_SDC=constraints/pme_top_1ghz_func.sdc \
-  TOP_LEVEL_STEPS=flow/speed_grade_steps.tcl
+GRADE_LAYOUT = $(MAKE) --no-print-directory -f flow/route.mk $(GRADE_LAYOUT_SETTINGS) THREADS=$(THREADS)
 grade-pod: grade-synth
 	$(GRADE_LAYOUT) pod-route pod-views pod-gds
 grade-route: grade-pod

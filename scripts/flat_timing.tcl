@@ -18,7 +18,7 @@ read_corner_libraries $corner
 set pods [read_flat_design]
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built [setting CLOCK_TREE_BUILT 1]
-read_sdc [readable [setting TOP_SDC_DIR constraints]/pme_top_$mode.sdc]
+read_sdc [readable [setting TOP_SDC_DIR constraints]/[setting TOP_SDC_PREFIX pme_top]_$mode.sdc]
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -31,7 +31,10 @@ def main():
     parser.add_argument("--level", action="append", nargs=5, required=True,
                         metavar=("NAME", "PLACEMENT", "CLOCK_TREE", "GLOBAL_ROUTE", "SIGNOFF"))
     parser.add_argument("--table", default="tech/margins.tcl")
+    parser.add_argument("--period-ps", type=float, default=margins.PERIOD_PS,
+                        help="clock period of the levels measured, which sets the near-critical bound")
     arguments = parser.parse_args()
+    near_critical = margins.NEAR_CRITICAL_SHARE * arguments.period_ps
 
     # Every endpoint that meets a stage's margin must meet sign-off, and no near-critical
     # endpoint may be more optimistic than the margin, which holds the first for new runs
@@ -59,7 +62,7 @@ def main():
                 missed = [(common[index], stage_slack[index], signoff_slack[index]) for index in members
                           if stage_slack[index] >= margin and signoff_slack[index] < 0]
                 beyond = [(common[index], shift[index]) for index in members
-                          if stage_slack[index] <= margins.NEAR_CRITICAL_PS and shift[index] > margin]
+                          if stage_slack[index] <= near_critical and shift[index] > margin]
                 meet = sum(1 for index in members if stage_slack[index] >= margin)
                 print(f"{name} {stage} {kind}: margin {margin:g} ps, {len(members)} endpoints, "
                       f"{meet} meet it, {len(missed)} of those miss sign-off, "

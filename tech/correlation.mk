@@ -116,8 +116,11 @@ margins:
 	cd tech && $(PYTHON) margins.py derive $(abspath $(MARGIN_PASSES)) --table $(abspath $(MARGIN_TABLE)) \
 	  --report $(abspath $(RC_DIR))/margins.txt
 
+# Levels at another clock period give it in ps, which sets the near-critical bound
+MARGIN_PERIOD_PS ?=
 margins-check: $(MARGIN_INPUTS)
-	cd tech && $(PYTHON) check_margins.py $(MARGIN_LEVELS) --table $(abspath $(MARGIN_TABLE)) > $(abspath $(RC_DIR))/margins_check.txt; \
+	cd tech && $(PYTHON) check_margins.py $(MARGIN_LEVELS) --table $(abspath $(MARGIN_TABLE)) \
+	  $(if $(MARGIN_PERIOD_PS),--period-ps $(MARGIN_PERIOD_PS)) > $(abspath $(RC_DIR))/margins_check.txt; \
 	  status=$$?; cat $(abspath $(RC_DIR))/margins_check.txt; exit $$status
 
 # Bad inputs: a table with doubled capacitance, an extraction of another layout, margins of 0
@@ -146,7 +149,7 @@ rc-fit-test: $(RC_DIR)/pme_pod/extract/paths.tsv
 margins-check-test: $(MARGIN_INPUTS)
 	@mkdir -p $(RC_TEST_DIR)
 	cd tech && ! $(PYTHON) check_margins.py $(MARGIN_LEVELS) --table ../tests/cases/margins_zero.tcl \
-	  > $(abspath $(RC_TEST_DIR))/margins_zero.txt
+	  $(if $(MARGIN_PERIOD_PS),--period-ps $(MARGIN_PERIOD_PS)) > $(abspath $(RC_TEST_DIR))/margins_zero.txt
 	for level in $(RC_LEVELS); do \
 	  grep -q "^FAIL $$level .* beyond the margin" $(RC_TEST_DIR)/margins_zero.txt || exit 1; \
 	done
