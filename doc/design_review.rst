@@ -5,11 +5,13 @@ Swallowtail-PME design review
 The plan was reviewed before any RTL was written, by readers who had no part in it and who
 worked concrete cases through it. It was reviewed again after the changes that followed, and
 DR-13 to DR-15 come from that second review. The tier request counters added by ECO in
-release 1.2 were reviewed in the same way, and ECO-1 to ECO-4 come from that review. Each finding below was shown with a failing case,
-and the plan was fixed. The specification and the interface specification describe the fixed
-design. The figures in rows ECO-2 to ECO-4 come from release 1.2's closing ``make signoff``
-on a clean clone of commit 8176b92 (run record "Tier request counter ECO on the routed top",
-section "Before and after").
+release 1.2 were reviewed in the same way, and ECO-1 to ECO-4 come from that review. So was the
+1.0 GHz speed grade of release 1.3, which gave SG-1 to SG-4. Each finding below was shown with a
+failing case, and the plan was fixed. The specification and the interface specification
+describe the fixed design. The figures in rows ECO-2 to ECO-4 come from release 1.2's closing
+``make signoff`` on a clean clone of commit 8176b92 (run record "Tier request counter ECO on the
+routed top", section "Before and after"). The tests and runs of rows SG-1 and SG-4 belong to the speed
+grade's closing ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +177,57 @@ section "Before and after").
      - scan shift simulation through every chain of the ECO top (24 chains, 25,963 flops; the
        counters joined chains 19 and 20, the handshake flops 18 and 21, chain 23 unchanged), and
        the scan check on the placed design (pass)
+   * - SG-1
+     - ``pme_pod_1ghz`` keeps the module name ``pme_pod``, so the hand-off holds two LEF macros,
+       Liberty cells and GDS structures named ``pme_pod`` with the same outline and pins. A top
+       that merges the 900 MHz partition's GDS or times with its Liberty model fails nothing,
+       because the partition's pins are registered and its LVS stops at its pins, yet that
+       partition was closed at 1.111 ns only.
+     - serious
+     - The speed grade's hand-off is a separate set in a folder of its own, never loaded with
+       release 1.2's, as the integration notes state. Each top reads only its own partition's
+       build folder. The modules keep their names, because the RTL is locked and sign-off ties
+       a hardened block to its RTL module.
+     - ``make handoff-test``, whose case checks that each top's GDS holds its own partition's
+       structure and fails with the other speed grade's, and flat timing of ``pme_top_1ghz`` at
+       1.000 ns on its own partition's netlist and parasitics (project checks in ``make
+       signoff``)
+   * - SG-2
+     - The copy holds 64 bytes each way per cycle for swap-read latencies up to 100 cycles. A
+       controller with a latency of 105 ns meets that at 900 MHz (94.5 cycles) but takes 105
+       cycles at 1.0 GHz, outside the limit on which the copy rate and the wait after a core
+       reset rest. The testbench counts in cycles and still passes at 100 cycles.
+     - moderate
+     - The specification and the integration notes give each limit stated in cycles also in ns
+       for both speeds (100 cycles are 100 ns at 1.0 GHz), the wait after a core reset and the
+       minimum reset lengths included.
+     - ``test=workload``, copy rate at a swap-read latency of 100 cycles as in release 1.2, run
+       at 1.000 ns: 64,000 bytes per 1,000 cycles, but the run then fails on the testbench's own
+       epoch pulse check, an open item of the speed grade (specification, "Testbench at
+       1.000 ns")
+   * - SG-3
+     - The top's deficit of about 40 ps at 1.000 ns was taken from the frozen top. The speed
+       grade is built from the patched RTL, whose register read multiplexer has two more inputs
+       (about one more 2:1 level, about 25 ps at SS) and whose tier ready inputs have new
+       loads. If the frozen top's worst path lies in the register block, the patched top is
+       near -65 ps, and means and partition budgets sized from 40 ps fall short.
+     - moderate
+     - First time release 1.2's routed partition and ECO top at 1.000 ns, list the worst slack
+       of each path group, and size the means and the partition's budgets from those figures.
+     - timing of release 1.2's routed partition and ECO top at 1.000 ns with sign-off's
+       parasitics, worst slack per path group (run record "Where the time is at 1.000 ns"):
+       counters -100.4 ps, tier ready inputs -42.1 ps, tracker -11.3 ps, read multiplexer
+       +18.9 ps
+   * - SG-4
+     - New placement steps written into the shared scripts change the frozen top, which is the
+       ECO's start. Nothing compares the rebuilt release 1.2 levels with the released ones, so
+       the ECO's netlist change and its ``[frozen]`` table could be applied to a different
+       start without warning.
+     - serious
+     - The speed grade's steps live in files of their own, read only from its settings.
+       ``make signoff`` compares a digest of each rebuilt release 1.2 level (synthesized
+       netlist, and placement and connectivity of the final DEF) with a record committed from a
+       clean build of release 1.2, and fails on any difference.
+     - the comparison in ``make signoff`` (``scripts/release_digest.py``), seen to fail on a
+       moved cell and on a changed netlist connection
+       (``tests/cases/release_digest_changed.sh``)

@@ -11,8 +11,11 @@ of its header on the engine port. The ports themselves are specified in the Swal
 interface specification.
 
 The engine is delivered as one hard macro, ``pme_top``, which holds four copies of the
-partition ``pme_pod``. The figures of the layout (outline, pin spans, clock arrival, power and
-IR drop) stand in one table at the end, "Layout figures", with the run that gave each.
+partition ``pme_pod``. It comes in two speed grades with the same ports and function: release
+1.2 at 900 MHz, and the speed grade of release 1.3 at 1.0 GHz, whose views are a separate set
+under the same cell names (see "1.0 GHz speed grade"). The figures of the layout (outline, pin
+spans, clock arrival, power and IR drop) stand in one table at the end, "Layout figures", with
+the run that gave each.
 
 Memory controllers
 ==================
@@ -26,9 +29,10 @@ writes. The engine relies on the following.
   before the swap write. If the controller changed that order, the write would be lost in the
   swap. Transfers to different lines may be served in any order.
 * **Swap-read latency.** The swap-read data of a line arrives at most 100 ``clk`` cycles after
-  the swap-read handshake, whatever else the controller is doing, refresh included. Data
-  returns in the order of the swap reads, and the data port has no back-pressure. The engine
-  has at most 128 swap reads outstanding at one controller.
+  the swap-read handshake, whatever else the controller is doing, refresh included. That is
+  111.1 ns at 900 MHz and 100 ns with the 1.0 GHz speed grade. Data returns in the order of the
+  swap reads, and the data port has no back-pressure. The engine has at most 128 swap reads
+  outstanding at one controller.
 * **Out-of-window requests.** A request with ``lp_req_error`` = 1 (valid with
   ``lp_req_valid``) carries the fabric address unchanged, which may fall inside the LPDDR5X
   region of this or another engine. The LPDDR5X controller must answer it with an error
@@ -118,7 +122,7 @@ Clocks and resets
      - Scan shift
      - Notes
    * - ``clk``
-     - 900 MHz
+     - 900 MHz, or 1.0 GHz in the speed grade
      - 100 MHz
      - core clock, enters at the centre of the south edge
    * - ``pclk``
@@ -281,14 +285,87 @@ bypasses the asynchronous reset stages, so that the reset pins drive the resets 
 are 0 in functional operation. In shift both clocks run at 100 MHz. A shift simulation
 through every chain of the routed netlists passes.
 
+1.0 GHz speed grade
+===================
+
+The speed grade of release 1.3 is the same engine with ``clk`` at 1.0 GHz (1.000 ns) in the
+functional mode. ``pclk`` stays at 100 MHz, and both clocks still run at 100 MHz in scan shift.
+Ports, pins, outline, layers, supply pins, scan chains and the register map are those described
+above. The engine counts in ``clk`` cycles, so every limit above that is given in cycles holds
+in cycles and is 10% shorter in time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Limit
+     - ``clk`` cycles
+     - 900 MHz
+     - 1.0 GHz
+   * - swap-read latency, at most
+     - 100
+     - 111.1 ns
+     - 100.0 ns
+   * - no swap read after the core logic leaves reset
+     - 100
+     - 111.1 ns
+     - 100.0 ns
+   * - ``fab_req_ready`` low after ``rst_n`` rises, at most
+     - 300
+     - 333.3 ns
+     - 300.0 ns
+   * - minimum reset length, ``clk`` part
+     - 8
+     - 8.9 ns
+     - 8.0 ns
+   * - request latency, fabric handshake to tier valid, at most
+     - 8
+     - 8.9 ns
+     - 8.0 ns
+
+For example, a controller whose swap-read latency is 105 ns meets the limit at 900 MHz, where
+that is 94.5 cycles, but takes 105 cycles at 1.0 GHz. It is then outside the limit on which the
+copy rate and the engine's wait after a core reset rest. A controller for the speed grade must
+return swap-read data within 100 ns. The minimum reset length stays at 80 ns, which its 8
+``pclk`` cycles set at both speeds. The full list of limits in cycles, with both times, is in the
+Swallowtail-PME specification, section "Limits in cycles".
+
+The delays outside the engine in "Clock arrival and port budgets" hold unchanged, in ps, because
+the fabric and the controllers are no faster, and the engine takes the 111 ps of the shorter
+period from its own part of each path. The budgets still count from the mean clock arrival at
+the top's registers, and sign-off holds the port registers within 50 ps of that mean, 5% of the
+period.
+
+The speed grade's layout figures are not given here yet. They will come from the same runs as
+those in "Layout figures", made on the speed grade's own layouts in its closing ``make
+signoff``, and will stand in a table of their own.
+
+Views of the speed grade
+------------------------
+
+The speed grade keeps the cell names ``pme_pod`` and ``pme_top``, since these are the module
+names of the locked RTL, to which sign-off ties each hardened block. Its views therefore have the
+same cell names, outlines and pins as those of release 1.2, and they are delivered as a separate
+set in a folder of their own (see "Delivered views"). The two sets are alternatives. A chip loads
+one set and never both, and never mixes a view of one set with a view of the other. Nothing at
+the pins would show such a mix. The partition's ports are registered and its LVS stops at its
+pins, so a top merged or timed with release 1.2's partition passes LVS and the top's own
+sign-off, although that partition was closed at 1.111 ns only.
+
+Within the project, each top's sign-off configuration, GDS merge, flat timing and hand-off timing
+read only the build folder of its own partition. A hand-off test case checks that each top's GDS
+holds its own partition's structure, and it fails when given the other speed grade's.
+
 Delivered views
 ===============
 
-``make handoff`` builds both levels and collects their views into ``build/handoff``, with a
-manifest of each file's source and checksum. The partition's views come from its routed layout,
-and the top's from the layout of its ECO stage once that stage has run. The collection fails
-if any view is missing, or older than the layout it must come from, or if the GDS and SPEF were
-not made from that layout.
+``make handoff`` builds the levels and collects the views of each speed grade into a folder of
+its own, with a manifest of each file's source and checksum. Release 1.2's partition and top go
+to ``build/handoff`` and the speed grade's to ``build/handoff-1ghz``. The partition's views come
+from its routed layout. Release 1.2's top views come from the layout of its ECO stage once that
+stage has run, and the speed grade's from its own final layout. The collection fails if any view
+is missing, or older than the layout it must come from, or if the GDS and SPEF were not made
+from that layout. Each folder is a complete set that is used alone.
 
 .. list-table::
    :header-rows: 1

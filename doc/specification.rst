@@ -38,7 +38,8 @@ timer, the registers and the reset synchronisers.
                           +--------------------+
 
 The ports and registers are specified in the Swallowtail-PME interface specification, and what
-the chip around the engine must provide is in the Swallowtail-PME integration notes.
+the chip around the engine must provide is in the Swallowtail-PME integration notes. Release 1.3
+adds a speed grade of the same design at 1.0 GHz, described in the last section.
 
 Sizes
 =====
@@ -1089,3 +1090,324 @@ straps are placed in VSS and VDD pairs astride the centre lines of both pod colu
 largest pitch up to 10.8 um that fits both (10.47 um). The M8 and M9 mesh carries no signals
 and has a pitch of 10.8 um. With M7 at a fixed 10.8 um pitch and the mesh at 21.6 um, the
 east pods, whose centre line lay 4.3 um from the nearest strap, read 1.65% of drop at the top.
+
+1.0 GHz speed grade
+===================
+
+The HBM3E-class controllers of the next chip run at 1.0 GHz, and release 1.3 adds a speed grade
+of release 1.2 that runs with them. It has the same function, floorplan and hierarchy and is
+implemented again from the RTL with ``clk`` at 1.000 ns in the functional mode. ``pclk`` stays
+at 100 MHz, and in scan shift both clocks still run at 100 MHz. Release 1.2's levels stay as
+they are and rebuild unchanged, so five levels are signed off in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 50
+
+   * - Level
+     - Module
+     - ``clk`` period
+     - Built from
+   * - ``pme_pod``
+     - ``pme_pod``
+     - 1.111 ns
+     - the RTL, the partition of releases 1.1 and 1.2
+   * - ``pme_top``
+     - ``pme_top``
+     - 1.111 ns
+     - the RTL, the frozen top of release 1.1 and the start of the ECO
+   * - ``pme_top_eco``
+     - ``pme_top``
+     - 1.111 ns
+     - the routed ``pme_top`` with the tier request counters added by ECO, the top of release
+       1.2
+   * - ``pme_pod_1ghz``
+     - ``pme_pod``
+     - 1.000 ns
+     - the patched RTL
+   * - ``pme_top_1ghz``
+     - ``pme_top``
+     - 1.000 ns
+     - the patched RTL, with four placements of ``pme_pod_1ghz``
+
+The speed grade is built from release 1.2's RTL, that is, the repository's RTL with the tier
+request counter patch applied to a copy, as make does for the ECO top. The counters are
+therefore synthesized with the rest of the top and not added by ECO. The same testbench runs on
+that copy. The RTL, the testbench and the patch are locked, so the ports, the registers and the
+behaviour in ``clk`` cycles are exactly those of release 1.2, and the sections above hold for the
+speed grade except where this section gives a figure again. The levels keep the module names
+``pme_pod`` and ``pme_top``, because sign-off ties a hardened block to its RTL module. Their
+hand-off views are a separate set, described in the Swallowtail-PME integration notes.
+
+Every target of this specification holds for the speed grade with the period at 1.000 ns.
+Besides the budgets below, that covers the uncertainty (30 ps setup, 8 ps hold), the clock tree
+budget, the SLVT share of 25%, the layers, 53% utilization in the partition, the outlines and
+die area goals, the IR drop shares of 1.0% and 1.5%, the throughput and latency per 1,000
+cycles, full scan and clock gating.
+
+The speed grade's own steps live in files of their own, read only from its settings. A file
+shared with release 1.2 changes only where release 1.2's levels rebuild identical. ``make
+signoff`` checks this by comparing a digest of each rebuilt release 1.2 level (the synthesized
+netlist, and the placement and connectivity of the final DEF) with a record committed from a
+clean build of release 1.2, and it fails on any difference.
+
+Port budgets and exceptions
+---------------------------
+
+The delays outside the engine stay in absolute time, because the fabric and the controllers
+are no faster. Each budget counts from the mean clock arrival at the registers, as in release
+1.2, so the time left inside is the period less the setup uncertainty and the delay outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Ports
+     - Clock
+     - Delay outside
+     - Inside at 1.111 ns
+     - Inside at 1.000 ns
+   * - fabric
+     - ``clk``
+     - 500 ps
+     - 581 ps
+     - 470 ps
+   * - HBM3 controller
+     - ``clk``
+     - 400 ps
+     - 681 ps
+     - 570 ps
+   * - LPDDR5X controller
+     - ``clk``
+     - 550 ps
+     - 531 ps
+     - 420 ps
+   * - ``scan_en``, ``scan_mode``, chains 0 to 22
+     - ``clk``
+     - 500 ps
+     - 581 ps
+     - 470 ps
+   * - APB
+     - ``pclk``
+     - 4,000 ps
+     - 5,970 ps
+     - 5,970 ps
+   * - chain 23
+     - ``pclk``
+     - 500 ps
+     - 9,470 ps
+     - 9,470 ps
+
+Every top output leaves a register, and most inputs are registered at their pins. The tier
+ready inputs are not: each reaches the merge queues' read side, the copy engine's staging
+registers and the clock gates of those registers through up to five levels of logic in the
+same cycle. They are the tightest paths of the speed grade's top, and the clock gates among
+their loads are clocked about 200 ps ahead of the mean arrival, at the root of their gated
+branches, so they lose that much of the 420 ps or 570 ps. Sign-off also holds every register on
+a port path within 5% of the period of the mean clock arrival, at every corner, which is 50 ps
+at 1.000 ns instead of 55.5 ps.
+
+The aims in the last two rows of the table in "Clock tree" were derived at 1.111 ns with the
+LPDDR5X budget counted from the ``clk`` port. Counted that way at 1.000 ns, the west registers
+would have to be clocked by about 284 ps, which would leave the trunk to the pod pins about
+44 ps. That count no longer applies, because the budgets count from the mean arrival. What the
+west registers need is to lie near the mean, and the 5% check above holds them within 50 ps of
+it.
+
+The timing exceptions whose bounds follow the ``clk`` period are scaled with it. Their reasons
+are those of release 1.2 and stand in the constraints. The bounds on ``pclk`` and on the shift
+period do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 30 16 16
+
+   * - Paths
+     - Bound
+     - 1.111 ns
+     - 1.000 ns
+   * - from ``rst_n`` and from ``presetn``, both modes
+     - half a ``clk`` period
+     - 555 ps
+     - 500 ps
+   * - from ``rst_n`` to the ``clk`` handshake outputs, functional mode
+     - one ``clk`` period less the setup uncertainty, output delay included
+     - 1,080 ps
+     - 970 ps
+   * - between ``clk`` and ``pclk``, both directions, both modes
+     - one ``clk`` period less the setup uncertainty
+     - 1,080 ps
+     - 970 ps
+   * - from ``presetn`` to ``apb_pready``, functional mode
+     - one ``pclk`` period less the setup uncertainty
+     - 9,970 ps
+     - 9,970 ps
+   * - from either reset to the handshake outputs, scan shift
+     - one shift period less the setup uncertainty
+     - 9,970 ps
+     - 9,970 ps
+
+Partition port budgets
+----------------------
+
+The partition's port budgets are the project's own share of the top's paths, and they are
+derived again from the top's paths at 1.000 ns. Every pod port is registered at the pod's pin,
+and the top drives each input from a register and reads each output into its own logic. A
+crossing is therefore one register-to-register path of one ``clk`` period, shared between the
+levels. Ahead of a pod input the top needs its register's clock-to-output and the wire across
+the band with its repeaters. After a pod output it needs the wire and the merge logic ahead of
+its registers. Release 1.2 gave the top 60% of the period ahead of an input and 50% after an
+output, and the speed grade keeps these shares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Pod ports
+     - Top at 1.111 ns
+     - Pod at 1.111 ns
+     - Top at 1.000 ns
+     - Pod at 1.000 ns
+   * - inputs
+     - 667 ps
+     - 414 ps
+     - 600 ps
+     - 370 ps
+   * - outputs
+     - 555 ps
+     - 526 ps
+     - 500 ps
+     - 470 ps
+   * - ``scan_out``
+     - 800 ps
+     - 281 ps
+     - 700 ps
+     - 270 ps
+
+The pod's share is what remains after the 30 ps of uncertainty. The scan outputs run on through
+the channels to the top's test pins, whose own budget is 500 ps. At 1.000 ns the pod keeps the
+270 ps that it had at 900 MHz, since its chain ends need about 150 ps, and the top keeps 200 ps
+for the wire from the pod's pin to its test pin. The flat timing check times each crossing path
+whole, across both levels and with the partition's own netlist and parasitics, and so confirms
+the split.
+
+Timed on release 1.2's routed top at 1.000 ns, the top needs up to 385 ps ahead of a pod input,
+well inside its 600 ps. After a pod output it needs more than 500 ps on some ports: 662 ps on
+``xlt_valid`` into the HBM3 merge queue's entry clock gates and 703 ps on ``sts_init_done`` into
+the register block's read multiplexer. Those crossings close because the pod's outputs leave
+registers at its pins, about 150 to 280 ps after the clock, not the 470 ps that the pod's share
+allows. Output budgets by port group (700 ps for the translation and status outputs) were tried
+and made the partition's layout miss its global-route margin on an input, so the speed grade
+keeps release 1.2's shares and relies on the flat check.
+
+Clock tree and power
+--------------------
+
+The clock tree budget does not change: at most 595 ps from the ``clk`` port to any sink, 350 ps
+from a pod clock pin to its sinks (aim 300 ps), 80 ps of skew in a pod and 100 ps over the whole
+design, measured flat.
+
+The SRAM powers for the power and IR drop checks are scaled with the frequency, to 1.67 mW per
+256x128 and 2.22 mW per 64x256. Power rises with the frequency, and no power limit is set.
+The testbench's workload run stops at 1.000 ns on its own check of its epoch pulse sequence
+(see below), so cell power and IR drop take the activity of the midswap run, which carries
+traffic to both tiers and a swap. Its activity is lower than the workload's, so the speed
+grade's power and IR drop figures are low estimates.
+
+Limits in cycles
+----------------
+
+The design counts in ``clk`` cycles, so every limit that this specification or the interface
+specification states in cycles holds for the speed grade in cycles, and is 10% shorter in time.
+A controller or a piece of software that was sized in ns for 900 MHz must be checked again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Limit
+     - ``clk`` cycles
+     - 900 MHz
+     - 1.0 GHz
+   * - longest swap-read latency (``SWAP_READ_LATENCY_MAX``), up to which the copy runs at
+       64 bytes each way per cycle
+     - 100
+     - 111.1 ns
+     - 100.0 ns
+   * - no swap read after the core logic leaves reset
+     - 100
+     - 111.1 ns
+     - 100.0 ns
+   * - minimum reset length, ``clk`` part (the 8 ``pclk`` cycles, 80 ns, set the length at
+       both speeds)
+     - 8
+     - 8.9 ns
+     - 8.0 ns
+   * - table initialisation, ``fab_req_ready`` low after ``rst_n`` rises, at most
+     - 300
+     - 333.3 ns
+     - 300.0 ns
+   * - request latency, fabric handshake to tier valid, at most (7 by design)
+     - 8
+     - 8.9 ns
+     - 8.0 ns
+   * - out-of-window request latency
+     - 3
+     - 3.3 ns
+     - 3.0 ns
+   * - base registers refuse writes for this long after ``CTRL.enable`` is cleared
+     - 8
+     - 8.9 ns
+     - 8.0 ns
+   * - shortest ``EPOCH_CYCLES`` other than 0
+     - 16
+     - 17.8 ns
+     - 16.0 ns
+   * - epoch at the reset value of ``EPOCH_CYCLES``
+     - 1,048,576
+     - 1.17 ms
+     - 1.05 ms
+   * - one swap, at best
+     - about 4,100
+     - 4.6 us
+     - 4.1 us
+
+Counts in ``pclk`` cycles, such as the APB access, do not change. The rates per 1,000 cycles
+rise with the clock. One request per cycle is 1.0 G requests per second, and the copy goal of
+63,500 bytes per 1,000 cycles is 63.5 GB/s each way, against 57.2 GB/s at 900 MHz.
+
+Closing timing at 1.000 ns
+--------------------------
+
+Release 1.2's routed partition and ECO top, timed at 1.000 ns with sign-off's parasitics, fail
+in three groups: the counters' 32-bit ripple carry (-100.4 ps), the tier ready inputs into
+clock gate enables (-42.1 ps) and the partition's tracker (-11.3 ps). The record of that timing
+gives every group. Synthesis at 1.000 ns closes the counters and the tracker: the partition
+routes at +99.7 ps with the release 1.2 partition's own scripts. The top needs steps of its own
+for the ready inputs, in this order:
+
+#. Every clock gate takes the LVT cell, the clock tree's Vt, in place of the wrapper's RVT cell,
+   whose enable setup is about 15 ps longer.
+#. After global placement, the logic behind each tier ready input moves to the midpoint of its
+   port and the registers and clock gates it drives, and those clock gates take the SLVT cell.
+#. On the global routes, a register that a ready input reaches and that lies within 20 ps of
+   the data margin gets a clock buffer of its own, which clocks it about 25 ps later, where the
+   paths it starts keep their margin after the shift. The repair that follows also closes ends
+   within reach when others cannot reach the margin.
+
+The run record of the speed grade's closure gives each step with what it gained and the steps
+that were tried and not kept.
+
+Testbench at 1.000 ns
+---------------------
+
+The testbench is locked with the RTL, and its runs pass at 1.000 ns but one. The workload run's
+epoch pulse sequence writes ``EPOCH_CYCLES`` with 120, waits 128 core cycles, writes 0, and
+requires the second APB write to end within 240 core cycles of the first one's start. The APB
+writes take the same time in ns at both speeds, since ``pclk`` stays at 100 MHz, so at 1.000 ns
+the sequence takes more core cycles than its check allows, and the run ends with three such
+errors and no other. Its checks of the nominations and swaps that follow, which a second epoch
+end would upset, all pass, so the errors come from the sequence's timing and not from the
+design.
+Every sign-off check that runs the workload (bench, coverage, mutants and gate-level
+simulation) therefore fails at 1.000 ns and stands as an open item.
