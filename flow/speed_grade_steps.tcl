@@ -78,8 +78,9 @@ proc step_after_global_place {} {
 # lp_req_ready, while most of the paths that they start had 100 ps and more to spare. On the
 # global routes, after their first repair, every such register within 20 ps of the data
 # margin gets a clock buffer of its own on its leaf net, which clocks it about 25 ps later,
-# where the paths that it starts keep the margin and 5 ps after that shift; a second
-# buffer follows where one is not enough, and then a repair of the whole design.
+# where the paths that it starts keep the margin and 5 ps after that shift and where it
+# stays within sign-off's window around the mean clock arrival; a second buffer follows
+# where one is not enough, and then a repair of the whole design.
 proc step_after_route_repair {} {
   global pme_clock_buffers
   set limit [expr {[data_margin global_route] + 20}]
@@ -93,11 +94,17 @@ proc step_after_route_repair {} {
     lappend registers $end
   }
 
-  # A register still short after one buffer gets a second one
+  # A register still short after one buffer gets a second one. Sign-off holds every register
+  # on a port path within 50 ps of the mean clock arrival, so a register is shifted only
+  # while it arrives at most 15 ps after the mean.
   set count 0
   foreach round {1 2} {
+    set arrivals [register_clock_arrivals clk SS]
+    lassign [summary [dict values $arrivals]] low high mean
     set leaves [dict create]
     foreach register $registers {
+      set clock_name [get_full_name $register]/CLK
+      if {![dict exists $arrivals $clock_name] || [dict get $arrivals $clock_name] > $mean + 15} continue
       set capture [get_property [get_pins [get_full_name $register]/D] slack_max]
       if {$capture >= $limit} continue
       set launched [find_timing_paths -from $register -path_delay max]
@@ -105,7 +112,7 @@ proc step_after_route_repair {} {
       set launch [get_property [lindex $launched 0] slack]
       puts [format "ready skew %d: %s capture %.1f ps, launch %.1f ps" $round [get_full_name $register] $capture $launch]
       if {$launch < $keep} continue
-      set clock_pin [get_pins [get_full_name $register]/CLK]
+      set clock_pin [get_pins $clock_name]
       dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
     }
     dict for {net pins} $leaves {
