@@ -11,7 +11,7 @@ GRADE_PATCHES := $(sort $(wildcard $(PME_ROOT)/eco/*.patch))
 FROZEN_SOURCES := $(wildcard $(PME_ROOT)/rtl/*.sv) $(shell find $(PME_ROOT)/tb -type f)
 THREADS ?= 8
 
-.PHONY: grade-source grade-synth grade-cells grade-pod grade-route grade-gds grade-pod-placed
+.PHONY: grade-source grade-synth grade-cells grade-pod grade-route grade-gds grade-pod-placed grade-pictures
 
 # Release 1.2's RTL and bench: rtl/ and tb/ with the tier request counter patch
 grade-source: $(GRADE_SOURCE)/applied.txt
@@ -54,3 +54,7 @@ grade-gds: grade-route
 # sign-off of the speed grade
 grade-pod-placed: $(GRADE_POD_NETLIST)
 	$(GRADE_LAYOUT) $(GRADE_PATH)/pme_pod/9_detail_place.odb check-placed-pme_pod
+
+# Pictures of the routed levels, as for release 1.2's
+grade-pictures:
+	$(GRADE_LAYOUT) $(GRADE_PATH)/pme_pod_routed.png $(GRADE_PATH)/pme_top_routed.png

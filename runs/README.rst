@@ -106,6 +106,14 @@ Records
      - The tier request counter ECO on the routed top: how the netlist change is derived and
        applied, the stage's report, the figures before and after, and each run that failed on
        the way.
+   * - ``speed_grade_paths.rst``
+     - none (timing of row 124's layouts)
+     - Release 1.2's routed partition and ECO top timed at 1.000 ns by path group, and the top's
+       share of the paths across the partitions' pins.
+   * - ``speed_grade.rst``
+     - 128 to 145
+     - The 1.0 GHz speed grade's partition and top: each change with what it gained at global
+       route, the changes not kept, and the sign-off runs on the way.
 
 The reports of the closing ``make signoff`` of release 1.2 (row 124), made with ``--record`` on
 a clean clone of 8176b92, are in ``pme_pod_signoff.txt``, ``pme_top_signoff.txt`` and

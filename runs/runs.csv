@@ -96,9 +96,9 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 95,2026-12-23 12:17-12:22,29a0857,both,"layout, floorplan to ECO, clock gate latency at placement, margins of e36879d",+73.0 / +72.4,0.0,+16.4 / +8.6,0 / 0 and 1 / 0,0,-,"pass, routed without violations",setup_margins.rst,stage log
 96,2026-12-23 12:24-12:39,52ccffd (layout of row 95),both,margin measurement (extraction of the routed levels),-,-,-,-,-,-,"shifts kept as tech/margin_passes/latency-52ccffd.tsv; enables' median placement shift +49.1 / +73.8 ps, from +110.3 / +182.1",setup_margins.rst,correlation log
 97,2026-12-23 12:42-12:48,d292029,both,"layout, floorplan to ECO, margins 125/65/60 and 140/45/30",+89.5 / +79.1,0.0,+18.5 / +8.2,0 / 0 and 0 / 0,0,-,"pass, routed without violations",setup_margins.rst,stage log
-98,2026-12-23 12:49-13:00,d292029 (layout of row 97),both,"margin measurement and check of the table of d292029 (extraction of the routed levels)",-,-,-,-,-,-,"check FAIL: pme_top global route, in_data[19] +70.3 ps beyond 60 ps; every endpoint that met its margin met the extraction's slack; shifts kept as tech/margin_passes/margins-d292029.tsv",setup_margins.rst,correlation log
+98,2026-12-23 12:49-13:00,d292029 (layout of row 97),both,margin measurement and check of the table of d292029 (extraction of the routed levels),-,-,-,-,-,-,"check FAIL: pme_top global route, in_data[19] +70.3 ps beyond 60 ps; every endpoint that met its margin met the extraction's slack; shifts kept as tech/margin_passes/margins-d292029.tsv",setup_margins.rst,correlation log
 99,2026-12-23 13:00-13:05,a3ed0bf,both,"layout, floorplan to ECO, margins 125/65/80 and 140/45/30",+89.5 / +78.9,0.0,+18.5 / +8.2,0 / 0 and 0 / 0,0,-,"pass, routed without violations; top global route +75.0 ps (a clock gate enable), data +103.3 ps at the gate",setup_margins.rst,stage log
-100,2026-12-23 13:06-13:17,a3ed0bf (layout of row 99),both,"margin measurement and check of the table of a3ed0bf (extraction of the routed levels)",-,-,-,-,-,-,"check FAIL: pme_top clock tree, req_tag[6] +65.3 ps beyond 65 ps; every endpoint that met its margin met the extraction's slack; shifts kept as tech/margin_passes/margins-a3ed0bf.tsv",setup_margins.rst,correlation log
+100,2026-12-23 13:06-13:17,a3ed0bf (layout of row 99),both,margin measurement and check of the table of a3ed0bf (extraction of the routed levels),-,-,-,-,-,-,"check FAIL: pme_top clock tree, req_tag[6] +65.3 ps beyond 65 ps; every endpoint that met its margin met the extraction's slack; shifts kept as tech/margin_passes/margins-a3ed0bf.tsv",setup_margins.rst,correlation log
 101,2026-12-23 13:17-13:22,132dff2,both,"layout, floorplan to ECO, margins 125/75/80 and 140/45/30",+103.7 / +66.2,0.0,+18.6 / +9.1,0 / 0 and 0 / 0,0,-,"pass, routed without violations; top clock tree +67.0 ps and global route +37.4 ps (clock gate enables of the copy engine), data +110.4 ps at the gate",setup_margins.rst,stage log
 102,2026-12-23 13:30-13:35,12a1319,both,"layout, floorplan to ECO, margins 125/75/85 and 135/45/35",+87.3 / +92.7,0.0,+18.9 / +7.4,0 / 0 and 0 / 0,0,-,"pass, routed without violations; not measured against extraction",setup_margins.rst,stage log
 103,2026-12-23 13:35-14:41,0dc85c3,both,"make signoff from a clean clone (synthesis to GDS, both sign-offs, project checks)",+99.7 / +71.1,0.0,+15.3 / +7.5,0 / 0,0,54.3 % util. (partition),"SIGNOFF PASS at both levels (28 and 29 passed), every project check passed, 3,952 s",setup_margins.rst,make signoff log
@@ -108,21 +108,39 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 107,2026-12-23 15:14-15:20,da7655f (build of 0dc85c3),both,make handoff-test cases on the closing build,-,-,-,-,-,-,"bad SDC: 3 passed; bad build: pre-ECO case failed (the ECO changed nothing, so its stale DEF equalled the final one), passed 3 of 3 once the case moved one cell in its copy",handoff_timing.rst,runs/handoff.txt
 108,2026-12-23 16:41-16:44,working tree after 8d15f50 (landed in c33e6b3),pme_top_eco,ECO stage: derivation by random patterns alone,-347.4,-7153.6,-24.3,-,0,-,"227 cells added, 0 start inputs rewired: the read data change was not found; no repair",eco_counters.rst,stage log
 109,2026-12-23 16:46-16:49,working tree after 8d15f50 (landed in c33e6b3),pme_top_eco,"ECO stage: SAT proofs, repair at placement",-46.6,-245.0,+8.0,-,0,-,"544 cells added, 312 removed, 133 repair cells",eco_counters.rst,stage log
-110,2026-12-23 16:50-16:53,working tree after 8d15f50 (landed in c33e6b3),pme_top_eco,"ECO stage: repair at global route too",+9.9,0.0,+8.0,-,0,-,FAIL 4 start cells shifted by a site in hold repair,eco_counters.rst,stage log
-111,2026-12-23 17:28-17:32,working tree after 8d15f50 (landed in c33e6b3),pme_top_eco,"ECO stage: start cells put back after repair",+17.7,0.0,+8.0,-,0,-,"0 start cells moved, 770 cells added",eco_counters.rst,stage log
+110,2026-12-23 16:50-16:53,working tree after 8d15f50 (landed in c33e6b3),pme_top_eco,ECO stage: repair at global route too,+9.9,0.0,+8.0,-,0,-,FAIL 4 start cells shifted by a site in hold repair,eco_counters.rst,stage log
+111,2026-12-23 17:28-17:32,working tree after 8d15f50 (landed in c33e6b3),pme_top_eco,ECO stage: start cells put back after repair,+17.7,0.0,+8.0,-,0,-,"0 start cells moved, 770 cells added",eco_counters.rst,stage log
 112,2026-12-23 17:35-17:40,working tree after 8d15f50 (landed in c33e6b3),pme_top_eco,"sign-off --only frozen,equiv,rtl,structure,crossings",-,-,-,-,-,-,"FAIL structure (96 undriven pins), equiv and rtl (32 registers differ), crossings (rst_n reaches hbm_request_left); frozen passed with 312 removed cells listed",eco_counters.rst,sign-off log
 113,2026-12-23 17:56-18:05,working tree after 8d15f50 (landed in c33e6b3),pme_top_eco,"ECO stage: sweep counts new readers, handshake on the output register's valid",-,-,-,-,-,-,"FAIL detailed route left faults, extraction stopped (RCX-0577, 336 faults); 548 cells added, 216 removed",eco_counters.rst,stage log
-114,2026-12-23 18:10-18:25,working tree after c33e6b3,pme_top_eco,"ECO stage: a site of padding on new cells",-,-,-,-,about 1000,-,"FAIL detailed route did not converge, stopped",eco_counters.rst,stage log
-115,2026-12-23 18:34-18:43,working tree after c33e6b3 (landed in db0a6a4),pme_top_eco,"ECO stage: counters selected after the kept multiplexer",+15.4,0.0,+8.0,-,0,-,"354 cells added, 0 removed",eco_counters.rst,stage log
+114,2026-12-23 18:10-18:25,working tree after c33e6b3,pme_top_eco,ECO stage: a site of padding on new cells,-,-,-,-,about 1000,-,"FAIL detailed route did not converge, stopped",eco_counters.rst,stage log
+115,2026-12-23 18:34-18:43,working tree after c33e6b3 (landed in db0a6a4),pme_top_eco,ECO stage: counters selected after the kept multiplexer,+15.4,0.0,+8.0,-,0,-,"354 cells added, 0 removed",eco_counters.rst,stage log
 116,2026-12-23 18:45-19:11,db0a6a4,pme_top_eco,"sign-off --only logic and timing, project checks",+44.9,-,+7.5,-,-,-,"frozen, equiv, rtl, structure, crossings and timing passed; FAIL flat skew 106.92 ps (limit 100), floorplan gate scan enable net of 51 pins",eco_counters.rst,sign-off and check logs
-117,2026-12-23 19:08-19:15,working tree after db0a6a4 (landed in 1e97def),pme_top_eco,"ECO stage scratch: copied subtree's first buffer at the original's offset",+0.1,0.0,+8.0,-,0,-,"flat skew 77.19 ps, insertion 456.85 ps",eco_counters.rst,scratch log
-118,2026-12-23 19:24-19:35,working tree after db0a6a4,pme_top_eco,"ECO stage: counters adding in two halves",-,-,-,-,110,-,FAIL detailed route left 110 violations,eco_counters.rst,stage log
+117,2026-12-23 19:08-19:15,working tree after db0a6a4 (landed in 1e97def),pme_top_eco,ECO stage scratch: copied subtree's first buffer at the original's offset,+0.1,0.0,+8.0,-,0,-,"flat skew 77.19 ps, insertion 456.85 ps",eco_counters.rst,scratch log
+118,2026-12-23 19:24-19:35,working tree after db0a6a4,pme_top_eco,ECO stage: counters adding in two halves,-,-,-,-,110,-,FAIL detailed route left 110 violations,eco_counters.rst,stage log
 119,2026-12-23 19:36-20:35,working tree after db0a6a4,pme_top_eco,"ECO stage: rip-up of violating nets; padding 2, 3, 1 and 0 with the scan enable cap",-,-,-,-,100 to 1695,-,"FAIL every variant left violations, stopped",eco_counters.rst,stage and scratch logs
 120,2026-12-23 20:39-21:06,1e97def,pme_top_eco,"ECO stage: single adder, clock fix, scan enable loads within 24 pins",-20.5,-22.8,+8.0,-,0,-,"354 + 75 + 6 cells added, 0 moved or removed; scratch run at 20:46 and the build's run at 21:06 equal",eco_counters.rst,stage log
 121,2026-12-23 21:10-21:43,1e97def,pme_top_eco,whole sign-off --record and eco-checks,+10.6,-,+7.5,-,0,5353.3 um2 cell area,"SIGNOFF FAIL, levels only (the partition's GDS had been streamed again after its own sign-off); 29 passed; every project check passed",eco_counters.rst,runs/pme_top_eco_signoff.txt
 122,2026-12-23 21:45-22:03,7d17c52,pme_pod,whole sign-off on the GDS the ECO top read,+99.7,-,+15.3,-,0,-,SIGNOFF PASS (29 passed),eco_counters.rst,sign-off log
-123,2026-12-23 22:03,7d17c52,pme_top_eco,sign-off --only levels,-,-,-,-,-,-,"levels: pme_pod passed; the pending row for it then failed as stale and was removed",eco_counters.rst,sign-off log
+123,2026-12-23 22:03,7d17c52,pme_top_eco,sign-off --only levels,-,-,-,-,-,-,levels: pme_pod passed; the pending row for it then failed as stale and was removed,eco_counters.rst,sign-off log
 124,2026-12-23 22:38-23:57,8176b92,all three,"make signoff from a clean clone (synthesis to GDS of the partition, the frozen top and the ECO top, three sign-offs, project checks on both tops)",+99.7 / +71.1 / +10.6,0.0,+15.3 / +7.5 / +7.5,0 / 0,0,"435 cells added, 0 moved (ECO top)","SIGNOFF PASS for pme_pod (28 passed), pme_top (29) and pme_top_eco (30); every project check passed on both tops; 4,774 s",eco_counters.rst,"runs/pme_top_eco_signoff.txt, runs/project_checks.txt"
 125,2026-12-23 23:57-00:05,8176b92 (build of row 124),pme_pod and pme_top_eco,make handoff on the closing build,+99.7 / +10.6,-,+14.9 / +7.4,-,-,-,"complete, 19 files; every level, mode and corner timed from the delivered files without an SDC warning or unconstrained endpoint; 458 s",eco_counters.rst,runs/handoff.txt
 126,2026-12-24 00:05-00:07,8176b92 (build of row 124),pme_pod and pme_top_eco,make handoff-test cases on the closing build,-,-,-,-,-,-,"bad build: 3 passed (whole, no SPEF, pre-ECO layout); bad SDC: 3 passed",eco_counters.rst,runs/handoff.txt
 127,2026-12-24 00:19-00:31,e575dfb,both,.ci/run on a clean clone with an empty HOME,-,-,-,-,-,-,"13 passed, 0 failed in 702 s",-,CI log
+128,2026-12-24 01:16,working tree after cb57791 (landed in f4eea22),pme_pod_1ghz,synthesis at 1.000 ns,-54.4 (ideal clocks),"-3,521",-,-,-,"23,837 cells, 1.4% SLVT","synthesized; top 17,350 cells, 4.2% SLVT, +5.6 ps",speed_grade.rst,synthesis log
+129,2026-12-24 01:17,working tree after cb57791 (landed in f4eea22),pme_pod_1ghz,"layout to global route, scan outputs at 800 ps outside",+45.2 (scan_out[3]),0.0,+20.0,0 / 0,-,-,gate failed: data under its 85 ps margin,speed_grade.rst,stage log
+130,2026-12-24 01:20,working tree after cb57791 (landed in f4eea22),pme_pod_1ghz,"layout to GDS, scan outputs at 700 ps",+99.7,0.0,+12.9,0 / 0,0,54.4% util.,routed,speed_grade.rst,stage log
+131,2026-12-24 01:22,working tree after cb57791 (landed in f4eea22),pme_top_1ghz,"layout to global route, no steps of its own",-13.1 (clock gate enable),-23.0,+10.1,0 / 0,-,-,"gate failed: enables -13.5 ps (35), data +52.5 ps (85)",speed_grade.rst,stage log
+132,2026-12-24 01:23,working tree after cb57791 (landed in f4eea22),pme_top_1ghz,"clock gates in LVT, ready cones at the midpoint of port and loads",+35.0,0.0,+10.2,0 / 0,-,-,"gate failed: enables +34.6 ps, data +74.2 ps",speed_grade.rst,stage log
+133,2026-12-24 01:27,working tree after cb57791,pme_top_1ghz,ready cones' far registers pulled halfway to the port,+32.8,0.0,+10.1,0 / 0,-,-,"gate failed: enables +31.4 ps, data +46.1 ps; not kept",speed_grade.rst,stage log
+134,2026-12-24 02:03,working tree after cb57791,pme_top_1ghz,ready cone cells spaced by logic depth,+5.0,0.0,+10.0,0 / 0,-,-,"gate failed: enables +5.1 ps, data +42.5 ps; not kept",speed_grade.rst,stage log
+135,2026-12-24 02:07,working tree after cb57791 (landed in f4eea22),pme_top_1ghz,"midpoint cones, their clock gates in SLVT, tree skew bound 40 ps",+48.1,0.0,+10.0,0 / 0,-,-,gate failed: data +56.3 ps; skew bound not kept (tree skew 34 and 39 ps),speed_grade.rst,stage log
+136,2026-12-24 02:18,working tree after cb57791,pme_top_1ghz,useful skew on ready-cone registers before the global-route repair,+48.0,0.0,+10.0,0 / 0,-,-,gate failed: data +61.0 ps,speed_grade.rst,stage log
+137,2026-12-24 02:25,working tree after cb57791,pme_top_1ghz,"useful skew after the first repair, one buffer",+48.6,0.0,+10.0,0 / 0,-,-,gate failed: data +84.8 ps,speed_grade.rst,stage log
+138,2026-12-24 02:35,working tree after cb57791,pme_top_1ghz,useful skew with a second buffer,+50.4,0.0,+8.9,0 / 0,0,-,routed; flat skew 108.8 ps (project check failed),speed_grade.rst,"stage log, check log"
+139,2026-12-24 02:53,working tree after cb57791,pme_pod_1ghz,output budgets by port group (700/600/500 ps),+69.9,0.0,+20.0,0 / 0,-,-,gate failed: cfg_threshold[3] input +75.1 ps; not kept,speed_grade.rst,stage log
+140,2026-12-24 02:56,working tree after cb57791 (landed in f4eea22),pme_top_1ghz,"skew bound back at 70 ps, own paths to keep the margin plus 30 ps",+48.7,0.0,+10.0,0 / 0,-,-,gate failed: data +76.1 ps (hbm_srd_valid reset gating),speed_grade.rst,stage log
+141,2026-12-24 03:09,working tree after cb57791 (landed in f4eea22),pme_top_1ghz,repair after the skew closes ends within reach,+52.9,0.0,+9.5,0 / 0,0,-,"routed; every project check passed, flat skew 97.1 ps",speed_grade.rst,"stage log, check log"
+142,2026-12-24 03:10-03:30,f4eea22 and working tree,pme_pod_1ghz,"sign-off, whole",+105.8,-,+16.4,-,0,19.3 mW,"FAIL: bench, coverage, mutants, gate-level simulation (workload run stops on the bench's epoch pulse check), record; 24 passed",speed_grade.rst,sign-off log
+143,2026-12-24 03:23-03:45,f4eea22 and working tree,pme_top_1ghz,"sign-off, stopped after clocks",-,-,-,-,0,-,"FAIL clocks: port_skew 54.6 ps on u_copy.u_lp_to_hbm.read_line[0] (at most 50); slack, power, IR, LVS and routing passed",speed_grade.rst,sign-off log
+144,2026-12-24 03:40-03:57,ee805bf,all,CI (.ci/run) on a clean clone with an empty HOME,-,-,-,-,-,-,"16 passed, 0 failed",-,CI log
+145,2026-12-24 03:47,db41a82,pme_top_1ghz,useful skew held within 15 ps after the mean arrival,+55.3,0.0,+9.1,0 / 0,0,-,"routed; sign-off clocks and slack passed (+47.3 / +9.0 ps), flat skew 80.6 ps",speed_grade.rst,"stage log, sign-off log"
