@@ -336,9 +336,35 @@ period from its own part of each path. The budgets still count from the mean clo
 the top's registers, and sign-off holds the port registers within 50 ps of that mean, 5% of the
 period.
 
-The speed grade's layout figures are not given here yet. They will come from the same runs as
-those in "Layout figures", made on the speed grade's own layouts in its closing ``make
-signoff``, and will stand in a table of their own.
+The outline, pins and supply pins are those in "Layout figures". The figures that follow the
+speed grade's own layout come from ``make signoff`` on a clean clone of commit db41a82.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Figure
+     - Value
+     - Run
+   * - ``clk`` mean arrival at the registers, SS / TT / FF
+     - 439.4 / 318.8 / 251.2 ps
+     - whole sign-off of ``pme_top_1ghz``, clocks check
+   * - port registers, largest distance from the mean, SS
+     - 39.6 ps (at most 50 ps)
+     - same sign-off
+   * - ``pclk`` mean arrival at the registers, SS / TT / FF
+     - 167.2 / 121.3 / 95.8 ps
+     - same sign-off
+   * - ``clk`` insertion to any sink and skew, flat, at SS
+     - 509.3 ps, 80.6 ps
+     - project checks on the same build
+   * - power of the engine at SS, partitions included
+     - 131.0 mW, with the activity of the testbench's midswap run (an estimate, see the
+       specification's section "Testbench at 1.000 ns")
+     - whole sign-off of ``pme_top_1ghz``
+   * - static IR drop, top grid
+     - 0.74% (4.7 mV), with the same activity
+     - same sign-off
 
 Views of the speed grade
 ------------------------
