@@ -111,14 +111,16 @@ Records
      - Release 1.2's routed partition and ECO top timed at 1.000 ns by path group, and the top's
        share of the paths across the partitions' pins.
    * - ``speed_grade.rst``
-     - 128 to 145
+     - 128 to 150
      - The 1.0 GHz speed grade's partition and top: each change with what it gained at global
        route, the changes not kept, and the sign-off runs on the way.
 
-The reports of the closing ``make signoff`` of release 1.2 (row 124), made with ``--record`` on
-a clean clone of 8176b92, are in ``pme_pod_signoff.txt``, ``pme_top_signoff.txt`` and
-``pme_top_eco_signoff.txt`` and their figures in ``signoff.csv``; the project's own checks of
-that run, on the frozen top and on the ECO top, are in ``project_checks.txt``, and its hand-off
-and hand-off cases (rows 125 and 126) in ``handoff.txt``. Release 1.1's closing run (row 103)
-gave the same figures for the partition and the frozen top. ``release.txt`` holds the
+The reports of release 1.3's closing ``make signoff`` (row 146), made with ``--record`` on a
+clean clone of db41a82, are in ``pme_pod_signoff.txt``, ``pme_top_signoff.txt``,
+``pme_top_eco_signoff.txt``, ``pme_pod_1ghz_signoff.txt`` and ``pme_top_1ghz_signoff.txt`` (with
+the second whole run of row 147) and their figures in ``signoff.csv``; the project's own checks
+of that run, on all three tops, are in ``project_checks.txt``, and its hand-off and hand-off
+cases (rows 148 and 149) in ``handoff.txt``. Release 1.2's closing run (row 124) gave the same
+figures for its three levels, and release 1.1's (row 103) for the partition and the frozen top.
+``release.txt`` holds the
 ``--release`` runs of release 1.0 (row 86). Earlier runs' reports are in the history of those files.

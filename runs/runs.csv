@@ -144,3 +144,8 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 143,2026-12-24 03:23-03:45,f4eea22 and working tree,pme_top_1ghz,"sign-off, stopped after clocks",-,-,-,-,0,-,"FAIL clocks: port_skew 54.6 ps on u_copy.u_lp_to_hbm.read_line[0] (at most 50); slack, power, IR, LVS and routing passed",speed_grade.rst,sign-off log
 144,2026-12-24 03:40-03:57,ee805bf,all,CI (.ci/run) on a clean clone with an empty HOME,-,-,-,-,-,-,"16 passed, 0 failed",-,CI log
 145,2026-12-24 03:47,db41a82,pme_top_1ghz,useful skew held within 15 ps after the mean arrival,+55.3,0.0,+9.1,0 / 0,0,-,"routed; sign-off clocks and slack passed (+47.3 / +9.0 ps), flat skew 80.6 ps",speed_grade.rst,"stage log, sign-off log"
+146,2026-12-24 03:59-05:58,db41a82,all five,"make signoff from a clean clone (five levels to GDS, release 1.2 digest comparison, five sign-offs, project checks on three tops)",+99.7 / +71.1 / +10.6 / +105.8 / +47.3,0.0,+15.3 / +7.5 / +7.5 / +16.4 / +9.0,0 / 0,0,-,"digests 9 of 9 equal; SIGNOFF PASS pme_pod (28), pme_top (29), pme_top_eco (30); SIGNOFF OPEN pme_pod_1ghz (24 passed); SIGNOFF FAIL pme_top_1ghz on goals (23 passed, rest open); every project check passed on all three tops; 7,150 s",speed_grade.rst,"runs/*_signoff.txt, runs/project_checks.txt"
+147,2026-12-24 05:39-05:58,5705e7e (build of row 146),pme_top_1ghz,"sign-off, whole, with the goals' pending row",+47.3,-,+9.0,-,0,131.0 mW,"SIGNOFF OPEN: 23 passed; open bench, coverage, mutants, gate-level simulation, goals, levels",speed_grade.rst,runs/pme_top_1ghz_signoff.txt
+148,2026-12-24 05:58-06:21,db41a82 (build of row 146),all,make handoff,+99.7 / +10.6 / +106.5 / +47.4,-,+14.9 / +7.4 / +16.4 / +9.0,-,-,-,"complete: 19 files in build/handoff and 19 in build/handoff-1ghz; every level, mode and corner timed from the delivered files without an SDC warning or unconstrained endpoint",speed_grade.rst,runs/handoff.txt
+149,2026-12-24 06:21-06:28,db41a82 (build of row 146),all,make handoff-test,-,-,-,-,-,-,"bad build 3 passed; bad SDC 3 and 3 passed; partition GDS 2 and 2 passed (each top holds its own partition, not the other grade's)",speed_grade.rst,runs/handoff.txt
+150,2026-12-24 06:05,"5705e7e (working build, layouts equal to row 146's)",pme_pod_1ghz and pme_top_1ghz,wire RC and setup margin checks (grade-correlation),-,-,-,-,-,-,"FAIL: capacitance 57.1% / 41.4% within 10%, 15 / 6 paths over 5%; margins met, 6 top shifts past their margins",speed_grade.rst,signoff/pending

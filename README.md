@@ -7,39 +7,61 @@ end swaps the hottest slow pages with cold fast ones, 64 bytes each way per cycl
 traffic goes on. It is implemented in ASAP7 at 900 MHz as a partition (`pme_pod`, hardened
 once and placed four times) and a top (`pme_top`): about 113,000 cells and 24 SRAMs. Release 1.2
 adds two tier request counters to the top's registers by an ECO on the routed top of release 1.1
-(the ECO top, signed off as `pme_top_eco`).
+(the ECO top, signed off as `pme_top_eco`). Release 1.3 adds a 1.0 GHz speed grade of release
+1.2, implemented again from the patched RTL with the same floorplan and hierarchy as
+`pme_pod_1ghz` and `pme_top_1ghz`, whose hand-off is a separate set under the same cell names.
 
 <img src="runs/pme_top_small.png" alt="routed top level" width="400">
 
 ## Targets and results
 
-Every figure below comes from release 1.2's `make signoff` on a clean clone of commit 8176b92
-with an empty build folder (2026-12-23, 4,774 s): the partition, the frozen top (release 1.1's
-top, its timing ECO stage included) and the ECO top rebuilt from the RTL to GDS, then
-`signoff run --record` whole on each of the three in both modes (`runs/pme_pod_signoff.txt`,
-`runs/pme_top_signoff.txt`, `runs/pme_top_eco_signoff.txt`, `runs/signoff.csv`) and the
-project's own checks on both tops (`runs/project_checks.txt`); then `make handoff` and `make
-handoff-test` on that build (`runs/handoff.txt`). The partition and the frozen top came out
-equal to release 1.1's closing run of 0dc85c3, figure for figure. Timing is at SS 0.63 V 100 C
-for setup and at FF for hold, with extracted parasitics, 5% derates and the specification's
-uncertainty. The wire RC and margin rows are release 1.1's, from `tech/correlation.mk` on the
-layouts of 0dc85c3, which this run rebuilt unchanged.
+Every figure below comes from release 1.3's `make signoff` on a clean clone of commit db41a82
+with an empty build folder (2026-12-24, from 03:59 UTC, 7,150 s): all five levels rebuilt
+from the RTL to GDS, the rebuilt release 1.2 levels compared with the record of release 1.2's
+own clean build (9 of 9 digests equal), `signoff run --record` whole on each level in both modes
+(`runs/*_signoff.txt`, `runs/signoff.csv`) and the project's own checks on every top
+(`runs/project_checks.txt`); then `make handoff` and `make handoff-test` on that build
+(`runs/handoff.txt`). Timing is at SS 0.63 V 100 C for setup and at FF for hold, with extracted
+parasitics, 5% derates and the specification's uncertainty.
 
-| target | limit | ECO top (`pme_top_eco`, release 1.2) |
-| --- | --- | --- |
-| clock `clk`, setup slack | 900 MHz (1.111 ns) | +10.6 ps (SS), +10.6 ps from the delivered files |
-| hold, every corner | not negative | +7.5 ps (FF) |
-| clock slew at TT | 60 ps | 33.3 ps |
-| insertion and skew, flat | 595 ps, 100 ps | 454.1 ps, 74.4 ps |
-| cells added, start cells moved | at most 1,000, 0 | 435, 0 (none removed or resized) |
-| static IR drop | 1.5% | 0.67% (4.2 mV, partitions included) |
-| router violations, DRC | none | 0, 0 |
-| flat timing, func SS setup / FF hold | not negative | +117.0 / +27.1 ps |
-| scan shift, every chain | all flops | 24 chains, 25,963 flops |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.4% lines, 99.0% branches; 28 of 30, 20 of 20 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 passed) |
+| target | limit | ECO top (`pme_top_eco`, release 1.2) | speed grade partition (`pme_pod_1ghz`) | speed grade top (`pme_top_1ghz`) |
+| --- | --- | --- | --- | --- |
+| clock `clk`, setup slack | 900 MHz (1.111 ns); 1.0 GHz (1.000 ns) for the speed grade | +10.6 ps (SS), +10.6 ps from the delivered files | +105.8 ps, +106.5 ps from the delivered files | +47.3 ps, +47.4 ps from the delivered files |
+| hold, every corner | not negative | +7.5 ps (FF) | +16.4 ps | +9.0 ps |
+| clock slew at TT | 60 ps | 33.3 ps | 28.8 ps | 28.4 ps |
+| insertion, flat from the port and in each partition | 595 ps, 350 ps | 454.1 ps | 320.4 to 320.6 ps from each clock pin | 509.3 ps flat |
+| skew, per partition and overall | 80 ps, 100 ps | 74.4 ps flat | 35.8 ps | 80.6 ps flat |
+| SLVT share | at most 25% | 0.89% over the design | 3.46% | 6.95% (4.33% over the design) |
+| cells | 48,000 and 34,000 ceilings | 435 added to the frozen top, 0 moved | 23,837 | 17,350 (112,668 with the partitions) |
+| area | 18,900 and 114,000 um2 | 112,662 um2 | 198.7 x 93.7 um (18,613 um2), utilization 54.4% | 410.3 x 274.6 um (112,662 um2), channels 10.7 um |
+| power at SS | none set | 123.8 mW (workload) | 19.3 mW (midswap run) | 131.0 mW (midswap run, partitions included) |
+| static IR drop | 1.0% partition, 1.5% top | 0.67% (4.2 mV) | 0.28% (1.8 mV, midswap activity) | 0.74% (4.7 mV, midswap activity) |
+| router violations, DRC | none | 0, 0 | 0, 0 | 0, 0 |
+| flat timing, func SS setup / FF hold | not negative | +117.0 / +27.1 ps | - | +117.6 / +32.1 ps |
+| scan shift, every chain | all flops | 24 chains, 25,963 flops | - | 24 chains, 25,963 flops |
+| wire RC: nets within 10%, paths over 5%; setup margins | 95%, none; every endpoint | release 1.1's rows below | 57.1%, 15 (missed); met, no shift past a margin | 41.4%, 6 (missed); met, 6 near-critical shifts past their margins |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | 99.4% lines, 99.0% branches; 28 of 30, 20 of 20 | not measured: the workload run stops at 1.000 ns (open) | not measured: the workload run stops at 1.000 ns (open) |
+| requests, copy bytes per 1,000 cycles, latency | 1,000, 63,500, 8 cycles | 1,000, 64,000, 7 | - | printed 1,000, 64,000, 7 before the run stopped (open) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (30 passed) | SIGNOFF OPEN (24 passed; open: bench, coverage, mutants, gate-level simulation) | SIGNOFF FAIL in the closing run (goals, then not yet open); SIGNOFF OPEN (23 passed; open: bench, coverage, mutants, gate-level simulation, goals, levels) in a second whole run on the same build at 5705e7e |
 
-The table below is for the partition and the frozen top, release 1.1's design, from the same run:
+`make handoff` delivered both sets (19 files each) and timed every level, mode and corner from
+them within 0.5 ps of sign-off (speed grade top func SS +47.4 ps, FF hold +9.0 ps), and `make
+handoff-test` passed every case, each top's GDS holding its own partition and not the other
+grade's.
+
+The speed grade's partition and top were built from the patched RTL by release 1.2's scripts
+with their own constraints at 1.000 ns, and the top with steps of its own
+(`flow/speed_grade_steps.tcl`); `runs/speed_grade_paths.rst` and `runs/speed_grade.rst` record
+why each step was taken. Its power and IR drop take the midswap run's activity, as the workload
+run stops at 1.000 ns on the testbench's own check of its epoch pulse sequence, and are
+therefore low estimates. Its wire RC and margin figures come from `make -f
+flow/speed_grade_checks.mk grade-correlation` on the same layouts (a working build whose final
+DEFs are byte-identical to the closing run's), which `make signoff` does not run.
+
+The table below is for the partition and the frozen top, release 1.1's design, from the same
+run, which rebuilt them equal to release 1.2's closing run of 8176b92 (their digests and every
+sign-off figure). The wire RC and margin rows are release 1.1's, from `tech/correlation.mk` on
+the layouts of 0dc85c3, which these runs rebuilt unchanged.
 
 | target | limit | partition (`pme_pod`) | top (`pme_top`) |
 | --- | --- | --- | --- |
@@ -73,16 +95,21 @@ Setup and hold slack in ps by mode and corner, from the same runs:
 | `pme_pod` setup / hold | +99.7 / +35.9 | +179.2 / +27.2 | +206.5 / +15.3 | +5,682 / +35.9 | +5,781 / +27.2 | +5,830 / +15.3 |
 | `pme_top` setup / hold | +71.1 / +14.9 | +215.7 / +10.7 | +283.5 / +7.5 | +254.0 / +14.9 | +352.0 / +10.7 | +401.8 / +7.5 |
 | `pme_top_eco` setup / hold | +10.6 / +14.9 | +215.1 / +10.7 | +284.0 / +7.5 | +254.0 / +14.9 | +352.0 / +10.7 | +401.1 / +7.5 |
+| `pme_pod_1ghz` setup / hold | +105.8 / +29.8 | +183.7 / +21.8 | +205.3 / +16.4 | +5,706 / +29.8 | +5,789 / +21.8 | +5,835 / +16.4 |
+| `pme_top_1ghz` setup / hold | +47.3 / +22.8 | +148.7 / +15.1 | +205.6 / +9.0 | +178.5 / +22.8 | +287.5 / +15.1 | +343.8 / +9.0 |
 
 | level | core area | routed wire | power (workload, SS) | IR drop, worst rail |
 | --- | --- | --- | --- | --- |
 | `pme_pod` | 17,986 um2 | 167,010 um | 17.6 mW | 0.42% (2.7 mV) |
 | `pme_top` | 111,187 um2 | 815,422 um | 123.8 mW, partitions included | 0.67% (4.2 mV) |
 | `pme_top_eco` | 111,187 um2 | 824,879 um | 123.8 mW, partitions included | 0.67% (4.2 mV) |
+| `pme_pod_1ghz` | 17,986 um2 | 170,428 um | 19.3 mW (midswap run) | 0.28% (1.8 mV) |
+| `pme_top_1ghz` | 111,187 um2 | 821,072 um | 131.0 mW, partitions included (midswap run) | 0.74% (4.7 mV) |
 
 Flat timing across the hierarchy (project check, both netlists with their extracted
 parasitics) is positive in both modes at SS and FF: setup +192.3 ps and hold +27.6 ps (FF) in
-function on the frozen top, +117.0 ps and +27.1 ps on the ECO top.
+function on the frozen top, +117.0 ps and +27.1 ps on the ECO top, and setup +117.6 ps and hold +32.1 ps (FF) in function on the
+speed grade's top at 1.000 ns with its own partition.
 
 ## Releases
 
@@ -91,15 +118,43 @@ function on the frozen top, +117.0 ps and +27.1 ps on the ECO top.
 | 1.0 | 09c38b5 | first signed-off release of both levels | SIGNOFF PASS | SIGNOFF PASS | `make signoff` on a clean clone of 3209f1a, then `signoff run --release` on that build |
 | 1.1 | da7655f | stand-alone hand-off SDC timed from the delivered files, Liberty and SPEF from one extraction, clock gate latency at placement, setup margins from every measured pass | SIGNOFF PASS | SIGNOFF PASS | `make signoff` on a clean clone of 0dc85c3, then `make handoff` on that build |
 | 1.2 | e575dfb (records of the run on 8176b92) | tier request counters `HBM_REQUESTS` and `LP_REQUESTS` by an ECO on the routed top: patched RTL and bench in `eco/`, derived netlist change applied to the routed database, hand-off of the partition and the ECO top | SIGNOFF PASS | SIGNOFF PASS (frozen top), SIGNOFF PASS (ECO top) | `make signoff` on a clean clone of 8176b92, then `make handoff` and `make handoff-test` on that build |
+| 1.3 | db41a82 (records in the commit that carries this README) | 1.0 GHz speed grade of release 1.2 as `pme_pod_1ghz` and `pme_top_1ghz`, from the patched RTL with constraints at 1.000 ns and the top's own steps, its hand-off as a separate set; release 1.2's levels rebuilt equal to their record | SIGNOFF PASS (`pme_pod`), SIGNOFF OPEN (`pme_pod_1ghz`) | SIGNOFF PASS (`pme_top`, `pme_top_eco`), SIGNOFF OPEN (`pme_top_1ghz`) | `make signoff` on a clean clone of db41a82, a second whole sign-off of `pme_top_1ghz` on that build at 5705e7e, then `make handoff` and `make handoff-test` on that build |
 
 The repository keeps its main branch only, and a release is named by its commit.
 
 ## Status
 
-Release 1.2 is signed off: one `make signoff` on a clean clone of commit 8176b92 gave SIGNOFF
-PASS for `pme_pod` (28 passed), `pme_top` (29) and `pme_top_eco` (30), and every project check
-passed on both tops; `make handoff` and `make handoff-test` then passed on that build. Release
-1.1 (commit da7655f) stays signed off, and the same run rebuilt its layouts unchanged.
+Release 1.2 stays signed off, and release 1.3's speed grade is not. Release 1.3's `make
+signoff` on a clean clone of commit db41a82 rebuilt the release 1.2 levels equal to their
+record (9 of 9 digests) and gave SIGNOFF PASS again for `pme_pod` (28 passed), `pme_top` (29)
+and `pme_top_eco` (30), with every project check passing on both tops.
+
+The speed grade (`pme_pod_1ghz`, `pme_top_1ghz`) meets every timing, clock, electrical,
+layout, IR drop, DRC, LVS, equivalence and crossing check at 1.000 ns, and every project check
+on its top passed: flat timing in both modes, scan shift through all 24 chains, the four-state
+simulation of the patched RTL, insertion and skew flat and in the partitions, SLVT share,
+floorplan figures and both gates. Its sign-off is open, not passed:
+
+- The testbench's workload run stops at 1.000 ns on its own check of its epoch pulse sequence,
+  which allows the two APB writes of that sequence 240 core cycles, a time sized for 900 MHz
+  while `pclk` stays at 100 MHz (specification, "Testbench at 1.000 ns"). Its other checks
+  pass. The testbench is locked with the RTL, so the sequence cannot be changed here, and every
+  check that needs that run to pass stands open in `signoff/pending`: bench, coverage, mutants,
+  gate-level simulation and, at the top, the throughput and latency goals (the run printed
+  1,000 requests and 64,000 bytes per 1,000 cycles and 7 cycles of latency before it stopped).
+  The top's levels check is open with its partition's run. The closing run gave SIGNOFF FAIL
+  for `pme_top_1ghz` on the goals, before their row was added; a second whole run on the same
+  build at 5705e7e gave SIGNOFF OPEN.
+- Power and IR drop of the speed grade take the midswap run's activity instead of the
+  workload's, so they are low estimates (131.0 mW and 0.74% at the top).
+- The speed grade's wire RC correlation and setup margins miss as release 1.1's do
+  (`signoff/pending`, rows ending in `_1ghz`): capacitance within 10% for 57.1% and 41.4% of
+  long nets, 15 and 6 of the 200 worst paths over 5%, and 6 near-critical top endpoints past
+  their margins by up to 3.4 ps, none of which misses sign-off.
+- The speed grade's top closes the tier ready inputs with steps of its own: clock gates in LVT,
+  the ready cones placed between port and loads with their clock gates in SLVT, and useful skew
+  on the registers they reach (`runs/speed_grade.rst`). Its flat skew is 80.6 ps and its worst
+  port register lies 39.6 ps from the mean, against limits of 100 ps and 50 ps.
 
 What release 1.2 has: the two counters in the register map (`doc/interface.rst`), the patched
 RTL and bench (`eco/tier_request_counters.patch`, which `make -f flow/eco.mk eco-source` applies
@@ -140,18 +195,20 @@ run. `make model` also needs Rumur (Debian package `rumur`).
 
 | command | what it does |
 | --- | --- |
-| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants on the top and on the partition, synthesis and placement of both levels, the placed-design and floorplan gates, early sign-off of both levels, equivalence of the placed partition, and the ECO top's lock, description and bench on its patched copy; 13 steps passed on a clean clone of e575dfb with an empty HOME, in 702 s |
+| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants on the top and on the partition, synthesis and placement of both levels, the placed-design and floorplan gates, early sign-off of both levels, equivalence of the placed partition, the ECO top's lock, description and bench on its patched copy, and the speed grade's descriptions and its partition through placement with early sign-off; 16 steps passed on a clean clone of ee805bf with an empty HOME |
 | `make bench` | the top-level testbench, every run, in Verilator |
 | `make model` | the Murphi models of the swap protocol and the lookup pipeline, with their fault variants |
 | `make synth`, `make layout`, `make route`, `make gds` | the flow in stages; a stage reruns only when the content of its inputs changes |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of the partition and the ECO top into `build/handoff`, then each level timed from those files alone in every mode and corner |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of the partition and the ECO top into `build/handoff`, and of the speed grade's partition and top into `build/handoff-1ghz`, then each level timed from its own set alone in every mode and corner |
 | `make eco` | the tier request counter ECO on the frozen top's final layout, to its GDS; needs the Python package python-sat (`python3 -m pip install python-sat`, 1.9.dev24 in the closing run) |
-| `make signoff` | the partition, the frozen top and the ECO top to GDS, `signoff run --record` on each in turn, and every project check on both tops; fails if any step fails |
+| `make grade` | the 1.0 GHz speed grade's partition and top from the patched RTL to GDS, in `build/1ghz` (`flow/speed_grade.mk`) |
+| `make signoff` | all five levels to GDS, the rebuilt release 1.2 levels compared with their committed digests (`scripts/release_digest.py`), `signoff run --record` on each level in turn, and every project check on every top; fails if any step fails |
 
 `build/` holds every result and may be a link to a cache folder. The project's own checks
 (scan shift, clock insertion and skew, flat timing, floorplan figures, SLVT share, four-state
 outputs after reset, wire RC and margins) are in `scripts/checks.mk`, `tools/xcheck.sh` and
-`tech/correlation.mk`; `scripts/selftest.sh` shows each of them failing on a bad input.
+`tech/correlation.mk`, and run on the speed grade by `flow/speed_grade_checks.mk`;
+`scripts/selftest.sh` shows each of them failing on a bad input.
 
 ## Documents
 
