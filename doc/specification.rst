@@ -1383,7 +1383,7 @@ Release 1.2's routed partition and ECO top, timed at 1.000 ns with sign-off's pa
 in three groups: the counters' 32-bit ripple carry (-100.4 ps), the tier ready inputs into
 clock gate enables (-42.1 ps) and the partition's tracker (-11.3 ps). The record of that timing
 gives every group. Synthesis at 1.000 ns closes the counters and the tracker: the partition
-routes at +99.7 ps with the release 1.2 partition's own scripts. The top needs steps of its own
+signs off at +105.8 ps with the release 1.2 partition's own scripts. The top needs steps of its own
 for the ready inputs, in this order:
 
 #. Every clock gate takes the LVT cell, the clock tree's Vt, in place of the wrapper's RVT cell,
@@ -1392,8 +1392,12 @@ for the ready inputs, in this order:
    port and the registers and clock gates it drives, and those clock gates take the SLVT cell.
 #. On the global routes, a register that a ready input reaches and that lies within 20 ps of
    the data margin gets a clock buffer of its own, which clocks it about 25 ps later, where the
-   paths it starts keep their margin after the shift. The repair that follows also closes ends
-   within reach when others cannot reach the margin.
+   paths it starts keep their margin after the shift and where it arrives at most 15 ps after
+   the mean clock arrival, since sign-off holds port registers within 50 ps of it. The repair
+   that follows also closes ends within reach when others cannot reach the margin.
+
+The speed grade's top then signs off at +47.3 ps of setup at SS and +9.0 ps of hold at FF, with
+a flat skew of 80.6 ps and its port registers within 39.6 ps of the mean.
 
 The run record of the speed grade's closure gives each step with what it gained and the steps
 that were tried and not kept.
