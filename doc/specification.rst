@@ -1383,7 +1383,7 @@ Release 1.2's routed partition and ECO top, timed at 1.000 ns with sign-off's pa
 in three groups: the counters' 32-bit ripple carry (-100.4 ps), the tier ready inputs into
 clock gate enables (-42.1 ps) and the partition's tracker (-11.3 ps). The record of that timing
 gives every group. Synthesis at 1.000 ns closes the counters and the tracker: the partition
-signs off at +105.8 ps with the release 1.2 partition's own scripts. The top needs steps of its own
+reaches +105.8 ps of setup slack in sign-off with the release 1.2 partition's own scripts. The top needs steps of its own
 for the ready inputs, in this order:
 
 #. Every clock gate takes the LVT cell, the clock tree's Vt, in place of the wrapper's RVT cell,
@@ -1396,7 +1396,7 @@ for the ready inputs, in this order:
    the mean clock arrival, since sign-off holds port registers within 50 ps of it. The repair
    that follows also closes ends within reach when others cannot reach the margin.
 
-The speed grade's top then signs off at +47.3 ps of setup at SS and +9.0 ps of hold at FF, with
+The speed grade's top then reaches +47.3 ps of setup at SS and +9.0 ps of hold at FF in sign-off, with
 a flat skew of 80.6 ps and its port registers within 39.6 ps of the mean.
 
 The run record of the speed grade's closure gives each step with what it gained and the steps
