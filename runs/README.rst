@@ -111,7 +111,7 @@ Records
      - Release 1.2's routed partition and ECO top timed at 1.000 ns by path group, and the top's
        share of the paths across the partitions' pins.
    * - ``speed_grade.rst``
-     - 128 to 150
+     - 128 to 151
      - The 1.0 GHz speed grade's partition and top: each change with what it gained at global
        route, the changes not kept, and the sign-off runs on the way.
 

@@ -149,3 +149,4 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 148,2026-12-24 05:58-06:21,db41a82 (build of row 146),all,make handoff,+99.7 / +10.6 / +106.5 / +47.4,-,+14.9 / +7.4 / +16.4 / +9.0,-,-,-,"complete: 19 files in build/handoff and 19 in build/handoff-1ghz; every level, mode and corner timed from the delivered files without an SDC warning or unconstrained endpoint",speed_grade.rst,runs/handoff.txt
 149,2026-12-24 06:21-06:28,db41a82 (build of row 146),all,make handoff-test,-,-,-,-,-,-,"bad build 3 passed; bad SDC 3 and 3 passed; partition GDS 2 and 2 passed (each top holds its own partition, not the other grade's)",speed_grade.rst,runs/handoff.txt
 150,2026-12-24 06:05,"5705e7e (working build, layouts equal to row 146's)",pme_pod_1ghz and pme_top_1ghz,wire RC and setup margin checks (grade-correlation),-,-,-,-,-,-,"FAIL: capacitance 57.1% / 41.4% within 10%, 15 / 6 paths over 5%; margins met, 6 top shifts past their margins",speed_grade.rst,signoff/pending
+151,2026-12-24 06:29-06:44,da85020,all,CI (.ci/run) on a clean clone with an empty HOME,-,-,-,-,-,-,"16 passed, 0 failed in 859 s",-,CI log

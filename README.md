@@ -195,7 +195,7 @@ run. `make model` also needs Rumur (Debian package `rumur`).
 
 | command | what it does |
 | --- | --- |
-| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants on the top and on the partition, synthesis and placement of both levels, the placed-design and floorplan gates, early sign-off of both levels, equivalence of the placed partition, the ECO top's lock, description and bench on its patched copy, and the speed grade's descriptions and its partition through placement with early sign-off; 16 steps passed on a clean clone of ee805bf with an empty HOME |
+| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants on the top and on the partition, synthesis and placement of both levels, the placed-design and floorplan gates, early sign-off of both levels, equivalence of the placed partition, the ECO top's lock, description and bench on its patched copy, and the speed grade's descriptions and its partition through placement with early sign-off; 16 steps passed on a clean clone of da85020 with an empty HOME, in 859 s |
 | `make bench` | the top-level testbench, every run, in Verilator |
 | `make model` | the Murphi models of the swap protocol and the lookup pipeline, with their fault variants |
 | `make synth`, `make layout`, `make route`, `make gds` | the flow in stages; a stage reruns only when the content of its inputs changes |
