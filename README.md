@@ -169,7 +169,7 @@ on it cover flat timing, scan shift through all 24 chains, the four-state simula
 patched RTL, flat insertion 454.1 ps and skew 74.4 ps, and both placed-design gates. The bench
 passes on the patched copy in CI.
 
-What is open:
+What stays open from release 1.2:
 
 - The ECO top's setup margin is +10.6 ps at SS, on the 32-bit ripple carry of the counters. A
   version that adds in two halves did not route clean in four attempts, and the router's outcome
@@ -183,7 +183,8 @@ What is open:
 - The flow results of release 1.1 that stay open are listed in `signoff/pending` (wire
   capacitance, path delay at the top, setup margins), with their figures and cause.
 
-The RTL and testbench of release 1.1 are held in the lock; the change exists only as the patch.
+The RTL and testbench of release 1.1 are held in the lock; release 1.2's change exists only as
+the patch, and the speed grade is built from the same patched copy.
 
 ## Building and testing
 
