@@ -6,8 +6,9 @@ The plan was reviewed before any RTL was written, by readers who had no part in 
 worked concrete cases through it. It was reviewed again after the changes that followed, and
 DR-13 to DR-15 come from that second review. The tier request counters added by ECO in
 release 1.2 were reviewed in the same way, and ECO-1 to ECO-4 come from that review. So was the
-1.0 GHz speed grade of release 1.3, which gave SG-1 to SG-4. Each finding below was shown with a
-failing case, and the plan was fixed. The specification and the interface specification
+1.0 GHz speed grade of release 1.3, which gave SG-1 to SG-4. SG-5 comes from the speed grade's
+first closing run, in which the testbench's workload run failed at 1.000 ns. Each finding below
+was shown with a failing case, and the plan was fixed. The specification and the interface specification
 describe the fixed design. The figures in rows ECO-2 to ECO-4 come from release 1.2's closing
 ``make signoff`` on a clean clone of commit 8176b92 (run record "Tier request counter ECO on the
 routed top", section "Before and after"). The tests and runs of rows SG-1 and SG-4 belong to the speed
@@ -231,3 +232,20 @@ grade's closing ``make signoff``.
      - the comparison in ``make signoff`` (``scripts/release_digest.py``), seen to fail on a
        moved cell and on a changed netlist connection
        (``tests/cases/release_digest_changed.sh``)
+   * - SG-5
+     - A bench sequence sized in core cycles for one clock ratio. The tracker epochs write
+       ``EPOCH_CYCLES`` with 120, wait 128 cycles and write 0, and the bench requires the two
+       APB writes and the wait to end within 240 ``clk`` cycles. The writes last a fixed number
+       of ``pclk`` cycles, up to 54 ``clk`` cycles each at 900 MHz and 60 at 1.0 GHz, so at
+       1.000 ns the sequence takes up to 248 cycles and the workload run fails, although the
+       stop write takes effect at most 189 cycles after the start write and no second pulse
+       can come. A longer pulse with a longer wait instead moves the epochs that must end
+       while every pod swaps past the end of pod 0's swap.
+     - moderate
+     - A bench patch of the speed grade's own, after the tier request counter patch: the pulse
+       lasts 136 cycles, set from the longest APB write at 1.0 GHz, the wait stays 128 cycles
+       and the check is unchanged. The specification derives the sequence from when a write
+       takes effect ("Testbench at 1.000 ns").
+     - every bench run at 1.000 ns and 1.111 ns, and a copy whose stop write comes after the
+       second pulse, which must fail first on the check
+       (``tests/cases/epoch_pulse_late_stop.sh``, in ``make signoff`` and CI)

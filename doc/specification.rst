@@ -1309,10 +1309,8 @@ design, measured flat.
 
 The SRAM powers for the power and IR drop checks are scaled with the frequency, to 1.67 mW per
 256x128 and 2.22 mW per 64x256. Power rises with the frequency, and no power limit is set.
-The testbench's workload run stops at 1.000 ns on its own check of its epoch pulse sequence
-(see below), so cell power and IR drop take the activity of the midswap run, which carries
-traffic to both tiers and a swap. Its activity is lower than the workload's, so the speed
-grade's power and IR drop figures are low estimates.
+Cell power and IR drop take the activity of the testbench's workload run at 1.000 ns, as
+release 1.2's levels take it at 1.111 ns.
 
 Limits in cycles
 ----------------
@@ -1405,13 +1403,112 @@ that were tried and not kept.
 Testbench at 1.000 ns
 ---------------------
 
-The testbench is locked with the RTL, and its runs pass at 1.000 ns but one. The workload run's
-epoch pulse sequence writes ``EPOCH_CYCLES`` with 120, waits 128 core cycles, writes 0, and
-requires the second APB write to end within 240 core cycles of the first one's start. The APB
-writes take the same time in ns at both speeds, since ``pclk`` stays at 100 MHz, so at 1.000 ns
-the sequence takes more core cycles than its check allows, and the run ends with three such
-errors and no other. Its checks of the nominations and swaps that follow, which a second epoch
-end would upset, all pass, so the errors come from the sequence's timing and not from the
-design.
-Every sign-off check that runs the workload (bench, coverage, mutants and gate-level
-simulation) therefore fails at 1.000 ns and stands as an open item.
+The bench's tracker epochs pulse the epoch timer once each: with the timer stopped, the bench
+writes ``EPOCH_CYCLES`` with the pulse length L, waits, and writes 0, so that the timer gives
+exactly one ``epoch_end``. Release 1.2's bench was sized in ``clk`` cycles for 900 MHz, while
+its APB writes are fixed in ``pclk`` cycles, and at 1.000 ns its workload run stopped on its
+own check of the sequence. The speed grade therefore takes a bench patch of its own, applied
+after the tier request counter patch to the speed grade's copy only. It changes the
+sequence's constants and nothing else; the design is the same.
+
+When a write takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An APB write starts at the first ``pclk`` edge after the bench calls it, p0, with the setup
+phase. At the next edge, p1, the APB slave flips its request toggle (interface specification,
+"APB access"). On ``clk`` the toggle passes the two-flop synchroniser in two edges, the third
+edge loads the access and the fourth writes the register, so the register takes the write at
+the end of a cycle W whose last edge is the fourth ``clk`` edge after p1: 3.3 to 4.4 ns after
+p1 at 900 MHz and 3.0 to 4.0 ns at 1.0 GHz. The acknowledge then passes two ``pclk`` flops and
+the ``APB_PREADY`` register, and the bench sees PREADY at p5. With ``pclk`` at 100 MHz a write
+thus lasts five ``pclk`` periods from p0, and up to one more from the call to p0: at most
+60 ns, which is 54 ``clk`` cycles at 900 MHz and 60 at 1.0 GHz.
+
+A write to ``EPOCH_CYCLES`` of L taken in cycle W1 gives a pulse in W1 + 3 + L and would give
+the next in W1 + 3 + 2L. The write of 0, taken in W2, lets pulses due in W2 + 1 and W2 + 2
+come and drops later ones (section "Top", the epoch timer). One pulse and no second therefore
+needs
+
+* W2 >= W1 + L + 1, so that the first pulse comes, and
+* W2 <= W1 + 2L, so that the second does not.
+
+With the stop write called a fixed wait after the start write ends, both writes' W lie at the
+same place in their transfers, so W2 - W1 is the distance between their p0 edges within one
+``clk`` cycle: five ``pclk`` periods of the start write, the wait, and up to one ``pclk``
+period to the stop write's p0.
+
+The bench's check
+~~~~~~~~~~~~~~~~~
+
+The bench cannot see W. It counts ``clk`` cycles from the start write's call, A, to the end of
+the stop write, E, and fails the run if E - A reaches 2L. Each write is taken inside its
+transfer, so A < W1 and W2 < E, and E - A < 2L gives W2 - W1 < 2L: the check cannot pass
+when a second pulse can come. It is the same check as release 1.2's. What changes is that the
+sequence now fits it at both speeds: E - A is at most two writes and the wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Sequence, ``clk`` cycles
+     - release 1.2, 900 MHz
+     - release 1.2, 1.0 GHz
+     - speed grade patch, 900 MHz
+     - speed grade patch, 1.0 GHz
+   * - pulse length L
+     - 120
+     - 120
+     - 136
+     - 136
+   * - wait from the end of the start write to the call of the stop write
+     - 128
+     - 128
+     - 128
+     - 128
+   * - one APB write, call to end, at most
+     - 54
+     - 60
+     - 54
+     - 60
+   * - E - A at most, against the check's 2L
+     - 236 < 240
+     - 248, not < 240
+     - 236 < 272
+     - 248 < 272
+   * - W2 - W1, against L + 1 and 2L
+     - 171 to 183
+     - 176 to 189
+     - 171 to 183
+     - 176 to 189
+   * - first pulse, W1 + 3 + L
+     - W1 + 123
+     - W1 + 123
+     - W1 + 139
+     - W1 + 139
+
+The patch sets L from the longest write at 1.0 GHz: L = (2 x 60 + 128 + 24) / 2 = 136, so
+that the longest sequence at either speed, 248 cycles, stays 24 cycles under the check's 272.
+The wait stays 128 cycles, so the stop write takes effect at least 171 cycles after the start
+write, 32 cycles after the first pulse, and the sequence lasts as many cycles as release 1.2's.
+At 1.000 ns release 1.2's sequence never let a second pulse come (W2 - W1 of at most 189
+against 240): its check's bound of 2 x 120 = 240 was below the 248 cycles that its own
+sequence can take, and the run failed on 3 of its 22 pulses, at 240 cycles.
+
+Epochs while the pods swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the workload run, 17 of its 22 tracker epochs come while every pod is in its first swap, and
+the bench checks after each that every pod is still in it, which holds only if the epochs
+end before pod 0's swap does. A sequence that is longer in cycles moves those epochs later.
+With the wait unchanged, each epoch lasts as many cycles as in release 1.2's bench, and the
+pulse comes 16 cycles later inside it. In the patched bench the last of those checks comes
+991 cycles before pod 0's swap ends at 1.000 ns and 1,136 cycles before at 1.111 ns, with 3,840
+and 3,776 of its 4,096 lines committed.
+
+Seen to fail
+~~~~~~~~~~~~
+
+A test case calls the stop write 2L = 272 cycles after the start write ends, in a copy of the
+patched bench, so that it takes effect after the second pulse. The workload run at 1.000 ns
+then fails, and its first error is the epoch pulse check. The make target that signs off the
+design runs the case, and so does CI.

@@ -14,7 +14,8 @@ include $(PME_ROOT)/tools/tools.mk
 
 ECO_DIR := $(PME_BUILD)/pme_top_eco
 ECO_SOURCE := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard $(PME_ROOT)/eco/*.patch))
+# the tier request counter patch alone; the speed grade's bench patch is not part of this top
+ECO_PATCHES := $(PME_ROOT)/eco/tier_request_counters.patch
 FROZEN_SOURCES := $(wildcard $(PME_ROOT)/rtl/*.sv) $(shell find $(PME_ROOT)/tb -type f)
 
 .PHONY: eco-source eco-synth

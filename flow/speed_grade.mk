@@ -7,13 +7,15 @@ include flow/speed_grade_settings.mk
 
 GRADE_DIR := $(PME_BUILD)/1ghz
 GRADE_SOURCE := $(GRADE_DIR)/src
-GRADE_PATCHES := $(sort $(wildcard $(PME_ROOT)/eco/*.patch))
+# the tier request counter patch, then the speed grade's epoch pulse sequence in the bench
+GRADE_PATCHES := $(PME_ROOT)/eco/tier_request_counters.patch $(PME_ROOT)/eco/speed_grade_epoch_pulse.patch
 FROZEN_SOURCES := $(wildcard $(PME_ROOT)/rtl/*.sv) $(shell find $(PME_ROOT)/tb -type f)
 THREADS ?= 8
 
 .PHONY: grade-source grade-synth grade-cells grade-pod grade-route grade-gds grade-pod-placed grade-pictures
 
-# Release 1.2's RTL and bench: rtl/ and tb/ with the tier request counter patch
+# Release 1.2's RTL and bench: rtl/ and tb/ with the tier request counter patch, and the
+# bench's epoch pulse sequence timed for a core clock from 900 MHz to 1.0 GHz
 grade-source: $(GRADE_SOURCE)/applied.txt
 $(GRADE_SOURCE)/applied.txt: $(GRADE_PATCHES) $(FROZEN_SOURCES)
 	rm -rf $(GRADE_SOURCE)

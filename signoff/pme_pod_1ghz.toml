@@ -20,12 +20,6 @@ sdc = ["constraints/pme_pod_shift.sdc"]
 name = "fakeram_256x128"
 model = ["build/1ghz/src/tb/models/fakeram_256x128.sv"]
 
-[power]
-# The workload run stops at 1.000 ns on the testbench's own check of its epoch pulse
-# sequence (see signoff/pending), so power and IR drop take the activity of the midswap
-# run, which passes and carries traffic to both tiers and a swap.
-workload = "test=midswap"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -37,12 +37,6 @@ lef = "$pod_views/pme_pod.lef"
 lib = { slow = "$pod_views/pme_pod_SS.lib", typical = "$pod_views/pme_pod_TT.lib", fast = "$pod_views/pme_pod_FF.lib" }
 gds = "build/1ghz/pme_pod/final/pme_pod.gds"
 
-[power]
-# The workload run stops at 1.000 ns on the testbench's own check of its epoch pulse
-# sequence (see signoff/pending), so power and IR drop take the activity of the midswap
-# run, which passes and carries traffic to both tiers and a swap.
-workload = "test=midswap"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
