@@ -203,9 +203,8 @@ grade's closing ``make signoff``.
        for both speeds (100 cycles are 100 ns at 1.0 GHz), the wait after a core reset and the
        minimum reset lengths included.
      - ``test=workload``, copy rate at a swap-read latency of 100 cycles as in release 1.2, run
-       at 1.000 ns: 64,000 bytes per 1,000 cycles, but the run then fails on the testbench's own
-       epoch pulse check, an open item of the speed grade (specification, "Testbench at
-       1.000 ns")
+       at 1.000 ns with the speed grade's bench patch: 64,000 bytes per 1,000 cycles (sign-off
+       goals of ``pme_top_1ghz``)
    * - SG-3
      - The top's deficit of about 40 ps at 1.000 ns was taken from the frozen top. The speed
        grade is built from the patched RTL, whose register read multiplexer has two more inputs

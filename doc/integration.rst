@@ -337,7 +337,8 @@ the top's registers, and sign-off holds the port registers within 50 ps of that 
 period.
 
 The outline, pins and supply pins are those in "Layout figures". The figures that follow the
-speed grade's own layout come from ``make signoff`` on a clean clone of commit db41a82.
+speed grade's own layout come from ``make signoff`` on a clean clone of commit 97adc13, whose
+layouts are byte-identical to those of the first closing run of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -359,11 +360,10 @@ speed grade's own layout come from ``make signoff`` on a clean clone of commit d
      - 509.3 ps, 80.6 ps
      - project checks on the same build
    * - power of the engine at SS, partitions included
-     - 131.0 mW, with the activity of the testbench's midswap run (an estimate, see the
-       specification's section "Testbench at 1.000 ns")
+     - 137.9 mW, with the activity of the testbench's workload run at 1.000 ns
      - whole sign-off of ``pme_top_1ghz``
    * - static IR drop, top grid
-     - 0.74% (4.7 mV), with the same activity
+     - 0.75% (4.7 mV), with the same activity
      - same sign-off
 
 Views of the speed grade

@@ -114,13 +114,20 @@ Records
      - 128 to 151
      - The 1.0 GHz speed grade's partition and top: each change with what it gained at global
        route, the changes not kept, and the sign-off runs on the way.
+   * - ``epoch_pulse.rst``
+     - 146, 152 to 158
+     - The speed grade bench's epoch pulse sequence: the old and new sequence in cycles at both
+       speeds, the trial not kept, the case that must fail, the bench runs at both speeds and
+       the speed grade's sign-off before and after.
 
-The reports of release 1.3's closing ``make signoff`` (row 146), made with ``--record`` on a
-clean clone of db41a82, are in ``pme_pod_signoff.txt``, ``pme_top_signoff.txt``,
-``pme_top_eco_signoff.txt``, ``pme_pod_1ghz_signoff.txt`` and ``pme_top_1ghz_signoff.txt`` (with
-the second whole run of row 147) and their figures in ``signoff.csv``; the project's own checks
-of that run, on all three tops, are in ``project_checks.txt``, and its hand-off and hand-off
-cases (rows 148 and 149) in ``handoff.txt``. Release 1.2's closing run (row 124) gave the same
-figures for its three levels, and release 1.1's (row 103) for the partition and the frozen top.
+The reports of release 1.3's closing ``make signoff`` (row 156), made with ``--record`` on a
+clean clone of 97adc13, are in ``pme_pod_signoff.txt``, ``pme_top_signoff.txt``,
+``pme_top_eco_signoff.txt``, ``pme_pod_1ghz_signoff.txt`` and ``pme_top_1ghz_signoff.txt``, and
+their figures in ``signoff.csv``; the project's own checks of that run, on all three tops, are
+in ``project_checks.txt``, and its hand-off and hand-off cases (rows 157 and 158) in
+``handoff.txt``. Release 1.3's first closing run (row 146, db41a82) gave the same figures for
+all five levels but the speed grade's bench, coverage, mutants, gate-level simulation, goals
+and power, release 1.2's closing run (row 124) the same figures for its three levels, and
+release 1.1's (row 103) for the partition and the frozen top.
 ``release.txt`` holds the
 ``--release`` runs of release 1.0 (row 86). Earlier runs' reports are in the history of those files.

@@ -120,3 +120,40 @@ The bench's eight runs take 34.8 s and 36.2 s together in its own runner (``tb/r
 two runs at commit 9290089, against 32.7 s both times for those of commit 3749340 run beside
 them on the shared machine. The third pod 0 swap adds about 4,200 cycles to
 ``test=workload``, which takes 12.7 s and 14.6 s of those totals.
+
+Speed grade, release 1.3
+------------------------
+
+The speed grade's levels draw their mutants from the speed grade's copy, which holds release
+1.2's patched RTL and the bench with the speed grade's epoch pulse sequence. Until that
+sequence was patched, the mutant check could not run at 1.000 ns, since the workload run
+failed with no mutant on. The figures below come from the closing ``make signoff`` of commit
+97adc13 (whole ``signoff run --record`` of ``pme_top_1ghz`` and ``pme_pod_1ghz``); a run of
+``--only lock,design,bench,coverage,mutants`` on both levels the same day, on the same patch,
+drew and caught the same.
+
+==============================  ==========  ==========
+draw                            bar         caught
+==============================  ==========  ==========
+top, all                        26 of 30    28 of 30
+top, control                    14 of 20    20 of 20
+partition, all                  26 of 30    28 of 30
+partition, control              14 of 20    19 of 20
+==============================  ==========  ==========
+
+Every survivor is one that release 1.2's draws left as well, at the same place, and none has
+a test that can catch it:
+
+* The sequencer's ``inverted_same_word`` stuck at 1 in ``inverted_access`` (top, all
+  modules), equivalent at the ports as described above.
+* ``lp_requests[31]`` stuck at 0 in the register read multiplexer (top, all modules). Bit 31
+  of ``LP_REQUESTS`` is set only after 2^31 LPDDR5X requests, which no run reaches, and the
+  bench cannot preset the counter, which only a core reset clears. Release 1.2's ECO top
+  leaves the same survivor.
+* ``write_second || (write_first && inverted_same_word)`` stuck at 0 in the inverted merge,
+  and bit 24 of the write data of the second inverted SRAM inverted (partition, all modules),
+  both equivalent at the ports as described above.
+* ``valid_copy`` stuck at 1 in the tag clock enable of counter 108 (group 13, counter 4;
+  partition, control), equivalent in every state reached from reset as described above.
+
+The bench patch changes only the pulse's constants, so it adds no test. These survivors stay.

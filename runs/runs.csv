@@ -150,3 +150,10 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 149,2026-12-24 06:21-06:28,db41a82 (build of row 146),all,make handoff-test,-,-,-,-,-,-,"bad build 3 passed; bad SDC 3 and 3 passed; partition GDS 2 and 2 passed (each top holds its own partition, not the other grade's)",speed_grade.rst,runs/handoff.txt
 150,2026-12-24 06:05,"5705e7e (working build, layouts equal to row 146's)",pme_pod_1ghz and pme_top_1ghz,wire RC and setup margin checks (grade-correlation),-,-,-,-,-,-,"FAIL: capacitance 57.1% / 41.4% within 10%, 15 / 6 paths over 5%; margins met, 6 top shifts past their margins",speed_grade.rst,signoff/pending
 151,2026-12-24 06:29-06:44,da85020,all,CI (.ci/run) on a clean clone with an empty HOME,-,-,-,-,-,-,"16 passed, 0 failed in 859 s",-,CI log
+152,2026-12-24 07:10-07:19,working tree after 9368b2f (sequence landed in 97adc13),pme_top_1ghz bench,"scratch: workload run of release 1.2's patched bench and of trial sequences, with a print of each pulse's cycle counts, at 1.000 and 1.111 ns",-,-,-,-,-,-,"release 1.2's sequence: 3 of 22 pulses at 240 cycles (fails) at 1.000 ns; L = 160 with a wait of 168: busy epochs past pod 0's swap at 1.000 ns, not kept; L = 136 with a wait of 128: every run passed at both speeds",epoch_pulse.rst,scratch log
+153,2026-12-24 07:20-07:27,working tree after 9368b2f (landed in 97adc13),pme_pod_1ghz and pme_top_1ghz,"sign-off --only lock,design,bench,coverage,mutants",-,-,-,-,-,-,"PASS: bench, coverage; mutants 28 of 30 and 19 of 20 (partition), 28 of 30 and 20 of 20 (top)",mutants.rst,sign-off log
+154,2026-12-24 07:21-07:26,working tree after 9368b2f (landed in 97adc13),pme_top_1ghz bench,tests/cases/epoch_pulse_late_stop.sh on the speed grade's copy,-,-,-,-,-,-,"PASS: the workload run with the late stop write fails, first on the epoch pulse check (41 errors)",epoch_pulse.rst,case log
+155,2026-12-24 07:26-07:31,working tree after 9368b2f (patch as landed in 97adc13),release 1.2's patched RTL,side run: tb/run.sh at 1.111 ns on the speed grade's copy,-,-,-,-,-,-,"8 passed, 0 failed, 23.5 s",epoch_pulse.rst,bench log
+156,2026-12-24 07:27-09:17,97adc13,all five,"make signoff from a clean clone (five levels to GDS, release 1.2 digest comparison, the late stop write case, five sign-offs, project checks on three tops)",+99.7 / +71.1 / +10.6 / +105.8 / +47.3,0.0,+15.3 / +7.5 / +7.5 / +16.4 / +9.0,0 / 0,0,-,"digests 9 of 9 equal; late stop case passed; SIGNOFF PASS pme_pod (28), pme_top (29), pme_top_eco (30), pme_pod_1ghz (28), pme_top_1ghz (29); every project check passed on all three tops; speed grade DEFs byte-identical to row 146's; 6,623 s",epoch_pulse.rst,"runs/*_signoff.txt, runs/project_checks.txt"
+157,2026-12-24 09:17-09:35,97adc13 (build of row 156),all,make handoff,+99.7 / +10.6 / +106.5 / +47.4,-,+14.9 / +7.4 / +16.4 / +9.0,-,-,-,"complete: 19 files in build/handoff and 19 in build/handoff-1ghz; every level, mode and corner timed from the delivered files without an SDC warning or unconstrained endpoint",epoch_pulse.rst,runs/handoff.txt
+158,2026-12-24 09:35-09:42,97adc13 (build of row 156),all,make handoff-test,-,-,-,-,-,-,"bad build 3 passed; bad SDC 3 and 3 passed; partition GDS 2 and 2 passed (each top holds its own partition, not the other grade's)",epoch_pulse.rst,runs/handoff.txt

@@ -14,6 +14,9 @@ pme_pod,setup_slack_ns,0.099659
 pme_pod,synth_cells,23772
 pme_pod,timed_endpoints,20030
 pme_pod,wire_length_um,167010
+pme_pod_1ghz,bench_copy_bytes_per_kcycle,64000
+pme_pod_1ghz,bench_lookup_latency_cycles,7
+pme_pod_1ghz,bench_lookup_per_kcycle,1000
 pme_pod_1ghz,cell_area_um2,4079.41
 pme_pod_1ghz,core_area_um2,17986.2
 pme_pod_1ghz,die_area_um2,18613
@@ -21,7 +24,7 @@ pme_pod_1ghz,excepted_endpoints,0
 pme_pod_1ghz,exceptions,4
 pme_pod_1ghz,hold_slack_ns,0.016389
 pme_pod_1ghz,period_ns,1
-pme_pod_1ghz,power_mw,19.3427
+pme_pod_1ghz,power_mw,19.4714
 pme_pod_1ghz,setup_slack_ns,0.105842
 pme_pod_1ghz,synth_cells,23837
 pme_pod_1ghz,timed_endpoints,20030
@@ -42,6 +45,9 @@ pme_top,setup_slack_ns,0.071098
 pme_top,synth_cells,17021
 pme_top,timed_endpoints,37848
 pme_top,wire_length_um,815422
+pme_top_1ghz,bench_copy_bytes_per_kcycle,64000
+pme_top_1ghz,bench_lookup_latency_cycles,7
+pme_top_1ghz,bench_lookup_per_kcycle,1000
 pme_top_1ghz,cell_area_um2,5400.27
 pme_top_1ghz,core_area_um2,111187
 pme_top_1ghz,die_area_um2,112662
@@ -50,7 +56,7 @@ pme_top_1ghz,exceptions,24
 pme_top_1ghz,hold_slack_ns,0.008982
 pme_top_1ghz,max_delays_ns,11.44
 pme_top_1ghz,period_ns,1
-pme_top_1ghz,power_mw,130.98
+pme_top_1ghz,power_mw,137.893
 pme_top_1ghz,setup_slack_ns,0.047326
 pme_top_1ghz,synth_cells,17350
 pme_top_1ghz,timed_endpoints,38116
