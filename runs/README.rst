@@ -115,7 +115,7 @@ Records
      - The 1.0 GHz speed grade's partition and top: each change with what it gained at global
        route, the changes not kept, and the sign-off runs on the way.
    * - ``epoch_pulse.rst``
-     - 146, 152 to 158
+     - 146, 152 to 159
      - The speed grade bench's epoch pulse sequence: the old and new sequence in cycles at both
        speeds, the trial not kept, the case that must fail, the bench runs at both speeds and
        the speed grade's sign-off before and after.

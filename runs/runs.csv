@@ -157,3 +157,4 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 156,2026-12-24 07:27-09:17,97adc13,all five,"make signoff from a clean clone (five levels to GDS, release 1.2 digest comparison, the late stop write case, five sign-offs, project checks on three tops)",+99.7 / +71.1 / +10.6 / +105.8 / +47.3,0.0,+15.3 / +7.5 / +7.5 / +16.4 / +9.0,0 / 0,0,-,"digests 9 of 9 equal; late stop case passed; SIGNOFF PASS pme_pod (28), pme_top (29), pme_top_eco (30), pme_pod_1ghz (28), pme_top_1ghz (29); every project check passed on all three tops; speed grade DEFs byte-identical to row 146's; 6,623 s",epoch_pulse.rst,"runs/*_signoff.txt, runs/project_checks.txt"
 157,2026-12-24 09:17-09:35,97adc13 (build of row 156),all,make handoff,+99.7 / +10.6 / +106.5 / +47.4,-,+14.9 / +7.4 / +16.4 / +9.0,-,-,-,"complete: 19 files in build/handoff and 19 in build/handoff-1ghz; every level, mode and corner timed from the delivered files without an SDC warning or unconstrained endpoint",epoch_pulse.rst,runs/handoff.txt
 158,2026-12-24 09:35-09:42,97adc13 (build of row 156),all,make handoff-test,-,-,-,-,-,-,"bad build 3 passed; bad SDC 3 and 3 passed; partition GDS 2 and 2 passed (each top holds its own partition, not the other grade's)",epoch_pulse.rst,runs/handoff.txt
+159,2026-12-24 09:48-10:04,4b014e6,all,CI (.ci/run) on a clean clone with an empty HOME,-,-,-,-,-,-,"17 passed, 0 failed in 946 s (the speed grade top's bench 40 s, the late stop write case 172 s)",-,CI log

@@ -54,8 +54,9 @@ with their own constraints at 1.000 ns, and the top with steps of its own
 (`flow/speed_grade_steps.tcl`); `runs/speed_grade_paths.rst` and `runs/speed_grade.rst` record
 why each step was taken. Its bench is release 1.2's with the speed grade's epoch pulse
 sequence (`eco/speed_grade_epoch_pulse.patch`, `runs/epoch_pulse.rst`), and its power and IR
-drop take that bench's workload run at 1.000 ns. Its layouts are byte-identical to those of
-release 1.3's first closing run (db41a82). Its wire RC and margin figures come from `make -f
+drop take that bench's workload run at 1.000 ns. Its synthesized netlists and final DEFs are
+byte-identical to those of release 1.3's first closing run (db41a82), and its GDS files differ
+from those only in the header. Its wire RC and margin figures come from `make -f
 flow/speed_grade_checks.mk grade-correlation` on the same layouts (a working build whose final
 DEFs are byte-identical to the closing run's), which `make signoff` does not run.
 
@@ -202,7 +203,7 @@ run. `make model` also needs Rumur (Debian package `rumur`).
 
 | command | what it does |
 | --- | --- |
-| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants on the top and on the partition, synthesis and placement of both levels, the placed-design and floorplan gates, early sign-off of both levels, equivalence of the placed partition, the ECO top's lock, description and bench on its patched copy, and the speed grade's descriptions and its partition through placement with early sign-off; 16 steps passed on a clean clone of da85020 with an empty HOME, in 859 s |
+| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants on the top and on the partition, synthesis and placement of both levels, the placed-design and floorplan gates, early sign-off of both levels, equivalence of the placed partition, the ECO top's lock, description and bench on its patched copy, the speed grade's descriptions and its top's bench at 1.000 ns on its patched copy, the speed grade bench's epoch pulse check seen to fail on a copy with a late stop write, and the speed grade's partition through placement with early sign-off; 17 steps passed on a clean clone of 4b014e6 with an empty HOME, in 946 s |
 | `make bench` | the top-level testbench, every run, in Verilator |
 | `make model` | the Murphi models of the swap protocol and the lookup pipeline, with their fault variants |
 | `make synth`, `make layout`, `make route`, `make gds` | the flow in stages; a stage reruns only when the content of its inputs changes |
