@@ -66,7 +66,8 @@ handoff-test: handoff
 # The partition, the frozen top, the ECO top and the speed grade's two levels to GDS; the
 # rebuilt release 1.2 levels compared with the record of release 1.2's own clean build
 # (and the comparison seen to fail on a changed copy); the speed grade bench's epoch pulse
-# check seen to fail on a copy whose stop write comes after the second pulse; sign-off of
+# check seen to fail on a copy whose stop write comes after the second pulse; the speed
+# grade partition's kept pins seen to stop its pin stage when one is missing; sign-off of
 # all five levels in every mode, one run at a time; the project's own checks on every top.
 # Every step runs, and any failure fails the target.
 SIGNOFF_ARGS ?= --record
@@ -75,6 +76,7 @@ signoff: eco grade
 	scripts/release_digest.py check scripts/release_1_2_digest.txt build || status=1; \
 	tests/cases/release_digest_changed.sh build build/digest-test || status=1; \
 	THREADS=$(THREADS) tests/cases/epoch_pulse_late_stop.sh build/1ghz/src build/epoch-pulse-test || status=1; \
+	tests/cases/pin_placement_missing.sh build/1ghz/pme_pod build/pin-placement-test || status=1; \
 	for level in pme_pod pme_top pme_top_eco pme_pod_1ghz pme_top_1ghz; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out build/signoff/$$level || status=1; \
 	done; \

@@ -33,9 +33,11 @@ POD_TOP_LEF := $(POD_DIR)/pme_pod.lef
 POD_TOP_LIB := $(POD_DIR)/pme_pod_slow.lib
 endif
 
+# Pin positions that the partition keeps from an earlier layout; empty for the pin placer
+POD_PIN_PLACEMENT ?=
 pme_pod_ENV := DESIGN=pme_pod NETLIST=$(POD_NETLIST) SDC_FILE=$(POD_SDC) LEVEL_DIR=$(POD_DIR) \
-  BLOCK_LEFS= BLOCK_LIBS= ASYNC_INPUTS=
-pme_pod_INPUTS := $(POD_NETLIST) $(POD_SDC) tech/pme_pod_clock_gate_latency.tcl
+  BLOCK_LEFS= BLOCK_LIBS= ASYNC_INPUTS= POD_PIN_PLACEMENT=$(POD_PIN_PLACEMENT)
+pme_pod_INPUTS := $(POD_NETLIST) $(POD_SDC) tech/pme_pod_clock_gate_latency.tcl $(POD_PIN_PLACEMENT)
 # The top's own extra steps (see flow/common.tcl); release 1.2's top has none
 TOP_LEVEL_STEPS ?=
 pme_top_ENV := DESIGN=pme_top NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) LEVEL_DIR=$(TOP_DIR) \

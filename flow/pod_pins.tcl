@@ -22,11 +22,26 @@ foreach bterm [[block] getBTerms] {
   }
 }
 
-# Clock pin at the east end, nearest the top's clock root
-set clock_region [format "bottom:%.3f-%.3f" [expr {$span_east - 1.0}] $span_east]
-set_io_pin_constraint -pin_names [get_ports clk] -region $clock_region
-set others [lsearch -all -inline -not -exact $signals clk]
-set_io_pin_constraint -pin_names [get_ports $others] -region [format "bottom:%.3f-%.3f" $span_west [expr {$span_east - 1.0}]]
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 -min_distance_in_tracks
+# A partition whose top has been closed keeps that layout's pins (POD_PIN_PLACEMENT, a
+# list of place_pin commands), since the pin placer's order follows the netlist and a new
+# synthesis would move every pin that the top was laid out against.
+set pin_placement [expr {[info exists ::env(POD_PIN_PLACEMENT)] ? $::env(POD_PIN_PLACEMENT) : ""}]
+if {$pin_placement ne ""} {
+  source $pin_placement
+  foreach name $signals {
+    set bterm [[block] findBTerm $name]
+    if {[llength [$bterm getBPins]] != 1 || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      error "$pin_placement does not place pin $name"
+    }
+  }
+  puts "pins from $pin_placement: [llength $signals]"
+} else {
+  # Clock pin at the east end, nearest the top's clock root
+  set clock_region [format "bottom:%.3f-%.3f" [expr {$span_east - 1.0}] $span_east]
+  set_io_pin_constraint -pin_names [get_ports clk] -region $clock_region
+  set others [lsearch -all -inline -not -exact $signals clk]
+  set_io_pin_constraint -pin_names [get_ports $others] -region [format "bottom:%.3f-%.3f" $span_west [expr {$span_east - 1.0}]]
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 -min_distance_in_tracks
+}
 
 save_stage 3_pins

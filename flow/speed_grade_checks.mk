@@ -18,7 +18,7 @@ GRADE_CHECK_DIR ?= build/checks-1ghz
 GRADE_RC_DIR ?= build/rc-1ghz
 GRADE_PERIOD_PS := 1000
 
-.PHONY: grade-checks grade-check-floorplan grade-check-placed grade-layouts grade-correlation
+.PHONY: grade-checks grade-check-floorplan grade-check-placed grade-layouts grade-correlation grade-budgets
 
 # Final and placed views that the checks read
 GRADE_CHECK_INPUTS := $(foreach suffix,v spef def,$(GRADE_POD_FINAL).$(suffix) $(GRADE_TOP_FINAL).$(suffix)) \
@@ -122,3 +122,20 @@ grade-correlation:
 	done; \
 	echo "grade-correlation: $$( [ $$status -eq 0 ] && echo every check passed || echo some check failed ) ($(GRADE_RC_DIR))"; \
 	exit $$status
+
+# The partition's port budgets against what the top takes at the partition's pins, timed as
+# sign-off times the top (its netlist, its SPEF from sign-off and the partition's view of the
+# slow corner), after a whole sign-off run of pme_top_1ghz. Not part of make signoff while the
+# project's row port_budgets_1ghz stands in signoff/pending. The comparison is first seen to
+# fail on bad copies of the log.
+GRADE_BUDGET_DIR = $(GRADE_CHECK_DIR)/budgets
+grade-budgets:
+	@mkdir -p $(GRADE_BUDGET_DIR)
+	@test -s build/signoff/pme_top_1ghz/parasitics/SS.spef \
+	  || { echo "FAIL no sign-off SPEF of pme_top_1ghz: run its sign-off first"; exit 1; }
+	env BUILD_DIR=build LEVEL=pme_top_1ghz CORNER=SS PERIOD_PS=$(GRADE_PERIOD_PS) NETLIST=$(GRADE_TOP_FINAL).v \
+	  REPORT_FILE=$(GRADE_BUDGET_DIR)/pme_top_1ghz_SS.rpt $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  scripts/path_groups.tcl > $(GRADE_BUDGET_DIR)/pme_top_1ghz_SS.log 2>&1 \
+	  || { tail -5 $(GRADE_BUDGET_DIR)/pme_top_1ghz_SS.log; exit 1; }
+	tests/cases/budget_match_bad_log.sh $(GRADE_BUDGET_DIR)/pme_top_1ghz_SS.log $(GRADE_POD_LEF) $(GRADE_BUDGET_DIR)/cases
+	python3 scripts/budget_match.py $(GRADE_BUDGET_DIR)/pme_top_1ghz_SS.log signoff/pme_pod_1ghz.toml $(GRADE_POD_LEF)

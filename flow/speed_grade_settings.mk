@@ -5,4 +5,4 @@ GRADE_PATH := build/1ghz
 GRADE_LAYOUT_SETTINGS := LAYOUT_DIR=$(GRADE_PATH) \
   POD_NETLIST=$(GRADE_PATH)/pme_pod/synth/1_synth.v TOP_NETLIST=$(GRADE_PATH)/pme_top/synth/1_synth.v \
   POD_SDC=constraints/pme_pod_1ghz_func.sdc TOP_SDC=constraints/pme_top_1ghz_func.sdc \
-  TOP_LEVEL_STEPS=flow/speed_grade_steps.tcl
+  TOP_LEVEL_STEPS=flow/speed_grade_steps.tcl POD_PIN_PLACEMENT=flow/pme_pod_1ghz_pins.tcl

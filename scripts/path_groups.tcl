@@ -28,6 +28,12 @@ set levels {
   pme_top_eco {
     module pme_top netlist pme_top_eco/14_counters.v sdc constraints/pme_top_func.sdc block_views yes
   }
+  pme_pod_1ghz {
+    module pme_pod netlist 1ghz/pme_pod/12_route.v sdc constraints/pme_pod_1ghz_func.sdc block_views no
+  }
+  pme_top_1ghz {
+    module pme_top netlist 1ghz/pme_top/13_eco.v sdc constraints/pme_top_1ghz_func.sdc block_views yes
+  }
 }
 if {![dict exists $levels $level]} {
   error "unknown level $level (one of [dict keys $levels])"
@@ -79,6 +85,8 @@ set group_names [dict create \
   pme_pod {tracker_match_and_update table_word_select sequencer ports clock_gate_enables other} \
   pme_top_eco {tier_request_counters register_read_multiplexer band_swap_data tier_ready_inputs ports
     partition_pins clock_gate_enables other}]
+dict set group_names pme_pod_1ghz [dict get $group_names pme_pod]
+dict set group_names pme_top_1ghz [dict get $group_names pme_top_eco]
 
 proc report_text {command} {
   sta::redirect_string_begin
@@ -133,10 +141,11 @@ proc stages {path} {
 }
 
 if {[catch {
-  read_kit_lefs [expr {[dict get $design block_views] ? [list [readable $build/pme_pod/views/pme_pod.lef]] : {}}]
+  set view_dir [expr {[string match *_1ghz $level] ? "$build/1ghz/pme_pod/views" : "$build/pme_pod/views"}]
+  read_kit_lefs [expr {[dict get $design block_views] ? [list [readable $view_dir/pme_pod.lef]] : {}}]
   read_corner_libraries $corner
   if {[dict get $design block_views]} {
-    read_liberty [readable $build/pme_pod/views/pme_pod_$corner.lib]
+    read_liberty [readable $view_dir/pme_pod_$corner.lib]
   }
   read_verilog [readable [setting NETLIST $build/[dict get $design netlist]]]
   link_design [dict get $design module]
@@ -184,7 +193,7 @@ if {[catch {
   if {[dict size $worst] == 0} {
     error "no $kind path found"
   }
-  set procedure [dict get {pme_pod pod_group pme_top_eco top_group} $level]
+  set procedure [dict get {pme_pod pod_group pme_top_eco top_group pme_pod_1ghz pod_group pme_top_1ghz top_group} $level]
   set members {}
   dict for {end found} $worst {
     set start [lindex [expr {[dict exists $setup_worst $end] ? [dict get $setup_worst $end] : $found} ] 1]
@@ -251,7 +260,7 @@ if {[catch {
       }
       puts "clock arrival at $pin: $early to $late ps"
     }
-    if {$level eq "pme_top_eco"} {
+    if {[dict get $design block_views]} {
       set inputs [get_pins -filter "direction == input && name != clk && name !~ scan_*" u_pod*/*]
       set outputs [get_pins -filter "direction == output && name !~ scan_*" u_pod*/*]
       # An endpoint's worst path through any output would hide the other outputs, so each
