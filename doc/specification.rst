@@ -1300,6 +1300,14 @@ allows. Output budgets by port group (700 ps for the translation and status outp
 and made the partition's layout miss its global-route margin on an input, so the speed grade
 keeps release 1.2's shares and relies on the flat check.
 
+The speed grade's own top, laid out at 1.000 ns, needs less: up to 397 ps ahead of an input and
+564 ps after an output (``xlt_tier``, then ``xlt_valid`` at 559 ps and ``sts_swap_active`` at
+526 ps), while its partition's outputs allow at least 686 ps. A 600 ps output budget would fit
+both levels, but the top laid out again against a partition rebuilt with it missed its
+global-route gate, so the outputs keep 500 ps and those three crossings rest on the flat check.
+The speed grade's partition keeps the pins of its closing layout, so that a new synthesis of it
+does not move the pins that the top was laid out against.
+
 Clock tree and power
 --------------------
 

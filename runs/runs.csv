@@ -158,3 +158,8 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 157,2026-12-24 09:17-09:35,97adc13 (build of row 156),all,make handoff,+99.7 / +10.6 / +106.5 / +47.4,-,+14.9 / +7.4 / +16.4 / +9.0,-,-,-,"complete: 19 files in build/handoff and 19 in build/handoff-1ghz; every level, mode and corner timed from the delivered files without an SDC warning or unconstrained endpoint",epoch_pulse.rst,runs/handoff.txt
 158,2026-12-24 09:35-09:42,97adc13 (build of row 156),all,make handoff-test,-,-,-,-,-,-,"bad build 3 passed; bad SDC 3 and 3 passed; partition GDS 2 and 2 passed (each top holds its own partition, not the other grade's)",epoch_pulse.rst,runs/handoff.txt
 159,2026-12-24 09:48-10:04,4b014e6,all,CI (.ci/run) on a clean clone with an empty HOME,-,-,-,-,-,-,"17 passed, 0 failed in 946 s (the speed grade top's bench 40 s, the late stop write case 172 s)",-,CI log
+160,2026-12-24 10:54-10:56,working tree after 426025d,pme_pod_1ghz / pme_top_1ghz,"scripts/path_groups.tcl at 1.000 ns on the closing build of 97adc13 (row 156), SS and FF",+105.8 / +47.3,-,+16.4 / +9.0,-,-,-,"no group fails; the top takes at most 396.6 ps ahead of a partition input (req_line) and 563.5 ps after an output (xlt_tier; xlt_valid 559.2, sts_swap_active 526.3, against 500); the partition allows at least 730.9 and 686.3 ps",speed_grade_paths.rst,path_groups logs
+161,2026-12-24 10:57-10:59,working tree after 426025d,pme_pod_1ghz / pme_top_1ghz,make -f flow/speed_grade.mk grade-gds with the partition's output delay at 600 ps,+90.1 / -,0.0,+17.9 / -,0 / 0,0 / -,-,"partition routed; top stopped at its global-route gate: data +63.1 ps (margin 85) on lp_srd_valid, after both levels' pins moved with the partition's new synthesis; not adopted",speed_grade_paths.rst,build log
+162,2026-12-24 11:03-11:05,working tree after 426025d,pme_pod_1ghz / pme_top_1ghz,"as row 161, with the partition's pins from the closing layout (flow/pme_pod_1ghz_pins.tcl)",+88.1 / -,0.0,+19.0 / -,0 / 0,0 / -,-,"top pins identical to row 156's; top stopped at its global-route gate: data +67.2 ps on u_lp_merge.g_pod_queue[3].u_queue.read_pointer[2] from lp_req_ready; not adopted",speed_grade_paths.rst,build log
+163,2026-12-24 11:08-11:10,working tree (committed as 9c189af),pme_pod_1ghz / pme_top_1ghz,"make -f flow/speed_grade.mk grade-gds with release 1.2's budgets and the kept pins",+99.7 / +55.3,0.0,+12.9 / +9.1,0 / 0,0 / 0,-,"synthesized netlists, partition views and final DEFs byte-identical to row 156's",speed_grade.rst,build log
+164,2026-12-24 14:33-,9c189af,all five,"make signoff from a clean clone (as row 156, with the speed grade partition's kept pins and the missing pin case)",+99.7 / +71.1 / +10.6 / +105.8 / +47.3,0.0,+15.3 / +7.5 / +7.5 / +16.4 / +9.0,0 / 0,0,-,"digests 9 of 9 equal; late stop case and missing pin case passed; SIGNOFF PASS pme_pod (28), pme_top (29), pme_top_eco (30), pme_pod_1ghz (28), pme_top_1ghz (29), figures equal to row 156's but the bench's simulation times; speed grade netlists, views and final DEFs byte-identical to row 156's; project checks on the frozen and ECO tops passed, the speed grade top's still running at 16:30 when recorded",speed_grade.rst,signoff log

@@ -106,3 +106,19 @@ port register check (50 ps). The last change holds every shifted register within
 the mean before its shift. The top then routed at +55.3 ps and +9.1 ps in the flow, and
 sign-off's clock and slack checks passed on it (+47.3 ps setup at SS, +9.0 ps hold at FF), with
 a flat skew of 80.6 ps and a flat insertion of 509.3 ps.
+
+Partition pins kept
+-------------------
+
+The partition's pin stage places its pins with the pin placer, whose order follows the
+synthesized netlist, and the top's pin placer follows the partition's pins. A rebuild of the
+partition with a 600 ps output budget (see "Where the time is at 1.000 ns", section "On the
+speed grade's own layouts") therefore moved the pins of both levels, and the top missed its
+global-route gate on ``lp_srd_valid`` at +63.1 ps. The speed grade's partition now takes its
+pins from ``flow/pme_pod_1ghz_pins.tcl``, which ``scripts/pin_placement.py`` wrote from the
+closing layout's final DEF (commit 97adc13). Rebuilt with the file and release 1.2's budgets,
+both levels' synthesized netlists, partition views and final DEFs are byte-identical to
+97adc13's. With the file and 600 ps, the top's pins were identical too, but its placement still
+moved and the read pointer of pod 3's LPDDR5X queue stood at +67.2 ps against 85 ps at the gate,
+so the budget stayed at 500 ps. ``tests/cases/pin_placement_missing.sh`` shows the pin stage
+stopping on a list without ``sts_init_done``, with the pin's name.

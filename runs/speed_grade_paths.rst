@@ -368,3 +368,72 @@ against 1,080 ps, which leaves 22.3 ps at 970 ps. The group of an endpoint follo
 setup path, so an endpoint can change group between SS and FF. The four endpoints of the top's
 gated clock checks (in the ports group) count in the figures but cannot be named in a path
 group, so the report of 10 worst paths leaves them out. They have at least 440 ps of slack.
+On the speed grade's own layouts
+--------------------------------
+
+The figures above come from release 1.2's layouts. We timed the speed grade's closing layouts
+the same way, from the clean build of the closing ``make signoff`` of commit 97adc13, with
+``LEVEL`` ``pme_pod_1ghz`` or ``pme_top_1ghz`` at SS and FF and ``PERIOD_PS`` 1000 (four runs,
+2026-12-24, about two minutes). The method gives sign-off's figures: setup +105.8 ps and
++47.3 ps at SS, hold +16.4 ps and +9.0 ps at FF. No group fails.
+
+The speed grade's top is faster across the boundary than release 1.2's, since it was laid out
+at 1.000 ns. Its worst output share is 563.5 ps, not 703.2 ps, and ``sts_init_done`` needs
+only 417.6 ps. Figures in ps, in the partition constraints' terms as above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Pod ports
+     - Top takes (worst port)
+     - Partition allows (worst port)
+     - Delay now
+   * - inputs
+     - 396.6 (``req_line``)
+     - 730.9 (``cfg_threshold``)
+     - 600
+   * - translation outputs
+     - 563.5 (``xlt_tier``)
+     - 686.3 (``xlt_slot``)
+     - 500
+   * - status outputs
+     - 526.3 (``sts_swap_active``)
+     - 707.6 (``sts_init_done``)
+     - 500
+   * - ``req_credit``
+     - 424.7
+     - 792.4
+     - 500
+   * - copy outputs
+     - 282.5 (``cpy_req_valid``)
+     - 728.7 (``cpy_req_fast_slot``)
+     - 500
+
+Three outputs take more than their 500 ps: ``xlt_tier`` (563.5), ``xlt_valid`` (559.2) and
+``sts_swap_active`` (526.3). One output delay of 600 ps would fit both levels, with 36.5 ps to
+spare at the top and 86.3 ps in the partition. ``make -f flow/speed_grade_checks.mk
+grade-budgets`` makes this comparison after a sign-off run of the top
+(``scripts/budget_match.py``), and fails on these three ports while the budget stays at 500 ps.
+
+We tried 600 ps. The partition rebuilt with it (setup +90.1 ps in the flow's routed timing,
+hold +17.9 ps at FF, no router violation), but the top, laid out again against it, stopped at
+its global-route gate twice:
+
+* The new synthesis had moved the partition's pins, and the top's pin placer then moved the
+  top's own pins. ``lp_srd_valid`` moved 15.7 um along the west edge, away from the core reset
+  synchroniser whose output gates it, and its path from that synchroniser was at +63.1 ps against the
+  85 ps margin for register data.
+* With the partition's pins kept where the closing layout had them, the top's pins were
+  identical, but the placement still moved. A read pointer of the LPDDR5X merge queue of
+  pod 3, reached from ``lp_req_ready``, stood at +67.2 ps. Its clock arrives 47 ps before the
+  mean that the port's budget counts from, and the useful skew step had passed it over, since
+  it had 105 ps or more when that step ran.
+
+The closing top passed the same gate by 0.7 ps (+85.7 ps), so a partition that moves at all
+gives the top a new draw at its gate. The budget was put back to 500 ps and the row
+``port_budgets_1ghz`` stands in ``signoff/pending``. Those crossings rest on the flat timing
+check, which passed at +117.6 ps setup and +32.1 ps FF hold on the closing layouts. The
+partition now keeps its closing layout's pins (``flow/pme_pod_1ghz_pins.tcl``), which the
+rebuild with 500 ps reproduced byte for byte, so that the next attempt starts from the same
+top pins.

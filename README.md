@@ -21,7 +21,13 @@ from the RTL to GDS, the rebuilt release 1.2 levels compared with the record of 
 own clean build (9 of 9 digests equal), `signoff run --record` whole on each level in both modes
 (`runs/*_signoff.txt`, `runs/signoff.csv`) and the project's own checks on every top
 (`runs/project_checks.txt`); then `make handoff` and `make handoff-test` on that build
-(`runs/handoff.txt`). Timing is at SS 0.63 V 100 C for setup and at FF for hold, with extracted
+(`runs/handoff.txt`). `make signoff` on a clean clone of commit 9c189af, which keeps the speed
+grade partition's pins from that layout, rebuilt every level byte-identical to 97adc13's (9 of
+9 release 1.2 digests equal, the speed grade's netlists, views and final DEFs equal) and gave
+the same verdicts and figures in all five sign-offs (2026-12-24, from 14:33 UTC, run table row
+164); only the bench's simulation times differ. Its project checks on the frozen top and the ECO
+top passed; those on the speed grade's top were still running when this was written, and
+`make handoff` was not run again at 9c189af. Timing is at SS 0.63 V 100 C for setup and at FF for hold, with extracted
 parasitics, 5% derates and the specification's uncertainty.
 
 | target | limit | ECO top (`pme_top_eco`, release 1.2) | speed grade partition (`pme_pod_1ghz`) | speed grade top (`pme_top_1ghz`) |
@@ -151,10 +157,16 @@ What stays open in release 1.3:
   long nets, 15 and 6 of the 200 worst paths over 5%, and 6 near-critical top endpoints past
   their margins by up to 3.4 ps, none of which misses sign-off. These come from `make -f
   flow/speed_grade_checks.mk grade-correlation`, which `make signoff` does not run.
-- The partition's output budgets on its status outputs stay at release 1.2's shares, which the
-  top's measured need exceeds (703.2 ps after `sts_init_done`), so those crossings rest on the
-  flat timing check (`runs/speed_grade_paths.rst`), which passed (+117.6 ps setup, +32.1 ps FF
-  hold).
+- The speed grade partition's output budget stays at release 1.2's share (500 ps outside), which
+  the speed grade's own top exceeds after three outputs: `xlt_tier` 563.5 ps, `xlt_valid`
+  559.2 ps and `sts_swap_active` 526.3 ps (`signoff/pending`, row `port_budgets_1ghz`; `make -f
+  flow/speed_grade_checks.mk grade-budgets`, which `make signoff` does not run). Those crossings
+  rest on the flat timing check, which passed (+117.6 ps setup, +32.1 ps FF hold). A 600 ps
+  budget fits both levels, but the top laid out again against a partition rebuilt with it missed
+  its global-route gate (+67.2 ps against 85 ps), so it was not adopted
+  (`runs/speed_grade_paths.rst`, section "On the speed grade's own layouts"). The partition now
+  keeps its closing layout's pins (`flow/pme_pod_1ghz_pins.tcl`), so that a new synthesis of it
+  no longer moves the top's pins.
 - Mutant survivors on the speed grade's copy are those of release 1.2's draws, with no test
   that can catch them (`runs/mutants.rst`, section "Speed grade, release 1.3").
 - The speed grade's top closes the tier ready inputs with steps of its own: clock gates in LVT,
@@ -203,14 +215,15 @@ run. `make model` also needs Rumur (Debian package `rumur`).
 
 | command | what it does |
 | --- | --- |
-| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants on the top and on the partition, synthesis and placement of both levels, the placed-design and floorplan gates, early sign-off of both levels, equivalence of the placed partition, the ECO top's lock, description and bench on its patched copy, the speed grade's descriptions and its top's bench at 1.000 ns on its patched copy, the speed grade bench's epoch pulse check seen to fail on a copy with a late stop write, and the speed grade's partition through placement with early sign-off; 17 steps passed on a clean clone of 4b014e6 with an empty HOME, in 946 s |
+| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants on the top and on the partition, synthesis and placement of both levels, the placed-design and floorplan gates, early sign-off of both levels, equivalence of the placed partition, the ECO top's lock, description and bench on its patched copy, the speed grade's descriptions and its top's bench at 1.000 ns on its patched copy, the speed grade bench's epoch pulse check seen to fail on a copy with a late stop write, and the speed grade's partition through placement with early sign-off, and its pin stage seen to stop on a pin list without a pin; 17 steps passed on a clean clone of 4b014e6 with an empty HOME, in 946 s, before the pin step (about 10 s alone) was added |
 | `make bench` | the top-level testbench, every run, in Verilator |
 | `make model` | the Murphi models of the swap protocol and the lookup pipeline, with their fault variants |
 | `make synth`, `make layout`, `make route`, `make gds` | the flow in stages; a stage reruns only when the content of its inputs changes |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of the partition and the ECO top into `build/handoff`, and of the speed grade's partition and top into `build/handoff-1ghz`, then each level timed from its own set alone in every mode and corner |
 | `make eco` | the tier request counter ECO on the frozen top's final layout, to its GDS; needs the Python package python-sat (`python3 -m pip install python-sat`, 1.9.dev24 in the closing run) |
 | `make grade` | the 1.0 GHz speed grade's partition and top from the patched RTL to GDS, in `build/1ghz` (`flow/speed_grade.mk`) |
-| `make signoff` | all five levels to GDS, the rebuilt release 1.2 levels compared with their committed digests (`scripts/release_digest.py`), the speed grade bench's epoch pulse check seen to fail on a bad copy, `signoff run --record` on each level in turn, and every project check on every top; fails if any step fails |
+| `make -f flow/speed_grade_checks.mk grade-budgets` | after a sign-off run of `pme_top_1ghz`: what the speed grade's top takes at each partition pin against the partition's port budgets (`scripts/budget_match.py`), first seen to fail on bad copies of its log |
+| `make signoff` | all five levels to GDS, the rebuilt release 1.2 levels compared with their committed digests (`scripts/release_digest.py`), the speed grade bench's epoch pulse check seen to fail on a bad copy, the speed grade partition's pin stage seen to stop on a pin list without a pin, `signoff run --record` on each level in turn, and every project check on every top; fails if any step fails |
 
 `build/` holds every result and may be a link to a cache folder. The project's own checks
 (scan shift, clock insertion and skew, flat timing, floorplan figures, SLVT share, four-state
