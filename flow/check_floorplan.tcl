@@ -5,6 +5,9 @@ set design $::env(DESIGN)
 source $::env(TECH_DIR)/tech.tcl
 source $::env(FLOW_DIR)/plan_settings.tcl
 source $::env(FLOW_DIR)/${design}_settings.tcl
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
 
 # Targets of the specification
 set target_utilization 53.0

@@ -3,6 +3,11 @@
 source $::env(TECH_DIR)/tech.tcl
 source $::env(FLOW_DIR)/plan_settings.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)_settings.tcl
+# A level built again under the same module with settings of its own (the 128-counter
+# derivative's outline) names them in LEVEL_SETTINGS, read after the module's settings
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
 set_thread_count $::env(THREADS)
 set platform_dir $::env(PLATFORM_DIR)
 set level_dir $::env(LEVEL_DIR)

@@ -35,16 +35,20 @@ endif
 
 # Pin positions that the partition keeps from an earlier layout; empty for the pin placer
 POD_PIN_PLACEMENT ?=
+# Settings of a level built again under the same module, read after the module's own
+# (flow/common.tcl); empty for release 1.2's levels and the speed grade
+POD_LEVEL_SETTINGS ?=
+TOP_LEVEL_SETTINGS ?=
 pme_pod_ENV := DESIGN=pme_pod NETLIST=$(POD_NETLIST) SDC_FILE=$(POD_SDC) LEVEL_DIR=$(POD_DIR) \
-  BLOCK_LEFS= BLOCK_LIBS= ASYNC_INPUTS= POD_PIN_PLACEMENT=$(POD_PIN_PLACEMENT)
-pme_pod_INPUTS := $(POD_NETLIST) $(POD_SDC) tech/pme_pod_clock_gate_latency.tcl $(POD_PIN_PLACEMENT)
+  BLOCK_LEFS= BLOCK_LIBS= ASYNC_INPUTS= POD_PIN_PLACEMENT=$(POD_PIN_PLACEMENT) LEVEL_SETTINGS=$(POD_LEVEL_SETTINGS)
+pme_pod_INPUTS := $(POD_NETLIST) $(POD_SDC) tech/pme_pod_clock_gate_latency.tcl $(POD_PIN_PLACEMENT) $(POD_LEVEL_SETTINGS)
 # The top's own extra steps (see flow/common.tcl); release 1.2's top has none
 TOP_LEVEL_STEPS ?=
 pme_top_ENV := DESIGN=pme_top NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) LEVEL_DIR=$(TOP_DIR) \
   BLOCK_LEFS="$(POD_TOP_LEF)" BLOCK_LIBS="$(POD_TOP_LIB)" \
-  ASYNC_INPUTS="rst_n presetn" LEVEL_STEPS=$(TOP_LEVEL_STEPS)
+  ASYNC_INPUTS="rst_n presetn" LEVEL_STEPS=$(TOP_LEVEL_STEPS) LEVEL_SETTINGS=$(TOP_LEVEL_SETTINGS)
 pme_top_INPUTS := $(TOP_NETLIST) $(TOP_SDC) tech/pme_top_clock_gate_latency.tcl $(POD_TOP_LEF) $(POD_TOP_LIB) \
-  $(TOP_LEVEL_STEPS)
+  $(TOP_LEVEL_STEPS) $(TOP_LEVEL_SETTINGS)
 
 MARGIN_FILE ?= tech/margins.tcl
 LAYOUT_ENV = FLOW_DIR=flow WIRE_RC_FILE=tech/wire_rc.tcl MARGIN_FILE=$(MARGIN_FILE) TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)

@@ -17,9 +17,9 @@ ROUTE_INPUTS := flow/common.tcl flow/route_common.tcl flow/route_settings.tcl fl
 # The top reads the routed partition's views, not the early abstract of its placement,
 # from placement on (see the layout makefile)
 pme_pod_ROUTE_ENV := $(pme_pod_ENV) BLOCK_VIEWS=
-pme_pod_ROUTE_INPUTS := $(POD_SDC)
+pme_pod_ROUTE_INPUTS := $(POD_SDC) $(POD_LEVEL_SETTINGS)
 pme_top_ROUTE_ENV := $(pme_top_ENV) BLOCK_LEFS=$(POD_VIEW_DIR)/pme_pod.lef BLOCK_VIEWS=$(POD_VIEW_DIR)/pme_pod
-pme_top_ROUTE_INPUTS := $(TOP_SDC) $(POD_VIEWS) $(TOP_LEVEL_STEPS)
+pme_top_ROUTE_INPUTS := $(TOP_SDC) $(POD_VIEWS) $(TOP_LEVEL_STEPS) $(TOP_LEVEL_SETTINGS)
 
 .PHONY: pod-route top-route top-eco route pod-gds top-gds gds pod-views top-views
 
