@@ -7,6 +7,7 @@
 #   make route      clock tree, routing and partition views
 #   make eco        the tier request counter ECO on the frozen top, to its GDS
 #   make grade      the 1.0 GHz speed grade's partition and top, to GDS
+#   make t128       the 128-counter derivative's partition and top, to GDS
 #   make handoff    hand-off views of release 1.2 (partition and ECO top) and of the speed grade, and their timing
 #   make handoff-test  the hand-off seen to fail on a missing view, a pre-ECO layout, bad SDCs and the other grade's partition
 #   make signoff    every level from a clean checkout to GDS, the sign-off runs and the project checks
@@ -15,7 +16,7 @@ SHELL = /bin/bash
 THREADS ?= 8
 SUBMAKE = $(MAKE) --no-print-directory
 
-.PHONY: test bench model synth layout route gds eco grade handoff handoff-test signoff clean
+.PHONY: test bench model synth layout route gds eco grade t128 handoff handoff-test signoff clean
 
 test:
 	THREADS=$(THREADS) scripts/ci.sh
@@ -45,6 +46,10 @@ eco: gds
 # The 1.0 GHz speed grade, from the patched RTL, in build/1ghz
 grade: synth
 	$(SUBMAKE) -f flow/speed_grade.mk grade-gds THREADS=$(THREADS) PME_THREADS=$(THREADS)
+
+# The 128-counter derivative, from the patched RTL with its own patch, in build/t128
+t128: synth
+	$(SUBMAKE) -f flow/t128.mk t128-gds THREADS=$(THREADS) PME_THREADS=$(THREADS)
 
 # Release 1.2 hands off the partition and the ECO top; the speed grade's set goes to a
 # folder of its own, since its cells have the same names

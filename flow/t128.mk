@@ -29,7 +29,7 @@ $(T128_SOURCE)/applied.txt: $(T128_PATCHES) $(FROZEN_SOURCES)
 
 # The patched RTL's content: synthesis runs again when the RTL changes, not when only the
 # bench's part of a patch does
-T128_RTL_HASH := $(T128_SOURCE)/rtl.sha256
+T128_RTL_HASH := $(T128_DIR)/rtl.sha256
 $(T128_RTL_HASH): $(T128_SOURCE)/applied.txt
 	cd $(T128_SOURCE) && sha256sum rtl/*.sv > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
