@@ -466,7 +466,8 @@ if {$design eq "pme_top"} {
 }
 result scan_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on chains"
 
-# scan_en reaches every scan enable through a buffer tree
+# scan_en reaches every scan enable through a tree of buffers and inverters; timing repair
+# may take any inverter of the library for it, the clock inverters (CKINVDC) included
 set largest 0
 set queue [list [[$block findBTerm scan_en] getNet]]
 set enables 0
@@ -478,7 +479,7 @@ while {[llength $queue]} {
     if {![$iterm isInputSignal]} { continue }
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SE"} { incr enables }
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINVDC|HB)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
       }
