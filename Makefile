@@ -10,7 +10,7 @@
 #   make t128       the 128-counter derivative's partition and top, to GDS
 #   make handoff    hand-off views of release 1.2 (partition and ECO top) and of the speed grade, and their timing
 #   make handoff-test  the hand-off seen to fail on a missing view, a pre-ECO layout, bad SDCs and the other grade's partition
-#   make signoff    every level from a clean checkout to GDS, the sign-off runs and the project checks
+#   make signoff    all seven levels from a clean checkout to GDS, the sign-off runs and the project checks
 
 SHELL = /bin/bash
 THREADS ?= 8
@@ -68,26 +68,29 @@ handoff-test: handoff
 	tests/cases/handoff_partition_gds.sh build/handoff build/handoff-1ghz build/handoff-gds-test
 	$(SUBMAKE) -f flow/speed_grade_handoff.mk grade-handoff-test THREADS=$(THREADS)
 
-# The partition, the frozen top, the ECO top and the speed grade's two levels to GDS; the
-# rebuilt release 1.2 levels compared with the record of release 1.2's own clean build
-# (and the comparison seen to fail on a changed copy); the speed grade bench's epoch pulse
-# check seen to fail on a copy whose stop write comes after the second pulse; the speed
-# grade partition's kept pins seen to stop its pin stage when one is missing; sign-off of
-# all five levels in every mode, one run at a time; the project's own checks on every top.
-# Every step runs, and any failure fails the target.
+# The partition, the frozen top, the ECO top, the speed grade's two levels and the 128-counter
+# derivative's two levels to GDS; the rebuilt release 1.2 and 1.3 levels compared with the
+# record of release 1.3's own clean build (and the comparison seen to fail on changed copies);
+# the speed grade bench's epoch pulse check seen to fail on a copy whose stop write comes
+# after the second pulse; the speed grade partition's kept pins seen to stop its pin stage
+# when one is missing; sign-off of all seven levels in every mode, one run at a time; the
+# project's own checks on every top. The derivative's budget, wire RC and margin checks run
+# apart (flow/t128_checks.mk) while its rows stand in signoff/pending. Every step runs, and
+# any failure fails the target.
 SIGNOFF_ARGS ?= --record
-signoff: eco grade
+signoff: eco grade t128
 	@status=0; \
-	scripts/release_digest.py check scripts/release_1_2_digest.txt build || status=1; \
-	tests/cases/release_digest_changed.sh build build/digest-test || status=1; \
+	scripts/release_digest.py check scripts/release_1_3_digest.txt build || status=1; \
+	tests/cases/release_digest_changed.sh build build/digest-test scripts/release_1_3_digest.txt || status=1; \
 	THREADS=$(THREADS) tests/cases/epoch_pulse_late_stop.sh build/1ghz/src build/epoch-pulse-test || status=1; \
 	tests/cases/pin_placement_missing.sh build/1ghz/pme_pod build/pin-placement-test || status=1; \
-	for level in pme_pod pme_top pme_top_eco pme_pod_1ghz pme_top_1ghz; do \
+	for level in pme_pod pme_top pme_top_eco pme_pod_1ghz pme_top_1ghz pme_pod_t128 pme_top_t128; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out build/signoff/$$level || status=1; \
 	done; \
 	$(SUBMAKE) -k -f scripts/checks.mk checks checks-selftest || status=1; \
 	$(SUBMAKE) -k -f flow/eco_release.mk eco-checks THREADS=$(THREADS) || status=1; \
 	$(SUBMAKE) -k -f flow/speed_grade_checks.mk grade-checks THREADS=$(THREADS) || status=1; \
+	$(SUBMAKE) -k -f flow/t128_checks.mk t128-checks THREADS=$(THREADS) || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo every step passed || echo some step failed )"; \
 	exit $$status
 

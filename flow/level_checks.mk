@@ -126,18 +126,9 @@ $(CHECKS_PREFIX)-correlation:
 	echo "$(CHECKS_PREFIX)-correlation: $$( [ $$status -eq 0 ] && echo every check passed || echo some check failed ) ($(CHECKS_RC_DIR))"; \
 	exit $$status
 
-# The partition's port budgets against what the top takes at the partition's pins, timed as
-# sign-off times the top (its netlist, its SPEF from sign-off and the partition's view of the
-# slow corner), after a whole sign-off run of the top. The comparison is first seen to fail
-# on bad copies of the log.
+# The partition's port budgets against what the top takes at the partition's pins, and the
+# partition's own side of each crossing, by scripts/budgets.mk after whole sign-off runs of
+# both levels; the comparison is first seen to fail on bad copies of the log
 CHECKS_BUDGET_DIR = $(CHECKS_CHECK_DIR)/budgets
-CHECKS_TOP_SPEF = build/signoff/$(CHECKS_TOP_LEVEL)/parasitics/SS.spef
 $(CHECKS_PREFIX)-budgets:
-	@mkdir -p $(CHECKS_BUDGET_DIR)
-	@test -s $(CHECKS_TOP_SPEF) || { echo "FAIL no sign-off SPEF of $(CHECKS_TOP_LEVEL): run its sign-off first"; exit 1; }
-	env BUILD_DIR=build LEVEL=$(CHECKS_TOP_LEVEL) CORNER=SS PERIOD_PS=$(CHECKS_PERIOD_PS) NETLIST=$(CHECKS_TOP_FINAL).v \
-	  REPORT_FILE=$(CHECKS_BUDGET_DIR)/$(CHECKS_TOP_LEVEL)_SS.rpt $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
-	  scripts/path_groups.tcl > $(CHECKS_BUDGET_DIR)/$(CHECKS_TOP_LEVEL)_SS.log 2>&1 \
-	  || { tail -5 $(CHECKS_BUDGET_DIR)/$(CHECKS_TOP_LEVEL)_SS.log; exit 1; }
-	tests/cases/budget_match_bad_log.sh $(CHECKS_BUDGET_DIR)/$(CHECKS_TOP_LEVEL)_SS.log $(CHECKS_POD_LEF) $(CHECKS_BUDGET_DIR)/cases
-	python3 scripts/budget_match.py $(CHECKS_BUDGET_DIR)/$(CHECKS_TOP_LEVEL)_SS.log $(CHECKS_POD_TOML) $(CHECKS_POD_LEF)
+	$(MAKE) --no-print-directory -f scripts/budgets.mk budgets-$(CHECKS_TOP_LEVEL) BUDGET_DIR=$(CHECKS_BUDGET_DIR) THREADS=$(THREADS)

@@ -368,6 +368,7 @@ against 1,080 ps, which leaves 22.3 ps at 970 ps. The group of an endpoint follo
 setup path, so an endpoint can change group between SS and FF. The four endpoints of the top's
 gated clock checks (in the ports group) count in the figures but cannot be named in a path
 group, so the report of 10 worst paths leaves them out. They have at least 440 ps of slack.
+
 On the speed grade's own layouts
 --------------------------------
 
@@ -437,3 +438,202 @@ check, which passed at +117.6 ps setup and +32.1 ps FF hold on the closing layou
 partition now keeps its closing layout's pins (``flow/pme_pod_1ghz_pins.tcl``), which the
 rebuild with 500 ps reproduced byte for byte, so that the next attempt starts from the same
 top pins.
+
+Both sides of each crossing at 1.111 ns
+---------------------------------------
+
+Release 1.2's partition has one split for every port: 667 ps outside the pod ahead of an
+input and 555 ps after an output, at 1.111 ns. ``scripts/budgets.mk`` compares a top with its
+partition by one rule. It runs ``scripts/path_groups.tcl`` on the top (final netlist, sign-off
+SPEF, the partition's LEF and Liberty views) and on the partition (routed netlist, sign-off
+SPEF), then the bad-log case and ``scripts/budget_match.py`` against the budgets of the
+partition's sign-off configuration. Both of release 1.2's tops were compared on the clean
+build of the closing ``make signoff`` of commit 97adc13, read in place, with the scripts of the
+working tree after commit 4e03f82, on 2026-12-24 (about 2.5 minutes each, ``BUDGET_OUT`` in a
+scratch folder)::
+
+  make -f scripts/budgets.mk budgets-pme_top budgets-pme_top_eco THREADS=4 \
+    BUDGET_BUILD=/var/cache/pme-r13/final/build
+
+Each level's run counts its figures from its own mean register clock arrival. The partition's
+constraints count both input and output delays from the late clock arrival at the register
+nearest the mean (``at_mean_arrival``), which the partition's run reports: 308.6 ps at SS, 21.7
+ps after the mean of 286.9 ps. The comparison therefore takes 21.7 ps off every input figure
+and adds it to every output figure, of both levels, before it judges the budgets. The room of
+a crossing in all does not change with it. This takes the partition's registers to sit at the
+top's mean clock arrival, which holds within about 3 ps in release 1.2's top (section
+"Partition port budgets at 1.000 ns"). The figures below are in the constraints' terms. They
+equal that section's figures for the ECO top and the partition, which were converted by hand,
+with the partition's 111 ps more at 1.111 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 16 10 18
+
+   * - Pod ports
+     - Frozen top takes (worst port)
+     - ECO top takes (worst port)
+     - Partition allows (worst port)
+     - Budget
+     - Least room, frozen / ECO top
+   * - control inputs (``cfg_*``, ``rst_n``)
+     - 378.0 (``cfg_threshold``)
+     - 385.0 (``cfg_threshold``)
+     - 855.9 (``cfg_threshold``)
+     - 667
+     - 477.9 / 470.9
+   * - request inputs (``req_*``)
+     - 348.5 (``req_page``)
+     - 358.3 (``req_page``)
+     - 834.7 (``req_line``)
+     - 667
+     - 496.6 / 486.8
+   * - translation and copy inputs
+     - 251.7 (``xlt_credit_lp``)
+     - 263.7 (``xlt_credit_lp``)
+     - 854.1 (``xlt_credit_hbm``)
+     - 667
+     - 602.8 / 590.8
+   * - translation outputs (``xlt_*``)
+     - 660.7 (``xlt_valid``)
+     - 661.5 (``xlt_valid``)
+     - 855.4 (``xlt_slot``)
+     - 555
+     - 247.4 / 246.6 (``xlt_tier``)
+   * - request output (``req_credit``)
+     - 530.1
+     - 530.9
+     - 945.1
+     - 555
+     - 415.0 / 414.2
+   * - copy outputs (``cpy_*``)
+     - 337.8 (``cpy_req_valid``)
+     - 338.6 (``cpy_req_valid``)
+     - 793.3 (``cpy_req_slow_slot``)
+     - 555
+     - 550.2 / 549.4
+   * - status outputs (``sts_*``)
+     - 610.5 (``sts_swap_active``)
+     - 703.2 (``sts_init_done``)
+     - 805.0 (``sts_init_done``)
+     - 555
+     - 204.7 / 101.8 (``sts_init_done``)
+
+Every input takes at most 385.0 ps of its 667 ps. Five outputs take more than 555 ps at both
+tops, and the comparison fails on them (exit 1): at the ECO top ``sts_init_done`` 703.2 ps,
+``xlt_valid`` 661.5 ps, ``xlt_tier`` 649.8 ps, ``sts_swap_active`` 614.5 ps and ``xlt_line``
+593.6 ps, at the frozen top 600.3, 660.7, 649.0, 610.5 and 592.8 ps. The ECO top's register
+read multiplexer makes the difference on ``sts_init_done``. On that port the partition's own
+paths take 276.0 ps (1,081 - 805.0), so the crossing has 101.8 ps of room in all, as the design
+review's finding DV-3 states. Every crossing closes, since the partition's outputs leave
+registers at its pins well inside their 526 ps. These levels do not change, so the miss stands
+as the project row ``port_budgets`` in ``signoff/pending``, and the crossings rest on the flat
+timing check (ECO top +117.0 ps setup at SS and +27.1 ps hold at FF, frozen top +192.3 and
++27.6 ps, in the closing ``make signoff`` of 97adc13). The bad-log case passed 3 of 3 in both
+runs.
+
+The same rule on the speed grade's top (``budgets-pme_top_1ghz``, 165 s) reports its
+partition's reference 25.0 ps after the mean (346.5 ps against 321.5 ps). Section "On the
+speed grade's own layouts" counts from the means; ``grade-budgets`` now runs this rule, with
+the partition's log, and the row ``port_budgets_1ghz`` gives both figures. In the constraints' terms the speed grade's top
+takes 588.5 ps after ``xlt_tier``, 584.2 ps after ``xlt_valid`` and 551.3 ps after
+``sts_swap_active``, against 500 ps, and at most 371.6 ps ahead of an input (``req_line``),
+against 600 ps. The partition allows at least 711.3 ps after an output (``xlt_slot``) and 705.9
+ps ahead of an input (``cfg_threshold``). The least room is unchanged, 209.3 ps (``xlt_tier``).
+A 600 ps output budget would leave 11.5 ps at the top, not 36.5 ps, and 111.3 ps in the
+partition.
+
+Not covered: the comparison times each level alone and takes the partition's registers to sit
+at the top's mean. Only the flat check times a crossing whole.
+
+The partition's trial of output budgets by port group
+------------------------------------------------------
+
+The first attempt at budgets by port group (run table row 139) gave the speed grade's partition
+700 ps outside after the translation and status outputs, 600 ps after ``req_credit`` and 500 ps
+after the copy outputs. Its layout stopped at the global-route gate on the input
+``cfg_threshold[3]``. Only the stage lines in the working build's ``stages.txt`` (02:44) and the
+run table row were kept. The constraints of the trial were not committed, and the rebuild at
+02:53 overwrote its logs and databases.
+
+The trial was therefore made again in a scratch folder, from an export of commit 97adc13, whose
+partition flow is the trial's, with the output delays above and 4 threads. With a new synthesis
+under those constraints the placement came out different (placed +149.2 ps, global route +63.4
+ps on ``xlt_tag[8]``). With the closing synthesized netlist taken as current, every stage line
+of the trial came back to 0.1 ps: placed +161.8 ps, tree +125.2, clock tree +73.8, first
+global route +57.0 and global route +75.1 ps, and the gate stopped on
+``threshold_pin[3]$_DFF_P_/D`` at +69.9 ps against its 85 ps margin. The trial had not
+synthesized the partition again. The closing layout, built the same way with its own
+constraints at 4 threads, gave the closing routed DEF byte for byte.
+
+``cfg_threshold[3]`` enters at x = 177.1 um on the south edge, and its pin register sits about
+55 um west of it in both layouts (121.4 um in the trial, 117.1 um in the closing layout), so
+the port buffer drives about 9 fF of wire. At the gate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 17 17
+
+   * - Layout
+     - Cells from the port to the pin register (SS delay)
+     - Setup at SS
+     - Hold at FF
+   * - closing
+     - ``BUFx2`` port buffer (53.3 ps), two ``HB1xp67`` at the register (45.4, 31.8 ps)
+     - +129.9
+     - +25.1
+   * - trial
+     - ``HB1xp67`` port buffer (123.3 ps, 206 ps slew), ``BUFx4`` at the register (84.4 ps)
+     - +69.9
+     - +49.9
+
+The global-route stage of both layouts was run again from its clock tree database, with the
+path printed after each step. Both runs gave the stage's own figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - After
+     - Trial: port buffer, setup / hold on the path
+     - Closing: port buffer, setup / hold on the path
+   * - clock tree (its hold repair sized the port buffer)
+     - ``HB1xp67``
+     - ``HB1xp67``
+   * - first global route
+     - ``HB1xp67``, +99.4 / +31.0
+     - ``HB1xp67``, +98.0 / +24.1
+   * - slew repair on global routes
+     - ``BUFx2``, +221.0 / -3.1
+     - ``BUFx2``, +198.9 / -5.2
+   * - setup repair, with its own hold pass
+     - ``BUFx2`` and a ``BUFx4`` at the register, +191.6 / +13.5
+     - ``BUFx2`` and two buffers at the register, +137.6 / +23.6
+   * - hold repair (delay cells only, 20 ps margin)
+     - ``HB1xp67`` again, +75.1 / +47.9
+     - unchanged port buffer, the two buffers made ``HB1xp67``, +130.3 / +24.9
+
+The cause is the stage's last hold repair, not the budgets. The setup repair's own hold pass
+left the trial's ``cfg_threshold[3]`` at +13.5 ps of hold, under the stage's 20 ps margin. The
+hold repair that follows may use only the delay cells, and it resized the port buffer back to
+an ``HB1xp67``. That delay cell drives the 55 um wire in 123 ps with a 206 ps slew, which also
+slows the ``BUFx4`` behind it, so 34.4 ps of hold cost 116.5 ps of setup. The hold repair
+keeps setup only above zero, not above the gate's 85 ps margin, and no setup repair runs after
+it in the stage. The budgets changed no path on this input. They moved the placement, and the
+repairs on this one path then ended differently. In the closing layout the setup repair's hold
+pass happened to leave the path at +23.6 ps, so the hold repair did not touch its port buffer.
+
+To confirm, the trial's global-route stage was run once more with the hold repair bounded by
+the setup repair's target (``repair_timing -hold -hold_margin 20 -setup_margin 90``). The hold
+repair then added an ``HB1xp67`` at the register and kept the ``BUFx2`` port buffer (+161.1 ps
+setup, +26.8 ps hold on the path). The stage reported +101.2 ps, the gate passed, and the
+partition routed at +96.9 ps SS and hold +17.6 ps at FF with no router violation. That bound
+was not adopted. The hold repair is shared with release 1.2's levels, whose rebuilds must stay
+identical, so it can only go in as a setting of a new level, and it was tried on this one
+layout alone.
+
+Not read or run: the stage lines of 02:43 in the same ``stages.txt`` (placed, tree and clock
+tree figures equal to the closing layout's, routed at +78.7 ps) belong to a run that is not in
+the run table and was not identified. Neither the trial nor the confirming layout was timed
+by sign-off, and no top was laid out against them. Whether the bounded hold repair changes the
+closing layouts was not tried.

@@ -20,10 +20,15 @@ if {![dict exists $checks $corner]} {
 set check [dict get $checks $corner]
 set kind [dict get {max setup min hold} $check]
 
-# Each level's module, final netlist, functional constraints and partition views
+# Each level's module, final netlist, functional constraints and partition views. A top reads
+# the views of the partition built beside it (LEVEL_FOLDER/pme_pod/views) unless BLOCK_LEF
+# names another LEF, with the Liberty views beside that LEF.
 set levels {
   pme_pod {
     module pme_pod netlist pme_pod/12_route.v sdc constraints/pme_pod_func.sdc block_views no
+  }
+  pme_top {
+    module pme_top netlist pme_top/13_eco.v sdc constraints/pme_top_func.sdc block_views yes
   }
   pme_top_eco {
     module pme_top netlist pme_top_eco/14_counters.v sdc constraints/pme_top_func.sdc block_views yes
@@ -33,6 +38,12 @@ set levels {
   }
   pme_top_1ghz {
     module pme_top netlist 1ghz/pme_top/13_eco.v sdc constraints/pme_top_1ghz_func.sdc block_views yes
+  }
+  pme_pod_t128 {
+    module pme_pod netlist t128/pme_pod/12_route.v sdc constraints/pme_pod_t128_func.sdc block_views no
+  }
+  pme_top_t128 {
+    module pme_top netlist t128/pme_top/13_eco.v sdc constraints/pme_top_func.sdc block_views yes
   }
 }
 if {![dict exists $levels $level]} {
@@ -85,8 +96,14 @@ set group_names [dict create \
   pme_pod {tracker_match_and_update table_word_select sequencer ports clock_gate_enables other} \
   pme_top_eco {tier_request_counters register_read_multiplexer band_swap_data tier_ready_inputs ports
     partition_pins clock_gate_enables other}]
-dict set group_names pme_pod_1ghz [dict get $group_names pme_pod]
-dict set group_names pme_top_1ghz [dict get $group_names pme_top_eco]
+foreach derived {pme_pod_1ghz pme_pod_t128} {
+  dict set group_names $derived [dict get $group_names pme_pod]
+}
+foreach derived {pme_top_1ghz pme_top_t128} {
+  dict set group_names $derived [dict get $group_names pme_top_eco]
+}
+# The frozen top has no tier request counters
+dict set group_names pme_top [lsearch -all -inline -not [dict get $group_names pme_top_eco] tier_request_counters]
 
 proc report_text {command} {
   sta::redirect_string_begin
@@ -141,11 +158,13 @@ proc stages {path} {
 }
 
 if {[catch {
-  set view_dir [expr {[string match *_1ghz $level] ? "$build/1ghz/pme_pod/views" : "$build/pme_pod/views"}]
-  read_kit_lefs [expr {[dict get $design block_views] ? [list [readable $view_dir/pme_pod.lef]] : {}}]
+  set level_folder [file dirname [file dirname [dict get $design netlist]]]
+  set view_dir [expr {$level_folder eq "." ? "$build/pme_pod/views" : "$build/$level_folder/pme_pod/views"}]
+  set block_lef [setting BLOCK_LEF $view_dir/pme_pod.lef]
+  read_kit_lefs [expr {[dict get $design block_views] ? [list [readable $block_lef]] : {}}]
   read_corner_libraries $corner
   if {[dict get $design block_views]} {
-    read_liberty [readable $view_dir/pme_pod_$corner.lib]
+    read_liberty [readable [file join [file dirname $block_lef] pme_pod_$corner.lib]]
   }
   read_verilog [readable [setting NETLIST $build/[dict get $design netlist]]]
   link_design [dict get $design module]
@@ -193,7 +212,7 @@ if {[catch {
   if {[dict size $worst] == 0} {
     error "no $kind path found"
   }
-  set procedure [dict get {pme_pod pod_group pme_top_eco top_group pme_pod_1ghz pod_group pme_top_1ghz top_group} $level]
+  set procedure [dict get {pme_pod pod_group pme_top top_group} [dict get $design module]]
   set members {}
   dict for {end found} $worst {
     set start [lindex [expr {[dict exists $setup_worst $end] ? [dict get $setup_worst $end] : $found} ] 1]
@@ -275,6 +294,15 @@ if {[catch {
       set outputs [get_ports -filter "direction == output && name !~ scan_*" *]
       set searches [list input [list -from $inputs] output [list -to $outputs]]
       set taken min
+      # The constraints count both input and output delays from the late clock arrival at the
+      # register nearest the mean, not from the mean itself. scripts/budget_match.py moves
+      # both levels' figures into the constraints' terms by this offset.
+      set reference [lindex [at_mean_arrival clk] end]
+      if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} [report_text [list report_arrival $reference]] -> early late]} {
+        error "cannot read the clock arrival at the constraints' reference register"
+      }
+      puts [format "REFERENCE %s at %.1f ps, offset %.1f ps from the mean" [pin_name $reference] $late \
+        [expr {$late - $mean}]]
     }
     set pins {}
     foreach pin [concat $inputs $outputs] {

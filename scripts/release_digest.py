@@ -6,11 +6,19 @@ import os
 import re
 import sys
 
-LEVELS = (
-    ("pme_pod", "pme_pod/synth/1_synth.v", "pme_pod/final/pme_pod.def"),
-    ("pme_top", "pme_top/synth/1_synth.v", "pme_top/final/pme_top.def"),
-    ("pme_top_eco", "pme_top_eco/synth/1_synth.v", "pme_top_eco/final/pme_top.def"),
-)
+# level: synthesized netlist, final DEF, in the build folder
+LEVELS = {
+    "pme_pod": ("pme_pod/synth/1_synth.v", "pme_pod/final/pme_pod.def"),
+    "pme_top": ("pme_top/synth/1_synth.v", "pme_top/final/pme_top.def"),
+    "pme_top_eco": ("pme_top_eco/synth/1_synth.v", "pme_top_eco/final/pme_top.def"),
+    "pme_pod_1ghz": ("1ghz/pme_pod/synth/1_synth.v", "1ghz/pme_pod/final/pme_pod.def"),
+    "pme_top_1ghz": ("1ghz/pme_top/synth/1_synth.v", "1ghz/pme_top/final/pme_top.def"),
+}
+# The levels that each release's build holds
+RELEASE_LEVELS = {
+    "1.2": ("pme_pod", "pme_top", "pme_top_eco"),
+    "1.3": ("pme_pod", "pme_top", "pme_top_eco", "pme_pod_1ghz", "pme_top_1ghz"),
+}
 ITEMS = ("netlist", "placement", "connectivity")
 
 
@@ -437,7 +445,8 @@ def write(arguments):
         "# level item file sha256 counts",
     ]
     failed = False
-    for level, netlist, layout in LEVELS:
+    for level in RELEASE_LEVELS[arguments.release]:
+        netlist, layout = LEVELS[level]
         results = measure(arguments.build, netlist, layout)
         for item in ITEMS:
             value, counts, error = results[item]
@@ -515,7 +524,8 @@ def main():
     writer.add_argument("build")
     writer.add_argument("record")
     writer.add_argument("--built-from", required=True, help="commit that the build was made from")
-    writer.add_argument("--release", required=True, help="release name")
+    writer.add_argument("--release", required=True, choices=sorted(RELEASE_LEVELS),
+                        help="release, which sets the levels recorded")
     writer.add_argument("--release-commit", required=True, help="the release's commit")
     checker = commands.add_parser("check", help="compare a build folder with the record")
     checker.add_argument("record")

@@ -1,13 +1,17 @@
 #!/bin/bash
-# Release 1.2 digest check on copies of a build's files, each changed copy failing alone
-#   tests/cases/release_digest_changed.sh [BUILD] [WORK]
+# Release digest check on copies of a build's files, each changed copy failing alone. The
+# speed grade's cases run when the record holds the speed grade's levels.
+#   tests/cases/release_digest_changed.sh [BUILD] [WORK] [RECORD]
 set -u
 cd "$(dirname "$0")/../.."
-record=scripts/release_1_2_digest.txt
 build=$(realpath "${1:-build}")
 work=${2:-build/digest-test}
-files="pme_pod/synth/1_synth.v pme_pod/final/pme_pod.def pme_top/synth/1_synth.v
-pme_top/final/pme_top.def pme_top_eco/synth/1_synth.v pme_top_eco/final/pme_top.def"
+record=${3:-scripts/release_1_2_digest.txt}
+files=$(awk '!/^#/ && NF {print $3}' "$record" | sort -u)
+if [ -z "$files" ]; then
+  echo "FAIL $record names no file"
+  exit 1
+fi
 mkdir -p "$work"
 work=$(realpath "$work")
 if [ "$work" = "$build" ] || [ "$work" = / ]; then
@@ -135,6 +139,98 @@ changed no_components pme_pod/final/pme_pod.def && expect no_components "pme_pod
 cp -as "$work/copy" "$work/missing"
 rm "$work/missing/pme_top_eco/synth/1_synth.v"
 expect missing "pme_top_eco netlist"
+
+# Speed grade levels
+grade_levels=$(awk '$1 == "pme_pod_1ghz" || $1 == "pme_top_1ghz" {print $1}' "$record" | sort -u | wc -l)
+if [ "$grade_levels" -eq 0 ]; then
+  echo "NOTE $record holds no speed grade level, so its cases were not run"
+elif [ "$grade_levels" -ne 2 ]; then
+  echo "FAIL $record holds one of the two speed grade levels"
+  failed=$((failed + 1))
+else
+  # one component of the speed grade top moved east by one site
+  variant grade_moved 1ghz/pme_top/final/pme_top.def
+  python3 - "$work/grade_moved/1ghz/pme_top/final/pme_top.def" <<'EOF2'
+import sys
+path = sys.argv[1]
+with open(path) as source:
+    lines = source.readlines()
+step = next(int(l.split()[l.split().index("STEP") + 1]) for l in lines if l.startswith("ROW "))
+inside = False
+for index, line in enumerate(lines):
+    words = line.split()
+    if line.startswith("COMPONENTS "):
+        inside = True
+    elif inside and words[:1] == ["-"] and "PLACED" in words and not words[1].startswith(("FILLER", "TAP")):
+        at = words.index("PLACED")
+        x = int(words[at + 2])
+        lines[index] = line.replace(f"PLACED ( {x} {words[at + 3]} )", f"PLACED ( {x + step} {words[at + 3]} )")
+        print(f"    moved {words[1]} ({words[2]}) from x {x} to {x + step}")
+        break
+with open(path, "w") as out:
+    out.writelines(lines)
+EOF2
+  changed grade_moved 1ghz/pme_top/final/pme_top.def && expect grade_moved "pme_top_1ghz placement"
+
+  # the last connection of the speed grade top's first net of three or more moved to the
+  # next net: placement and every count stay, only the connectivity changes
+  variant grade_rewired 1ghz/pme_top/final/pme_top.def
+  python3 - "$work/grade_rewired/1ghz/pme_top/final/pme_top.def" <<'EOF2'
+import re
+import sys
+path = sys.argv[1]
+with open(path) as source:
+    lines = source.readlines()
+start = next(i for i, l in enumerate(lines) if l.startswith("NETS "))
+pair = re.compile(r" \( \S+ \S+ \)")
+heads = [i for i in range(start + 1, len(lines)) if lines[i].lstrip().startswith("- ")]
+for first, second in zip(heads, heads[1:]):
+    found = pair.findall(lines[first].split(" + ")[0])
+    if len(found) >= 3 and pair.search(lines[second]):
+        moved = found[-1]
+        lines[first] = lines[first].replace(moved, "", 1)
+        name = lines[second].split()[1]
+        lines[second] = lines[second].replace(f"- {name}", f"- {name}{moved}", 1)
+        print(f"    moved{moved} from net {lines[first].split()[1]} to net {name}")
+        break
+with open(path, "w") as out:
+    out.writelines(lines)
+EOF2
+  changed grade_rewired 1ghz/pme_top/final/pme_top.def && expect grade_rewired "pme_top_1ghz connectivity"
+
+  # the nets on pins A1 and B of the speed grade partition's first AO21 swapped
+  variant grade_swapped 1ghz/pme_pod/synth/1_synth.v
+  python3 - "$work/grade_swapped/1ghz/pme_pod/synth/1_synth.v" <<'EOF2'
+import re
+import sys
+path = sys.argv[1]
+with open(path) as source:
+    text = source.read()
+match = re.search(r"\n  AO21x\w+ (\S+) \((.*?)\);", text, re.S)
+body = match.group(2)
+a1 = re.search(r"\.A1\(([^()]*)\)", body).group(1)
+b = re.search(r"\.B\(([^()]*)\)", body).group(1)
+assert a1 != b
+swapped = body.replace(f".A1({a1})", ".A1(@)").replace(f".B({b})", f".B({a1})").replace(".A1(@)", f".A1({b})")
+text = text[:match.start(2)] + swapped + text[match.end(2):]
+with open(path, "w") as out:
+    out.write(text)
+print(f"    swapped A1 ({a1}) and B ({b}) of {match.group(1)}")
+EOF2
+  changed grade_swapped 1ghz/pme_pod/synth/1_synth.v && expect grade_swapped "pme_pod_1ghz netlist"
+
+  # the 900 MHz partition's final DEF in the speed grade partition's place: same cell
+  # names, outline and pins, another layout
+  variant other_grade 1ghz/pme_pod/final/pme_pod.def
+  cp "$work/copy/pme_pod/final/pme_pod.def" "$work/other_grade/1ghz/pme_pod/final/pme_pod.def"
+  changed other_grade 1ghz/pme_pod/final/pme_pod.def \
+    && expect other_grade "pme_pod_1ghz placement,pme_pod_1ghz connectivity"
+
+  # the speed grade top's final DEF missing
+  cp -as "$work/copy" "$work/grade_missing"
+  rm "$work/grade_missing/1ghz/pme_top/final/pme_top.def"
+  expect grade_missing "pme_top_1ghz placement,pme_top_1ghz connectivity"
+fi
 
 echo "release_digest_changed: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
