@@ -73,10 +73,11 @@ handoff-test: handoff
 # record of release 1.3's own clean build (and the comparison seen to fail on changed copies);
 # the speed grade bench's epoch pulse check seen to fail on a copy whose stop write comes
 # after the second pulse; the speed grade partition's kept pins seen to stop its pin stage
-# when one is missing; sign-off of all seven levels in every mode, one run at a time; the
-# project's own checks on every top. The derivative's budget, wire RC and margin checks run
-# apart (flow/t128_checks.mk) while its rows stand in signoff/pending. Every step runs, and
-# any failure fails the target.
+# when one is missing; the derivative bench's tracker groups run seen to fail on a copy with
+# timer epochs of 16 cycles; sign-off of all seven levels in every mode, one run at a time,
+# the derivative's first; the project's own checks on every top. The derivative's budget,
+# wire RC and margin checks run apart (flow/t128_checks.mk) while its rows stand in
+# signoff/pending. Every step runs, and any failure fails the target.
 SIGNOFF_ARGS ?= --record
 signoff: eco grade t128
 	@status=0; \
@@ -84,13 +85,14 @@ signoff: eco grade t128
 	tests/cases/release_digest_changed.sh build build/digest-test scripts/release_1_3_digest.txt || status=1; \
 	THREADS=$(THREADS) tests/cases/epoch_pulse_late_stop.sh build/1ghz/src build/epoch-pulse-test || status=1; \
 	tests/cases/pin_placement_missing.sh build/1ghz/pme_pod build/pin-placement-test || status=1; \
-	for level in pme_pod pme_top pme_top_eco pme_pod_1ghz pme_top_1ghz pme_pod_t128 pme_top_t128; do \
+	THREADS=$(THREADS) tests/cases/tracker_groups_epoch_16.sh build/t128/src build/tracker-groups-test || status=1; \
+	for level in pme_pod_t128 pme_top_t128 pme_pod pme_top pme_top_eco pme_pod_1ghz pme_top_1ghz; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out build/signoff/$$level || status=1; \
 	done; \
+	$(SUBMAKE) -k -f flow/t128_checks.mk t128-checks THREADS=$(THREADS) || status=1; \
 	$(SUBMAKE) -k -f scripts/checks.mk checks checks-selftest || status=1; \
 	$(SUBMAKE) -k -f flow/eco_release.mk eco-checks THREADS=$(THREADS) || status=1; \
 	$(SUBMAKE) -k -f flow/speed_grade_checks.mk grade-checks THREADS=$(THREADS) || status=1; \
-	$(SUBMAKE) -k -f flow/t128_checks.mk t128-checks THREADS=$(THREADS) || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo every step passed || echo some step failed )"; \
 	exit $$status
 

@@ -58,7 +58,7 @@
    "build/t128/src/tb"
   ],
   "data": [],
-  "seconds": 40,
+  "seconds": 60,
   "instance": "dut.u_pod0",
   "plusargs": [
    "+test=workload",
@@ -67,7 +67,8 @@
    "+test=resets",
    "+test=apb",
    "+test=window",
-   "+test=tracker"
+   "+test=tracker",
+   "+test=tracker_groups"
   ]
  },
  "spec": "doc/specification.rst",

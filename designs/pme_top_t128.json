@@ -70,7 +70,7 @@
    "build/t128/src/tb"
   ],
   "data": [],
-  "seconds": 40,
+  "seconds": 60,
   "plusargs": [
    "+test=workload",
    "+test=midswap",
@@ -78,7 +78,8 @@
    "+test=resets",
    "+test=apb",
    "+test=window",
-   "+test=tracker"
+   "+test=tracker",
+   "+test=tracker_groups"
   ]
  },
  "spec": "doc/specification.rst",

@@ -39,14 +39,20 @@ step top-layout make -f flow/layout.mk top-layout THREADS=$threads
 step top-eco-function sh -c "make -f flow/eco.mk eco-source && signoff run signoff/pme_top_eco.toml --only lock,design,bench --out $log/top-eco-function"
 
 # the 1.0 GHz speed grade: both levels' descriptions and the top's bench at 1.000 ns on the
-# patched copy, the bench's epoch pulse check seen to fail on a copy whose stop write comes
-# after the second pulse, and its partition through placement with the placed-design gate
-# and early sign-off; its pin stage seen to stop on a pin list that leaves out a pin
+# patched copy, and its partition through placement with the placed-design gate and early
+# sign-off; its pin stage seen to stop on a pin list that leaves out a pin. The bench's late
+# stop case (tests/cases/epoch_pulse_late_stop.sh) runs in make signoff only, to leave CI's
+# time to the derivative's case below; its inputs are locked.
 step grade-function sh -c "make -f flow/speed_grade.mk grade-source && signoff run signoff/pme_pod_1ghz.toml --only lock,design --out $log/grade-pod-function && signoff run signoff/pme_top_1ghz.toml --only lock,design,bench --out $log/grade-top-function"
-step grade-late-stop env THREADS=$threads tests/cases/epoch_pulse_late_stop.sh build/1ghz/src build/epoch-pulse-test
 step grade-pod-layout make -f flow/speed_grade.mk grade-pod-placed THREADS=$threads PME_THREADS=$threads
 step grade-pod-pins tests/cases/pin_placement_missing.sh build/1ghz/pme_pod build/pin-placement-test
 step grade-pod-early signoff run signoff/pme_pod_1ghz.toml --early build/1ghz/pme_pod/9_detail_place.def --out "$log/grade-pod-early"
+
+# the 128-counter derivative: both levels' descriptions and the top's bench on its patched
+# copy, and the bench's tracker groups run seen to fail on a copy with timer epochs of 16
+# cycles
+step t128-function sh -c "make -f flow/t128.mk t128-source && signoff run signoff/pme_pod_t128.toml --only lock,design --out $log/t128-pod-function && signoff run signoff/pme_top_t128.toml --only lock,design,bench --out $log/t128-top-function"
+step t128-epoch-16 env THREADS=$threads tests/cases/tracker_groups_epoch_16.sh build/t128/src build/tracker-groups-test
 
 # gates on the placed levels, each also seen to fail on a bad input
 step check-placed make -f flow/layout.mk check-placed check-placed-test THREADS=$threads
