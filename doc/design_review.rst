@@ -7,7 +7,9 @@ worked concrete cases through it. It was reviewed again after the changes that f
 DR-13 to DR-15 come from that second review. The tier request counters added by ECO in
 release 1.2 were reviewed in the same way, and ECO-1 to ECO-4 come from that review. So was the
 1.0 GHz speed grade of release 1.3, which gave SG-1 to SG-4. SG-5 comes from the speed grade's
-first closing run, in which the testbench's workload run failed at 1.000 ns. Each finding below
+first closing run, in which the testbench's workload run failed at 1.000 ns. The 128-counter
+derivative of release 1.4 was reviewed in the same way before its first synthesis, which gave
+DV-1 to DV-4. Each finding below
 was shown with a failing case, and the plan was fixed. The specification and the interface specification
 describe the fixed design. The figures in rows ECO-2 to ECO-4 come from release 1.2's closing
 ``make signoff`` on a clean clone of commit 8176b92 (run record "Tier request counter ECO on the
@@ -248,3 +250,61 @@ grade's closing ``make signoff``.
      - every bench run at 1.000 ns and 1.111 ns, and a copy whose stop write comes after the
        second pulse, which must fail first on the check
        (``tests/cases/epoch_pulse_late_stop.sh``, in ``make signoff`` and CI)
+   * - DV-1
+     - The unchanged bench's workload on 128 counters. The nomination goals become 17 (pod 0)
+       and 15, the busy epochs grow from 17 to 19 and the epochs that fill every counter take
+       about 272 more requests, so the phase after the epochs comes about 780 cycles later.
+       A trial that moved it 680 cycles failed on pod 0's second victim: a region lookup read
+       pod 0's page after its last chunk had closed, set fast slot 0's reference bit, and the
+       check that the second swap did not take slot 0 failed.
+     - moderate
+     - In the derivative's patch, each busy epoch sequence from the third on pulses the timer
+       twice, with one access of each pod's page before each pulse, so that a pod gets two
+       nominations a sequence and the phase keeps its place. The workload run states the
+       margin from pod 0's last region lookup to the end of its swap, and fails if the lookup
+       was not accepted during the swap.
+     - ``test=workload`` on the derivative's copy at 1.111 ns: pod 0's last region lookup
+       accepted in cycle 17,185, 1,675 cycles before its swap ended in cycle 18,860
+       (run record "128-counter derivative's patch")
+   * - DV-2
+     - Every nominated page of every run sits in counters 0 to 110, and every epoch nominates
+       at most one page a pod. A mutant with ``g_group[15].eligible`` stuck at 0, or a queue
+       that takes only 14 offers, survives all seven runs, and nothing runs the shortest epoch.
+     - serious
+     - A new run, ``tracker_groups``: one page at the threshold in each of the 16 groups, the
+       page of group g in counter 8g + g mod 8 (counter 127 in the last), all 16 queue entries
+       taken in group order, and two timer epochs of 18 cycles, the second of which must still
+       nominate.
+     - ``test=tracker_groups`` on the derivative's copy; a copy with epochs of 16 cycles fails
+       first on the check that the second epoch nominated
+       (``tests/cases/tracker_groups_epoch_16.sh``, in ``make signoff`` and CI); the mutants on
+       the derivative's copy (run record "Mutants of the top's bench", section "128-counter
+       derivative, release 1.4")
+   * - DV-3
+     - Budgets taken from release 1.2's layouts leave no room on ``sts_init_done``: its ECO top
+       takes 703.2 ps after the pin and the partition needs 276.0 ps before it, about 100 ps of
+       room in 1,081 ps, and the same RTL laid out again took 417.6 ps there, so figures from
+       one layout do not carry to another.
+     - serious
+     - The derivative's first full pass keeps release 1.2's split. Budgets by port group are
+       then set from both sides measured on the derivative's own layouts, with at least 25 ps
+       of room on each side; a crossing with less than 50 ps of room in all would be fixed at
+       its cause. Release 1.2's miss is a project row of its own.
+     - ``make -f scripts/budgets.mk budgets-pme_top_t128`` on the first pass: least room in
+       all 157.4 ps (``sts_init_done``), so no crossing needed a fix; the budgets by group keep
+       at least 50.8 ps on each side and take effect with the next layouts (run record "First
+       full pass of the 128-counter derivative", section "Budgets by port group"); release
+       1.2's 101.8 ps is the project row ``port_budgets``
+   * - DV-4
+     - Size and outline figures disagreed: 204 x 96 um is 19,584 um2, not the 20,200 stated,
+       and the tracker size runs give 312 cells a counter above 112, so 128 counters could
+       reach 28,800 cells, 55.7% utilization in that outline.
+     - moderate
+     - The plan takes 28,800 cells, 20,600 um2 of partition die and a top of about 431 x 284
+       um, with a cell ceiling of 57,600 in the partition; the outlines are set from the
+       synthesized netlist at 53% utilization.
+     - the floorplan figures check on both derivative levels (``make -f flow/t128_checks.mk
+       t128-checks``): 26,434 cells at the first synthesis, a partition die of 203.040 x
+       95.850 um (19,461 um2) at 54.25% utilization, a top die of 419.040 x 278.910 um, aspect
+       1.50, channels 10.78 um (run record "First full pass of the 128-counter derivative",
+       sections "First synthesis" and "Outlines")

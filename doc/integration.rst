@@ -13,9 +13,10 @@ interface specification.
 The engine is delivered as one hard macro, ``pme_top``, which holds four copies of the
 partition ``pme_pod``. It comes in two speed grades with the same ports and function: release
 1.2 at 900 MHz, and the speed grade of release 1.3 at 1.0 GHz, whose views are a separate set
-under the same cell names (see "1.0 GHz speed grade"). The figures of the layout (outline, pin
-spans, clock arrival, power and IR drop) stand in one table at the end, "Layout figures", with
-the run that gave each.
+under the same cell names (see "1.0 GHz speed grade"). Release 1.4 adds a derivative with 128
+tracker counters, whose layouts are so far a first full pass (see "128-counter derivative").
+The figures of the layout (outline, pin spans, clock arrival, power and IR drop) stand in one
+table at the end, "Layout figures", with the run that gave each.
 
 Memory controllers
 ==================
@@ -381,6 +382,78 @@ sign-off, although that partition was closed at 1.111 ns only.
 Within the project, each top's sign-off configuration, GDS merge, flat timing and hand-off timing
 read only the build folder of its own partition. A hand-off test case checks that each top's GDS
 holds its own partition's structure, and it fails when given the other speed grade's.
+
+128-counter derivative
+======================
+
+Release 1.4 adds a derivative of release 1.2 with 128 tracker counters per pod instead of 112,
+at 900 MHz. Each epoch can then promote up to 16 pages per pod instead of 14, and the tracker is
+sure to hold at an epoch end any page with more than 1/129 of a pod's slow lookups in that
+epoch, against 1/113. The derivative's levels are the partition ``pme_pod_t128`` and the top
+``pme_top_t128``, with the module names ``pme_pod`` and ``pme_top`` as in the other two sets.
+Ports, clocks, resets, the delays outside the engine in "Clock arrival and port budgets", the
+layers, the supply pins, the scan ports and the register map are those described above, with
+one exception for software. ``EPOCH_CYCLES`` must be 0 or at least 18 cycles (20.0 ns), where
+release 1.2 and the speed grade allow 16, because the derivative's 16 counter groups take two
+more cycles to enter their nominations. The interface specification gives the register and the
+Swallowtail-PME specification, section "128-counter derivative", the derivation.
+
+The derivative's partition is larger, and the top keeps release 1.2's arrangement around it:
+the same band of 85.05 um between the partition rows and the same channel of 10.8 um between
+the columns. Its pins are placed by the same scripts, on the same edges and layers as in
+"Outline, pins and layers", so they move with the band and the channel. The spans in "Layout
+figures" are release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Figure
+     - Value
+     - Run
+   * - outline of the top
+     - 419.040 x 278.910 um (116,874 um²), core 416.880 x 276.750 um, 1.50:1
+     - derivative's settings, first full pass (run table row 167)
+   * - outline of the partition
+     - 203.040 x 95.850 um (19,461 um²), core 200.880 x 93.690 um
+     - derivative's settings, first full pass (run table row 166)
+   * - channels between the partitions
+     - 10.78 um (at most 12 um)
+     - project checks on the first full pass (run table row 170)
+   * - utilization in the partition
+     - 54.25% (53%)
+     - first full pass of the partition (run table row 166)
+   * - cells: partition, top, design
+     - 26,434, 17,299 and 123,035, with 24 SRAMs
+     - first synthesis (run table row 165)
+   * - ``clk`` insertion to any sink and skew, flat, at SS
+     - 451.0 ps, 66.3 ps
+     - project checks on the first full pass (run table row 170)
+   * - scan chains
+     - 24, with 27,879 flops in all, shift simulation through every chain passes
+     - project checks on the first full pass (run table row 170)
+
+Inside the engine, each crossing between the top and a partition is split between the levels
+by the partition's port budgets. The derivative's first full pass keeps release 1.2's split
+(667 ps of input and 555 ps of output delay outside the partition), and its current levels use
+it. Budgets by port group, set from both sides measured on the derivative's own layouts (run
+table row 172), take effect with its next layouts: 610 ps for the request inputs, 550 ps for the
+translation inputs, 555 ps for the copy inputs, 600 ps for the control inputs, 745 ps for
+``req_credit``, 750 ps for the translation outputs, 595 ps for the copy outputs and 740 ps for
+the status outputs, each outside the partition. Every side keeps at least 50.8 ps. The split
+does not change the delays at the engine's own ports.
+
+The derivative's layouts so far are a first full pass of both levels, routed with no router
+violations and no global-route overflow (run table rows 166 and 167). Sign-off's layout, timing
+and equivalence checks passed on both levels, with +114.5 ps and +94.9 ps of setup at SS (run
+table rows 168 and 169). The testbench, coverage, mutants, gate-level simulation, power, IR drop
+and goals were left out of those runs, and no whole sign-off of the derivative is recorded yet.
+The misses of the first pass are rows of the project's pending list, those whose keys end in
+``_t128`` in ``signoff/pending``: the port budget comparison with release 1.2's split, the wire
+RC correlation of capacitance and of path delay, and the setup margins. No hand-off views of the
+derivative exist yet, and ``make handoff`` collects only release 1.2's set and the speed grade's.
+The derivative's cells have the same names as those of the other two sets, so the rule of "Views
+of the speed grade" holds for them too. A chip loads one set and never mixes views of two.
 
 Delivered views
 ===============

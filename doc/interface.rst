@@ -462,7 +462,8 @@ writes.
      - ``EPOCH_CYCLES``
      - RW
      - 0x0010_0000
-     - [31:0] epoch length in ``clk`` cycles, 0 or at least 16, where 0 stops the epoch timer
+     - [31:0] epoch length in ``clk`` cycles, 0 or at least 16 (at least 18 in the 128-counter
+       derivative), where 0 stops the epoch timer
    * - 0x018
      - ``PROMOTE_THRESHOLD``
      - RW
@@ -521,6 +522,10 @@ initialisation has ended from the first access that completes without ``PSLVERR`
 A write to ``EPOCH_CYCLES`` restarts the epoch timer two cycles after the register takes it,
 with the new length. The Swallowtail-PME specification, section "Hot-page tracker", explains the
 lower limit of 16 and gives the exact timing of an epoch end and the requests that it counts.
+In the 128-counter derivative of release 1.4 the lower limit is 18. Its 128 counters form 16
+groups instead of 14, whose nominations take two more cycles to enter the queue, and the queue
+holds 16 nominations instead of 14. The same specification derives the limit in section
+"128-counter derivative". The derivative changes no other register, field or reset value.
 ``PROMOTE_THRESHOLD`` is applied when an epoch ends, and 0 acts as 1.
 
 ``OOW_ADDR_LO`` and ``OOW_ADDR_HI`` keep the first out-of-window address until the next core

@@ -39,7 +39,8 @@ timer, the registers and the reset synchronisers.
 
 The ports and registers are specified in the Swallowtail-PME interface specification, and what
 the chip around the engine must provide is in the Swallowtail-PME integration notes. Release 1.3
-adds a speed grade of the same design at 1.0 GHz, described in the last section.
+adds a speed grade of the same design at 1.0 GHz, and release 1.4 a derivative with 128 tracker
+counters. Each is described in a section of its own at the end.
 
 Sizes
 =====
@@ -1519,4 +1520,324 @@ Seen to fail
 A test case calls the stop write 2L = 272 cycles after the start write ends, in a copy of the
 patched bench, so that it takes effect after the second pulse. The workload run at 1.000 ns
 then fails, and its first error is the epoch pulse check. The make target that signs off the
-design runs the case, and so does CI.
+design runs the case. CI ran it in release 1.3 and leaves it out from release 1.4 on, to make
+room for the derivative's bench and its own case.
+
+128-counter derivative
+======================
+
+Workloads with a wider hot set need more promotions per epoch than release 1.2 gives. Release
+1.4 adds a derivative of release 1.2 at 900 MHz with 128 tracker counters per pod, the top of
+the tracker's range, so that each epoch can promote up to 16 pages per pod instead of 14. The
+function apart from the tracker's size, the floorplan arrangement and the hierarchy are those of
+release 1.2. Release 1.2's levels and the speed grade's take exactly the patches that they took
+before and rebuild unchanged, so sign-off covers seven levels in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 50
+
+   * - Level
+     - Module
+     - ``clk`` period
+     - Built from
+   * - ``pme_pod``
+     - ``pme_pod``
+     - 1.111 ns
+     - the RTL, the partition of releases 1.1 and 1.2
+   * - ``pme_top``
+     - ``pme_top``
+     - 1.111 ns
+     - the RTL, the frozen top of release 1.1 and the start of the ECO
+   * - ``pme_top_eco``
+     - ``pme_top``
+     - 1.111 ns
+     - the routed ``pme_top`` with the tier request counters added by ECO, the top of release
+       1.2
+   * - ``pme_pod_1ghz``
+     - ``pme_pod``
+     - 1.000 ns
+     - the patched RTL
+   * - ``pme_top_1ghz``
+     - ``pme_top``
+     - 1.000 ns
+     - the patched RTL, with four placements of ``pme_pod_1ghz``
+   * - ``pme_pod_t128``
+     - ``pme_pod``
+     - 1.111 ns
+     - the patched RTL with the derivative's patch
+   * - ``pme_top_t128``
+     - ``pme_top``
+     - 1.111 ns
+     - the patched RTL with the derivative's patch, with four placements of ``pme_pod_t128``
+
+The derivative is built from release 1.2's RTL, that is, the repository's RTL with the tier
+request counter patch applied to a copy, and then from a patch of its own, applied only to the
+derivative's own copy. The speed grade's bench patch is not applied. In the RTL the derivative's
+patch changes one line, ``TRACKER_COUNTERS`` = 128 in ``pme_pkg``, and every size that follows
+from it is derived in the modules. The rest of the patch changes the testbench, which runs on
+the same copy (see "Testbench of the derivative" below). Ports, registers, reset values and
+the behaviour in ``clk`` cycles are those of release 1.2 except where this section gives them
+again. The levels keep the module names ``pme_pod`` and ``pme_top``, for the same reason as the
+speed grade's.
+
+Synthesis and layout use release 1.2's scripts. The derivative's own settings, in files read
+only from its own make file, change the outlines of its two levels and nothing else. A file
+shared with the earlier levels changes only where they rebuild identical, and ``make signoff``
+compares a digest of each of the five earlier levels with a record committed from a clean build
+of release 1.3, and fails on any difference.
+
+Every target of this specification holds for the derivative at 900 MHz, as for release 1.2:
+the uncertainty, the clock tree budget, the SLVT share of 25%, the layers, 53% utilization in
+the partition, the channels and the aspect of the outline, the IR drop shares of 1.0% and 1.5%
+with SRAM powers of 1.5 and 2.0 mW, the throughput and latency per 1,000 cycles, full scan and
+clock gating. The partition's cell ceiling is 57,600, twice the estimate of 28,800 cells
+with 128 counters, and the top's stays at 34,000. The derivative's RTL has not changed since
+its first synthesis, from whose netlist the outlines below are sized, and its limits hold no die
+area goal yet.
+
+Tracker with 128 counters
+-------------------------
+
+The tracker forms ``TRACKER_COUNTERS`` / 8 groups of eight counters, so the derivative has
+16 groups, and the number of groups sets the rest. Each group registers its own copy of the page
+number, so 16 copies each drive eight comparators. At an epoch end each of the 16 groups
+nominates its page with the highest count at or above ``PROMOTE_THRESHOLD``, so up to 16
+nominations enter the queue per epoch. The nomination queue has one entry per group, 16
+entries, and a nomination is dropped if the queue already holds 16 at the start of its cycle.
+Everything else in "Hot-page tracker" and "Nomination" holds unchanged, including the update
+rules, the tie to the lowest index, the two cycles of group maxima and the cut-off table.
+
+With N = 128 the tracker is sure to hold at the epoch end any page that makes up more than
+1/(N+1) = 1/129 of the slow lookups of the epoch, about 0.78%, against 1/113, about 0.88%, with
+112 counters.
+
+Shortest epoch
+--------------
+
+Nominations enter the queue one per cycle in group order from cycle T + 3, where T is the cycle
+in which ``epoch_end`` reaches the tracker, as in "Nomination". An epoch end nominates nothing
+if nominations of the previous epoch are still waiting to enter the queue in its cycle T + 2.
+With 16 groups the last nomination enters two cycles later than with 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Epoch end in cycle T
+     - release 1.2, 14 groups
+     - derivative, 16 groups
+   * - nominations enter the queue
+     - T + 3 to T + 16
+     - T + 3 to T + 18
+   * - first cycle with no nomination waiting
+     - T + 17
+     - T + 19
+   * - epochs that can nominate nothing
+     - 14 cycles or fewer
+     - 16 cycles or fewer
+   * - ``EPOCH_CYCLES``
+     - 0 or at least 16
+     - 0 or at least 18
+
+The next epoch end reaches the tracker in cycle T + ``EPOCH_CYCLES``, and its cycle T + 2 must
+come after the last nomination of the epoch before. The 16 nominations of one epoch have entered
+the queue by cycle T + 18, so an epoch can nominate nothing only when it lasts 16 cycles or
+fewer. We require ``EPOCH_CYCLES`` to be 0 or at least 18 in the derivative (16 in release 1.2),
+so that every epoch nominates. At 900 MHz 18 cycles are 20.0 ns.
+
+Size and outline
+----------------
+
+The derivative's first synthesis (run table row 165, and its run record "First full pass of
+the 128-counter derivative", section "First synthesis") gives the following, against the
+estimates made before it and release 1.2's partition at the same point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Estimate
+     - Release 1.2
+     - Derivative
+   * - partition cells
+     - about 28,800
+     - 23,776
+     - 26,434
+   * - partition registers
+     -
+     - 4,589
+     - 5,068
+   * - tracker registers in the partition
+     -
+     - 3,544
+     - 4,047
+   * - partition standard cells (um²)
+     - about 4,930
+     - 3,380.9
+     - 3,743.1
+   * - partition SRAMs (um²)
+     - about 5,620
+     - 5,617.9
+     - 5,617.9
+   * - top cells
+     - about 17,300
+     -
+     - 17,299
+   * - cells in the design, with four partitions
+     - about 132,500
+     -
+     - 123,035
+
+The 16 added counters took 2,658 cells, about 166 a counter. The tracker size runs gave 175
+cells a counter from 96 to 112 counters and 312 from 112 to 120, and the estimate of 28,800 rests on
+the second figure. The synthesis report is flat, so its cells are not split by unit. Of the
+named registers only the tracker's changed. The design holds 24 SRAMs, as before.
+
+The partition's outline is sized from the synthesized netlist as release 1.2's was. Its cells,
+with the 16% that scan, taps and repair add, and its SRAMs need 18,792.4 um² of core at 53%
+utilization. Release 1.2's core of 196.506 x 91.530 um grows in both directions at its own
+aspect to 200.880 x 93.690 um (18,820.4 um²), and with the 1.08 um core margin the die is
+203.040 x 95.850 um (19,461 um²). The pods keep their orientations, their pin edges on the band
+and the order of their SRAMs, since the same floorplan scripts place them. The first full pass
+measured 54.25% utilization in the partition (run table row 166).
+
+The top keeps release 1.2's arrangement, its band of 85.05 um and its channels of 10.8 um (at
+most 12 um) around the larger partitions. Two partition widths of 203.040 um plus the channel
+and two heights of 95.850 um plus the band give a core of 416.880 x 276.750 um and a die of
+419.040 x 278.910 um (116,874 um²), about 3:2 (1.502:1). The first full pass measured channels
+of 10.78 um and an aspect of 1.50 (run table row 170). The estimates made before synthesis,
+about 209 x 99 um and 431 x 284 um, assumed 28,800 cells per partition.
+
+Partition port budgets
+----------------------
+
+The derivative's first full pass keeps release 1.2's split of every crossing, 667 ps of input
+delay and 555 ps of output delay outside the partition at 1.111 ns, and the current levels
+still use it. The budget comparison then timed both sides of each crossing on the derivative's
+own layouts, with the sign-off parasitics of both levels (run table row 172). The figures are
+in the partition constraints' terms, from its reference register, 23.7 ps after its mean clock
+arrival. The top takes at most 370.3 ps ahead of an input, but more than 555 ps after seven
+outputs, the most after ``sts_swap_active`` (687.6 ps). The split therefore fails the
+comparison on this pass, which stands as ``port_budgets_t128`` in ``signoff/pending``. The
+crossings close on the flat timing check, with +170.8 ps of setup at SS and +29.9 ps of hold at
+FF (run table row 170).
+
+Every crossing has at least 157.4 ps of room in all, the least at ``sts_init_done``, so none
+is under the 50 ps that would call for a fix at its cause, and the status outputs stay as they
+are in the RTL. For each port group the budget below splits the room between the top's worst
+port and the partition's worst port, rounded to 5 ps. Every side keeps at least 50.8 ps, above
+the 25 ps that each must keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 14 14 18
+
+   * - Port group
+     - Ports
+     - First pass
+     - By group
+     - Room kept, top / partition
+   * - request inputs
+     - ``req_valid``, ``req_page``, ``req_line``, ``req_offset``, ``req_tag``, ``req_write``
+     - 667 ps
+     - 610 ps
+     - 239.7 / 237.4 ps
+   * - translation inputs
+     - ``xlt_credit_hbm``, ``xlt_credit_lp``
+     - 667 ps
+     - 550 ps
+     - 279.8 / 281.7 ps
+   * - copy inputs
+     - ``cpy_grant``, ``cpy_commit``
+     - 667 ps
+     - 555 ps
+     - 290.1 / 292.2 ps
+   * - control inputs
+     - ``rst_n``, ``cfg_epoch_end``, ``cfg_enable``, ``cfg_threshold``
+     - 667 ps
+     - 600 ps
+     - 240.3 / 241.4 ps
+   * - request output
+     - ``req_credit``
+     - 555 ps
+     - 745 ps
+     - 194.3 / 190.7 ps
+   * - translation outputs
+     - ``xlt_valid``, ``xlt_tier``, ``xlt_slot``, ``xlt_line``, ``xlt_offset``, ``xlt_tag``,
+       ``xlt_write``
+     - 555 ps
+     - 750 ps
+     - 77.7 / 82.0 ps
+   * - copy outputs
+     - ``cpy_req_valid``, ``cpy_req_fast_slot``, ``cpy_req_slow_slot``, ``cpy_req_chunk``
+     - 555 ps
+     - 595 ps
+     - 243.1 / 240.7 ps
+   * - status outputs
+     - ``sts_init_done``, ``sts_swap_active``, ``sts_swap_count``, ``sts_skip_count``
+     - 555 ps
+     - 740 ps
+     - 52.4 / 50.8 ps
+
+The budgets are delays outside the partition. They take effect with the derivative's next
+layouts of both levels, and the comparison runs again on those layouts, because budgets from
+one layout need not hold on the next. Release 1.2's ECO top needs 703 ps after
+``sts_init_done``, and the speed grade's top, laid out from the same RTL at 1.000 ns, needs
+418 ps there.
+
+Testbench of the derivative
+---------------------------
+
+The bench is release 1.2's, on the derivative's copy, and it reads the number of counters and
+the queue depth from the package. Two changes are needed, both in the derivative's patch, and no
+check of release 1.2's bench is removed.
+
+Busy epochs in the workload run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload run fills each pod's nomination queue while every pod is in its first swap, until
+pods 1 to 3 have 15 nominations queued and pod 0 has 16 and drops one (13 and 14 in release
+1.2). With one nomination per pod and epoch, as in release 1.2's bench, the busy epochs would
+grow from 17 to 19, and with the epochs that fill every counter taking about 272 more requests,
+the run's later phase would come about 780 cycles later (Swallowtail-PME design review, DV-1).
+That phase's region lookups must be accepted while pod 0's swap is active, because the run's
+check of pod 0's second victim depends on the reference bits that they set. From the third busy
+epoch on, each sequence therefore pulses the timer twice, with one access of each pod's page
+before each pulse, so that a pod gets two nominations a sequence.
+
+The sequence writes ``EPOCH_CYCLES`` = 80 and, 124 cycles after that write ends, 0. With the
+start write taken in cycle W the pulses come in W + 83 and W + 163. The second access of each
+page is sent in the middle of the second epoch. Counted as in "When a write takes effect", the
+stop write takes effect at least 169 cycles after the start write, after the second pulse, and
+the sequence lasts at most 232 cycles from the start write's call, under the 240 after which a
+third pulse could come. The bench fails the run if the stop write takes effect before the
+second pulse, if the sequence lasts long enough for a third pulse, or if a request of the second
+epoch is accepted after that epoch's last cycle.
+
+The later phase keeps its place. The run also fails if pod 0's last region lookup is not
+accepted during pod 0's swap, and it prints the margin. In the workload run on the derivative's
+copy at 1.111 ns the lookup is accepted in cycle 17,185, 1,675 cycles before the swap ends in
+cycle 18,860 (run table row 173).
+
+Every group in one epoch
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of release 1.2's runs nominates a page from groups 14 and 15, which the derivative adds,
+or more than one page per pod in one epoch, and none runs the shortest epoch (Swallowtail-PME
+design review, DV-2). A new run, ``tracker_groups``, sets ``PROMOTE_THRESHOLD`` = 2 and gives
+pod 0 one page at the threshold in each of the 16 groups, the page of group g in counter
+8g + g mod 8 (counter 127 in the last group), with every other counter taken at count 1. The
+timer is then started with ``EPOCH_CYCLES`` = 18, and its first pulse ends the epoch with every
+group nominating. The 16 pages enter the queue in group order, and the bench checks that the
+pod swaps them in that order. Two accesses of the first page fall in the next epoch, of 18
+cycles, which must nominate that page again. Its nomination fills the queue to 16 entries and
+is skipped after the 16 swaps, since the page is then fast, and the run checks the skip count
+in ``POD_STATS``. The run passes on the derivative's copy at 1.111 ns, as do the other eight
+bench runs, on both levels (run table row 173).
+
+A test case runs a copy of the bench with both timer epochs at 16 cycles. The second epoch then
+ends while the first epoch's nominations still enter the queue, so it nominates nothing, and
+the run fails first on the check of the skip count (``tests/cases/tracker_groups_epoch_16.sh``,
+run table row 175). ``make signoff`` and CI run the case.

@@ -119,6 +119,20 @@ Records
      - The speed grade bench's epoch pulse sequence: the old and new sequence in cycles at both
        speeds, the trial not kept, the case that must fail, the bench runs at both speeds and
        the speed grade's sign-off before and after.
+   * - ``t128_first_pass.rst``
+     - 165 to 172
+     - The 128-counter derivative's first synthesis, the tracker's timing at placement, the
+       outlines, the first full pass of both levels with release 1.2's port budget split, the
+       project checks on its top, and the budgets by port group from its own layouts.
+   * - ``tracker_counters_128.rst``
+     - 173 to 175
+     - The derivative's patch: the RTL and bench changes, the workload's re-planned epochs and
+       their margin, the tracker groups run and its case with epochs of 16 cycles, and the
+       bench, coverage and mutant runs on the derivative's copy.
+   * - ``releases.rst``
+     - none
+     - Each release's figures by level, slack by mode and corner, area, wire length and the
+       hand-off's own timing.
 
 The reports of release 1.3's closing ``make signoff`` (row 156), made with ``--record`` on a
 clean clone of 97adc13, are in ``pme_pod_signoff.txt``, ``pme_top_signoff.txt``,

@@ -163,3 +163,14 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 162,2026-12-24 11:03-11:05,working tree after 426025d,pme_pod_1ghz / pme_top_1ghz,"as row 161, with the partition's pins from the closing layout (flow/pme_pod_1ghz_pins.tcl)",+88.1 / -,0.0,+19.0 / -,0 / 0,0 / -,-,"top pins identical to row 156's; top stopped at its global-route gate: data +67.2 ps on u_lp_merge.g_pod_queue[3].u_queue.read_pointer[2] from lp_req_ready; not adopted",speed_grade_paths.rst,build log
 163,2026-12-24 11:08-11:10,working tree (committed as 9c189af),pme_pod_1ghz / pme_top_1ghz,"make -f flow/speed_grade.mk grade-gds with release 1.2's budgets and the kept pins",+99.7 / +55.3,0.0,+12.9 / +9.1,0 / 0,0 / 0,-,"synthesized netlists, partition views and final DEFs byte-identical to row 156's",speed_grade.rst,build log
 164,2026-12-24 14:33-,9c189af,all five,"make signoff from a clean clone (as row 156, with the speed grade partition's kept pins and the missing pin case)",+99.7 / +71.1 / +10.6 / +105.8 / +47.3,0.0,+15.3 / +7.5 / +7.5 / +16.4 / +9.0,0 / 0,0,-,"digests 9 of 9 equal; late stop case and missing pin case passed; SIGNOFF PASS pme_pod (28), pme_top (29), pme_top_eco (30), pme_pod_1ghz (28), pme_top_1ghz (29), figures equal to row 156's but the bench's simulation times; speed grade netlists, views and final DEFs byte-identical to row 156's; project checks on the frozen and ECO tops passed, the speed grade top's still running at 16:30 when recorded",speed_grade.rst,signoff log
+165,2026-12-24 17:10,4e03f82,pme_pod_t128 / pme_top_t128,first synthesis of the 128-counter derivative (make -f flow/t128.mk t128-synth),-,-,-,-,-,"3,743.1 um2 of standard cells and 5,617.9 um2 of SRAMs (partition)","26,434 cells, 5,068 registers (partition); 17,299 cells (top); plan 28,800 and 17,300",t128_first_pass.rst,synthesis log
+166,2026-12-24 17:13-17:16,working tree after 4e03f82 (committed in 4e03f82),pme_pod_t128,make -f flow/t128.mk t128-pod: the first full pass of the partition with release 1.2's split,+87.1,0.0,+18.1,0 / 0,0,54.25 % util. (core 18820.4 um2),"tracker at global placement before repair -3.1 ps (pointer[15]), after placement +186.8 ps; routed clean",t128_first_pass.rst,build log
+167,2026-12-24 17:17-17:20,working tree after 4e03f82,pme_top_t128,make -f flow/t128.mk t128-gds: the first full pass of the top,+90.4,0.0,+9.7,0 / 0,0,-,"global route +84.1 ps, no overflow; ECO stage changed nothing",t128_first_pass.rst,build log
+168,2026-12-24 17:23-17:32,working tree after 4e03f82,pme_pod_t128,"sign-off --only every layout, timing and equivalence check (bench, coverage, mutants, gatesim, power, ir, goals left out)",+114.5,-,+17.0,-,0,cell area 4501.9 um2,"PARTIAL, 21 passed, none failed",t128_first_pass.rst,sign-off log
+169,2026-12-24 17:33-18:00,working tree after 4e03f82,pme_top_t128,"sign-off --only as row 168, levels also left out",+94.9,-,+9.4,-,0,cell area 5484.8 um2,"PARTIAL, 21 passed, none failed",t128_first_pass.rst,sign-off log
+170,2026-12-24 17:28-17:53,working tree after 8f0b942,pme_top_t128,make -f flow/t128_checks.mk t128-checks,+170.8 (flat),-,+29.9 (flat),-,-,-,"every project check passed but the floorplan gate's scan enable tree on the placed partition (0 of 5,309 enables reached through a CKINVDC cell); the gate fixed in d6ac0e1 passed on all three runs",t128_first_pass.rst,check logs
+171,2026-12-24 18:11-18:34,working tree after d6ac0e1,pme_pod_t128 / pme_top_t128,make -f flow/t128_checks.mk t128-correlation,-,-,-,-,-,-,"missed: 56.5 % and 45.9 % of long nets within 10 %, 0 and 14 of 200 paths over 5 %, 6 near-critical margin shifts",t128_first_pass.rst,check logs
+172,2026-12-24 18:56-18:58,working tree after 08a17cf,pme_top_t128,make -f scripts/budgets.mk budgets-pme_top_t128 on the sign-off parasitics of rows 168 and 169,-,-,-,-,-,-,"7 outputs over the 555 ps budget (sts_swap_active 687.6 ps); least room in all 157.4 ps (sts_init_done)",t128_first_pass.rst,budget log
+173,2026-12-24 20:27-20:35,working tree after 08a17cf (committed in 427aa61),pme_top_t128 / pme_pod_t128,"signoff run --only lock,design,bench on the derivative's patch with the workload's margin note",-,-,-,-,-,-,"9 of 9 bench runs passed on each level (12 and 11 items); pod 0's last region lookup accepted 1,675 cycles before its swap ended (cycle 17,185 against 18,860); 1,000 requests and 64,000 bytes per 1,000 cycles, 7 cycles",tracker_counters_128.rst,sign-off log
+174,2026-12-24 20:39-21:00,working tree after 08a17cf (committed in 427aa61),pme_top_t128 / pme_pod_t128,"signoff run --only lock,design,bench,coverage,mutants",-,-,-,-,-,-,"PARTIAL, 5 passed on each; coverage 99.4 % / 99.0 % (top) and 100 % / 99.5 % (partition); mutants 27 of 30 and 18 of 20 (top), 26 of 30 and 19 of 20 (partition)",mutants.rst,sign-off log
+175,2026-12-24 20:45,working tree after 08a17cf (committed in 427aa61),pme_top_t128,tests/cases/tracker_groups_epoch_16.sh on the derivative's copy,-,-,-,-,-,-,"the copy with 16-cycle epochs failed (BENCH FAIL, 2 errors), first on the skip count check of the second epoch, as required",tracker_counters_128.rst,case log
