@@ -6,6 +6,8 @@ include tools/layout.mk
 
 THREADS ?= 8
 TECH_DIR ?= build/tech
+# the installed flow, as in flow/synth.mk, when the environment does not name it
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_DIR ?= build
 POD_NETLIST ?= build/pme_pod/synth/1_synth.v
