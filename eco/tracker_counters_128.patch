@@ -272,7 +272,190 @@ diff -ruN a/tb/pme_tb_tests.svh b/tb/pme_tb_tests.svh
      end
      send_plans();
      register_write(REG_PROMOTE_THRESHOLD, 32'd3);
-@@ -1506,7 +1635,7 @@
+@@ -1489,6 +1618,182 @@
+     check_pod_stats(1'b1, skips);
+   endtask
+ 
++  // The first epoch after a core reset on full counters, with a borrow through six bits
++  // in every counter of groups 14 and 15. The new pages take every counter exactly once:
++  // the page under test first, 65 accesses in counter 0, then one filler in each of
++  // counters 1 to 111 and a page with 64 accesses in each of counters 112 to 127. One
++  // more new page finds no counter free and decrements every count, the page under test
++  // to 64, the fillers to 0 and the pages of groups 14 and 15 to 63. With the threshold
++  // at 64 each pod nominates only the page under test. A count kept through the reset,
++  // or a free-counter pointer that names two counters, leaves too few counters free: the
++  // decrement then comes before the last pages of groups 14 and 15, which are counted
++  // again from 0 and reach 64 in lower groups. A wrong borrow leaves a page of groups 14
++  // and 15 at 64 or more. Either adds a nomination and a swap that the model does not
++  // predict. The pages are new, so that none of them hits a counter kept from before.
++  localparam int RESET_EPOCH_THRESHOLD = 64;
++  localparam int UPPER_GROUPS_FIRST = TRACKER_COUNTERS - 2 * TRACKER_GROUP;
++
++  function automatic int reset_epoch_page(int index);
++    return 3300 + 5 * index;
++  endfunction
++
++  task automatic tracker_epoch_after_reset();
++    int skips[PODS];
++    int swaps_before;
++
++    // every counter taken, then a core reset with no request in flight
++    for (int pod = 0; pod < PODS; pod++) begin
++      plan_epoch(pod, 0, filler_page(TRACKER_COUNTERS + 28), 2, -1, 0, TRACKER_COUNTERS, 0);
++    end
++    send_plans();
++    wait_cycles(20);
++    #(0.27);
++    pulse_reset(1'b1, 1'b0, minimum_reset());
++    wait_initialised();
++    for (int pod = 0; pod < PODS; pod++) begin
++      skips[pod] = 0;
++    end
++    // the four swaps run together for about 16,000 cycles after the pages' accesses
++    board.history_window = 40000;
++    register_write(REG_PROMOTE_THRESHOLD, 32'(RESET_EPOCH_THRESHOLD));
++    register_write(REG_CTRL, 32'h1);
++
++    // every counter once in counter order, then the decrement
++    for (int pod = 0; pod < PODS; pod++) begin
++      reserved_page[page_key(pod, reset_epoch_page(0))] = 1;
++      for (int access = 0; access <= RESET_EPOCH_THRESHOLD; access++) begin
++        epoch_plans[pod].push_back(reset_epoch_page(0));
++      end
++      for (int counter = 1; counter < UPPER_GROUPS_FIRST; counter++) begin
++        epoch_plans[pod].push_back(reset_epoch_page(counter));
++      end
++      for (int counter = UPPER_GROUPS_FIRST; counter < TRACKER_COUNTERS; counter++) begin
++        for (int access = 0; access < RESET_EPOCH_THRESHOLD; access++) begin
++          epoch_plans[pod].push_back(reset_epoch_page(counter));
++        end
++      end
++      epoch_plans[pod].push_back(reset_epoch_page(TRACKER_COUNTERS));
++    end
++    send_plans();
++    for (int pod = 0; pod < PODS; pod++) begin
++      if (board.tracker[pod].count_of(reset_epoch_page(0)) != RESET_EPOCH_THRESHOLD ||
++          board.tracker[pod].index_of(reset_epoch_page(0)) != 0) begin
++        board.fail($sformatf("tracker model of pod %0d: page %0d in counter %0d with count %0d, planned %0d in counter 0",
++                             pod, reset_epoch_page(0), board.tracker[pod].index_of(reset_epoch_page(0)),
++                             board.tracker[pod].count_of(reset_epoch_page(0)), RESET_EPOCH_THRESHOLD));
++      end
++      for (int counter = UPPER_GROUPS_FIRST; counter < TRACKER_COUNTERS; counter++) begin
++        if (board.tracker[pod].count_of(reset_epoch_page(counter)) != RESET_EPOCH_THRESHOLD - 1 ||
++            board.tracker[pod].index_of(reset_epoch_page(counter)) != counter) begin
++          board.fail($sformatf("tracker model of pod %0d: page %0d in counter %0d with count %0d, planned %0d in counter %0d",
++                               pod, reset_epoch_page(counter), board.tracker[pod].index_of(reset_epoch_page(counter)),
++                               board.tracker[pod].count_of(reset_epoch_page(counter)), RESET_EPOCH_THRESHOLD - 1,
++                               counter));
++        end
++      end
++      for (int counter = 1; counter < TRACKER_COUNTERS; counter++) begin
++        if (board.tracker[pod].counts[counter] >= RESET_EPOCH_THRESHOLD) begin
++          board.fail($sformatf("tracker model of pod %0d: counter %0d at %0d, planned below the threshold", pod, counter,
++                               board.tracker[pod].counts[counter]));
++        end
++      end
++    end
++
++    // one nomination per pod, the page under test, and its swap
++    swaps_before = board.total_swaps;
++    epoch_pulse(skips, 1'b0);
++    wait_swaps(swaps_before + PODS, PODS * 6000);
++    wait_cycles(200);
++    check_swapped_pages();
++    check_pod_stats(1'b1, skips);
++    check_idle_status();
++    check_clean_counters();
++  endtask
++
++  // The maximum of the first half of group 15 in its last counter, 123, alone. Every
++  // counter is taken once and the page under test twice, then a new page decrements every
++  // count, so only the page under test keeps a count, 1. Both comparison levels of that
++  // half then pick counter 123, and with the threshold at 2 nothing is nominated. A count
++  // read wrongly on that path reaches the threshold and starts a swap.
++  task automatic tracker_epoch_half_maximum();
++    int skips[PODS];
++    int page;
++    page = filler_page(TRACKER_COUNTERS + 38);
++    for (int pod = 0; pod < PODS; pod++) begin
++      skips[pod] = 0;
++      plan_epoch(pod, TRACKER_COUNTERS - 5, page, 2, -1, 0, TRACKER_COUNTERS, 1);
++    end
++    send_plans();
++    for (int pod = 0; pod < PODS; pod++) begin
++      if (board.tracker[pod].count_of(page) != 1 || board.tracker[pod].index_of(page) != TRACKER_COUNTERS - 5) begin
++        board.fail($sformatf("tracker model of pod %0d: page %0d in counter %0d with count %0d, planned 1 in counter %0d",
++                             pod, page, board.tracker[pod].index_of(page), board.tracker[pod].count_of(page),
++                             TRACKER_COUNTERS - 5));
++      end
++    end
++    register_write(REG_PROMOTE_THRESHOLD, 32'd2);
++    epoch_pulse(skips, 1'b0);
++    wait_cycles(200);
++    for (int pod = 0; pod < PODS; pod++) begin
++      if (board.pair[pod] != null || board.expected_promotions[pod].size() != 0) begin
++        board.fail($sformatf("pod %0d: a swap starts although the only count, 1 in counter %0d, is below the threshold",
++                             pod, TRACKER_COUNTERS - 5));
++      end
++    end
++    check_pod_stats(1'b1, skips);
++    check_idle_status();
++  endtask
++
++  // A free counter in group 15 above six taken ones while lower groups have free counters.
++  // Every counter is taken, the pages of counters 120 to 125 and 127 twice and the others
++  // once. A new page then decrements every count, which frees counter 126 with all of
++  // groups 0 to 14 and leaves the pointer on counter 0 alone. The next new page takes
++  // counter 0 and reaches the threshold of 3, so each pod nominates it once. A pointer that
++  // also names counter 126 puts the page in both counters, and the second nomination of
++  // the page is skipped after its swap.
++  task automatic tracker_epoch_upper_free();
++    int skips[PODS];
++    int page;
++    int swaps_before;
++    page = filler_page(TRACKER_COUNTERS + 49);
++    for (int pod = 0; pod < PODS; pod++) begin
++      skips[pod] = 0;
++      reserved_page[page_key(pod, page)] = 1;
++      for (int counter = 0; counter < TRACKER_COUNTERS - 8; counter++) begin
++        epoch_plans[pod].push_back(filler_page(counter));
++      end
++      for (int counter = TRACKER_COUNTERS - 8; counter < TRACKER_COUNTERS; counter++) begin
++        epoch_plans[pod].push_back(filler_page(counter + 48));
++      end
++      for (int counter = TRACKER_COUNTERS - 8; counter < TRACKER_COUNTERS; counter++) begin
++        if (counter != TRACKER_COUNTERS - 2) begin
++          epoch_plans[pod].push_back(filler_page(counter + 48));
++        end
++      end
++      epoch_plans[pod].push_back(filler_page(TRACKER_COUNTERS + 48));
++      for (int access = 0; access < 3; access++) begin
++        epoch_plans[pod].push_back(page);
++      end
++    end
++    send_plans();
++    for (int pod = 0; pod < PODS; pod++) begin
++      if (board.tracker[pod].count_of(page) != 3 || board.tracker[pod].index_of(page) != 0 ||
++          board.tracker[pod].counts[TRACKER_COUNTERS - 2] != 0 || board.tracker[pod].counts[TRACKER_COUNTERS - 1] != 1) begin
++        board.fail($sformatf("tracker model of pod %0d: page %0d in counter %0d with count %0d, planned 3 in counter 0 with counter %0d free",
++                             pod, page, board.tracker[pod].index_of(page), board.tracker[pod].count_of(page),
++                             TRACKER_COUNTERS - 2));
++      end
++    end
++    register_write(REG_PROMOTE_THRESHOLD, 32'd3);
++    swaps_before = board.total_swaps;
++    epoch_pulse(skips, 1'b0);
++    wait_swaps(swaps_before + PODS, PODS * 6000);
++    wait_cycles(200);
++    check_swapped_pages();
++    check_pod_stats(1'b1, skips);
++    check_idle_status();
++  endtask
++
+   task automatic test_tracker();
+     int skips[PODS];
+     for (int pod = 0; pod < PODS; pod++) begin
+@@ -1506,7 +1811,7 @@
      // Every counter taken and the last group at 5, so that no counter is free and
      // the pointer names none; then a core reset in traffic.
      for (int pod = 0; pod < PODS; pod++) begin
@@ -281,10 +464,20 @@ diff -ruN a/tb/pme_tb_tests.svh b/tb/pme_tb_tests.svh
        for (int counter = TRACKER_COUNTERS - 7; counter < TRACKER_COUNTERS; counter++) begin
          for (int access = 0; access < 4; access++) begin
            epoch_plans[pod].push_back(filler_page(counter - 1));
-@@ -1540,3 +1669,123 @@
+@@ -1539,4 +1844,133 @@
+     tracker_epoch_without_nomination(skips, "after core resets on full counters");
      check_idle_status();
      check_clean_counters();
-   endtask
++
++    // a nomination that depends on every counter being free after a core reset
++    tracker_epoch_after_reset();
++
++    // a group maximum in the last counter of a half
++    tracker_epoch_half_maximum();
++
++    // the pointer after a decrement that frees one counter high in group 15
++    tracker_epoch_upper_free();
++  endtask
 +
 +  // ------------------------------------------------------------------
 +  // Every group nominating in one epoch, then a second epoch of the shortest length.
@@ -404,7 +597,7 @@ diff -ruN a/tb/pme_tb_tests.svh b/tb/pme_tb_tests.svh
 +    check_pod_stats(1'b1, skips);
 +    check_idle_status();
 +    check_clean_counters();
-+  endtask
+   endtask
 diff -ruN a/tb/run.sh b/tb/run.sh
 --- a/tb/run.sh
 +++ b/tb/run.sh
