@@ -63,8 +63,9 @@ Records
      - The first whole sign-off of the top (54), the ECO's first try and the one kept (56, 57),
        and the sign-off runs on the ECO layout (62, 63).
    * - ``mutants.rst``
-     - 20, 32
-     - The first and second mutant runs of the top's bench.
+     - 20, 32, 174, 176, 177, 183, 184
+     - The first and second mutant runs of the top's bench, and the derivative's three draws
+       with the tests added for their survivors.
    * - ``bench_reset_and_apb.rst``
      - 18
      - The sign-off bench check that it quotes.

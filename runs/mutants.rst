@@ -157,3 +157,62 @@ a test that can catch it:
   partition, control), equivalent in every state reached from reset as described above.
 
 The bench patch changes only the pulse's constants, so it adds no test. These survivors stay.
+
+128-counter derivative, release 1.4
+-----------------------------------
+
+The derivative's levels draw their mutants from the derivative's copy, release 1.2's patched
+RTL with 128 counters and the bench of the derivative's patch. The draw differs from release
+1.2's, since the netlist does. Three runs of ``signoff run --only
+lock,design,bench,coverage,mutants`` on both levels, each on the patch of the commit named:
+
+==============================  ==========  ==========  ==========  ==========
+draw                            bar         427aa61     first       98fd98f
+                                                        tests [1]
+==============================  ==========  ==========  ==========  ==========
+top, all                        26 of 30    27 of 30    28 of 30    28 of 30
+top, control                    14 of 20    18 of 20    19 of 20    19 of 20
+partition, all                  26 of 30    26 of 30    27 of 30    28 of 30
+partition, control              14 of 20    19 of 20    19 of 20    19 of 20
+==============================  ==========  ==========  ==========  ==========
+
+[1] The patch of 98fd98f without its last tracker step (``tracker_epoch_upper_free``), on the
+working tree (rows 176 and 177). The 427aa61 column is row 174, and ``make signoff`` at that
+commit (row 178) drew and caught the same; the 98fd98f column is rows 183 and 184.
+
+Coverage stayed at 99.4% of lines and 99.0% of branches on the top and 100% and 99.5% on the
+partition in every run. The first draw's survivors and what became of them:
+
+* ``borrow[6]`` stuck at 0 in counter 120 of pod 1 (top, all modules): a decrement from a count
+  whose low six bits are 0 goes wrong. The tracker run now takes counters 112 to 127 of every
+  pod to 64 with a page at 65 in counter 0, and a decrement takes them to 63 through a six-bit
+  borrow; with the threshold at 64 only the page in counter 0 may be nominated. Caught: the
+  mutant swaps the page of counter 120.
+* The reset term of group 13's count clock enable stuck (pod 1, top, control): the group keeps
+  its counts through a core reset. The same step runs after a core reset of minimum length
+  on full counters and uses new pages only: a group whose counts outlived the reset leaves
+  fillers without a counter, so a decrement comes early, takes the page in counter 0 below the
+  threshold and lets pages counted again reach it in lower groups, which the model does not
+  predict. Caught.
+* ``counts[44]`` inverted in group 15's quad count (partition, all modules): the best of
+  counters 120 to 123 reads a wrong bit 4. A new step leaves counter 123 the best of them at 1
+  after a decrement, under the threshold of 2, and no nomination may come. Caught: the mutant
+  reads 17 and swaps the page.
+* ``candidate_before[15]`` stuck at 0 in the free-counter pointer (partition, all modules); in
+  the netlist it reaches only counter 126. A last step frees counter 126 together with groups 0
+  to 14, and the next new page, at the threshold of 3, must take counter 0 alone: a pointer that
+  also names counter 126 puts it in both counters, and the second nomination is skipped. On a
+  copy with that change made by hand, every pod failed on the skip count. Caught in the run on
+  98fd98f (row 183).
+* The APB reset synchronizer's scan mode bypass inverted (top, control): with ``scan_mode`` at
+  1 the mutant holds the ``clk`` side of the APB crossing in reset while ``presetn`` is high,
+  so an APB access would never complete in scan mode. The specification defines the reset
+  path in scan mode but no APB or register behaviour with ``scan_mode`` at 1, and the
+  interface specification holds ``scan_mode`` and ``scan_en`` at 0 in functional operation, so
+  a test would have to assume behaviour that is not specified. It stays, and its branch is the
+  one that the top's coverage lists as not taken in ``pme_reset_sync``.
+* ``inverted_same_word`` stuck at 1, ``lp_requests[31]`` stuck at 0 (top), the inverted merge
+  stuck at 0 and bit 24 of the second inverted SRAM's write data inverted (partition), and
+  ``valid_copy`` stuck at 1 in the tag clock enable of counter 108 (partition, control): the
+  survivors of release 1.2's draws, at the same places, for the reasons given above. They
+  stay.

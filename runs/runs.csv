@@ -174,3 +174,12 @@ row,date_time_utc,commit,level,run_kind,setup_wns_ss_ps,tns_ss_ps,hold_worst_ps,
 173,2026-12-24 20:27-20:35,working tree after 08a17cf (committed in 427aa61),pme_top_t128 / pme_pod_t128,"signoff run --only lock,design,bench on the derivative's patch with the workload's margin note",-,-,-,-,-,-,"9 of 9 bench runs passed on each level (12 and 11 items); pod 0's last region lookup accepted 1,675 cycles before its swap ended (cycle 17,185 against 18,860); 1,000 requests and 64,000 bytes per 1,000 cycles, 7 cycles",tracker_counters_128.rst,sign-off log
 174,2026-12-24 20:39-21:00,working tree after 08a17cf (committed in 427aa61),pme_top_t128 / pme_pod_t128,"signoff run --only lock,design,bench,coverage,mutants",-,-,-,-,-,-,"PARTIAL, 5 passed on each; coverage 99.4 % / 99.0 % (top) and 100 % / 99.5 % (partition); mutants 27 of 30 and 18 of 20 (top), 26 of 30 and 19 of 20 (partition)",mutants.rst,sign-off log
 175,2026-12-24 20:45,working tree after 08a17cf (committed in 427aa61),pme_top_t128,tests/cases/tracker_groups_epoch_16.sh on the derivative's copy,-,-,-,-,-,-,"the copy with 16-cycle epochs failed (BENCH FAIL, 2 errors), first on the skip count check of the second epoch, as required",tracker_counters_128.rst,case log
+176,2026-12-24 21:41-22:24,working tree after c206c06 (committed in 98fd98f without its last tracker step),pme_top_t128,"signoff run --only lock,design,bench,coverage,mutants with the tracker steps for the first draw's survivors",-,-,-,-,-,-,"PARTIAL, 5 passed; 12 of 12 bench items; coverage 99.4 % / 99.0 %; mutants 28 of 30 and 19 of 20 (borrow[6] of counter 120 and group 13's reset term caught)",mutants.rst,sign-off log
+177,2026-12-24 21:41-22:14,working tree after c206c06 (as row 176),pme_pod_t128,"as row 176",-,-,-,-,-,-,"PARTIAL, 5 passed; 11 of 11 bench items; coverage 100 % / 99.5 %; mutants 27 of 30 and 19 of 20 (group 15's quad count bit caught, candidate_before[15] still survives)",mutants.rst,sign-off log
+178,2026-12-24 20:54-00:45,427aa61,all seven,"make signoff THREADS=8 in a clean clone of 427aa61 (the clone had been built at 08a17cf, whose layout inputs are the same, with make eco, grade and t128 from 20:05; checked out at 427aa61 with a clean status, make rebuilt what changed), ended by the session during the project checks that follow the sign-off runs",+114.5 / +94.9 / +99.7 / +71.1 / +10.6 / +105.8 / +47.3,0.0,+17.0 / +9.4 / +15.3 / +7.5 / +7.5 / +16.4 / +9.0,0 / 0,0,"cell area 4,501.9 um2 (pme_pod_t128), 5,484.8 um2 (pme_top_t128)","SIGNOFF PASS pme_pod_t128 (26), pme_top_t128 (28), pme_pod (27), pme_top (28), pme_top_eco (29), pme_pod_1ghz (27), pme_top_1ghz (28), the lock comparison not applicable in the clone; digests 15 of 15 equal; digest, late stop, missing pin and 16-cycle epoch cases passed; earlier levels' recorded figures unchanged; project checks not reached but the derivative's first (run apart as row 179)",t128_first_pass.rst,signoff log
+179,2026-12-24 22:27-23:06,427aa61,pme_top_t128,"make -k -f flow/t128_checks.mk t128-checks in the clean clone of row 178, on its build",+170.8 (flat),-,+29.9 (flat),-,-,-,"every project check passed with row 170's figures: insertion 451.0 ps flat, skew 66.3 ps, partitions 278.7 to 279.4 ps and 39.0 ps, utilization 54.25 %, channels 10.78 um, aspect 1.50, SLVT 1.16 / 1.91 / 1.34 %, scan shift 24 chains 27,879 flops, four-state, gates and the self-test",t128_first_pass.rst,check log
+180,2026-12-24 23:06-23:07,427aa61,pme_top_t128,"make -f flow/t128_checks.mk t128-budgets in the clean clone of row 178, on its sign-off parasitics",-,-,-,-,-,-,"failed as row 172, with its figures: 7 outputs over the 555 ps budget (sts_swap_active 687.6 ps), inputs at most 370.3 ps of 667, least room in all 157.4 ps (sts_init_done)",t128_first_pass.rst,budget log
+181,2026-12-24 21:11-21:44,427aa61,CI,".ci/run on a clean clone with an empty HOME and the environment cleared (THREADS=6, beside row 178)",-,-,-,-,-,-,"failed: 8 passed, 11 failed; every layout step stopped because flow/layout.mk took the kit's folder from FLOW_HOME, which the cleared environment did not set (fixed in 6484941)",-,CI log
+182,2026-12-24 22:26-23:19,98fd98f,CI,".ci/run on a clean clone with an empty HOME and the environment cleared (THREADS=6, beside rows 178 and 179 and the mutant runs)",-,-,-,-,-,-,"passed: 19 of 19 steps in 3,193 s on a loaded machine (t128-function 524 s, t128-epoch-16 671 s)",-,CI log
+183,2026-12-24 23:20-23:32,98fd98f,pme_pod_t128,"signoff run --only lock,design,bench,coverage,mutants on the working tree at 98fd98f",-,-,-,-,-,-,"PARTIAL, 5 passed; 11 of 11 bench items; coverage 100 % / 99.5 %; mutants 28 of 30 and 19 of 20 (candidate_before[15] caught)",mutants.rst,sign-off log
+184,2026-12-24 23:32-23:51,98fd98f,pme_top_t128,"as row 183",-,-,-,-,-,-,"PARTIAL, 5 passed; 12 of 12 bench items; coverage 99.4 % / 99.0 %; mutants 28 of 30 and 19 of 20 (survivors inverted_same_word, lp_requests[31] and the APB reset synchronizer's scan mode bypass)",mutants.rst,sign-off log

@@ -29,6 +29,21 @@ pme_pod_1ghz,setup_slack_ns,0.105842
 pme_pod_1ghz,synth_cells,23837
 pme_pod_1ghz,timed_endpoints,20030
 pme_pod_1ghz,wire_length_um,170428
+pme_pod_t128,bench_copy_bytes_per_kcycle,64000
+pme_pod_t128,bench_lookup_latency_cycles,7
+pme_pod_t128,bench_lookup_per_kcycle,1000
+pme_pod_t128,cell_area_um2,4501.88
+pme_pod_t128,core_area_um2,18820.4
+pme_pod_t128,die_area_um2,19461.4
+pme_pod_t128,excepted_endpoints,0
+pme_pod_t128,exceptions,4
+pme_pod_t128,hold_slack_ns,0.017034
+pme_pod_t128,period_ns,1.111
+pme_pod_t128,power_mw,17.6297
+pme_pod_t128,setup_slack_ns,0.114496
+pme_pod_t128,synth_cells,26430
+pme_pod_t128,timed_endpoints,21994
+pme_pod_t128,wire_length_um,178942
 pme_top,bench_copy_bytes_per_kcycle,64000
 pme_top,bench_lookup_latency_cycles,7
 pme_top,bench_lookup_per_kcycle,1000
@@ -77,3 +92,19 @@ pme_top_eco,setup_slack_ns,0.010642
 pme_top_eco,synth_cells,17287
 pme_top_eco,timed_endpoints,38116
 pme_top_eco,wire_length_um,824879
+pme_top_t128,bench_copy_bytes_per_kcycle,64000
+pme_top_t128,bench_lookup_latency_cycles,7
+pme_top_t128,bench_lookup_per_kcycle,1000
+pme_top_t128,cell_area_um2,5484.79
+pme_top_t128,core_area_um2,115372
+pme_top_t128,die_area_um2,116874
+pme_top_t128,excepted_endpoints,416
+pme_top_t128,exceptions,24
+pme_top_t128,hold_slack_ns,0.00942
+pme_top_t128,max_delays_ns,11.605
+pme_top_t128,period_ns,1.111
+pme_top_t128,power_mw,124.764
+pme_top_t128,setup_slack_ns,0.094935
+pme_top_t128,synth_cells,17287
+pme_top_t128,timed_endpoints,38116
+pme_top_t128,wire_length_um,921286

@@ -178,6 +178,30 @@ also gives the cause of the earlier trial's failure at ``cfg_threshold[3]``.
 Whole sign-off
 --------------
 
-The derivative's levels are signed off whole by ``make signoff``, which runs them first;
-their figures are in ``runs/pme_pod_t128_signoff.txt`` and ``runs/pme_top_t128_signoff.txt``
-once that run has ended.
+``make signoff`` on a clean clone of 427aa61, the commit that froze the derivative's RTL (row
+178), ran the derivative's levels first. Both passed with the same figures as rows 168 and 169:
+
+===============================  ==================  ==================
+figure                           ``pme_pod_t128``    ``pme_top_t128``
+===============================  ==================  ==================
+verdict                          SIGNOFF PASS (26)   SIGNOFF PASS (28)
+setup at SS, hold at FF          +114.5, +17.0 ps    +94.9, +9.4 ps
+clock slew at TT                 27.2 ps             31.8 ps
+cells (sign-off's count)         26,430              17,287; 122,977
+die, utilization                 19,461 um2, 54.2%   116,874 um2
+power at SS, workload run        17.6 mW             124.8 mW
+static IR drop                   0.39% (2.5 mV)      0.68% (4.3 mV)
+router violations, DRC           0, 0                0, 0
+coverage, lines and branches     100%, 99.5%         99.4%, 99.0%
+mutants, all and control         26/30, 19/20        27/30, 18/20
+===============================  ==================  ==================
+
+Their reports are ``pme_pod_t128_signoff.txt`` and ``pme_top_t128_signoff.txt``. In the same
+clone, ``make -k -f flow/t128_checks.mk t128-checks`` (row 179) passed every project check on
+the derivative's top with the figures of row 170, and ``t128-budgets`` (row 180) gave row
+172's figures on the sign-off parasitics of that run, failing on the same seven outputs. The
+sign-off command's cell counts of the synthesized netlists differ from the synthesis report's
+above (26,434 and 17,299) by 4 and 12 cells; the difference was not traced.
+
+The routed layouts of that build are pictured in ``pme_pod_t128_routed.png`` and
+``pme_top_t128_routed.png`` (``make -f flow/t128.mk t128-pictures``).

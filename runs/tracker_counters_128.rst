@@ -18,7 +18,7 @@ has 16 groups of eight counters, up to 16 nominations an epoch and a queue of 16
 tracker's timing at placement needed no RTL change (run record "First full pass of the
 128-counter derivative", section "Tracker timing at placement"). The RTL part has not changed
 since the derivative's first synthesis (commit 4e03f82); the commit that froze the derivative,
-427aa61, changed only the bench part.
+427aa61, and the later ones changed only the bench part.
 
 The bench
 ---------
@@ -36,6 +36,14 @@ check or a count that follows ``TRACKER_COUNTERS``.
 * ``tb/pme_tb_tests.svh``, tracker run: the filler pages after the last counter are numbered
   from ``TRACKER_COUNTERS`` (``filler_page(TRACKER_COUNTERS + 8)`` and ``+ 18``) instead of the
   fixed 120 and 130, which with 128 counters would fall on pages that fill counters.
+* ``tb/pme_tb_tests.svh``, tracker run: three steps at its end, added for the survivors of
+  the first mutant draw on the derivative's copy (commit 98fd98f): ``tracker_epoch_after_reset``
+  (a core reset on full counters, then a six-bit borrow in counters 112 to 127 of every pod
+  at a threshold of 64), ``tracker_epoch_half_maximum`` (counter 123 the best of counters 120
+  to 123 at 1, under the threshold) and ``tracker_epoch_upper_free`` (counter 126 freed with
+  groups 0 to 14; the next page must take counter 0 alone). Each is predicted by the model
+  and checked through the swaps and ``POD_STATS``; the run record "Mutants of the top's bench",
+  section "128-counter derivative, release 1.4", gives the mutants they catch.
 * ``tb/pme_tb_tests.svh``: the new run ``tracker_groups`` (below), and a comment that gave
   the queue's depth as 14.
 * The designs' bench entries (``designs/pme_pod_t128.json``, ``designs/pme_top_t128.json``)
