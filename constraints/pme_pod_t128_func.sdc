@@ -1,6 +1,5 @@
-# pme_pod of the 128-counter derivative, functional mode (ps, fF). The first full pass keeps
-# release 1.2's split of every crossing; budgets by port group follow from the derivative's
-# own layouts.
+# pme_pod of the 128-counter derivative, functional mode (ps, fF), with budgets by port group
+# from the derivative's own layouts (see the port budgets below).
 
 # clock
 create_clock -name clk -period 1111 [get_ports clk]
@@ -48,17 +47,41 @@ set outputs [concat $request_outputs $translation_outputs $copy_outputs $status_
 
 # Every pod port is registered at the pod's pin, and the top drives each input from a
 # register and reads each output into its own logic, so a crossing path is one 1111 ps
-# register-to-register path shared between the levels. An input leaves the top its
-# register's clock-to-output, the wire across the band and its repeaters: 60% (667 ps),
-# and the pod 414 ps after uncertainty for its input buffer and the wire to the pin
-# register. An output leaves the top 50% (555 ps) for the wire and the merge logic ahead of
-# its registers, and the pod 526 ps for clock-to-output and the drive to the pin. rst_n is
-# the top's synchronised reset, registered at the pin like any other input.
+# register-to-register path shared between the levels. Release 1.2 split every crossing alike
+# (667 ps outside for inputs, 555 ps for outputs). The derivative's first full pass timed both
+# sides of each crossing on its own layouts with the sign-off parasitics: the top took up to
+# 687.6 ps after the status outputs and 672.3 ps after the translation outputs, and at most
+# 370.3 ps ahead of any input, while the partition's own paths allowed at least 790.8 ps
+# outside. Each group's budget below, in ps outside the partition, splits the room between
+# the worst port of each side, rounded to 5 ps, and leaves each side at least 50 ps. The
+# partition's flow holds its own side to these budgets. The top's layout stages take them
+# too: the partition's views give each output's latest arrival at its pin by its budget,
+# which the top assigns as the partition's clock-to-output (flow/common.tcl), so that the
+# top's repair keeps its share of each crossing inside the budget. Without that, on the
+# layouts first built with these budgets, the top took 756.7 ps after xlt_tier (85.3 ps more
+# than on the first pass, on a path with 231 ps of slack at the top) and 744.3 ps after
+# sts_swap_active. rst_n is the top's synchronised reset,
+# registered at the pin like any other input. The test inputs are static in functional
+# operation and take the control inputs' budget.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set_input_delay {*}$core -max 667 $inputs
+# group: request inputs
+set_input_delay {*}$core -max 610 $request_inputs
+# group: translation inputs
+set_input_delay {*}$core -max 550 $translation_inputs
+# group: copy inputs
+set_input_delay {*}$core -max 555 $copy_inputs
+# group: control and test inputs
+set_input_delay {*}$core -max 600 [concat $control_inputs $test_inputs]
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 555 $outputs
+# group: request output (req_credit)
+set_output_delay {*}$core -max 745 $request_outputs
+# group: translation outputs
+set_output_delay {*}$core -max 750 $translation_outputs
+# group: copy outputs
+set_output_delay {*}$core -max 595 $copy_outputs
+# group: status outputs
+set_output_delay {*}$core -max 740 $status_outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # The scan outputs run on through the channels to the top's own test pins, which have a

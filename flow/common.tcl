@@ -45,12 +45,50 @@ proc read_libraries {} {
   }
 }
 
+# A top laid out against its partition's output budgets (the 128-counter derivative's) names
+# the partition's budget file in BLOCK_BUDGETS: for each output, the latest arrival at its
+# pin from the partition's clk pin that the output's budget allows (flow/views.tcl). It is
+# assigned to every partition instance as the maximum clock-to-output at the slow corner,
+# so that the top's repair holds its own share of each crossing to the budget; the
+# constraints' late derate applies to it too. Only the layout stages see it: sign-off and
+# the project's checks time the partition's own views. Other levels leave BLOCK_BUDGETS empty.
+proc apply_block_budgets {} {
+  if {![info exists ::env(BLOCK_BUDGETS)] || $::env(BLOCK_BUDGETS) eq ""} {
+    return
+  }
+  set source [open $::env(BLOCK_BUDGETS)]
+  set lines [split [read $source] "\n"]
+  close $source
+  set instances [get_cells -filter "ref_name == pme_pod" *]
+  if {[llength $instances] == 0} {
+    error "BLOCK_BUDGETS is set, but the design has no pme_pod instance"
+  }
+  set scene [expr {[llength [sta::scenes]] > 1 ? [list -scene SS] : {}}]
+  set assigned 0
+  foreach line $lines {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line port latest
+    foreach instance $instances {
+      set name [get_full_name $instance]
+      set_assigned_delay -cell -max {*}$scene -from [get_pins $name/clk] -to [get_pins $name/$port] $latest
+      incr assigned
+    }
+  }
+  if {$assigned == 0} {
+    error "no budget in $::env(BLOCK_BUDGETS)"
+  }
+  puts "block budgets: $assigned clock-to-output arcs from $::env(BLOCK_BUDGETS)"
+}
+
 # Opens the database of the previous stage, with timing set up
 proc open_stage {previous} {
   global level_dir platform_dir pme_dont_use pme_hold_buffers
   read_libraries
   read_db $level_dir/$previous.odb
   read_sdc $::env(SDC_FILE)
+  apply_block_budgets
   source $::env(WIRE_RC_FILE)
   set_layer_rc_upper
   set_dont_use [concat $pme_dont_use $pme_hold_buffers]

@@ -160,6 +160,7 @@ foreach entry $sram_clocks {
 # Constraints again, now that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+apply_block_budgets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage tree

@@ -30,6 +30,7 @@ foreach port [all_outputs] {
 }
 repair_design -slew_margin 10
 read_sdc $::env(SDC_FILE)
+apply_block_budgets
 repair_timing -setup -skip_pin_swap -setup_margin [setup_margin placement]
 detailed_placement
 optimize_mirroring

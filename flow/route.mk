@@ -19,7 +19,7 @@ ROUTE_INPUTS := flow/common.tcl flow/route_common.tcl flow/route_settings.tcl fl
 pme_pod_ROUTE_ENV := $(pme_pod_ENV) BLOCK_VIEWS=
 pme_pod_ROUTE_INPUTS := $(POD_SDC) $(POD_LEVEL_SETTINGS)
 pme_top_ROUTE_ENV := $(pme_top_ENV) BLOCK_LEFS=$(POD_VIEW_DIR)/pme_pod.lef BLOCK_VIEWS=$(POD_VIEW_DIR)/pme_pod
-pme_top_ROUTE_INPUTS := $(TOP_SDC) $(POD_VIEWS) $(TOP_LEVEL_STEPS) $(TOP_LEVEL_SETTINGS)
+pme_top_ROUTE_INPUTS := $(TOP_SDC) $(POD_VIEWS) $(TOP_LEVEL_STEPS) $(TOP_LEVEL_SETTINGS) $(TOP_BLOCK_BUDGETS)
 
 .PHONY: pod-route top-route top-eco route pod-gds top-gds gds pod-views top-views
 
@@ -56,6 +56,7 @@ $(POD_VIEW_DIR)/pme_pod_%.lib: $(POD_DIR)/12_route.odb $(POD_SPEF) flow/views.tc
 	env $(LAYOUT_ENV) $(pme_pod_ROUTE_ENV) CORNER=$* SPEF_FILE=$(POD_SPEF) $(PNR) $(PNR_ARGS) flow/views.tcl \
 	  > $(POD_VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(POD_VIEW_DIR)/views_$*.log; exit 1; }
 $(POD_VIEW_DIR)/pme_pod.lef: $(POD_VIEW_DIR)/pme_pod_SS.lib
+$(POD_VIEW_DIR)/pme_pod_budgets.txt: $(POD_VIEW_DIR)/pme_pod_SS.lib
 
 # Views of the routed top, for the chip, one corner a session as for the partition
 TOP_VIEW_DIR := $(TOP_DIR)/views

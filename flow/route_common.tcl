@@ -37,6 +37,7 @@ proc open_routing_stage {previous tree_built} {
   read_db $level_dir/$previous.odb
   set ::clock_tree_built $tree_built
   read_sdc $::env(SDC_FILE)
+  apply_block_budgets
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }

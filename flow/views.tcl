@@ -63,3 +63,31 @@ write_timing_model -library_name $::env(DESIGN)_$corner $view_dir/$::env(DESIGN)
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN).lef
 }
+
+# The latest arrival at each output pin, from the clk pin, that the level's own output
+# budgets allow: the required time of its worst path there, in the slow corner. A top laid
+# out against its partition's budgets (BLOCK_BUDGETS, flow/common.tcl) takes these as the
+# partition's clock-to-output, so that its repair keeps its own share of each crossing
+# inside the budget and not only inside what the partition's paths happen to leave.
+if {$corner eq "SS"} {
+  set budget_file $view_dir/$::env(DESIGN)_budgets.txt
+  set out [open $budget_file.new w]
+  puts $out "# output, latest arrival at its pin from clk in ps at SS, by the output budgets (flow/views.tcl)"
+  set written 0
+  foreach port [lsort [lmap port [get_ports -filter "direction == output"] { get_full_name $port }]] {
+    set paths [find_timing_paths -path_delay max -to [get_ports $port] -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    set path [lindex $paths 0]
+    set at_pin [get_property [lindex [get_property $path points] end] arrival]
+    puts $out [format "%s %.1f" $port [expr {$at_pin + [get_property $path slack]}]]
+    incr written
+  }
+  close $out
+  if {$written == 0} {
+    error "no output of $::env(DESIGN) has a timed path for its budget file"
+  }
+  file rename -force $budget_file.new $budget_file
+  puts "budgets: $written outputs in $budget_file"
+}

@@ -17,9 +17,11 @@ arrival, the constraints from that reference, so with PARTITION_LOG the figures 
 are moved by the offset (inputs less it, outputs plus it) before they are compared with the
 budgets. This takes the partition's registers to sit at the top's mean clock arrival, as the
 flat timing check confirms within a few ps. Every port must then also have the partition's
-figure, and each crossing is listed with both sides and its room in all (what the partition
-allows less what the top takes, which the offset does not change). The room is reported, not
-judged. Without PARTITION_LOG the top's figures are compared as they stand.
+figure, no budget may exceed what the partition's own paths allow outside it, and each
+crossing is listed with both sides and its room in all (what the partition allows less what the
+top takes, which the offset does not change), and each port group (the budget entry that gives
+its ports' budget) with the least that each side keeps. Without PARTITION_LOG the top's figures
+are compared as they stand.
 """
 
 import fnmatch
@@ -50,13 +52,19 @@ def lef_ports(path):
 
 
 def port_budget(entries, port, key):
-    """The first functional-mode entry naming the port and the key gives its budget in ps."""
+    """The port's budget in ps and its group, the names of the entry that gives it: the largest
+    of the functional-mode entries that name the port and the key, since an entry after the
+    catch-all "*" can only tighten it (raise the delay outside the partition)."""
+    best = None
     for entry in entries:
         if "func" not in entry.get("modes", ["func"]) or key not in entry:
             continue
-        if any(fnmatch.fnmatchcase(port, pattern) for pattern in entry.get("name", ["*"])):
-            return 1000.0 * max(entry[key])
-    return None
+        names = entry.get("name", ["*"])
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in names):
+            budget = 1000.0 * max(entry[key])
+            if best is None or budget > best[0]:
+                best = (budget, " ".join(names))
+    return best
 
 
 def read_figures(path, word, failures):
@@ -120,13 +128,15 @@ def main(argv):
 
     worst = {}
     least_room = {}
+    groups = {}
     crossings = []
     for direction, key in (("input", "input_ns"), ("output", "output_ns")):
         for port in sorted(ports[direction]):
-            budget = port_budget(entries, port, key)
-            if budget is None:
+            found = port_budget(entries, port, key)
+            if found is None:
                 failures.append(f"no {key} budget for {direction} {port} in {toml_path}")
                 continue
+            budget, group = found
             if port not in taken[direction]:
                 failures.append(f"no figure of the top for {direction} {port} in {log_path}")
                 continue
@@ -149,6 +159,22 @@ def main(argv):
             crossings.append((room, direction, port, take, budget, allow, inside_start, inside_end))
             if direction not in least_room or room < least_room[direction][0]:
                 least_room[direction] = (room, port)
+            if allow < budget:
+                failures.append(f"budget_{direction} {port}: the partition's own paths allow only "
+                                f"{allow:.1f} ps outside, under its budget of {budget:.0f} ps "
+                                f"({inside_start} to {inside_end})")
+            key_group = (direction, group)
+            top_spare, pod_spare = budget - take, allow - budget
+            if key_group not in groups:
+                groups[key_group] = [top_spare, port, pod_spare, port, room, port, 0]
+            entry = groups[key_group]
+            entry[6] += 1
+            if top_spare < entry[0]:
+                entry[0:2] = [top_spare, port]
+            if pod_spare < entry[2]:
+                entry[2:4] = [pod_spare, port]
+            if room < entry[4]:
+                entry[4:6] = [room, port]
         extra = sorted(set(taken[direction]) - ports[direction])
         if extra:
             failures.append(f"figures for {direction} pins that the partition does not have: {extra}")
@@ -172,11 +198,19 @@ def main(argv):
         if direction in least_room:
             room, port = least_room[direction]
             print(f"FIGURE crossing_{direction}_room_ps {room:.1f} ({port})")
+    # Each port group (the budget entry that gives its ports' budget): the least that the top's
+    # side and the partition's side keep inside the budget, and the least room in all
+    for (direction, group), (top_spare, top_port, pod_spare, pod_port, room, room_port, count) in sorted(groups.items()):
+        print(f"GROUP {direction:6} [{group}] {count} ports: top keeps {top_spare:.1f} ps ({top_port}), "
+              f"partition keeps {pod_spare:.1f} ps ({pod_port}), least room {room:.1f} ps ({room_port})")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         return 1
-    print("PASS every partition port's budget covers what the top takes")
+    if allowed is None:
+        print("PASS every partition port's budget covers what the top takes")
+    else:
+        print("PASS every partition port's budget covers what the top takes and is within what the partition allows")
     return 0
 
 

@@ -33,3 +33,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline, fixed at RTL freeze. The frozen partition netlist's 3,743.1 um2 of standard cells,
+# with 16% for scan, taps and repair, and its 5,617.9 um2 of SRAMs need 18,792 um2 of core at
+# 53% utilization, about 19,430 um2 of die with the 1.08 um core margin at the pod's aspect.
+[[goal]]
+figure = "die_area_um2"
+max = 19500

@@ -107,3 +107,10 @@ min = 63500
 # Fabric request in to translated request out, without contention.
 figure = "bench_lookup_latency_cycles"
 max = 8
+
+# Outline, fixed at RTL freeze: four partitions of 203.04 x 95.85 um in two rows of two, the
+# channel between the columns, the staging buffer band between the rows and the core margin,
+# about 419.0 x 278.9 um (116,874 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 117500
