@@ -263,7 +263,150 @@ diff -ruN a/tb/pme_tb_tests.svh b/tb/pme_tb_tests.svh
      background_load = 0;
      drain();
      wait_cycles(200);
-@@ -1475,7 +1604,7 @@
+@@ -1178,6 +1307,142 @@
+     drain();
+     wait_quiet(200, 100000);
+     check_tier_counters(1'b1, "after the resets");
++
++    capture_mode_resets();
++  endtask
++
++  // Both resets together at the minimum length, asserted and released 2.5 ns after a
++  // pclk edge, with scan_mode set to `capture` in the middle of the pulse. A read of
++  // STATUS is called at the release and a request is offered to the fabric port from
++  // the first cycle after it. Returns how the read ended, the pclk edges from the
++  // release to its end (it ends on an edge, so the time over the period rounded up),
++  // and the clk edges from the release to the first that sees fab_req_ready high.
++  localparam int CAPTURE_READ_LIMIT = 32;
++
++  task automatic release_both_resets(bit capture, int offered_page, output bit completed, output bit error_flag,
++                                     output int read_cycles, output int ready_cycles);
++    bit [31:0] value;
++    bit finished;
++    realtime release_time;
++    @(posedge pclk);
++    #(2.5);
++    rst_n = 1'b0;
++    presetn = 1'b0;
++    #(minimum_reset() / 2.0);
++    scan_mode = capture;
++    #(minimum_reset() / 2.0 - 0.3);
++    fabric_push(fabric_address(RESET_WINDOW_BASE, 2, offered_page, $urandom_range(0, LINES_PER_PAGE - 1), 0), 1'b0);
++    #(0.3);
++    rst_n = 1'b1;
++    presetn = 1'b1;
++    release_time = $realtime;
++    finished = 0;
++    read_cycles = 0;
++    ready_cycles = 0;
++    fork
++      begin
++        apb_transfer(1'b0, REG_STATUS, '0, value, error_flag, completed);
++        finished = 1;
++        read_cycles = int'($ceil(($realtime - release_time) / (2.0 * pclk_half_period)));
++      end
++      begin
++        int waited;
++        waited = 0;
++        while (!finished && waited < CAPTURE_READ_LIMIT) begin
++          @(posedge pclk);
++          waited++;
++        end
++        if (!finished) begin
++          board.fail($sformatf("scan_mode %0d, scan_en 0: the read of STATUS called at the release of both resets has no PREADY within %0d pclk cycles",
++                               capture, CAPTURE_READ_LIMIT));
++        end
++      end
++      begin
++        while (!fab_req_ready && ready_cycles < 400) begin
++          @(posedge clk);
++          ready_cycles++;
++        end
++      end
++    join
++  endtask
++
++  // ------------------------------------------------------------------
++  // Capture mode: scan_mode = 1 with scan_en = 0. The reset pins then drive the
++  // synchronisers' plain stages directly, so the logic of each domain leaves reset
++  // two edges of its clock sooner (core logic after the fourth clk edge, APB logic
++  // after the second pclk edge), and with both pins high the engine works as in
++  // functional operation. Both resets are pulsed together, in functional operation,
++  // then in capture, then in functional operation again. Predicted for capture
++  // against functional operation: the read of STATUS at the release completes, with
++  // PSLVERR because the tables are still being initialised, and sooner; fab_req_ready
++  // rises sooner and the offered request reaches its tier at the identity mapping;
++  // the registers read their reset values and a write is taken. The two functional
++  // pulses give the same counts.
++  // Sooner means by one or two edges. The specification gives two, but the kit's
++  // simulation model of the asynchronous flop lets both asynchronous stages take the
++  // release on the same edge, so in simulation functional operation is one edge
++  // shorter and the difference is one.
++  task automatic capture_mode_resets();
++    bit completed;
++    bit error_flag;
++    int functional_read;
++    int functional_ready;
++    int capture_read;
++    int capture_ready;
++    int again_read;
++    int again_ready;
++    background_load = 0;
++    drain();
++
++    // functional operation, for the counts to compare with
++    release_both_resets(1'b0, 1201, completed, error_flag, functional_read, functional_ready);
++    if (!completed || !error_flag) begin
++      board.fail($sformatf("scan_mode 0: the read of STATUS at the release of both resets ends with completed %0d and PSLVERR %0d, expected 1 and 1",
++                           completed, error_flag));
++    end
++    check_first_request_taken();
++    wait_initialised();
++
++    // values that the reset in capture must clear
++    register_write(REG_WINDOW_BASE, 32'h0000_00ab);
++    register_write(REG_EPOCH_CYCLES, 32'h0);
++    register_write(REG_PROMOTE_THRESHOLD, 32'd9);
++
++    // capture
++    release_both_resets(1'b1, 1202, completed, error_flag, capture_read, capture_ready);
++    if (!completed) begin
++      return;
++    end
++    $display("bench: both resets released: STATUS read ends %0d pclk edges after in functional operation and %0d in capture, fab_req_ready rises %0d and %0d clk edges after",
++             functional_read, capture_read, functional_ready, capture_ready);
++    if (!error_flag) begin
++      board.fail("scan_mode 1, scan_en 0: the read of STATUS at the release of both resets, during the table initialisation, ends without PSLVERR");
++    end
++    if (capture_read < functional_read - 2 || capture_read > functional_read - 1) begin
++      board.fail($sformatf("scan_mode 1, scan_en 0: the read of STATUS at the release of both resets ends %0d pclk edges after it, expected one or two before the %0d of functional operation",
++                           capture_read, functional_read));
++    end
++    if (capture_ready < functional_ready - 2 || capture_ready > functional_ready - 1) begin
++      board.fail($sformatf("scan_mode 1, scan_en 0: fab_req_ready rises %0d clk edges after the release of both resets, expected one or two before the %0d of functional operation",
++                           capture_ready, functional_ready));
++    end
++    check_first_request_taken();
++    wait_initialised();
++    register_check(REG_CTRL, 32'h0, 32'h1, "CTRL in capture after both resets");
++    register_check(REG_WINDOW_BASE, RESET_WINDOW_BASE, 32'h7ff, "WINDOW_BASE in capture after both resets");
++    register_check(REG_EPOCH_CYCLES, RESET_EPOCH_CYCLES, 32'hffff_ffff, "EPOCH_CYCLES in capture after both resets");
++    register_check(REG_PROMOTE_THRESHOLD, RESET_THRESHOLD, 32'h3ff, "PROMOTE_THRESHOLD in capture after both resets");
++    register_write(REG_PROMOTE_THRESHOLD, 32'd6);
++    register_check(REG_PROMOTE_THRESHOLD, 6, 32'h3ff, "PROMOTE_THRESHOLD written in capture");
++
++    // back to functional operation, which must count as before
++    release_both_resets(1'b0, 1203, completed, error_flag, again_read, again_ready);
++    if (again_read != functional_read || again_ready != functional_ready) begin
++      board.fail($sformatf("scan_mode 0 again: the read of STATUS ends %0d pclk edges and fab_req_ready rises %0d clk edges after the release of both resets, expected %0d and %0d as before capture",
++                           again_read, again_ready, functional_read, functional_ready));
++    end
++    check_first_request_taken();
++    wait_initialised();
+   endtask
+ 
+   // Tier counters over a core reset alone, at its minimum length, while
+@@ -1475,7 +1740,7 @@
    task automatic tracker_epoch_without_nomination(inout int skips[PODS], input string when);
      for (int pod = 0; pod < PODS; pod++) begin
        // more pages than counters: every counter taken, then decrements
@@ -272,7 +415,7 @@ diff -ruN a/tb/pme_tb_tests.svh b/tb/pme_tb_tests.svh
      end
      send_plans();
      register_write(REG_PROMOTE_THRESHOLD, 32'd3);
-@@ -1489,6 +1618,182 @@
+@@ -1489,6 +1754,182 @@
      check_pod_stats(1'b1, skips);
    endtask
  
@@ -455,7 +598,7 @@ diff -ruN a/tb/pme_tb_tests.svh b/tb/pme_tb_tests.svh
    task automatic test_tracker();
      int skips[PODS];
      for (int pod = 0; pod < PODS; pod++) begin
-@@ -1506,7 +1811,7 @@
+@@ -1506,7 +1947,7 @@
      // Every counter taken and the last group at 5, so that no counter is free and
      // the pointer names none; then a core reset in traffic.
      for (int pod = 0; pod < PODS; pod++) begin
@@ -464,7 +607,7 @@ diff -ruN a/tb/pme_tb_tests.svh b/tb/pme_tb_tests.svh
        for (int counter = TRACKER_COUNTERS - 7; counter < TRACKER_COUNTERS; counter++) begin
          for (int access = 0; access < 4; access++) begin
            epoch_plans[pod].push_back(filler_page(counter - 1));
-@@ -1539,4 +1844,133 @@
+@@ -1539,4 +1980,133 @@
      tracker_epoch_without_nomination(skips, "after core resets on full counters");
      check_idle_status();
      check_clean_counters();

@@ -1,13 +1,13 @@
 #!/bin/bash
 # The partition inside a hand-off's top GDS, against that hand-off's partition GDS and
-# against the other speed grade's. Both partitions are cells named pme_pod, so the two are
-# told apart by a digest of the cell's shapes, instances and the cells below it. The first
-# comparison must match and the second must not.
+# against another set's (the other speed grade's or the derivative's). Every set's partition
+# is a cell named pme_pod, so the two are told apart by a digest of the cell's shapes,
+# instances and the cells below it. The first comparison must match and the second must not.
 #   tests/cases/handoff_partition_gds.sh HANDOFF OTHER_HANDOFF [WORK]
 set -u
 cd "$(dirname "$0")/../.."
 handoff=${1:?hand-off folder}
-other=${2:?hand-off folder of the other speed grade}
+other=${2:?hand-off folder of another set}
 work=${3:-${handoff%/}-gds-test}
 python=${PYTHON_EXE:-python3}
 rm -rf "$work"
@@ -69,9 +69,9 @@ else
   fail "own: pme_pod in $handoff/pme_top.gds differs from $handoff/pme_pod.gds in: $(differing own)"
 fi
 
-# the other speed grade's partition must fail the comparison
+# the other set's partition must fail the comparison
 if same other; then
-  fail "other: pme_pod in $handoff/pme_top.gds equals $other/pme_pod.gds, so the speed grades cannot be told apart"
+  fail "other: pme_pod in $handoff/pme_top.gds equals $other/pme_pod.gds, so the two sets cannot be told apart"
 else
   pass "other: pme_pod in $handoff/pme_top.gds differs from $other/pme_pod.gds in: $(differing other)"
 fi
