@@ -14,7 +14,8 @@ The engine is delivered as one hard macro, ``pme_top``, which holds four copies 
 partition ``pme_pod``. It comes in two speed grades with the same ports and function: release
 1.2 at 900 MHz, and the speed grade of release 1.3 at 1.0 GHz, whose views are a separate set
 under the same cell names (see "1.0 GHz speed grade"). Release 1.4 adds a derivative with 128
-tracker counters, whose layouts are so far a first full pass (see "128-counter derivative").
+tracker counters, whose views are a third set under the same cell names (see "128-counter
+derivative").
 The figures of the layout (outline, pin spans, clock arrival, power and IR drop) stand in one
 table at the end, "Layout figures", with the run that gave each.
 
@@ -401,8 +402,11 @@ Swallowtail-PME specification, section "128-counter derivative", the derivation.
 The derivative's partition is larger, and the top keeps release 1.2's arrangement around it:
 the same band of 85.05 um between the partition rows and the same channel of 10.8 um between
 the columns. Its pins are placed by the same scripts, on the same edges and layers as in
-"Outline, pins and layers", so they move with the band and the channel. The spans in "Layout
-figures" are release 1.2's.
+"Outline, pins and layers", so they move with the band and the channel. The pin placer also
+orders them for the derivative's own netlist, so each pin's position differs from release
+1.2's, and again no bus is in bit order. The pin table in "Outline, pins and layers" and the
+spans in "Layout figures" are therefore release 1.2's. The derivative's own pins are in its LEF
+abstract and pin list (``pme_top_pins.csv``), and their spans in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -417,6 +421,18 @@ figures" are release 1.2's.
    * - outline of the partition
      - 203.040 x 95.850 um (19,461 um²), core 200.880 x 93.690 um
      - derivative's settings, first full pass (run table row 166)
+   * - north pins
+     - 55, x from 204.16 to 214.72 um
+     - DEF of the top's final layout, clean build of commit 427aa61 (run table row 178)
+   * - east pins
+     - 1,164, y from 96.98 to 181.97 um
+     - same DEF
+   * - south pins
+     - 135, x from 204.16 to 214.91 um, with ``clk`` at 208.59 and ``rst_n`` at 208.57
+     - same DEF
+   * - west pins
+     - 1,165, y from 96.98 to 181.98 um
+     - same DEF
    * - channels between the partitions
      - 10.78 um (at most 12 um)
      - project checks on the first full pass (run table row 170)
@@ -433,38 +449,155 @@ figures" are release 1.2's.
      - 24, with 27,879 flops in all, shift simulation through every chain passes
      - project checks on the first full pass (run table row 170)
 
-Inside the engine, each crossing between the top and a partition is split between the levels
-by the partition's port budgets. The derivative's first full pass keeps release 1.2's split
-(667 ps of input and 555 ps of output delay outside the partition), and its current levels use
-it. Budgets by port group, set from both sides measured on the derivative's own layouts (run
-table row 172), take effect with its next layouts: 610 ps for the request inputs, 550 ps for the
-translation inputs, 555 ps for the copy inputs, 600 ps for the control inputs, 745 ps for
-``req_credit``, 750 ps for the translation outputs, 595 ps for the copy outputs and 740 ps for
-the status outputs, each outside the partition. Every side keeps at least 50.8 ps. The split
-does not change the delays at the engine's own ports.
+Inside the top, the partition's 181 signal pins lie on its band edge on M5, over 20.06 um with
+the clock pin at the end nearest the top's centre, as in release 1.2. The span starts at the
+west edge of the east remap SRAM, which moves with the larger core, so it runs from 180.92 to
+200.99 um from the partition's west edge instead of 176.60 to 196.67 um, and the order along it
+is the pin placer's for the derivative's netlist. This matters only inside the engine, but it
+means that the derivative's partition views do not fit the other sets' tops, nor theirs the
+derivative's top.
 
-The derivative's layouts so far are a first full pass of both levels, routed with no router
-violations and no global-route overflow (run table rows 166 and 167). Sign-off's layout, timing
-and equivalence checks passed on both levels, with +114.5 ps and +94.9 ps of setup at SS (run
-table rows 168 and 169). The testbench, coverage, mutants, gate-level simulation, power, IR drop
-and goals were left out of those runs, and no whole sign-off of the derivative is recorded yet.
-The misses of the first pass are rows of the project's pending list, those whose keys end in
-``_t128`` in ``signoff/pending``: the port budget comparison with release 1.2's split, the wire
-RC correlation of capacitance and of path delay, and the setup margins. No hand-off views of the
-derivative exist yet, and ``make handoff`` collects only release 1.2's set and the speed grade's.
-The derivative's cells have the same names as those of the other two sets, so the rule of "Views
-of the speed grade" holds for them too. A chip loads one set and never mixes views of two.
+Each crossing between the top and a partition is split between the levels by the partition's
+port budgets. The derivative's budgets are set by port group from both sides measured on its
+own layouts (run table row 172), with at least 50.8 ps left on each side, and they stand in the
+partition's functional constraints (``constraints/pme_pod_t128_func.sdc``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Port group
+     - Partition ports
+     - Delay outside the partition
+   * - request inputs
+     - ``req_valid``, ``req_page``, ``req_line``, ``req_offset``, ``req_tag``, ``req_write``
+     - 610 ps
+   * - translation inputs
+     - ``xlt_credit_hbm``, ``xlt_credit_lp``
+     - 550 ps
+   * - copy inputs
+     - ``cpy_grant``, ``cpy_commit``
+     - 555 ps
+   * - control and test inputs
+     - ``rst_n``, ``cfg_epoch_end``, ``cfg_enable``, ``cfg_threshold``, ``scan_en``,
+       ``scan_mode``, ``scan_in``
+     - 600 ps
+   * - request output
+     - ``req_credit``
+     - 745 ps
+   * - translation outputs
+     - ``xlt_valid``, ``xlt_tier``, ``xlt_slot``, ``xlt_line``, ``xlt_offset``, ``xlt_tag``,
+       ``xlt_write``
+     - 750 ps
+   * - copy outputs
+     - ``cpy_req_valid``, ``cpy_req_fast_slot``, ``cpy_req_slow_slot``, ``cpy_req_chunk``
+     - 595 ps
+   * - status outputs
+     - ``sts_init_done``, ``sts_swap_active``, ``sts_swap_count``, ``sts_skip_count``
+     - 740 ps
+
+Release 1.2 and the derivative's first full pass split every crossing alike, with 667 ps of
+input and 555 ps of output delay outside the partition. The derivative's layouts so far, those
+of the first full pass and of the clean build of commit 427aa61, were built with that split, and
+the budgets by group take effect when the levels are next built. The split does not change the
+delays at the engine's own ports.
+
+The derivative's first full pass routed both levels with no router violations and no
+global-route overflow (run table rows 166 and 167). ``make signoff`` on a clean clone of commit
+427aa61 then gave SIGNOFF PASS at both levels, with +114.5 ps and +94.9 ps of setup at SS (run
+table row 178). The misses that remain are rows of the project's pending list, those whose keys
+end in ``_t128`` in ``signoff/pending``: the port budget comparison with release 1.2's split,
+the wire RC correlation of capacitance and of path delay, and the setup margins.
+
+Views of the derivative
+-----------------------
+
+The derivative's cells have the same names as those of the other two sets, so its views are a
+third set in a folder of its own, ``build/handoff-t128``, with the same files as the others (see
+"Delivered views"). The rule of "Views of the speed grade" holds for all three sets: a chip loads
+one set and never mixes views of two. The partition's SDC files come from its own functional
+constraints and release 1.2's shift constraints, and the top's from release 1.2's constraints of
+both modes. The top's views come from its final layout, after the routing flow's repair stage,
+and the collection fails on a build that lacks that stage.
+
+``make handoff`` times each level of the set from the set's own files alone, in both modes at
+SS, TT and FF, and the top with the partition models of this set only. On the layouts of the
+clean build of commit 427aa61 (``make -f flow/t128_handoff.mk t128-handoff``, recorded in
+``runs/handoff_timing.rst``) every SDC read cleanly, no endpoint was left unconstrained, and the
+figures agree with that build's sign-off within 1.9 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 15 15 15 15
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup, hand-off
+     - Setup, sign-off
+     - Hold, hand-off
+     - Hold, sign-off
+   * - ``pme_pod``
+     - func
+     - SS
+     - 114.5 ps
+     - 114.5 ps
+     - 40.3 ps
+     - 40.3 ps
+   * - ``pme_pod``
+     - func
+     - FF
+     - 204.8 ps
+     - 204.0 ps
+     - 17.0 ps
+     - 17.0 ps
+   * - ``pme_pod``
+     - shift
+     - SS
+     - 5,679.2 ps
+     - 5,679.7 ps
+     - 40.3 ps
+     - 40.3 ps
+   * - ``pme_top``
+     - func
+     - SS
+     - 95.1 ps
+     - 94.9 ps
+     - 17.3 ps
+     - 17.3 ps
+   * - ``pme_top``
+     - func
+     - FF
+     - 286.7 ps
+     - 287.7 ps
+     - 9.4 ps
+     - 9.4 ps
+   * - ``pme_top``
+     - shift
+     - SS
+     - 267.0 ps
+     - 267.0 ps
+     - 17.3 ps
+     - 17.3 ps
+
+The other sessions, TT in both modes and FF in shift, are in the record. The hand-off test
+shows that the derivative's collection fails on a missing view, on a build without the top's
+final stage and on a top GDS streamed from the layout before it, that its timing fails on an
+SDC that names a missing port or leaves an output unconstrained, and that the derivative's top
+GDS holds its own partition and neither release 1.2's nor the speed grade's, while their tops
+do not hold the derivative's.
 
 Delivered views
 ===============
 
-``make handoff`` builds the levels and collects the views of each speed grade into a folder of
-its own, with a manifest of each file's source and checksum. Release 1.2's partition and top go
-to ``build/handoff`` and the speed grade's to ``build/handoff-1ghz``. The partition's views come
-from its routed layout. Release 1.2's top views come from the layout of its ECO stage once that
-stage has run, and the speed grade's from its own final layout. The collection fails if any view
-is missing, or older than the layout it must come from, or if the GDS and SPEF were not made
-from that layout. Each folder is a complete set that is used alone.
+``make handoff`` builds the levels and collects the views of each set into a folder of its own,
+with a manifest of each file's source and checksum. Release 1.2's partition and top go to
+``build/handoff``, the speed grade's to ``build/handoff-1ghz`` and the 128-counter derivative's
+to ``build/handoff-t128``. The partition's views come from its routed layout. Release 1.2's top
+views come from the layout of its ECO stage once that stage has run, and the speed grade's and
+the derivative's from their own final layouts. The collection fails if any view is missing, or
+older than the layout it must come from, or if the GDS and SPEF were not made from that layout.
+Each folder is a complete set that is used alone.
 
 .. list-table::
    :header-rows: 1
@@ -516,8 +649,8 @@ right above it.
 
 ``make handoff`` then times each level in each mode and corner from the delivered files
 alone, as chip integration reads them (``scripts/handoff_timing.sh``): the netlist, the kit's
-Liberty of the corner with the SRAM views, the partition's delivered model at the top, the
-delivered SPEF and SDC. It fails on any warning or error while the SDC is read and on any
+Liberty of the corner with the SRAM views, at the top the partition's model from the same
+folder, and the delivered SPEF and SDC. It fails on any warning or error while the SDC is read and on any
 finding of ``check_setup``, an unconstrained endpoint among them, and writes the worst setup
 and hold slack of every session into ``timing.txt`` in the hand-off folder.
 

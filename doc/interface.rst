@@ -342,7 +342,8 @@ Test
      - see meaning
      - chain outputs, numbered as ``scan_in``
 
-``scan_en`` and ``scan_mode`` are 0 in functional operation.
+``scan_en`` and ``scan_mode`` are 0 in functional operation. With ``scan_mode`` = 1 and
+``scan_en`` = 0 (capture) the ports behave as described in "Resets".
 
 Handshakes
 ==========
@@ -695,3 +696,12 @@ the number of stages to the logic are given in the Swallowtail-PME specification
      - An access whose setup phase fell in the last cycles of the reset waits with
        ``apb_pready`` = 0, because the slave starts on ``PSEL`` alone, and is then performed
        normally.
+
+In capture (``scan_mode`` = 1, ``scan_en`` = 0) the reset pins reach the logic through the
+synchronisers' plain stages alone (Swallowtail-PME specification, section "Resets in
+capture"). The table above still holds. With both reset pins high no logic is held in reset
+and every port behaves as in functional operation, so an APB access completes with
+``apb_pready`` as described in "APB access", with ``PSLVERR`` while the tables are being
+initialised. The one difference at the ports is that the logic leaves reset two edges of its
+clock sooner. ``fab_req_ready`` therefore rises two ``clk`` cycles sooner after a core reset,
+and an APB access that waits at the end of an APB reset completes two ``pclk`` cycles sooner.

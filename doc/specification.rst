@@ -852,6 +852,47 @@ A core reset returns the mapping to identity but does not restore the tier conte
 since the previous reset. The Swallowtail-PME integration notes state what this means for the
 chip.
 
+Resets in capture
+-----------------
+
+In capture, with ``scan_mode`` = 1 and ``scan_en`` = 0, each reset pin drives the two plain
+flops of its synchroniser directly. A reset asserts as in functional operation. The handshake
+gates follow the pin at once, and the logic is reset on the edges given in the first table
+above. The release skips the two asynchronous stages, so the logic leaves reset two edges of its
+clock sooner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Reset reaching
+     - Stages after the pin in capture
+     - Logic released after edge (after release)
+   * - core logic (``rst_n``)
+     - 2 plain, A, B
+     - 4th ``clk`` edge
+   * - APB logic (``presetn``)
+     - 2 plain
+     - 2nd ``pclk`` edge
+   * - far side of the crossing
+     - the same synchroniser on the other clock
+     - 2nd edge of that clock
+
+Nothing else depends on ``scan_mode``. The pods do not use it, and with ``scan_en`` = 0 every
+clock gate follows its enable. With both reset pins high no logic is held in reset, and the
+ports behave as in functional operation. An APB access completes by the rules of the interface
+specification, with ``PSLVERR`` while the tables are being initialised. After a reset the
+registers hold their reset values, and ``fab_req_ready`` rises once every pod has initialised
+its tables. The earlier release shows at the ports in two places. ``fab_req_ready`` rises two
+``clk`` cycles sooner after a core reset, and an APB access that waits at the end of an APB
+reset completes two ``pclk`` cycles sooner.
+
+The derivative's bench checks this in its resets run (section "Capture in the resets run"
+below). In simulation the kit's Verilog model of ``DFFASRHQNx1`` lets both asynchronous stages
+of a synchroniser take the release on the same edge. Functional operation therefore releases
+one edge early there, and capture comes one edge sooner instead of two, so the bench accepts
+one or two.
+
 Clocks and clock gating
 =======================
 
@@ -1582,7 +1623,9 @@ again. The levels keep the module names ``pme_pod`` and ``pme_top``, for the sam
 speed grade's.
 
 Synthesis and layout use release 1.2's scripts. The derivative's own settings, in files read
-only from its own make file, change the outlines of its two levels and nothing else. A file
+only from its own make file, change the outlines of its two levels, the partition's port budgets
+and, in the top's layout stages only, the partition's clock-to-output by those budgets (section
+"Budgets on the closing layouts"). A file
 shared with the earlier levels changes only where they rebuild identical, and ``make signoff``
 compares a digest of each of the five earlier levels with a record committed from a clean build
 of release 1.3, and fails on any difference.
@@ -1593,8 +1636,9 @@ the partition, the channels and the aspect of the outline, the IR drop shares of
 with SRAM powers of 1.5 and 2.0 mW, the throughput and latency per 1,000 cycles, full scan and
 clock gating. The partition's cell ceiling is 57,600, twice the estimate of 28,800 cells
 with 128 counters, and the top's stays at 34,000. The derivative's RTL has not changed since
-its first synthesis, from whose netlist the outlines below are sized, and its limits hold no die
-area goal yet.
+its first synthesis, from whose netlist the outlines below are sized. The limits of both
+levels hold the outline fixed at its RTL freeze as a die area goal (section "Size and outline"
+below).
 
 Tracker with 128 counters
 -------------------------
@@ -1710,12 +1754,23 @@ and two heights of 95.850 um plus the band give a core of 416.880 x 276.750 um a
 of 10.78 um and an aspect of 1.50 (run table row 170). The estimates made before synthesis,
 about 209 x 99 um and 431 x 284 um, assumed 28,800 cells per partition.
 
+The outline is fixed at the RTL freeze as a die area goal of each level, which its sign-off
+judges. For the partition, the frozen netlist's 3,743.1 um² of standard cells with 16% for
+scan, taps and repair (4,342.0 um²) and its 5,617.9 um² of SRAMs are 9,959.9 um²; at 53%
+utilization they need 18,792.3 um² of core, which at the partition's aspect of 2.147:1 and
+with the 1.08 um core margin on each side is about 19,430 um² of die. The goal is a die of at
+most 19,500 um², which the laid-out 19,461 um² meets with the core's dimensions on the
+placement grid. For the top, two partition dies of 203.040 um and the 10.8 um channel, and two
+of 95.850 um and the 85.05 um band, with the core margin, give 419.040 x 278.910 um
+(116,874 um²); the goal is at most 117,500 um², which leaves about 0.5% for the channels' and
+band's placement grid and nothing for a larger partition.
+
 Partition port budgets
 ----------------------
 
-The derivative's first full pass keeps release 1.2's split of every crossing, 667 ps of input
-delay and 555 ps of output delay outside the partition at 1.111 ns, and the current levels
-still use it. The budget comparison then timed both sides of each crossing on the derivative's
+The derivative's first full pass kept release 1.2's split of every crossing, 667 ps of input
+delay and 555 ps of output delay outside the partition at 1.111 ns. The closing layouts use the
+budgets by port group below (section "Budgets on the closing layouts"). The budget comparison then timed both sides of each crossing on the derivative's
 own layouts, with the sign-off parasitics of both levels (run table row 172). The figures are
 in the partition constraints' terms, from its reference register, 23.7 ps after its mean clock
 arrival. The top takes at most 370.3 ps ahead of an input, but more than 555 ps after seven
@@ -1781,11 +1836,34 @@ the 25 ps that each must keep.
      - 740 ps
      - 52.4 / 50.8 ps
 
-The budgets are delays outside the partition. They take effect with the derivative's next
-layouts of both levels, and the comparison runs again on those layouts, because budgets from
-one layout need not hold on the next. Release 1.2's ECO top needs 703 ps after
+The budgets are delays outside the partition. They are in the partition's functional constraints and its sign-off
+configuration, and the comparison runs again on every new layout of both levels, because budgets
+from one layout need not hold on the next. Release 1.2's ECO top needs 703 ps after
 ``sts_init_done``, and the speed grade's top, laid out from the same RTL at 1.000 ns, needs
 418 ps there.
+
+Budgets on the closing layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's flow holds its own side of each crossing to these budgets, since they are its
+constraints. The top's flow at first did not: it timed each crossing against the partition's
+actual clock-to-output, which leaves more room than the budget. On the first layouts built
+with the budgets the top took 756.7 ps after ``xlt_tier`` (85.3 ps more than on the first pass,
+on a path into an HBM3 merge queue's entry clock gate with 231 ps of slack at the top) and
+744.3 ps after ``sts_swap_active``, over the 750 and 740 ps budgets. Nothing in the top's flow
+held those paths, so their length followed placement alone.
+
+The top's layout stages therefore take the budgets too. The partition's slow-corner view
+session writes, for each output, the latest arrival at its pin that the output's budget allows,
+counted from the partition's ``clk`` pin, and the derivative's top assigns it to every
+partition instance as the maximum clock-to-output at the slow corner (BLOCK_BUDGETS in the flow).
+The top's repair then keeps its share of each crossing inside the budget, with its own setup
+margins and the 5% late derate on top. Sign-off, the flat timing check and the hand-off time the
+partition's own views, so the assigned delays never reach a result. Release 1.2's levels and
+the speed grade do not use them. On the layouts built this way the comparison passed with the
+budgets unchanged: the top keeps at least 156.1 ps after the outputs and 241.5 ps ahead of the
+inputs, the partition 148.0 and 220.7 ps. The closing figures by group are in the run records
+of release 1.4 (section "Release 1.4: the 128-counter derivative" of the release records).
 
 Testbench of the derivative
 ---------------------------
@@ -1841,3 +1919,33 @@ A test case runs a copy of the bench with both timer epochs at 16 cycles. The se
 ends while the first epoch's nominations still enter the queue, so it nominates nothing, and
 the run fails first on the check of the skip count (``tests/cases/tracker_groups_epoch_16.sh``,
 run table row 175). ``make signoff`` and CI run the case.
+
+Capture in the resets run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's mutant draws left one change that only capture can show. The scan-mode arm of
+the APB reset synchroniser on ``clk`` (``u_apb_reset_clk_sync``) took the pin inverted, which
+holds the ``clk`` side of the APB crossing in reset while ``presetn`` is high, so in capture no
+APB access completes. In functional operation the change does nothing, and every run of the
+bench held ``scan_mode`` at 0. The resets run therefore ends with three pulses of both resets
+together at the minimum length: in functional operation, in capture, and in functional
+operation again. Each is released 2.5 ns after a ``pclk`` edge, with ``scan_mode`` set in the
+middle of the pulse. A read of ``STATUS`` is called at each release, and a fabric request is
+offered from the first cycle after it. Before the pulse in capture the bench writes
+``WINDOW_BASE``, ``EPOCH_CYCLES`` and ``PROMOTE_THRESHOLD`` away from their reset values. In
+capture the run checks that
+
+* the read gets ``apb_pready`` within 32 ``pclk`` cycles, with ``PSLVERR`` because the tables
+  are still being initialised,
+* the read ends one or two ``pclk`` edges sooner, and ``fab_req_ready`` rises one or two
+  ``clk`` edges sooner, than after the functional pulse before it (section "Resets in
+  capture"),
+* the offered request is accepted and reaches its tier at the identity mapping, and
+* ``CTRL``, ``WINDOW_BASE``, ``EPOCH_CYCLES`` and ``PROMOTE_THRESHOLD`` read their reset values
+  and a write of ``PROMOTE_THRESHOLD`` reads back.
+
+The second functional pulse must give the counts of the first. A test case makes the mutant by
+hand in a copy, in ``u_apb_reset_clk_sync`` alone, and the resets run must fail first on the
+check that the read completes (``tests/cases/apb_scan_bypass_inverted.sh``). The run record
+"Mutants of the top's bench" gives the counts, the case's result and what the other forms of
+the mutant do.

@@ -110,3 +110,79 @@ itself: the ECO stage changed nothing on this layout (``eco: nothing to change``
 routed DEF that the case offered as the stale layout was byte for byte the ECO's, and the
 hand-off rightly took it. The case now moves one cell in its copy where the two are equal, and
 the hand-off then refused it with ``final/pme_top.def is not the 13_eco layout``.
+
+The 128-counter derivative's set
+--------------------------------
+
+``make -f flow/t128_handoff.mk t128-handoff THREADS=4`` collected the derivative's set into
+``build/handoff-t128`` and timed it, on copies of the layouts of the clean ``make signoff`` build
+of commit 427aa61 (run table row 178, ``/var/cache/pme-r15/final/build``), 2026-12-25 01:42 to
+02:06 UTC (1,475 s, exit 0). The copy of the repository was the working tree after 2acdb04 as
+it stood at 01:39 UTC, except for the partition's functional constraints, which were those of
+427aa61: the budgets by port group that the working tree holds change every stage hash of the
+derivative's partition, and the layouts would have been built again. The stage hashes of every copied level were
+checked equal to their inputs before the run, and the files kept the dates of the clean clone,
+so no synthesis or layout stage ran. The run wrote the top's SPEF (67 s) and its three Liberty
+views (27 s), the four stand-alone SDCs (265 to 332 s each), and then collected 19 files and
+timed 12 sessions (201 s). The partition's views and SPEF were those of the build.
+
+=======  =====  ======  ==============  ==============  =============  =============
+level    mode   corner  setup hand-off  setup sign-off  hold hand-off  hold sign-off
+=======  =====  ======  ==============  ==============  =============  =============
+pme_pod  func   SS      114.5           114.5           40.3           40.3
+pme_pod  func   TT      174.0           174.0           27.7           27.7
+pme_pod  func   FF      204.8           204.0           17.0           17.0
+pme_pod  shift  SS      5679.2          5679.7          40.3           40.3
+pme_pod  shift  TT      5775.6          5775.6          27.7           27.7
+pme_pod  shift  FF      5828.1          5827.2          17.0           17.0
+pme_top  func   SS      95.1            94.9            17.3           17.3
+pme_top  func   TT      220.1           222.0           12.3           12.3
+pme_top  func   FF      286.7           287.7           9.4            9.4
+pme_top  shift  SS      267.0           267.0           17.3           17.3
+pme_top  shift  TT      359.8           359.8           12.3           12.3
+pme_top  shift  FF      411.2           411.2           9.4            9.4
+=======  =====  ======  ==============  ==============  =============  =============
+
+Slack in ps. Sign-off's figures are those of ``pme_pod_t128`` and ``pme_top_t128`` in the same
+build's ``report.json``. Every figure agrees within 1.9 ps and every hold figure exactly. The
+hand-off SPEF of each level equals sign-off's extraction at SS, TT and FF save the date line.
+The differences are in setup only, up to 0.9 ps either way at the partition and 1.9 ps lower
+at the top's functional TT. We take them to come from the one reference pin of the hand-off
+SDC against sign-off's pin for each corner, as for the other sets (the top's SDC holds
+``u_lp_merge.g_pod_queue[3].u_queue.g_entry[6].stored[28]`` for ``clk``, within 0.2 ps of the
+mean at each corner); the paths were not compared pin by pin.
+
+Each session read only the set's own files and the kit's libraries, and the top read the
+partition models of ``build/handoff-t128``. The partition's Liberty views were written one
+corner a session (``flow/views.tcl`` by corner in ``flow/route.mk``). The FF view's log reads
+only the FF libraries, and the clock-to-output of ``sts_init_done`` is 263.7 ps in the FF view
+against 480.3 ps in the SS view, at the smallest input slew.
+
+``make -f flow/t128_handoff.mk t128-handoff-test`` then passed every case (372 s, exit 0,
+``handoff.txt``). The collection refused a build without the top's SPEF, a build whose top
+stopped before its final stage (``missing .../pme_top/13_eco.odb``) and a top GDS streamed
+from the routed layout before that stage. The timing refused an SDC that names a missing
+port and one that leaves ``sts_init_done`` without an output delay. The derivative's top GDS
+held its own partition and differed from release 1.2's and from the speed grade's, and the
+tops of those two sets differed from the derivative's partition. The other sets came from the
+existing targets on the same build (``release-views`` 1,124 s, collection 4 s, timing 221 s,
+``grade-handoff`` 1,411 s), and their timing gave the figures of the record of 97adc13 above,
+session for session. With the changed ``tests/cases/handoff_bad_build.sh`` the release 1.2
+cases also passed (4 of 4, its new case ``missing .../pme_top_eco/14_counters.odb``), as did
+``tests/cases/handoff_bad_sdc.sh build/handoff``,
+``tests/cases/handoff_partition_gds.sh build/handoff build/handoff-1ghz`` and
+``grade-handoff-test``.
+
+Without ``HANDOFF_TOP_STAGE``, ``scripts/handoff.sh`` takes a top without ``13_eco.odb`` from
+its routed layout. On the copy of the build without that stage it delivered the set from
+``pme_top/12_route`` and exited 0, which is why the derivative's hand-off names the stage.
+
+The budgets by port group of the working tree were also tried on the same partition layout,
+outside make: ``flow/handoff_sdc.tcl`` wrote its SDC (296 s), which read cleanly and left no
+endpoint unconstrained, with +50.2, +146.6 and +199.1 ps of setup and +40.3, +27.7 and +17.0 ps
+of hold at SS, TT and FF. That layout was built with release 1.2's split, so these figures only
+show that the partition's own side already holds the new budgets.
+
+Not run: ``make handoff`` and ``make handoff-test`` through the Makefile (the derivative's lines
+are not in it yet), a hand-off of layouts built with the budgets by group, and the derivative's
+layouts from a clean checkout.

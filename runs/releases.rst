@@ -3,10 +3,229 @@ Releases
 
 This record keeps the sign-off figures of each release of Swallowtail-PME, with the run and
 commit that gave them. The repository keeps its main branch only, and a release is named by its
-commit. The release table with each release's commit, change and verdicts is in the README.
+commit. The README gives one short line per release and the figures of every level in one table;
+this record gives the full entries, the runs behind them and what stays open.
 
 The RTL and testbench of release 1.1 are held in the lock. Release 1.2's change exists only as
 the patch, and the speed grade is built from the same patched copy with its bench patch on top.
+
+Release table
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 38 14 14 14
+
+   * - release
+     - commit
+     - what changed
+     - partition
+     - top
+     - run that gave the verdicts
+   * - 1.0
+     - 09c38b5
+     - first signed-off release of both levels
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - ``make signoff`` on a clean clone of 3209f1a, then ``signoff run --release`` on that build
+   * - 1.1
+     - da7655f
+     - stand-alone hand-off SDC timed from the delivered files, Liberty and SPEF from one
+       extraction, clock gate latency at placement, setup margins from every measured pass
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - ``make signoff`` on a clean clone of 0dc85c3, then ``make handoff`` on that build
+   * - 1.2
+     - e575dfb (records of the run on 8176b92)
+     - tier request counters ``HBM_REQUESTS`` and ``LP_REQUESTS`` by an ECO on the routed top:
+       patched RTL and bench in ``eco/``, derived netlist change applied to the routed database,
+       hand-off of the partition and the ECO top
+     - SIGNOFF PASS
+     - SIGNOFF PASS (frozen top), SIGNOFF PASS (ECO top)
+     - ``make signoff`` on a clean clone of 8176b92, then ``make handoff`` and ``make
+       handoff-test`` on that build
+   * - 1.3
+     - 97adc13 (records in 4b014e6)
+     - 1.0 GHz speed grade of release 1.2 as ``pme_pod_1ghz`` and ``pme_top_1ghz``, from the
+       patched RTL with constraints at 1.000 ns and the top's own steps, its bench patched for
+       the epoch pulse sequence at 1.000 ns, its hand-off as a separate set; release 1.2's
+       levels rebuilt equal to their record
+     - SIGNOFF PASS (``pme_pod``, ``pme_pod_1ghz``)
+     - SIGNOFF PASS (``pme_top``, ``pme_top_eco``, ``pme_top_1ghz``)
+     - ``make signoff`` on a clean clone of 97adc13, then ``make handoff`` and ``make
+       handoff-test`` on that build
+   * - 1.4
+     - in progress (RTL frozen at 427aa61)
+     - derivative of release 1.2 with 128 tracker counters per pod, as ``pme_pod_t128`` and
+       ``pme_top_t128``, from its own patch (``eco/tracker_counters_128.patch``) with a larger
+       partition outline
+     - SIGNOFF PASS (``pme_pod_t128``, first full pass)
+     - SIGNOFF PASS (``pme_top_t128``, first full pass)
+     - ``make signoff`` on a clean clone of 427aa61
+
+Release 1.4: the 128-counter derivative
+---------------------------------------
+
+Release 1.4, in progress, adds a derivative of release 1.2 with 128 tracker counters per pod,
+signed off as ``pme_pod_t128`` and ``pme_top_t128``. It is built from its own patch
+(``eco/tracker_counters_128.patch``), applied after the counter patch to the derivative's own
+copy, with a larger partition outline (specification, section "128-counter derivative"). Its
+RTL was frozen at commit 427aa61.
+
+First full sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's figures come from ``make signoff`` on a clean clone of 427aa61, the commit that
+froze its RTL (run table row 178). It gave SIGNOFF PASS for ``pme_pod_t128`` and
+``pme_top_t128``, their first full pass, with the reports ``runs/pme_pod_t128_signoff.txt`` and
+``runs/pme_top_t128_signoff.txt``. Its project checks ran in that clone (``make -f
+flow/t128_checks.mk t128-checks``, row 179), and every check passed. Its wire RC and margin
+figures come from the first pass (``make -f flow/t128_checks.mk t128-correlation``, row 171),
+whose sign-off figures row 178 reproduced. The mutant figures are row 178's. The tests added at
+98fd98f for its survivors bring both levels to 28 of 30 and 19 of 20 (rows 183 and 184, record
+"Mutants of the top's bench", section "128-counter derivative, release 1.4"). The record "First
+full pass of the 128-counter derivative" gives the detail. In that run the derivative's limits
+held a partition cell ceiling of 57,600 and no outline goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - target
+     - limit
+     - partition (``pme_pod_t128``)
+     - top (``pme_top_t128``)
+   * - clock ``clk``, setup slack
+     - 900 MHz (1.111 ns)
+     - +114.5 ps
+     - +94.9 ps
+   * - hold, every corner
+     - not negative
+     - +17.0 ps (FF)
+     - +9.4 ps (FF)
+   * - clock slew at TT
+     - 60 ps
+     - 27.2 ps
+     - 31.8 ps
+   * - insertion, from each partition's clock pin and flat from the top's port
+     - 350 ps, 595 ps
+     - 278.7 to 279.4 ps
+     - 451.0 ps flat
+   * - skew, per partition and overall
+     - 80 ps, 100 ps
+     - 39.0 ps
+     - 66.3 ps flat
+   * - SLVT share
+     - at most 25%
+     - 1.16%
+     - 1.91% (1.34% over the design)
+   * - cells, SRAMs
+     - 57,600 and 34,000 ceilings; 24 SRAMs
+     - 26,430 (128 tracker counters); 4 x 256x128
+     - 17,287 (122,977 with the partitions); 8 x 64x256
+   * - outline and utilization
+     - about 3:2; 53% in partitions
+     - 203.0 x 95.9 um (19,461 um2), 54.2%
+     - 419.0 x 278.9 um (116,874 um2, 1.50)
+   * - channels between partitions
+     - at most 12 um
+     - -
+     - 10.8 um
+   * - power at SS (workload run)
+     - none set
+     - 17.6 mW
+     - 124.8 mW, partitions included
+   * - static IR drop
+     - 1.0% partition, 1.5% top
+     - 0.39% (2.5 mV)
+     - 0.68% (4.3 mV)
+   * - router violations, DRC
+     - none
+     - 0, 0
+     - 0, 0
+   * - flat timing, func SS setup / FF hold
+     - not negative
+     - -
+     - +170.8 / +29.9 ps
+   * - scan shift, every chain
+     - all flops
+     - -
+     - 24 chains, 27,879 flops
+   * - wire capacitance within 10% of extraction
+     - 95% of nets over 20 um
+     - 56.5% (missed)
+     - 45.9% (missed)
+   * - 200 worst global-route paths within 5% of extracted delay
+     - all
+     - all, worst 2.8%
+     - 14 over, worst 12.9% (missed)
+   * - setup margins: each endpoint that meets its margin meets sign-off
+     - every endpoint
+     - met, 2 near-critical shifts past their margins
+     - met, 4 near-critical shifts past their margins
+   * - coverage, lines and branches
+     - 90%
+     - 100%, 99.5%
+     - 99.4%, 99.0%
+   * - mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 26 of 30, 19 of 20 (28 of 30, 19 of 20 with the tests added at 98fd98f)
+     - 27 of 30, 18 of 20 (28 of 30, 19 of 20 with the tests added at 98fd98f)
+   * - requests, copy bytes per tier per 1,000 cycles; fabric to tier latency
+     - at least 1,000 and 63,500; at most 8 cycles
+     - 1,000, 64,000; 7
+     - 1,000, 64,000; 7
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS (26 passed)
+     - SIGNOFF PASS (28 passed)
+
+Flat timing, scan shift and channels are measured on the top with its partitions, so the
+partition column has none.
+
+Earlier levels in the same run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same run rebuilt the five earlier levels equal to their digest record (15 of 15) and gave
+SIGNOFF PASS again at all of them: ``pme_pod`` with 27 checks passed, ``pme_top`` 28,
+``pme_top_eco`` 29, ``pme_pod_1ghz`` 27 and ``pme_top_1ghz`` 28. The lock comparison does not
+apply in a clone outside the project's working folder, where ``signoff lock`` passed. The
+figures that the run recorded in ``runs/signoff.csv`` equal those of release 1.3's closing run,
+and its cases (digest changes, late stop write, missing pin, 16-cycle epochs) passed. The run
+was ended during the project checks that follow the sign-off runs, so the checks of the frozen,
+ECO and speed grade tops did not run in it. On those levels they stand from rows 156 and 164,
+on layouts that this run rebuilt identical.
+
+What stays open in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Closure with the budgets by port group (``signoff/pending``, row ``port_budgets_t128``). The
+  first full pass keeps release 1.2's port budget split (667 ps of input and 555 ps of output
+  outside the partition), and its top takes more than the partition's 555 ps output budget
+  after seven outputs, up to 687.6 ps after ``sts_swap_active`` (rows 172 and 180). Every
+  crossing has at least 157.4 ps of room in all (``sts_init_done``), and the crossings close on
+  the flat timing check (+170.8 ps setup at SS, +29.9 ps hold at FF). The budgets by port group
+  set from these figures (record "First full pass of the 128-counter derivative", section
+  "Budgets by port group") take effect with the next layouts of both levels, and the comparison
+  runs again on those. Release 1.2's own miss, 703.2 ps after ``sts_init_done`` at the ECO top,
+  is row ``port_budgets``.
+- The derivative's wire RC and setup margins miss as release 1.1's do (rows
+  ``rc_capacitance_correlation_t128``, ``rc_path_correlation_t128`` and ``setup_margins_t128``).
+  Capacitance is within 10% of extraction for 56.5% and 45.9% of long nets, none and 14 of the
+  200 worst global-route paths are over 5% (worst 2.8% and 12.9%), and 2 partition and 4 top
+  near-critical endpoints shifted past their clock tree margins. ``make signoff`` does not run
+  these checks.
+- Mutants on the derivative's copy meet their bars (28 of 30 and 19 of 20 on both levels at
+  98fd98f). The survivors that stay are the APB reset synchronizer's scan mode bypass, whose
+  behaviour at the ports the specification does not define, and release 1.2's equivalents
+  (record "Mutants of the top's bench", section "128-counter derivative, release 1.4").
+- The derivative's hand-off set. No hand-off views of the derivative exist yet, and ``make
+  handoff`` collects only release 1.2's set and the speed grade's. The derivative's set will be
+  a third set under the same cell names, never loaded with the others (integration notes,
+  section "128-counter derivative").
+- The release run: ``make signoff``, ``make handoff`` and ``make handoff-test`` on a clean clone
+  of the release commit. The last ``make signoff`` (427aa61, row 178) signed off all seven
+  levels but was ended before the project checks of the frozen, ECO and speed grade tops.
 
 Release 1.3: the 1.0 GHz speed grade
 ------------------------------------
@@ -140,6 +359,9 @@ ECO top and speed grade
      - SIGNOFF PASS (30 passed)
      - SIGNOFF PASS (28 passed)
      - SIGNOFF PASS (29 passed)
+
+The ECO top keeps the frozen top's outline and partitions, which its sign-off checks as frozen,
+and its wire RC and margins were not measured apart from the frozen top's.
 
 ``make handoff`` delivered both sets (19 files each) and timed every level, mode and corner from
 them within 0.5 ps of sign-off (speed grade top func SS +47.4 ps, FF hold +9.0 ps), and ``make
@@ -336,8 +558,18 @@ What stays open from release 1.2
   reaches 2^31 requests, so the counters' top bits and their wrap are not tested) and the
   sequencer's ``inverted_same_word`` stuck at 1 (listed in ``runs/mutants.rst`` since release
   1.0).
-- The flow results of release 1.1 that stay open are listed in ``signoff/pending`` (wire
-  capacitance, path delay at the top, setup margins), with their figures and cause.
+- The flow results of release 1.1 that stay open are listed in ``signoff/pending``, with their
+  figures and cause. Wire capacitance estimates are within 10% of extraction for 56.7% and
+  40.6% of long nets against 95% (row ``rc_capacitance_correlation``, record "Wire RC and setup
+  margins on both routed levels"). 35 of the top's 200 worst global-route paths are over 5% of
+  extracted delay (row ``rc_path_correlation``, the same record and "Route plan for the top's
+  swap buses"). 3 near-critical top endpoints shifted past their setup margins (row
+  ``setup_margins``, record "Setup margins: clock gate latency at placement and a table from
+  every pass").
+- The partition's output budget (555 ps outside the pod) is under what the ECO top takes after
+  ``sts_init_done``, 703.2 ps, on the clean build of 97adc13 (row ``port_budgets``, record
+  "Where the time is at 1.000 ns", section "Both sides of each crossing at 1.111 ns"). These
+  levels do not change, and the crossing closes on the flat timing check.
 
 Release 1.1: the partition and the frozen top
 ---------------------------------------------
@@ -405,6 +637,10 @@ these runs rebuilt unchanged.
      - 1.0% partition, 1.5% top
      - 0.42%
      - 0.67%
+   * - scan shift, every chain
+     - all flops
+     - -
+     - 24 chains, 25,897 flops
    * - router violations, DRC
      - none
      - 0, 0
@@ -452,3 +688,66 @@ Release 1.0
 Release 1.0 (commit 09c38b5) was the first signed-off release of both levels, from ``make
 signoff`` on a clean clone of 3209f1a and then ``signoff run --release`` on that build. Its
 ``--release`` reports are in ``runs/release.txt``.
+
+Make targets and CI
+-------------------
+
+The README lists the make targets in one line each. This section gives them in full, with the
+CI runs.
+
+``make test`` is what CI runs (``.ci/run``), in 19 steps: lock, design, bench, coverage and
+mutants on the top and on the partition, synthesis and placement of both levels, the
+placed-design and floorplan gates (each seen to fail on a bad input), early sign-off of both
+levels, equivalence of the placed partition, the ECO top's lock, description and bench on its
+patched copy, the speed grade's descriptions and its top's bench at 1.000 ns on its patched
+copy, the speed grade's partition through placement with early sign-off and its pin stage seen
+to stop on a pin list without a pin, the derivative's descriptions and its top's bench on its
+patched copy, and the derivative bench's tracker groups run seen to fail on a copy with
+16-cycle epochs. The speed grade's late stop case moved from CI to ``make signoff`` to make
+room for the derivative's steps. 19 of 19 steps passed on a clean clone of 98fd98f with an
+empty HOME and a cleared environment in 3,193 s, on a machine loaded by a sign-off run beside it
+(run table row 182). At 4b014e6, 17 steps took 946 s on an idle machine (row 159).
+
+- ``make bench`` runs the top-level testbench, every run, in Verilator.
+- ``make model`` runs the Murphi models of the swap protocol and the lookup pipeline, with their
+  fault variants.
+- ``make synth`` runs the technology set-up (corner library sets and cell lists), synthesis of
+  both levels, and a cell report of each netlist that fails on an SLVT share over 25%.
+- ``make layout`` runs floorplan to detailed placement of both levels, ``make route`` the clock
+  tree, routing and the partition's views, and ``make gds`` the GDS of both levels.
+- In ``make synth``, ``make layout``, ``make route`` and ``make gds`` a stage reruns only when
+  the content of its inputs changes.
+- ``make eco`` runs the tier request counter ECO on the frozen top's final layout, to its GDS.
+  ``make grade`` builds the speed grade in ``build/1ghz`` (``flow/speed_grade.mk``), and ``make
+  t128`` builds release 1.4's partition and top from the patched RTL with the 128-counter patch
+  in ``build/t128`` (``flow/t128.mk``).
+- ``make handoff`` writes GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of the partition
+  and the ECO top into ``build/handoff``, and of the speed grade's partition and top into
+  ``build/handoff-1ghz``, then times each level from its own set alone in every mode and corner.
+- ``make handoff-test`` shows the hand-off failing on a build with a view missing or with the
+  ECO top's pre-ECO layout, and on SDCs that name a missing port or leave an endpoint
+  unconstrained, and shows that each top's GDS holds its own partition and not the other
+  grade's.
+- ``make signoff`` builds all seven levels to GDS, compares the rebuilt levels of releases 1.2
+  and 1.3 with their committed digests (``scripts/release_digest.py``, seen to fail on changed
+  copies), shows the speed grade bench's epoch pulse check failing on a bad copy, the speed
+  grade partition's pin stage stopping on a pin list without a pin and the derivative bench's
+  tracker groups run failing on a copy with 16-cycle epochs, runs ``signoff run --record`` on
+  each level in turn (the derivative's first) and every project check on every top. It fails if
+  any step fails.
+- ``make -f flow/speed_grade_checks.mk grade-correlation`` runs the speed grade's wire RC and
+  setup margin checks on both of its levels, after ``make grade``. ``grade-budgets`` in the same
+  file, after a sign-off run of ``pme_top_1ghz``, compares what the speed grade's top takes at
+  each partition pin with the partition's port budgets (``scripts/budget_match.py``), and was
+  first seen to fail on bad copies of its log.
+- ``make -f flow/t128_checks.mk t128-correlation`` runs the derivative's wire RC and setup margin
+  checks on both of its levels, after ``make t128``. ``t128-budgets`` in the same file, after
+  sign-off runs of both derivative levels, compares both sides of every crossing with the
+  partition's port budgets (``scripts/budgets.mk``, ``scripts/budget_match.py``).
+
+``build/`` holds every result and may be a link to a cache folder, whose contents ``make clean``
+removes. The project's own checks (scan shift, clock insertion and skew, flat timing, floorplan
+figures, SLVT share, four-state outputs after reset, wire RC and margins) are in
+``scripts/checks.mk``, ``tools/xcheck.sh`` and ``tech/correlation.mk``, and run on the speed
+grade by ``flow/speed_grade_checks.mk`` and on the derivative by ``flow/t128_checks.mk``. ``scripts/selftest.sh`` shows each of them failing on a
+bad input.
