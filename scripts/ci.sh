@@ -49,10 +49,9 @@ step grade-pod-pins tests/cases/pin_placement_missing.sh build/1ghz/pme_pod buil
 step grade-pod-early signoff run signoff/pme_pod_1ghz.toml --early build/1ghz/pme_pod/9_detail_place.def --out "$log/grade-pod-early"
 
 # the 128-counter derivative: both levels' descriptions and the top's bench on its patched
-# copy, and the bench's tracker groups run seen to fail on a copy with timer epochs of 16
-# cycles
+# copy. Its cases that must fail (16-cycle timer epochs, the APB reset synchroniser inverted
+# in scan mode) run in make signoff, where each takes a bench build of its own
 step t128-function sh -c "make -f flow/t128.mk t128-source && signoff run signoff/pme_pod_t128.toml --only lock,design --out $log/t128-pod-function && signoff run signoff/pme_top_t128.toml --only lock,design,bench --out $log/t128-top-function"
-step t128-epoch-16 env THREADS=$threads tests/cases/tracker_groups_epoch_16.sh build/t128/src build/tracker-groups-test
 
 # gates on the placed levels, each also seen to fail on a bad input
 step check-placed make -f flow/layout.mk check-placed check-placed-test THREADS=$threads

@@ -83,7 +83,7 @@ in the closing run).
 
 | command | what it does |
 | --- | --- |
-| `make test` | what CI runs (`.ci/run`), 19 steps |
+| `make test` | what CI runs (`.ci/run`), 18 steps |
 | `make bench` | the top-level testbench |
 | `make model` | the Murphi models |
 | `make synth` | technology set-up and synthesis |
