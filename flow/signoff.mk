@@ -43,10 +43,10 @@ STEPS := $(BUILD_STEPS) $(CASE_STEPS) $(SIGNOFF_STEPS) $(CHECK_STEPS)
 
 .PHONY: steps report $(STEPS)
 
-# The derivative's chain is the longest, so it is named first
-steps: signoff-pme_top_t128 budgets-t128 correlation-t128 checks-t128 case-tracker-groups case-apb-scan \
-  signoff-pme_top_eco checks-eco signoff-pme_top checks-release signoff-pme_pod \
-  signoff-pme_top_1ghz checks-grade signoff-pme_pod_1ghz case-epoch-pulse case-pin-placement rebuild-digest
+# The partitions' sign-off runs start each chain of runs, so they are named first
+steps: signoff-pme_pod_t128 signoff-pme_pod signoff-pme_pod_1ghz signoff-pme_top_t128 budgets-t128 \
+  signoff-pme_top signoff-pme_top_eco signoff-pme_top_1ghz correlation-t128 checks-t128 checks-release \
+  checks-eco checks-grade case-tracker-groups case-apb-scan case-epoch-pulse case-pin-placement rebuild-digest
 
 build-synth:
 	$(call run_step,$@,$(STEP_MAKE) synth THREADS=$(THREADS))
@@ -78,11 +78,15 @@ rebuild-digest: build-eco build-grade
 	$(call run_step,$@,scripts/release_digest.py check scripts/release_1_3_digest.txt build && \
 	  tests/cases/release_digest_changed.sh build build/digest-test scripts/release_1_3_digest.txt)
 
-# One sign-off run for each level, after the build that makes it
-signoff-pme_pod_t128 signoff-pme_top_t128: build-t128
-signoff-pme_pod signoff-pme_top: build-release
-signoff-pme_top_eco: build-eco
-signoff-pme_pod_1ghz signoff-pme_top_1ghz: build-grade
+# One sign-off run for each level, after the build that makes it. A top's run comes after
+# its partition's, whose report its levels check and its power read.
+signoff-pme_pod_t128: build-t128
+signoff-pme_top_t128: build-t128 signoff-pme_pod_t128
+signoff-pme_pod: build-release
+signoff-pme_top: build-release signoff-pme_pod
+signoff-pme_top_eco: build-eco signoff-pme_pod
+signoff-pme_pod_1ghz: build-grade
+signoff-pme_top_1ghz: build-grade signoff-pme_pod_1ghz
 $(SIGNOFF_STEPS):
 	$(call run_step,$@,signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_ARGS) --out build/signoff/$(@:signoff-%=%))
 
