@@ -78,8 +78,9 @@ rebuild-digest: build-eco build-grade
 	$(call run_step,$@,scripts/release_digest.py check scripts/release_1_3_digest.txt build && \
 	  tests/cases/release_digest_changed.sh build build/digest-test scripts/release_1_3_digest.txt)
 
-# One sign-off run for each level, after the build that makes it. A top's run comes after
-# its partition's, whose report its levels check and its power read.
+# One sign-off run for each level, after the build that makes it, on THREADS cores: by
+# default a run takes every core, and four of them side by side ran the machine out of memory.
+# A top's run comes after its partition's, whose report its levels check and its power read.
 signoff-pme_pod_t128: build-t128
 signoff-pme_top_t128: build-t128 signoff-pme_pod_t128
 signoff-pme_pod: build-release
@@ -88,7 +89,7 @@ signoff-pme_top_eco: build-eco signoff-pme_pod
 signoff-pme_pod_1ghz: build-grade
 signoff-pme_top_1ghz: build-grade signoff-pme_pod_1ghz
 $(SIGNOFF_STEPS):
-	$(call run_step,$@,signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_ARGS) --out build/signoff/$(@:signoff-%=%))
+	$(call run_step,$@,signoff run signoff/$(@:signoff-%=%).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(@:signoff-%=%))
 
 # The derivative's project checks and its wire RC and setup margin checks on its build; its
 # port budgets on both levels' sign-off parasitics
