@@ -164,21 +164,30 @@ The bench patch changes only the pulse's constants, so it adds no test. These su
 The derivative's levels draw their mutants from the derivative's copy, release 1.2's patched
 RTL with 128 counters and the bench of the derivative's patch. The draw differs from release
 1.2's, since the netlist does. Three runs of ``signoff run --only
-lock,design,bench,coverage,mutants`` on both levels, each on the patch of the commit named:
+lock,design,bench,coverage,mutants`` on both levels, each on the patch of the commit named,
+and a fourth of the mutants alone with the capture step [2]:
 
-==============================  ==========  ==========  ==========  ==========
-draw                            bar         427aa61     first       98fd98f
-                                                        tests [1]
-==============================  ==========  ==========  ==========  ==========
-top, all                        26 of 30    27 of 30    28 of 30    28 of 30
-top, control                    14 of 20    18 of 20    19 of 20    19 of 20
-partition, all                  26 of 30    26 of 30    27 of 30    28 of 30
-partition, control              14 of 20    19 of 20    19 of 20    19 of 20
-==============================  ==========  ==========  ==========  ==========
+==============================  ==========  ==========  ==========  ==========  ==========
+draw                            bar         427aa61     first       98fd98f     fb41caa
+                                                        tests [1]               [2]
+==============================  ==========  ==========  ==========  ==========  ==========
+top, all                        26 of 30    27 of 30    28 of 30    28 of 30    28 of 30
+top, control                    14 of 20    18 of 20    19 of 20    19 of 20    20 of 20
+partition, all                  26 of 30    26 of 30    27 of 30    28 of 30    28 of 30
+partition, control              14 of 20    19 of 20    19 of 20    19 of 20    19 of 20
+==============================  ==========  ==========  ==========  ==========  ==========
 
 [1] The patch of 98fd98f without its last tracker step (``tracker_epoch_upper_free``), on the
 working tree (rows 176 and 177). The 427aa61 column is row 174, and ``make signoff`` at that
 commit (row 178) drew and caught the same; the 98fd98f column is rows 183 and 184.
+
+[2] The patch of fb41caa, which adds the capture step below to the resets run, on 2026-12-25
+in a copy of the working tree with ``build/t128/src`` made by ``make -f flow/t128.mk
+t128-source``: ``signoff run signoff/pme_top_t128.toml --only mutants -j 4`` (03:56 to 04:14,
+the check 1,050 s) and then the same for ``pme_pod_t128`` (04:26 to 05:23, 3,376 s on a
+loaded machine). Only the mutant check ran, so this column gives no coverage figure. Both
+draws are those of the 98fd98f column. The top's one more catch is the APB reset
+synchronizer's survivor, caught by ``test=resets``.
 
 Coverage stayed at 99.4% of lines and 99.0% of branches on the top and 100% and 99.5% on the
 partition in every run. The first draw's survivors and what became of them:
@@ -204,15 +213,78 @@ partition in every run. The first draw's survivors and what became of them:
   also names counter 126 puts it in both counters, and the second nomination is skipped. On a
   copy with that change made by hand, every pod failed on the skip count. Caught in the run on
   98fd98f (row 183).
-* The APB reset synchronizer's scan mode bypass inverted (top, control): with ``scan_mode`` at
-  1 the mutant holds the ``clk`` side of the APB crossing in reset while ``presetn`` is high,
-  so an APB access would never complete in scan mode. The specification defines the reset
-  path in scan mode but no APB or register behaviour with ``scan_mode`` at 1, and the
-  interface specification holds ``scan_mode`` and ``scan_en`` at 0 in functional operation, so
-  a test would have to assume behaviour that is not specified. It stays, and its branch is the
-  one that the top's coverage lists as not taken in ``pme_reset_sync``.
+* The APB reset synchronizer's scan mode bypass inverted (top, control), in the draw's words
+  ``u_apb_reset_clk_sync.rst_async_n inverted in 'scan_mode ? rst_async_n : !second'``: with
+  ``scan_mode`` at 1 the mutant holds the ``clk`` side of the APB crossing in reset while
+  ``presetn`` is high, so an APB access never completes in scan mode. At the time, the
+  specification defined the reset path in scan mode but nothing at the ports, so no test
+  could expect an outcome. The specification (section "Resets in capture") and the interface
+  specification (section "Resets") now state what capture gives at the ports, and the resets
+  run checks it (below). Caught in the fb41caa column.
 * ``inverted_same_word`` stuck at 1, ``lp_requests[31]`` stuck at 0 (top), the inverted merge
   stuck at 0 and bit 24 of the second inverted SRAM's write data inverted (partition), and
   ``valid_copy`` stuck at 1 in the tag clock enable of counter 108 (partition, control): the
   survivors of release 1.2's draws, at the same places, for the reasons given above. They
   stay.
+
+Capture step for the APB reset synchronizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw's mutant changes ``held_n`` of ``u_apb_reset_clk_sync`` only while ``scan_mode`` is 1,
+and every bench run held ``scan_mode`` at 0, so no run could see it. The resets run now ends
+with three pulses of both resets at the minimum length, functional, capture (``scan_mode`` = 1,
+``scan_en`` = 0) and functional again, each with a read of ``STATUS`` at the release and a
+fabric request offered after it (specification, "Capture in the resets run"). In capture the
+read must complete within 32 ``pclk`` cycles with ``PSLVERR``, end one or two ``pclk`` edges
+sooner than in functional operation, ``fab_req_ready`` must rise one or two ``clk`` edges
+sooner, and the registers written before the pulse must read their reset values.
+
+The specification gives two edges sooner. In simulation the kit's Verilog model of
+``DFFASRHQNx1`` lets both asynchronous stages take the release on the same edge: a probe of
+``pme_reset_sync`` alone, released between edges, showed ``first_n`` at 1 and ``second`` at 0
+after the first edge in functional operation, and ``rst_sync_n`` high after the second edge in
+both modes. So in simulation functional operation is one edge shorter than specified and
+capture one edge sooner, which the bench accepts:
+
+=============================================  ==========  =======
+resets run, derivative's copy, 1.111 ns        functional  capture
+=============================================  ==========  =======
+``pclk`` edges, release to end of the read     8           7
+``clk`` edges, release to ``fab_req_ready``    263         262
+=============================================  ==========  =======
+
+All nine runs of ``tb/run.sh``'s list (the eight of the derivative's top and the resets run
+from a random start) pass on the patched copy, built by Verilator 5.046 with the derivative
+top's file list and run one after another as ``Vpme_tb RUN +period_ns=1.111`` on 2026-12-25 at
+03:14: workload 11.5 s, midswap 2.3 s, backpressure 2.9 s, resets 5.9 s (23 us simulated,
+against 21 us before the step), apb 3.3 s, window 1.0 s, tracker 16.9 s, tracker_groups 20.7 s
+and the resets run from a random start 2.0 s.
+
+Mutants made by hand on copies of the patched sources, each in one synchroniser through a
+second module, run in ``test=resets``:
+
+==========================================  ====================================================
+mutant                                      result
+==========================================  ====================================================
+``u_apb_reset_clk_sync``, pin inverted in   fails, first on "scan_mode 1, scan_en 0: the read of
+the scan-mode arm (the draw's)              STATUS called at the release of both resets has no
+                                            PREADY within 32 pclk cycles"; 2 errors
+``u_apb_reset_clk_sync``, select inverted   passes, 8 and 7 edges, 263 and 262 edges
+``u_apb_reset_sync``, select inverted       fails on the read's timing: 7 edges in functional
+                                            operation, 8 in capture
+==========================================  ====================================================
+
+The inverted select of ``u_apb_reset_clk_sync`` cannot be seen at a port. In either mode it only
+moves the release of the ``clk`` side of the APB crossing by two ``clk`` edges, and that side is
+out of reset long before the ``pclk`` side, which releases at least two ``pclk`` edges (18
+``clk`` cycles) after the pin, can flip its request toggle. The assertion is unchanged, since
+both arms of the select are 0 while the pin is low. It was not drawn, so it does not count in
+the figures above.
+
+``tests/cases/apb_scan_bypass_inverted.sh`` makes the draw's mutant by ``sed`` and passes only
+when the resets run fails first on the check above. Run on 2026-12-25 with ``THREADS=4`` on the
+patched copy it passed (03:15, 551 s, mostly the bench's build). Two altered copies of the case,
+not kept, show that it cannot pass without the mutant: with the ``held_n`` pattern changed so
+that it matches nothing, the case stopped with "FAIL the inverted scan-mode arm was not made";
+with that pattern and both guards removed, the copy built, the run ended with BENCH PASS and
+the case failed (624 s).

@@ -1,0 +1,114 @@
+Closure of the 128-counter derivative with budgets by port group
+================================================================
+
+Release 1.4's derivative (levels ``pme_pod_t128`` and ``pme_top_t128``) laid out again with
+the budgets by port group of its first full pass (run record "First full pass of the
+128-counter derivative", section "Budgets by port group") and its outline goals, and signed
+off in the release run. Run table rows 185 to 188 and the release run's rows below. The RTL
+is the frozen one of 427aa61; the bench gained the capture-mode reset step (run record
+"Mutants of the top's bench", section on the derivative).
+
+Budgets in the partition's constraints
+--------------------------------------
+
+``constraints/pme_pod_t128_func.sdc`` and ``signoff/pme_pod_t128.toml`` give each port group
+its delay outside the partition:
+
+=====================  ==========  ==========
+port group             first pass  by group
+=====================  ==========  ==========
+request inputs         667 ps      610 ps
+translation inputs     667 ps      550 ps
+copy inputs            667 ps      555 ps
+control (and test)     667 ps      600 ps
+inputs
+request output         555 ps      745 ps
+translation outputs    555 ps      750 ps
+copy outputs           555 ps      595 ps
+status outputs         555 ps      740 ps
+=====================  ==========  ==========
+
+In the sign-off configuration the catch-all entry holds the least budget of each direction
+(550 and 595 ps) and the group entries after it raise it; ``scripts/budget_match.py`` takes
+the largest entry that names a port, judges the partition's side against the budget as well
+as the top's, and lists each group's least room. The constraints are read by synthesis too,
+so the partition was synthesized again: 26,697 cells against 26,434 (row 188).
+
+First layouts with the budgets
+------------------------------
+
+Row 185. Both levels built and met their stage gates (partition +98.5 ps setup at SS and
++18.7 ps hold at FF after routing, top +92.9 and +8.8 ps). The budget comparison on the
+whole-run parasitics failed on two outputs:
+
+=====================  ==============  ============  ==============
+output                 top takes       budget        first pass
+=====================  ==============  ============  ==============
+``xlt_tier``           756.7 ps        750 ps        671.4 ps
+``sts_swap_active``    744.3 ps        740 ps        687.6 ps
+=====================  ==============  ============  ==============
+
+The partition kept at least 148.0 ps on its side, and every input group at least 254.2 ps on
+the top's side.
+
+Cause
+~~~~~
+
+The top's worst path after ``xlt_tier`` runs from pod 2's pin through an inverter, an AND
+gate and two repeaters (82.0 and 83.3 ps) across the die into an HBM3 merge queue's entry
+clock gate, and had 231.0 ps of slack at the top. The partition's new clock-to-output there
+was 372.2 ps against 410.6 ps on the first pass. The top's flow times each crossing against
+the partition's actual clock-to-output and has no budget of its own, so a path with that much
+slack is not repaired at all: its length follows placement alone, and it moved by 85.3 ps from
+one layout to the next. The partition's side, by contrast, is held by its own constraints.
+
+Budgets moved toward the partition (not adopted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Moving the two budgets inside the measured room (the partition allowed at least 898.0 ps after
+the translation outputs and 909.8 ps after the status outputs) was tried twice. At 860 and
+850 ps the partition's global-route gate stopped the build (row 186): its pin paths take about
+152 ps (``xlt_valid``) to 162 ps (``sts_swap_count[15]``) from the reference register whatever
+the budget, and the gate asks 85 ps of margin. At 835 and 825 ps the gate stopped again (row
+187) on ``xlt_slot[10]`` at 44.2 ps, behind an HB1xp67 hold buffer that the global-route
+stage's hold repair put at the pin (81.5 ps), as in the speed grade's ``cfg_threshold[3]``
+(run record "Where the time is at 1.000 ns"). Neither was adopted: a budget moved this way
+would still leave the top's side to placement.
+
+The top laid out against the budgets
+------------------------------------
+
+The fix is in the top's flow. The partition's slow-corner view session (``flow/views.tcl``)
+writes, for each output, the latest arrival at its pin from ``clk`` that the output's budget
+allows: the required time of its worst path there (562.2 ps for the translation outputs,
+572.2 ps for the status outputs, 717.2 ps for the copy outputs). The derivative's top names
+that file (``TOP_BLOCK_BUDGETS`` in ``flow/t128_settings.mk``), and every layout stage assigns
+it to the four partition instances as their maximum clock-to-output at the slow corner
+(``apply_block_budgets`` in ``flow/common.tcl``, 448 arcs). The top's repair then holds its
+share of each crossing to the budget, with its own setup margins and the 5% late derate on
+top. Only the top's layout stages see the assigned delays; sign-off, the flat timing check, the
+budget comparison and the hand-off time the partition's own views. Release 1.2's levels and the
+speed grade leave the file unnamed and build as before (the rebuild comparison of the release
+run checks their digests).
+
+Row 188, with the budgets unchanged: the top's stage figures were +88.3 ps setup and +9.4 ps
+hold at FF after its ECO stage, and the budget comparison passed:
+
+=====================  ================  ================  ==============
+group                  top keeps         partition keeps   least room
+=====================  ================  ================  ==============
+request inputs         241.5 (req_tag)   220.7 (req_line)  464.4
+translation inputs     279.6             278.8             569.3
+copy inputs            289.5             297.4             586.9
+control inputs         263.7             232.2             495.9
+request output         237.0             231.8             468.8
+translation outputs    156.1 (xlt_valid) 148.0 (xlt_slot)  368.7
+copy outputs           252.8             238.8             570.2
+status outputs         163.5             169.8             398.4
+=====================  ================  ================  ==============
+
+Figures in ps. The partition's sign-off passed (29 passed, +110.6 ps setup at SS, +17.7 ps
+hold at FF). The top's run beside it failed only on ``levels`` and ``record``: it had started
+before the partition's run had written its report, so it found no judged partition GDS and
+counted the top's own power alone (53.8 mW). ``make signoff`` now orders each top's run after
+its partition's (c689d3b).
