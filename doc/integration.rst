@@ -521,10 +521,12 @@ both modes. The top's views come from its final layout, after the routing flow's
 and the collection fails on a build that lacks that stage.
 
 ``make handoff`` times each level of the set from the set's own files alone, in both modes at
-SS, TT and FF, and the top with the partition models of this set only. On the layouts of the
-clean build of commit 427aa61 (``make -f flow/t128_handoff.mk t128-handoff``, recorded in
-``runs/handoff_timing.rst``) every SDC read cleanly, no endpoint was left unconstrained, and the
-figures agree with that build's sign-off within 1.9 ps:
+SS, TT and FF, and the top with the partition models of this set only. On the closing layouts
+(``make -f flow/t128_handoff.mk t128-handoff`` on the working build of commit bc677bb's layout
+inputs, whose DEFs and netlists are equal to those of the release run's clean build; run table
+row 191) every SDC read cleanly, no endpoint was left unconstrained, and the figures agree with
+the sign-off runs of the same layouts (row 188) within 0.2 ps in the sessions below (0.7 ps
+at TT):
 
 .. list-table::
    :header-rows: 1
@@ -540,45 +542,45 @@ figures agree with that build's sign-off within 1.9 ps:
    * - ``pme_pod``
      - func
      - SS
-     - 114.5 ps
-     - 114.5 ps
-     - 40.3 ps
-     - 40.3 ps
+     - 110.6 ps
+     - 110.6 ps
+     - 26.3 ps
+     - 26.3 ps
    * - ``pme_pod``
      - func
      - FF
-     - 204.8 ps
-     - 204.0 ps
-     - 17.0 ps
-     - 17.0 ps
+     - 205.9 ps
+     - 205.8 ps
+     - 17.7 ps
+     - 17.7 ps
    * - ``pme_pod``
      - shift
      - SS
-     - 5,679.2 ps
-     - 5,679.7 ps
-     - 40.3 ps
-     - 40.3 ps
+     - 5,717.6 ps
+     - 5,717.8 ps
+     - 26.3 ps
+     - 26.3 ps
    * - ``pme_top``
      - func
      - SS
-     - 95.1 ps
-     - 94.9 ps
-     - 17.3 ps
-     - 17.3 ps
+     - 88.0 ps
+     - 88.1 ps
+     - 23.1 ps
+     - 23.1 ps
    * - ``pme_top``
      - func
      - FF
-     - 286.7 ps
-     - 287.7 ps
+     - 290.4 ps
+     - 290.4 ps
      - 9.4 ps
      - 9.4 ps
    * - ``pme_top``
      - shift
      - SS
-     - 267.0 ps
-     - 267.0 ps
-     - 17.3 ps
-     - 17.3 ps
+     - 235.9 ps
+     - 235.9 ps
+     - 23.1 ps
+     - 23.1 ps
 
 The other sessions, TT in both modes and FF in shift, are in the record. The hand-off test
 shows that the derivative's collection fails on a missing view, on a build without the top's

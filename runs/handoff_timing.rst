@@ -183,6 +183,33 @@ endpoint unconstrained, with +50.2, +146.6 and +199.1 ps of setup and +40.3, +27
 of hold at SS, TT and FF. That layout was built with release 1.2's split, so these figures only
 show that the partition's own side already holds the new budgets.
 
-Not run: ``make handoff`` and ``make handoff-test`` through the Makefile (the derivative's lines
-are not in it yet), a hand-off of layouts built with the budgets by group, and the derivative's
-layouts from a clean checkout.
+The derivative's closing layouts
+--------------------------------
+
+Run table rows 191 and 192: ``make -j1 -f flow/t128_handoff.mk t128-handoff THREADS=2`` on the
+working build of the layouts of row 188 (built with the budgets by group and the top's budgeted
+clock-to-output), whose DEFs and netlists are equal to those of the release run's clean build,
+in 1,565 s beside that run. Every session read its SDC cleanly and left no endpoint
+unconstrained. Sign-off figures are those of row 188's runs on the same layouts.
+
+=======  =====  ======  ==============  ==============  =============  =============
+level    mode   corner  setup hand-off  setup sign-off  hold hand-off  hold sign-off
+=======  =====  ======  ==============  ==============  =============  =============
+pme_pod  func   SS      110.6           110.6           26.3           26.3
+pme_pod  func   TT      176.4           175.7           22.5           22.5
+pme_pod  func   FF      205.9           205.8           17.7           17.7
+pme_pod  shift  SS      5717.6          5717.8          26.3           26.3
+pme_top  func   SS      88.0            88.1            23.1           23.1
+pme_top  func   TT      223.8           223.8           15.4           15.4
+pme_top  func   FF      290.4           290.4           9.4            9.4
+pme_top  shift  SS      235.9           235.9           23.1           23.1
+=======  =====  ======  ==============  ==============  =============  =============
+
+The hand-off cases then passed on that set (352 s): the collection fails on a missing view, on
+a build without the top's final stage and on a top streamed from the layout before it, the
+timing fails on an SDC naming a missing port or leaving an output unconstrained, and each
+top's GDS holds its own set's partition and not another set's, both ways against release 1.2's
+and the speed grade's sets (taken from the copy of 427aa61's clean build above).
+
+Not run: ``make handoff`` and ``make handoff-test`` through the Makefile on the release run's
+own build; the three sets together from one build.
