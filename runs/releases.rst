@@ -66,7 +66,7 @@ Release table
 Release 1.4: the 128-counter derivative
 ---------------------------------------
 
-Release 1.4, in progress, adds a derivative of release 1.2 with 128 tracker counters per pod,
+Release 1.4, in progress (release run open at 395fb45), adds a derivative of release 1.2 with 128 tracker counters per pod,
 signed off as ``pme_pod_t128`` and ``pme_top_t128``. It is built from its own patch
 (``eco/tracker_counters_128.patch``), applied after the counter patch to the derivative's own
 copy, with a larger partition outline (specification, section "128-counter derivative"). Its
@@ -199,33 +199,29 @@ on layouts that this run rebuilt identical.
 What stays open in release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Closure with the budgets by port group (``signoff/pending``, row ``port_budgets_t128``). The
-  first full pass keeps release 1.2's port budget split (667 ps of input and 555 ps of output
-  outside the partition), and its top takes more than the partition's 555 ps output budget
-  after seven outputs, up to 687.6 ps after ``sts_swap_active`` (rows 172 and 180). Every
-  crossing has at least 157.4 ps of room in all (``sts_init_done``), and the crossings close on
-  the flat timing check (+170.8 ps setup at SS, +29.9 ps hold at FF). The budgets by port group
-  set from these figures (record "First full pass of the 128-counter derivative", section
-  "Budgets by port group") take effect with the next layouts of both levels, and the comparison
-  runs again on those. Release 1.2's own miss, 703.2 ps after ``sts_init_done`` at the ECO top,
-  is row ``port_budgets``.
+The derivative was closed with its budgets by port group and its outline goals (run record
+"Closure of the 128-counter derivative", rows 185 to 193). Its partition's constraints and
+sign-off configuration carry the budgets, its top's layout stages take the partition's budgeted
+clock-to-output, the budget comparison passed on its closing layouts (row 188), its partition
+signed off (29 passed), and its hand-off set was delivered, timed and tested (rows 191, 192).
+Open:
+
+- The release run, ``make signoff`` on a clean clone of 395fb45 (row 193), had not ended when
+  these records were written; the record's section "Release run" lists its steps as they
+  ended. Its ``make handoff`` and ``make handoff-test`` on that build, and a CI dry run on an
+  idle machine, did not run.
+- The derivative top's own sign-off verdict on its closing layouts: the run of row 188 failed
+  only on ``levels`` and ``record``, having run beside the partition's before that had written
+  its report; its timing, DRC, LVS and every other group passed.
+- Row ``port_budgets_t128`` stays until the comparison passes inside a whole ``make signoff``.
 - The derivative's wire RC and setup margins miss as release 1.1's do (rows
-  ``rc_capacitance_correlation_t128``, ``rc_path_correlation_t128`` and ``setup_margins_t128``).
-  Capacitance is within 10% of extraction for 56.5% and 45.9% of long nets, none and 14 of the
-  200 worst global-route paths are over 5% (worst 2.8% and 12.9%), and 2 partition and 4 top
-  near-critical endpoints shifted past their clock tree margins. ``make signoff`` does not run
-  these checks.
-- Mutants on the derivative's copy meet their bars (28 of 30 and 19 of 20 on both levels at
-  98fd98f). The survivors that stay are the APB reset synchronizer's scan mode bypass, whose
-  behaviour at the ports the specification does not define, and release 1.2's equivalents
-  (record "Mutants of the top's bench", section "128-counter derivative, release 1.4").
-- The derivative's hand-off set. No hand-off views of the derivative exist yet, and ``make
-  handoff`` collects only release 1.2's set and the speed grade's. The derivative's set will be
-  a third set under the same cell names, never loaded with the others (integration notes,
-  section "128-counter derivative").
-- The release run: ``make signoff``, ``make handoff`` and ``make handoff-test`` on a clean clone
-  of the release commit. The last ``make signoff`` (427aa61, row 178) signed off all seven
-  levels but was ended before the project checks of the frozen, ECO and speed grade tops.
+  ``rc_capacitance_correlation_t128``, ``rc_path_correlation_t128`` and ``setup_margins_t128``,
+  with the closing layouts' figures of row 193).
+- Mutant survivors: release 1.2's equivalents (record "Mutants of the top's bench"). The APB
+  reset synchronizer's scan mode survivor is caught by the capture step (row 190).
+- In simulation the kit's model of the asynchronous reset flop releases both synchronizer
+  stages on one edge, so the bench accepts capture one or two edges sooner than functional
+  operation where the specification gives two (record "Mutants of the top's bench").
 
 Release 1.3: the 1.0 GHz speed grade
 ------------------------------------

@@ -112,3 +112,33 @@ hold at FF). The top's run beside it failed only on ``levels`` and ``record``: i
 before the partition's run had written its report, so it found no judged partition GDS and
 counted the top's own power alone (53.8 mW). ``make signoff`` now orders each top's run after
 its partition's (c689d3b).
+
+Release run
+-----------
+
+Run table row 193: ``make signoff THREADS=4 SIGNOFF_JOBS=4`` on a clean clone of 395fb45 beside
+the working checkout, with an empty build folder and an empty HOME, from 05:14 UTC on
+2026-12-25. (A first attempt at 3df982a, from 03:48, gave every sign-off run all cores; four
+runs side by side ran the machine's 47 GB out of memory and the attempt was lost, which led to
+395fb45.) Its steps as they ended, from ``build/signoff-steps``:
+
+RESULTS_TABLE
+
+The derivative's project checks on its closing top (step ``checks-t128``): insertion 449.0 ps
+flat and 67.4 ps of skew, the partitions 286.4 to 288.2 ps with 47.3 ps of skew; partition
+utilization 54.40%, channels 10.78 um, aspect 1.50; SLVT 0.89% in the partition, 0.80% in the
+top, 0.87% in all; flat timing +173.2 ps setup at SS, +73.8 ps hold at SS and +36.8 ps at FF
+in the functional mode, +5,562.2 and +36.8 ps in shift; 24 scan chains through 27,879 flops;
+the four-state simulation, both gates and the self-test passed.
+
+Its wire RC and margin checks (step ``correlation-t128``, OPEN on their pending rows): 59.7%
+and 41.1% of long nets within 10% of extraction at the partition and the top; none of the
+partition's 200 worst global-route paths over 5% (worst 3.4%) and 10 of the top's (worst
+10.6%); every endpoint that met its margin met the extracted slack, and 8 of the partition's
+clock gate enables shifted past their 45 ps clock tree margin (the tracker's page gates, worst
++51.7 ps), none at the top.
+
+The rebuild comparison passed: the five earlier levels rebuilt with the changed flow files
+(``flow/common.tcl``, ``flow/views.tcl`` and the others of bc677bb) equal to release 1.3's
+record, 15 digests. The derivative's DEFs and netlists are equal to those of row 188, whose
+sign-off runs and budget comparison stand for the same layouts.

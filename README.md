@@ -13,31 +13,33 @@ and a derivative with 128 tracker counters per pod (`pme_pod_t128`, `pme_top_t12
 
 ## Targets and results
 
-Releases 1.0 to 1.3 are signed off. Release 1.4's two levels passed sign-off at its RTL freeze,
-but its closure with budgets by port group, its hand-off and its release run are open. The flow's
-two measured results, the wire RC fit and the setup margins, stay open (see Open).
+Releases 1.0 to 1.3 are signed off. Release 1.4's derivative is closed with its budgets by port
+group and its outline goals: its top is laid out against the partition's budgets, the budget
+comparison passes, its partition signs off and its hand-off set is delivered and timed. Its
+release run (`make signoff` on a clean clone of 395fb45) is open: see Open. The flow's two
+measured results, the wire RC fit and the setup margins, stay open.
 
 | target | limit | `pme_pod` | `pme_top` | `pme_top_eco` | `pme_pod_1ghz` | `pme_top_1ghz` | `pme_pod_t128` | `pme_top_t128` |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| setup slack at SS (ps) | min 0 at 1.111 ns, grade 1.000 ns | +99.7 | +71.1 | +10.6 | +105.8 | +47.3 | +114.5 | +94.9 |
-| hold slack at FF (ps) | min 0 | +15.3 | +7.5 | +7.5 | +16.4 | +9.0 | +17.0 | +9.4 |
-| clock insertion (ps) | max 350 partition, 595 flat | 280 | 451 | 454.1 | 320.6 | 509.3 | 279.4 | 451.0 |
-| clock skew (ps) | max 80 partition, 100 flat | 43 | 71 | 74.4 | 35.8 | 80.6 | 39.0 | 66.3 |
-| SLVT share | max 25% | 0.85% | 0.98% | 0.89% | 3.46% | 6.95% | 1.16% | 1.91% |
-| cells | max 48,000 (57,600 derivative), 34,000 | 23,772 | 17,021 | +435 | 23,837 | 17,350 | 26,430 | 17,287 |
-| die (um2), utilization | max 18,900, 114,000 (derivative none yet); 53% | 18,613, 54.3% | 112,662 | 112,662 | 18,613, 54.4% | 112,662 | 19,461, 54.2% | 116,874 |
+| setup slack at SS (ps) | min 0 at 1.111 ns, grade 1.000 ns | +99.7 | +71.1 | +10.6 | +105.8 | +47.3 | +110.6 | +88.1 |
+| hold slack at FF (ps) | min 0 | +15.3 | +7.5 | +7.5 | +16.4 | +9.0 | +17.7 | +9.4 |
+| clock insertion (ps) | max 350 partition, 595 flat | 280 | 451 | 454.1 | 320.6 | 509.3 | 288.2 | 449.0 |
+| clock skew (ps) | max 80 partition, 100 flat | 43 | 71 | 74.4 | 35.8 | 80.6 | 47.3 | 67.4 |
+| SLVT share | max 25% | 0.85% | 0.98% | 0.89% | 3.46% | 6.95% | 0.89% | 0.80% |
+| cells | max 48,000 (57,600 derivative), 34,000 | 23,772 | 17,021 | +435 | 23,837 | 17,350 | 26,697 | 17,287 |
+| die (um2), utilization | max 18,900, 114,000 (derivative 19,500, 117,500); 53% | 18,613, 54.3% | 112,662 | 112,662 | 18,613, 54.4% | 112,662 | 19,461, 54.4% | 116,874 |
 | channels (um) | max 12 | - | 10.7 | - | - | 10.7 | - | 10.8 |
-| static IR drop | max 1.0% partition, 1.5% top | 0.42% | 0.67% | 0.67% | 0.28% | 0.75% | 0.39% | 0.68% |
-| flat setup / hold (ps) | min 0 | - | +192.3 / +27.6 | +117.0 / +27.1 | - | +117.6 / +32.1 | - | +170.8 / +29.9 |
-| wire capacitance within 10% | min 95% of nets over 20 um | 56.7% | 40.6% | - | 57.1% | 41.4% | 56.5% | 45.9% |
-| 200 worst paths over 5% of delay | none | 0 | 35 | - | 15 | 6 | 0 | 14 |
-| setup margins hold at sign-off | every endpoint | met | met, 3 shifts past | - | met | met, 6 shifts past | met, 2 shifts past | met, 4 shifts past |
+| static IR drop | max 1.0% partition, 1.5% top | 0.42% | 0.67% | 0.67% | 0.28% | 0.75% | 0.36% | - |
+| flat setup / hold (ps) | min 0 | - | +192.3 / +27.6 | +117.0 / +27.1 | - | +117.6 / +32.1 | - | +173.2 / +36.8 |
+| wire capacitance within 10% | min 95% of nets over 20 um | 56.7% | 40.6% | - | 57.1% | 41.4% | 59.7% | 41.1% |
+| 200 worst paths over 5% of delay | none | 0 | 35 | - | 15 | 6 | 0 | 10 |
+| setup margins hold at sign-off | every endpoint | met | met, 3 shifts past | - | met | met, 6 shifts past | met, 8 shifts past | met |
 | coverage, lines / branches | min 90% | 100 / 99.5% | 99.4 / 99.0% | 99.4 / 99.0% | 100 / 99.5% | 99.4 / 99.0% | 100 / 99.5% | 99.4 / 99.0% |
-| mutants caught, all / control | min 26/30, 14/20 | 28/30, 19/20 | 29/30, 20/20 | 28/30, 20/20 | 28/30, 19/20 | 28/30, 20/20 | 26/30, 19/20 | 27/30, 18/20 |
+| mutants caught, all / control | min 26/30, 14/20 | 28/30, 19/20 | 29/30, 20/20 | 28/30, 20/20 | 28/30, 19/20 | 28/30, 20/20 | 28/30, 19/20 | 28/30, 20/20 |
 | requests, copy bytes per 1,000 cycles; latency | min 1,000, 63,500; max 8 cycles | 1,000, 64,000; 7 | 1,000, 64,000; 7 | 1,000, 64,000; 7 | 1,000, 64,000; 7 | 1,000, 64,000; 7 | 1,000, 64,000; 7 | 1,000, 64,000; 7 |
-| sign-off (checks passed) | SIGNOFF PASS | PASS (28) | PASS (29) | PASS (30) | PASS (28) | PASS (29) | PASS (26) | PASS (28) |
+| sign-off (checks passed) | SIGNOFF PASS | PASS (28) | PASS (29) | PASS (30) | PASS (28) | PASS (29) | PASS (29) | open |
 
-Runs: the first five columns come from `make signoff` on a clean clone of 97adc13 (run table row 156, same figures at 9c189af in row 164), with wire RC and margins from release 1.1's layouts of 0dc85c3 and, for the speed grade, from row 150. The derivative's columns come from `make signoff` on a clean clone of 427aa61 (row 178), with project checks from row 179, wire RC and margins from row 171, and mutants 28/30, 19/20 on both levels at 98fd98f (rows 183, 184).
+Runs: the first five columns come from `make signoff` on a clean clone of 97adc13 (run table row 156, same figures at 9c189af in row 164), with wire RC and margins from release 1.1's layouts of 0dc85c3 and, for the speed grade, from row 150. The derivative's columns come from its closing layouts: sign-off runs of row 188 (the top's verdict is open, below), project checks and wire RC and margins from the release run's steps on the same layouts (row 193), mutants from row 190.
 
 A dash marks a figure a level does not have. Slack by mode and corner, power, area and
 each release's full figures are in [Releases](runs/releases.rst).
@@ -50,7 +52,7 @@ each release's full figures are in [Releases](runs/releases.rst).
 | 1.1 | da7655f | stand-alone hand-off SDC, setup margins from every pass | SIGNOFF PASS |
 | 1.2 | e575dfb | tier request counters by an ECO on the routed top | SIGNOFF PASS |
 | 1.3 | 97adc13 | 1.0 GHz speed grade | SIGNOFF PASS |
-| 1.4 | in progress | 128 tracker counters per pod, RTL frozen at 427aa61 | SIGNOFF PASS at 427aa61 |
+| 1.4 | in progress (395fb45) | 128 tracker counters per pod, RTL frozen at 427aa61; budgets by port group | partition PASS; release run open |
 
 ## Open
 
@@ -65,10 +67,10 @@ Rows are in [signoff/pending](signoff/pending), records in `runs/`.
 - Release 1.3: wire RC and margins (rows `rc_capacitance_correlation_1ghz`, `rc_path_correlation_1ghz`, `setup_margins_1ghz`).
 - Release 1.3: the speed grade's top takes up to 563.5 ps after three partition outputs against 500 ps (row `port_budgets_1ghz`).
 - Release 1.3: the top's closing steps were tuned on one draw each ([Closing the 1.0 GHz speed grade](runs/speed_grade.rst)).
-- Release 1.4: closure with budgets by port group (row `port_budgets_t128`).
 - Release 1.4: wire RC and margins (rows `rc_capacitance_correlation_t128`, `rc_path_correlation_t128`, `setup_margins_t128`).
-- Release 1.4: the derivative's hand-off set ([Releases](runs/releases.rst), "What stays open in release 1.4").
-- Release 1.4: the release run (`make signoff`, hand-off) on the release commit ([Releases](runs/releases.rst), same section).
+- Release 1.4: the release run on a clean clone of 395fb45 did not end within the session; its state, and the top's sign-off, are in [Closure of the 128-counter derivative](runs/t128_closure.rst), section "Release run".
+- Release 1.4: `port_budgets_t128` stays until the comparison passes inside a whole `make signoff`; it passed on the same layouts in row 188.
+- Release 1.4: no CI dry run on an idle machine at the release commit.
 
 ## Building and testing
 
