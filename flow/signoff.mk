@@ -43,10 +43,27 @@ STEPS := $(BUILD_STEPS) $(CASE_STEPS) $(SIGNOFF_STEPS) $(CHECK_STEPS)
 
 .PHONY: steps report $(STEPS)
 
-# The partitions' sign-off runs start each chain of runs, so they are named first
-steps: signoff-pme_pod_t128 signoff-pme_pod signoff-pme_pod_1ghz signoff-pme_top_t128 budgets-t128 \
-  signoff-pme_top signoff-pme_top_eco signoff-pme_top_1ghz correlation-t128 checks-t128 checks-release \
-  checks-eco checks-grade case-tracker-groups case-apb-scan case-epoch-pulse case-pin-placement rebuild-digest
+# The steps run in four lanes, one step at a time in each, so that every partition's run and
+# then its top's start as soon as their build is there: left to choose, make ran the checks
+# ahead of the tops' runs, which then ended last. A lane's order is given by order-only
+# prerequisites, which wait for a step without making its result a condition.
+#   the derivative:     build, partition, top, budgets, wire RC and margins, its APB case
+#   release 1.2:        build, partition, frozen top, its checks, the ECO top's checks
+#   the speed grade:    build, partition, top, its checks, its two cases
+#   shared:             ECO build, derivative's checks, tracker groups case, ECO top, rebuild
+steps: budgets-t128 correlation-t128 case-apb-scan checks-eco case-pin-placement checks-grade \
+  signoff-pme_top_eco rebuild-digest
+correlation-t128: | budgets-t128
+case-apb-scan: | correlation-t128
+checks-release: | signoff-pme_top
+checks-eco: | checks-release
+checks-grade: | signoff-pme_top_1ghz
+case-epoch-pulse: | checks-grade
+case-pin-placement: | case-epoch-pulse
+checks-t128: | build-eco
+case-tracker-groups: | checks-t128
+signoff-pme_top_eco: | case-tracker-groups
+rebuild-digest: | signoff-pme_top_eco
 
 build-synth:
 	$(call run_step,$@,$(STEP_MAKE) synth THREADS=$(THREADS))
