@@ -32,18 +32,18 @@ pme_pod_1ghz,wire_length_um,170428
 pme_pod_t128,bench_copy_bytes_per_kcycle,64000
 pme_pod_t128,bench_lookup_latency_cycles,7
 pme_pod_t128,bench_lookup_per_kcycle,1000
-pme_pod_t128,cell_area_um2,4501.88
+pme_pod_t128,cell_area_um2,4531
 pme_pod_t128,core_area_um2,18820.4
 pme_pod_t128,die_area_um2,19461.4
 pme_pod_t128,excepted_endpoints,0
 pme_pod_t128,exceptions,4
-pme_pod_t128,hold_slack_ns,0.017034
+pme_pod_t128,hold_slack_ns,0.017723
 pme_pod_t128,period_ns,1.111
-pme_pod_t128,power_mw,17.6297
-pme_pod_t128,setup_slack_ns,0.114496
-pme_pod_t128,synth_cells,26430
+pme_pod_t128,power_mw,17.6179
+pme_pod_t128,setup_slack_ns,0.110636
+pme_pod_t128,synth_cells,26697
 pme_pod_t128,timed_endpoints,21994
-pme_pod_t128,wire_length_um,178942
+pme_pod_t128,wire_length_um,177839
 pme_top,bench_copy_bytes_per_kcycle,64000
 pme_top,bench_lookup_latency_cycles,7
 pme_top,bench_lookup_per_kcycle,1000

@@ -122,7 +122,44 @@ the working checkout, with an empty build folder and an empty HOME, from 05:14 U
 runs side by side ran the machine's 47 GB out of memory and the attempt was lost, which led to
 395fb45.) Its steps as they ended, from ``build/signoff-steps``:
 
-RESULTS_TABLE
+==========================  ======  ===========  ======
+step                        result  ended (UTC)  time
+==========================  ======  ===========  ======
+``build-synth``             PASS    05:15:02     36 s
+``build-release``           PASS    05:23:11     489 s
+``build-t128``              PASS    05:23:40     518 s
+``build-grade``             PASS    05:23:51     529 s
+``build-eco``               PASS    05:32:51     580 s
+``case-tracker-groups``     PASS    05:35:18     687 s
+``case-epoch-pulse``        PASS    05:42:16     418 s
+``case-pin-placement``      PASS    05:42:16     0 s
+``case-apb-scan``           PASS    05:44:26     695 s
+``rebuild-digest``          PASS    05:47:26     310 s
+``checks-release``          PASS    05:44:35     1255 s
+``checks-t128``             PASS    06:25:18     1369 s
+``checks-eco``              PASS    06:31:34     1308 s
+``checks-grade``            PASS    06:49:40     1462 s
+``correlation-t128``        OPEN    06:09:46     1340 s
+``signoff-pme_pod``         PASS    06:02:29     2358 s
+``signoff-pme_pod_1ghz``    PASS    06:26:50     2535 s
+``signoff-pme_pod_t128``    PASS    07:01:35     4629 s
+``signoff-pme_top``         -       -            not ended
+``signoff-pme_top_eco``     -       -            not ended
+``signoff-pme_top_1ghz``    -       -            not ended
+``signoff-pme_top_t128``    -       -            not ended
+``budgets-t128``            -       -            not started
+==========================  ======  ===========  ======
+
+The four tops' runs were still running when the session's records were written (07:10 UTC),
+and ended with the session; the derivative's budget comparison, which follows its top's run,
+had not started: ``signoff-pme_top``
+from 06:26, ``signoff-pme_top_eco`` from 06:31, ``signoff-pme_top_1ghz`` from 06:49 and
+``signoff-pme_top_t128`` from 07:01. make had chosen the project checks ahead of the tops' runs
+once the partitions' had ended, so the tops started last; 83ccc84 runs the steps in four fixed
+lanes instead. ``make handoff`` and ``make handoff-test`` on this build and a CI dry run on an
+idle machine did not run. The derivative's partition signed off in this run (28 passed, record
+written: +110.6 ps setup at SS, +17.7 ps hold at FF, 17.6 mW, IR drop 0.36%, coverage 100% and
+99.5%, mutants 28 of 30 and 19 of 20).
 
 The derivative's project checks on its closing top (step ``checks-t128``): insertion 449.0 ps
 flat and 67.4 ps of skew, the partitions 286.4 to 288.2 ps with 47.3 ps of skew; partition

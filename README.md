@@ -37,9 +37,9 @@ measured results, the wire RC fit and the setup margins, stay open.
 | coverage, lines / branches | min 90% | 100 / 99.5% | 99.4 / 99.0% | 99.4 / 99.0% | 100 / 99.5% | 99.4 / 99.0% | 100 / 99.5% | 99.4 / 99.0% |
 | mutants caught, all / control | min 26/30, 14/20 | 28/30, 19/20 | 29/30, 20/20 | 28/30, 20/20 | 28/30, 19/20 | 28/30, 20/20 | 28/30, 19/20 | 28/30, 20/20 |
 | requests, copy bytes per 1,000 cycles; latency | min 1,000, 63,500; max 8 cycles | 1,000, 64,000; 7 | 1,000, 64,000; 7 | 1,000, 64,000; 7 | 1,000, 64,000; 7 | 1,000, 64,000; 7 | 1,000, 64,000; 7 | 1,000, 64,000; 7 |
-| sign-off (checks passed) | SIGNOFF PASS | PASS (28) | PASS (29) | PASS (30) | PASS (28) | PASS (29) | PASS (29) | open |
+| sign-off (checks passed) | SIGNOFF PASS | PASS (28) | PASS (29) | PASS (30) | PASS (28) | PASS (29) | PASS (28) | open |
 
-Runs: the first five columns come from `make signoff` on a clean clone of 97adc13 (run table row 156, same figures at 9c189af in row 164), with wire RC and margins from release 1.1's layouts of 0dc85c3 and, for the speed grade, from row 150. The derivative's columns come from its closing layouts: sign-off runs of row 188 (the top's verdict is open, below), project checks and wire RC and margins from the release run's steps on the same layouts (row 193), mutants from row 190.
+Runs: the first five columns come from `make signoff` on a clean clone of 97adc13 (run table row 156, same figures at 9c189af in row 164), with wire RC and margins from release 1.1's layouts of 0dc85c3 and, for the speed grade, from row 150. The derivative's columns come from its closing layouts: the partition's sign-off, project checks, wire RC and margins from the release run at 395fb45 (row 193), the top's slack from row 188 on the same layouts (its verdict is open, below), mutants from row 190.
 
 A dash marks a figure a level does not have. Slack by mode and corner, power, area and
 each release's full figures are in [Releases](runs/releases.rst).
