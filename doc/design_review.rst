@@ -249,7 +249,7 @@ grade's closing ``make signoff``.
        takes effect ("Testbench at 1.000 ns").
      - every bench run at 1.000 ns and 1.111 ns, and a copy whose stop write comes after the
        second pulse, which must fail first on the check
-       (``tests/cases/epoch_pulse_late_stop.sh``, in ``make signoff`` and CI)
+       (``tests/cases/epoch_pulse_late_stop.sh``, in ``make signoff``)
    * - DV-1
      - The unchanged bench's workload on 128 counters. The nomination goals become 17 (pod 0)
        and 15, the busy epochs grow from 17 to 19 and the epochs that fill every counter take
@@ -277,7 +277,7 @@ grade's closing ``make signoff``.
        nominate.
      - ``test=tracker_groups`` on the derivative's copy; a copy with epochs of 16 cycles fails
        first on the check that the second epoch nominated
-       (``tests/cases/tracker_groups_epoch_16.sh``, in ``make signoff`` and CI); the mutants on
+       (``tests/cases/tracker_groups_epoch_16.sh``, in ``make signoff``); the mutants on
        the derivative's copy (run record "Mutants of the top's bench", section "128-counter
        derivative, release 1.4")
    * - DV-3

@@ -130,7 +130,8 @@ Clocks and resets
    * - ``pclk``
      - 100 MHz
      - 100 MHz
-     - APB clock, asynchronous to ``clk``
+     - APB clock, asynchronous to ``clk``. It may stop while no APB access is in progress and
+       neither reset is asserted.
    * - ``rst_n``
      -
      -
@@ -283,7 +284,8 @@ has 24 chains on ``scan_in[23:0]`` and ``scan_out[23:0]``: four for each pod on 
 lengths are in the table of layout figures.
 
 ``scan_en`` = 1 selects shift and opens all clock gates. ``scan_mode`` = 1 for the whole test
-bypasses the asynchronous reset stages, so that the reset pins drive the resets directly. Both
+bypasses the asynchronous reset stages, so that the reset pins drive the resets directly. It is
+static, and changes only while both resets are asserted. Both
 are 0 in functional operation. In shift both clocks run at 100 MHz. A shift simulation
 through every chain of the routed netlists passes.
 
@@ -504,8 +506,8 @@ delays at the engine's own ports.
 
 The derivative's first full pass routed both levels with no router violations and no
 global-route overflow (run table rows 166 and 167). ``make signoff`` on a clean clone of commit
-427aa61 then gave SIGNOFF PASS at both levels, with +114.5 ps and +94.9 ps of setup at SS (run
-table row 178). The misses that remain are rows of the project's pending list, those whose keys
+427aa61 then gave SIGNOFF PASS at both levels, with +114.5 ps and +94.9 ps of setup at SS
+(estimates: SRAM views typical only, run table row 178). The misses that remain are rows of the project's pending list, those whose keys
 end in ``_t128`` in ``signoff/pending``: the port budget comparison with release 1.2's split,
 the wire RC correlation of capacitance and of path delay, and the setup margins.
 

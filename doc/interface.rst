@@ -261,7 +261,8 @@ APB
      - in
      - 1
      -
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 100 MHz, asynchronous to ``clk``. It may stop while no APB access is in
+       progress and neither reset is asserted.
    * - ``presetn``
      - in
      - 1
@@ -328,7 +329,7 @@ Test
    * - ``scan_mode``
      - in
      - 1
-     - static
+     - static, and changes only while both resets are asserted
      - 1 in test, bypasses the asynchronous reset stages
    * - ``scan_in``
      - in
@@ -528,9 +529,16 @@ groups instead of 14, whose nominations take two more cycles to enter the queue,
 holds 16 nominations instead of 14. The same specification derives the limit in section
 "128-counter derivative". The derivative changes no other register, field or reset value.
 ``PROMOTE_THRESHOLD`` is applied when an epoch ends, and 0 acts as 1.
+A write to ``CTRL`` or ``PROMOTE_THRESHOLD`` that the register takes at the end of cycle W
+reaches the pods in cycle W + 2. It applies to an epoch end that reaches the tracker in cycle
+W + 2 or later, and to lookups that fire from cycle W + 2.
 
 ``OOW_ADDR_LO`` and ``OOW_ADDR_HI`` keep the first out-of-window address until the next core
 reset. Read ``OOW_ADDR_HI`` first. Once its valid bit is 1 both registers stay constant.
+
+``OOW_COUNT`` and ``OOW_ADDR`` take an out-of-window request when the router passes it to the
+LPDDR5X merge. While ``lp_req`` is stalled that can be any number of cycles after its fabric
+handshake, and it is always before the request leaves on ``lp_req``.
 
 Each counter is sampled in one ``clk`` cycle, so a read returns its value either before or
 after a concurrent update, and the two halves of ``POD_STATS`` come from the same cycle.
@@ -618,7 +626,8 @@ meet on one address or resource.
      - Round-robin over one queue per pod, numbered by pod, and on LPDDR5X a fifth queue,
        number 4, for out-of-window requests. Whenever the output register takes a request, it
        takes it from the lowest-numbered waiting queue above the one served last, or else from
-       the lowest-numbered waiting queue. Apart from that rule the order between pods is free.
+       the lowest-numbered waiting queue. After a core reset the first take is from the
+       lowest-numbered waiting queue. Apart from that rule the order between pods is free.
        The requests of one pod to one tier leave in the order the pod translated them.
    * - out-of-window and translated requests on ``lp_req``
      - The order between them is free. Out-of-window requests leave in arrival order.

@@ -428,6 +428,7 @@ For each slow lookup of page ``p``:
 * If a counter holds ``p``, its count increments.
 * If not, and a counter is free (count 0), the free counter with the lowest index takes ``p``
   with count 1.
+  A counter with count 0 is free and holds no page.
 * If no counter holds ``p`` and none is free, all counts decrement by one, which frees the
   counters that held 1.
 
@@ -514,8 +515,8 @@ Victim choice
 -------------
 
 A victim is chosen by a clock hand over the 512 fast slots, each with a reference bit. A bit is
-set from the pod output register when a lookup resolves to that fast slot, and a set wins over
-the hand's clear in the same cycle. The swap itself sets no bit, so a promoted page gets its bit
+set from the pod output register when a lookup resolves to that fast slot, whatever the value of
+``CTRL.enable``, and a set wins over the hand's clear in the same cycle. The swap itself sets no bit, so a promoted page gets its bit
 only from later lookups. While the sequencer searches, the hand looks at one slot per cycle. It
 clears a set bit and moves on, and it stops at the first clear one. That slot is the victim
 ``Lf``, and the hand then moves past it, so the next search starts at the following slot. If all
@@ -837,8 +838,8 @@ level itself must be sampled by each stage.
      - Effect
    * - ``rst_n`` alone
      - All core state returns to its reset value: registers, tables (re-initialised to
-       identity), tracker, nomination queues, the active swap, merge queues and the copy
-       engine. Requests accepted but not yet passed to a tier are dropped. The ``pclk`` side
+       identity), tracker, the reference bits (all clear, clock hand at slot 0), nomination
+       queues, the active swap, merge queues and the copy engine. Requests accepted but not yet passed to a tier are dropped. The ``pclk`` side
        answers APB accesses with ``PSLVERR`` until initialisation ends.
    * - ``presetn`` alone
      - The APB slave and the ``pclk`` side of the crossing reset. Registers, translation and
@@ -906,6 +907,10 @@ Each register bank with an enable is clocked through ``pme_clock_gate``, which w
 flops. The gated banks include the tracker groups, the table word registers, the staging data
 registers, the reference bits, the queues and the configuration registers. SRAMs are gated by
 their chip enable.
+
+The SRAM views are typical only (0.7 V, 25 C). Every corner uses them with a 10% derate on
+their cell delays (0.90 early, 1.10 late). A level's setup and hold slack therefore rests on
+them and is an estimate, and is marked as one wherever it is given.
 
 Scan
 ====
@@ -1431,7 +1436,7 @@ Release 1.2's routed partition and ECO top, timed at 1.000 ns with sign-off's pa
 in three groups: the counters' 32-bit ripple carry (-100.4 ps), the tier ready inputs into
 clock gate enables (-42.1 ps) and the partition's tracker (-11.3 ps). The record of that timing
 gives every group. Synthesis at 1.000 ns closes the counters and the tracker: the partition
-reaches +105.8 ps of setup slack in sign-off with the release 1.2 partition's own scripts. The top needs steps of its own
+reaches +105.8 ps of setup slack in sign-off (estimate: SRAM views typical only) with the release 1.2 partition's own scripts. The top needs steps of its own
 for the ready inputs, in this order:
 
 #. Every clock gate takes the LVT cell, the clock tree's Vt, in place of the wrapper's RVT cell,
@@ -1444,7 +1449,8 @@ for the ready inputs, in this order:
    the mean clock arrival, since sign-off holds port registers within 50 ps of it. The repair
    that follows also closes ends within reach when others cannot reach the margin.
 
-The speed grade's top then reaches +47.3 ps of setup at SS and +9.0 ps of hold at FF in sign-off, with
+The speed grade's top then reaches +47.3 ps of setup at SS and +9.0 ps of hold at FF in sign-off
+(estimates: SRAM views typical only), with
 a flat skew of 80.6 ps and its port registers within 39.6 ps of the mean.
 
 The run record of the speed grade's closure gives each step with what it gained and the steps
@@ -1560,9 +1566,7 @@ Seen to fail
 
 A test case calls the stop write 2L = 272 cycles after the start write ends, in a copy of the
 patched bench, so that it takes effect after the second pulse. The workload run at 1.000 ns
-then fails, and its first error is the epoch pulse check. The make target that signs off the
-design runs the case. CI ran it in release 1.3 and leaves it out from release 1.4 on, to make
-room for the derivative's bench and its own case.
+then fails, and its first error is the epoch pulse check. ``make signoff`` runs the case.
 
 128-counter derivative
 ======================
@@ -1777,7 +1781,7 @@ arrival. The top takes at most 370.3 ps ahead of an input, but more than 555 ps 
 outputs, the most after ``sts_swap_active`` (687.6 ps). The split therefore fails the
 comparison on this pass, which stands as ``port_budgets_t128`` in ``signoff/pending``. The
 crossings close on the flat timing check, with +170.8 ps of setup at SS and +29.9 ps of hold at
-FF (run table row 170).
+FF (estimates: SRAM views typical only, run table row 170).
 
 Every crossing has at least 157.4 ps of room in all, the least at ``sts_init_done``, so none
 is under the 50 ps that would call for a fix at its cause, and the status outputs stay as they
@@ -1918,7 +1922,7 @@ bench runs, on both levels (run table row 173).
 A test case runs a copy of the bench with both timer epochs at 16 cycles. The second epoch then
 ends while the first epoch's nominations still enter the queue, so it nominates nothing, and
 the run fails first on the check of the skip count (``tests/cases/tracker_groups_epoch_16.sh``,
-run table row 175). ``make signoff`` and CI run the case.
+run table row 175). ``make signoff`` runs the case.
 
 Capture in the resets run
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,8 +21,8 @@ measured results, the wire RC fit and the setup margins, stay open.
 
 | target | limit | `pme_pod` | `pme_top` | `pme_top_eco` | `pme_pod_1ghz` | `pme_top_1ghz` | `pme_pod_t128` | `pme_top_t128` |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| setup slack at SS (ps) | min 0 at 1.111 ns, grade 1.000 ns | +99.7 | +71.1 | +10.6 | +105.8 | +47.3 | +110.6 | +88.1 |
-| hold slack at FF (ps) | min 0 | +15.3 | +7.5 | +7.5 | +16.4 | +9.0 | +17.7 | +9.4 |
+| setup slack at SS (ps, estimate: SRAM views typical only) | min 0 at 1.111 ns, grade 1.000 ns | +99.7 | +71.1 | +10.6 | +105.8 | +47.3 | +110.6 | +88.1 |
+| hold slack at FF (ps, estimate: SRAM views typical only) | min 0 | +15.3 | +7.5 | +7.5 | +16.4 | +9.0 | +17.7 | +9.4 |
 | clock insertion (ps) | max 350 partition, 595 flat | 280 | 451 | 454.1 | 320.6 | 509.3 | 288.2 | 449.0 |
 | clock skew (ps) | max 80 partition, 100 flat | 43 | 71 | 74.4 | 35.8 | 80.6 | 47.3 | 67.4 |
 | SLVT share | max 25% | 0.85% | 0.98% | 0.89% | 3.46% | 6.95% | 0.89% | 0.80% |
@@ -30,7 +30,7 @@ measured results, the wire RC fit and the setup margins, stay open.
 | die (um2), utilization | max 18,900, 114,000 (derivative 19,500, 117,500); 53% | 18,613, 54.3% | 112,662 | 112,662 | 18,613, 54.4% | 112,662 | 19,461, 54.4% | 116,874 |
 | channels (um) | max 12 | - | 10.7 | - | - | 10.7 | - | 10.8 |
 | static IR drop | max 1.0% partition, 1.5% top | 0.42% | 0.67% | 0.67% | 0.28% | 0.75% | 0.36% | - |
-| flat setup / hold (ps) | min 0 | - | +192.3 / +27.6 | +117.0 / +27.1 | - | +117.6 / +32.1 | - | +173.2 / +36.8 |
+| flat setup / hold (ps, estimate: SRAM views typical only) | min 0 | - | +192.3 / +27.6 | +117.0 / +27.1 | - | +117.6 / +32.1 | - | +173.2 / +36.8 |
 | wire capacitance within 10% | min 95% of nets over 20 um | 56.7% | 40.6% | - | 57.1% | 41.4% | 59.7% | 41.1% |
 | 200 worst paths over 5% of delay | none | 0 | 35 | - | 15 | 6 | 0 | 10 |
 | setup margins hold at sign-off | every endpoint | met | met, 3 shifts past | - | met | met, 6 shifts past | met, 8 shifts past | met |
@@ -62,7 +62,7 @@ Rows are in [signoff/pending](signoff/pending), records in `runs/`.
 - Release 1.1: 35 of the top's 200 worst global-route paths over 5% of extracted delay (row `rc_path_correlation`).
 - Release 1.1: 3 near-critical top endpoints past their setup margins (row `setup_margins`).
 - Release 1.2: the ECO top takes 703.2 ps after `sts_init_done` against a 555 ps output budget (row `port_budgets`).
-- Release 1.2: +10.6 ps setup slack on the counters' ripple carry, where moving one cell can fail routing ([Tier request counter ECO on the routed top](runs/eco_counters.rst)).
+- Release 1.2: +10.6 ps setup slack (estimate: SRAM views typical only) on the counters' ripple carry, where moving one cell can fail routing ([Tier request counter ECO on the routed top](runs/eco_counters.rst)).
 - Releases 1.2 to 1.4: mutant survivors that no test can catch ([Mutants of the top's bench](runs/mutants.rst)).
 - Release 1.3: wire RC and margins (rows `rc_capacitance_correlation_1ghz`, `rc_path_correlation_1ghz`, `setup_margins_1ghz`).
 - Release 1.3: the speed grade's top takes up to 563.5 ps after three partition outputs against 500 ps (row `port_budgets_1ghz`).
