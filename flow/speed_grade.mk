@@ -52,8 +52,7 @@ grade-route: grade-pod
 grade-gds: grade-route
 	$(GRADE_LAYOUT) top-gds
 
-# The partition through detailed placement with the placed-design gate, for CI's early
-# sign-off of the speed grade
+# The partition through detailed placement with the placed-design gate
 grade-pod-placed: $(GRADE_POD_NETLIST)
 	$(GRADE_LAYOUT) $(GRADE_PATH)/pme_pod/9_detail_place.odb check-placed-pme_pod
 

@@ -488,7 +488,7 @@ patch to the speed grade's copy only). The tracker epochs' single pulse lasts 13
 of 120, so that the bench's unchanged check of its two APB writes, which last a fixed number of
 ``pclk`` cycles, holds at any core clock from 900 MHz to 1.0 GHz (specification, "Testbench at
 1.000 ns", and ``runs/epoch_pulse.rst``). A copy whose stop write comes after the second pulse
-fails on that check (``tests/cases/epoch_pulse_late_stop.sh``, in ``make signoff`` and CI). The
+fails on that check (``tests/cases/epoch_pulse_late_stop.sh``, in ``make signoff``). The
 ECO top's copy keeps the counter patch alone, and its bench is release 1.2's.
 
 What stays open in release 1.3
@@ -691,18 +691,17 @@ Make targets and CI
 The README lists the make targets in one line each. This section gives them in full, with the
 CI runs.
 
-``make test`` is what CI runs (``.ci/run``), in 19 steps: lock, design, bench, coverage and
+``make test`` is what CI runs (``.ci/run``), in 17 steps: lock, design, bench, coverage and
 mutants on the top and on the partition, synthesis and placement of both levels, the
 placed-design and floorplan gates (each seen to fail on a bad input), early sign-off of both
-levels, equivalence of the placed partition, the ECO top's lock, description and bench on its
-patched copy, the speed grade's descriptions and its top's bench at 1.000 ns on its patched
-copy, the speed grade's partition through placement with early sign-off and its pin stage seen
-to stop on a pin list without a pin, the derivative's descriptions and its top's bench on its
-patched copy, and the derivative bench's tracker groups run seen to fail on a copy with
-16-cycle epochs. The speed grade's late stop case moved from CI to ``make signoff`` to make
-room for the derivative's steps. 19 of 19 steps passed on a clean clone of 98fd98f with an
-empty HOME and a cleared environment in 3,193 s, on a machine loaded by a sign-off run beside it
-(run table row 182). At 4b014e6, 17 steps took 946 s on an idle machine (row 159).
+levels on their placed DEFs, equivalence of the placed partition, the ECO top's lock,
+description and bench on its patched copy, the speed grade's descriptions and its top's bench
+at 1.000 ns on its patched copy, and the derivative's descriptions and its top's bench on its
+patched copy. The other five levels (the ECO top, the speed grade's partition and top, and the
+derivative's partition and top) are synthesized and get early sign-off on their synthesized
+netlists, side by side (``scripts/early_levels.sh``). The ECO top reads the placed partition's
+views there, and the other two tops keep their partitions as black boxes. The bench cases that
+must fail, the speed grade's partition layout and its pin stage case run in ``make signoff``.
 
 - ``make bench`` runs the top-level testbench, every run, in Verilator.
 - ``make model`` runs the Murphi models of the swap protocol and the lookup pipeline, with their

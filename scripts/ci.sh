@@ -39,18 +39,11 @@ step top-layout make -f flow/layout.mk top-layout THREADS=$threads
 step top-eco-function sh -c "make -f flow/eco.mk eco-source && signoff run signoff/pme_top_eco.toml --only lock,design,bench --out $log/top-eco-function"
 
 # the 1.0 GHz speed grade: both levels' descriptions and the top's bench at 1.000 ns on the
-# patched copy, and its partition through placement with the placed-design gate and early
-# sign-off; its pin stage seen to stop on a pin list that leaves out a pin. The bench's late
-# stop case (tests/cases/epoch_pulse_late_stop.sh) runs in make signoff only, to leave CI's
-# time to the derivative's case below; its inputs are locked.
+# patched copy
 step grade-function sh -c "make -f flow/speed_grade.mk grade-source && signoff run signoff/pme_pod_1ghz.toml --only lock,design --out $log/grade-pod-function && signoff run signoff/pme_top_1ghz.toml --only lock,design,bench --out $log/grade-top-function"
-step grade-pod-layout make -f flow/speed_grade.mk grade-pod-placed THREADS=$threads PME_THREADS=$threads
-step grade-pod-pins tests/cases/pin_placement_missing.sh build/1ghz/pme_pod build/pin-placement-test
-step grade-pod-early signoff run signoff/pme_pod_1ghz.toml --early build/1ghz/pme_pod/9_detail_place.def --out "$log/grade-pod-early"
 
 # the 128-counter derivative: both levels' descriptions and the top's bench on its patched
-# copy. Its cases that must fail (16-cycle timer epochs, the APB reset synchroniser inverted
-# in scan mode) run in make signoff, where each takes a bench build of its own
+# copy
 step t128-function sh -c "make -f flow/t128.mk t128-source && signoff run signoff/pme_pod_t128.toml --only lock,design --out $log/t128-pod-function && signoff run signoff/pme_top_t128.toml --only lock,design,bench --out $log/t128-top-function"
 
 # gates on the placed levels, each also seen to fail on a bad input
@@ -61,6 +54,17 @@ step check-floorplan make -f flow/layout.mk check-floorplan check-floorplan-test
 step pod-early signoff run signoff/pme_pod.toml --early build/pme_pod/9_detail_place.def --out "$log/pod-early"
 step pod-views make -f flow/layout.mk pod-placed-views THREADS=$threads
 step top-early signoff run signoff/pme_top.toml --early build/pme_top/9_detail_place.def -D pod_views=build/pme_pod/placed_views --out "$log/top-early"
+
+# the other five levels' constraints on their synthesized netlists, side by side. The ECO top
+# holds release 1.2's partition, so it reads the placed partition's views; the speed grade's
+# and the derivative's tops keep their partitions as black boxes, which an early run allows.
+step levels-synth sh -c "make -f flow/eco.mk eco-synth PME_THREADS=$threads && make -f flow/speed_grade.mk grade-synth PME_THREADS=$threads && make -f flow/t128.mk t128-synth PME_THREADS=$threads"
+step levels-early scripts/early_levels.sh "$log" \
+  pme_top_eco=build/pme_top_eco/synth/1_synth.v,pod_views=build/pme_pod/placed_views \
+  pme_pod_1ghz=build/1ghz/pme_pod/synth/1_synth.v \
+  pme_top_1ghz=build/1ghz/pme_top/synth/1_synth.v \
+  pme_pod_t128=build/t128/pme_pod/synth/1_synth.v \
+  pme_top_t128=build/t128/pme_top/synth/1_synth.v
 
 # the placed partition's netlist against the RTL
 step equivalence-pod make -f tools/equivalence.mk equivalence-pod EQUIVALENCE_THREADS=$threads

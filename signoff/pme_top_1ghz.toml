@@ -30,8 +30,8 @@ model = ["build/1ghz/src/tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 # The speed grade's partition, hardened once and placed four times; simulated as its RTL.
-# Its views are the routed partition's in this level's own build folder; CI's early run
-# points pod_views at the placed partition's.
+# Its views are the routed partition's in this level's own build folder. CI's early run on the
+# synthesized netlist has none and keeps the partition as a black box.
 name = "pme_pod"
 lef = "$pod_views/pme_pod.lef"
 lib = { slow = "$pod_views/pme_pod_SS.lib", typical = "$pod_views/pme_pod_TT.lib", fast = "$pod_views/pme_pod_FF.lib" }
