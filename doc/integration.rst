@@ -507,9 +507,10 @@ delays at the engine's own ports.
 The derivative's first full pass routed both levels with no router violations and no
 global-route overflow (run table rows 166 and 167). ``make signoff`` on a clean clone of commit
 427aa61 then gave SIGNOFF PASS at both levels, with +114.5 ps and +94.9 ps of setup at SS
-(estimates: SRAM views typical only, run table row 178). The misses that remain are rows of the project's pending list, those whose keys
-end in ``_t128`` in ``signoff/pending``: the port budget comparison with release 1.2's split,
-the wire RC correlation of capacitance and of path delay, and the setup margins.
+(estimates: SRAM views typical only, run table row 178). The misses that remain are rows of the
+project's pending list, those whose keys end in ``_t128`` in ``signoff/pending``: the port
+budget comparison with release 1.2's split, the wire RC correlation of capacitance and of path
+delay, and the setup margins.
 
 Views of the derivative
 -----------------------

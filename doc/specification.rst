@@ -516,12 +516,13 @@ Victim choice
 
 A victim is chosen by a clock hand over the 512 fast slots, each with a reference bit. A bit is
 set from the pod output register when a lookup resolves to that fast slot, whatever the value of
-``CTRL.enable``, and a set wins over the hand's clear in the same cycle. The swap itself sets no bit, so a promoted page gets its bit
-only from later lookups. While the sequencer searches, the hand looks at one slot per cycle. It
-clears a set bit and moves on, and it stops at the first clear one. That slot is the victim
-``Lf``, and the hand then moves past it, so the next search starts at the following slot. If all
-bits are set, the hand clears them all and stops at the slot where it started, unless a lookup
-has set that bit again. The victim page ``F`` is read from the inverted table at ``Lf``.
+``CTRL.enable``, and a set wins over the hand's clear in the same cycle. The swap itself sets no
+bit, so a promoted page gets its bit only from later lookups. While the sequencer searches, the
+hand looks at one slot per cycle. It clears a set bit and moves on, and it stops at the first
+clear one. That slot is the victim ``Lf``, and the hand then moves past it, so the next search
+starts at the following slot. If all bits are set, the hand clears them all and stops at the
+slot where it started, unless a lookup has set that bit again. The victim page ``F`` is read
+from the inverted table at ``Lf``.
 
 Swaps
 =====
@@ -839,8 +840,9 @@ level itself must be sampled by each stage.
    * - ``rst_n`` alone
      - All core state returns to its reset value: registers, tables (re-initialised to
        identity), tracker, the reference bits (all clear, clock hand at slot 0), nomination
-       queues, the active swap, merge queues and the copy engine. Requests accepted but not yet passed to a tier are dropped. The ``pclk`` side
-       answers APB accesses with ``PSLVERR`` until initialisation ends.
+       queues, the active swap, merge queues and the copy engine. Requests accepted but not yet
+       passed to a tier are dropped. The ``pclk`` side answers APB accesses with ``PSLVERR``
+       until initialisation ends.
    * - ``presetn`` alone
      - The APB slave and the ``pclk`` side of the crossing reset. Registers, translation and
        swaps carry on. An access in progress is abandoned, and a write that had already reached
@@ -1436,8 +1438,9 @@ Release 1.2's routed partition and ECO top, timed at 1.000 ns with sign-off's pa
 in three groups: the counters' 32-bit ripple carry (-100.4 ps), the tier ready inputs into
 clock gate enables (-42.1 ps) and the partition's tracker (-11.3 ps). The record of that timing
 gives every group. Synthesis at 1.000 ns closes the counters and the tracker: the partition
-reaches +105.8 ps of setup slack in sign-off (estimate: SRAM views typical only) with the release 1.2 partition's own scripts. The top needs steps of its own
-for the ready inputs, in this order:
+reaches +105.8 ps of setup slack in sign-off (estimate: SRAM views typical only) with the
+release 1.2 partition's own scripts. The top needs steps of its own for the ready inputs, in
+this order:
 
 #. Every clock gate takes the LVT cell, the clock tree's Vt, in place of the wrapper's RVT cell,
    whose enable setup is about 15 ps longer.
@@ -1450,8 +1453,8 @@ for the ready inputs, in this order:
    that follows also closes ends within reach when others cannot reach the margin.
 
 The speed grade's top then reaches +47.3 ps of setup at SS and +9.0 ps of hold at FF in sign-off
-(estimates: SRAM views typical only), with
-a flat skew of 80.6 ps and its port registers within 39.6 ps of the mean.
+(estimates: SRAM views typical only), with a flat skew of 80.6 ps and its port registers within
+39.6 ps of the mean.
 
 The run record of the speed grade's closure gives each step with what it gained and the steps
 that were tried and not kept.

@@ -717,12 +717,13 @@ must fail, the speed grade's partition layout and its pin stage case run in ``ma
   t128`` builds release 1.4's partition and top from the patched RTL with the 128-counter patch
   in ``build/t128`` (``flow/t128.mk``).
 - ``make handoff`` writes GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of the partition
-  and the ECO top into ``build/handoff``, and of the speed grade's partition and top into
-  ``build/handoff-1ghz``, then times each level from its own set alone in every mode and corner.
-- ``make handoff-test`` shows the hand-off failing on a build with a view missing or with the
-  ECO top's pre-ECO layout, and on SDCs that name a missing port or leave an endpoint
-  unconstrained, and shows that each top's GDS holds its own partition and not the other
-  grade's.
+  and the ECO top into ``build/handoff``, of the speed grade's partition and top into
+  ``build/handoff-1ghz`` and of the derivative's into ``build/handoff-t128``, then times each
+  level from its own set alone in every mode and corner.
+- ``make handoff-test`` shows the hand-off failing on a build with a view missing or with a
+  top's layout from before its final stage, for release 1.2's set and the derivative's, and on
+  SDCs that name a missing port or leave an endpoint unconstrained, and shows that each top's
+  GDS holds its own partition and neither of the other two sets'.
 - ``make signoff`` builds all seven levels to GDS, compares the rebuilt levels of releases 1.2
   and 1.3 with their committed digests (``scripts/release_digest.py``, seen to fail on changed
   copies), shows the speed grade bench's epoch pulse check failing on a bad copy, the speed

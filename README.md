@@ -95,7 +95,7 @@ in the closing run).
 | `make eco` | the tier request counter ECO, to GDS |
 | `make grade` | the speed grade to GDS, in `build/1ghz` |
 | `make t128` | the derivative to GDS, in `build/t128` |
-| `make handoff` | hand-off views of release 1.2 and the speed grade, timed |
+| `make handoff` | hand-off views of release 1.2, the speed grade and the derivative, timed |
 | `make handoff-test` | the hand-off seen to fail on bad inputs |
 | `make signoff` | all seven levels to GDS, sign-off and project checks |
 | `make -f flow/speed_grade_checks.mk grade-correlation` | the speed grade's wire RC and margins; `grade-budgets` its port budgets |
