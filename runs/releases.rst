@@ -691,17 +691,17 @@ Make targets and CI
 The README lists the make targets in one line each. This section gives them in full, with the
 CI runs.
 
-``make test`` is what CI runs (``.ci/run``), in 17 steps: lock, design, bench, coverage and
+``make test`` is what CI runs (``.ci/run``), in 16 steps: lock, design, bench, coverage and
 mutants on the top and on the partition, synthesis and placement of both levels, the
-placed-design and floorplan gates (each seen to fail on a bad input), early sign-off of both
-levels on their placed DEFs, equivalence of the placed partition, the ECO top's lock,
-description and bench on its patched copy, the speed grade's descriptions and its top's bench
-at 1.000 ns on its patched copy, and the derivative's descriptions and its top's bench on its
-patched copy. The other five levels (the ECO top, the speed grade's partition and top, and the
-derivative's partition and top) are synthesized and get early sign-off on their synthesized
-netlists, side by side (``scripts/early_levels.sh``). The ECO top reads the placed partition's
-views there, and the other two tops keep their partitions as black boxes. The bench cases that
-must fail, the speed grade's partition layout and its pin stage case run in ``make signoff``.
+placed-design and floorplan gates (each seen to fail on a bad input), equivalence of the placed
+partition, the ECO top's lock, description and bench on its patched copy, the speed grade's
+descriptions and its top's bench at 1.000 ns on its patched copy, and the derivative's
+descriptions on its patched copy. Early sign-off runs on all seven levels side by side in one
+step (``scripts/early_levels.sh``): on the placed DEFs of release 1.2's partition and top, and
+on the synthesized netlists of the other five levels. The top and the ECO top read the placed
+partition's views there, and the speed grade's and the derivative's tops keep their partitions
+as black boxes. The derivative top's bench, the bench cases that must fail, the speed grade's
+partition layout and its pin stage case run in ``make signoff``.
 
 - ``make bench`` runs the top-level testbench, every run, in Verilator.
 - ``make model`` runs the Murphi models of the swap protocol and the lookup pipeline, with their

@@ -42,24 +42,24 @@ step top-eco-function sh -c "make -f flow/eco.mk eco-source && signoff run signo
 # patched copy
 step grade-function sh -c "make -f flow/speed_grade.mk grade-source && signoff run signoff/pme_pod_1ghz.toml --only lock,design --out $log/grade-pod-function && signoff run signoff/pme_top_1ghz.toml --only lock,design,bench --out $log/grade-top-function"
 
-# the 128-counter derivative: both levels' descriptions and the top's bench on its patched
-# copy
-step t128-function sh -c "make -f flow/t128.mk t128-source && signoff run signoff/pme_pod_t128.toml --only lock,design --out $log/t128-pod-function && signoff run signoff/pme_top_t128.toml --only lock,design,bench --out $log/t128-top-function"
+# the 128-counter derivative: both levels' descriptions on its patched copy. Its top's bench
+# runs in make signoff, within the top's sign-off run.
+step t128-function sh -c "make -f flow/t128.mk t128-source && signoff run signoff/pme_pod_t128.toml --only lock,design --out $log/t128-pod-function && signoff run signoff/pme_top_t128.toml --only lock,design --out $log/t128-top-function"
 
 # gates on the placed levels, each also seen to fail on a bad input
 step check-placed make -f flow/layout.mk check-placed check-placed-test THREADS=$threads
 step check-floorplan make -f flow/layout.mk check-floorplan check-floorplan-test THREADS=$threads
 
-# constraints and taps before routing
-step pod-early signoff run signoff/pme_pod.toml --early build/pme_pod/9_detail_place.def --out "$log/pod-early"
+# constraints and taps before routing, on all seven levels side by side: the placed DEFs of
+# release 1.2's partition and top, and the other five levels' synthesized netlists. The top and
+# the ECO top hold release 1.2's partition, so they read the placed partition's views; the
+# speed grade's and the derivative's tops keep their partitions as black boxes, which an early
+# run allows.
 step pod-views make -f flow/layout.mk pod-placed-views THREADS=$threads
-step top-early signoff run signoff/pme_top.toml --early build/pme_top/9_detail_place.def -D pod_views=build/pme_pod/placed_views --out "$log/top-early"
-
-# the other five levels' constraints on their synthesized netlists, side by side. The ECO top
-# holds release 1.2's partition, so it reads the placed partition's views; the speed grade's
-# and the derivative's tops keep their partitions as black boxes, which an early run allows.
 step levels-synth sh -c "make -f flow/eco.mk eco-synth PME_THREADS=$threads && make -f flow/speed_grade.mk grade-synth PME_THREADS=$threads && make -f flow/t128.mk t128-synth PME_THREADS=$threads"
 step levels-early scripts/early_levels.sh "$log" \
+  pme_pod=build/pme_pod/9_detail_place.def \
+  pme_top=build/pme_top/9_detail_place.def,pod_views=build/pme_pod/placed_views \
   pme_top_eco=build/pme_top_eco/synth/1_synth.v,pod_views=build/pme_pod/placed_views \
   pme_pod_1ghz=build/1ghz/pme_pod/synth/1_synth.v \
   pme_top_1ghz=build/1ghz/pme_top/synth/1_synth.v \

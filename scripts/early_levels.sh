@@ -1,23 +1,23 @@
 #!/bin/bash
-# Early sign-off of several levels side by side: each argument is LEVEL=NETLIST or
-# LEVEL=NETLIST,VAR=VALUE. Each run writes LOG_DIR/LEVEL-early.log. Exits 1 unless every run
-# exits 0 and ends on its verdict line.
+# Early sign-off of several levels side by side: each argument is LEVEL=FILE or
+# LEVEL=FILE,VAR=VALUE, where FILE is a placed DEF or a synthesized netlist. Each run writes
+# LOG_DIR/LEVEL-early.log. Exits 1 unless every run exits 0 and ends on its verdict line.
 set -u
 log_dir=$1
 shift
-jobs=${EARLY_JOBS:-3}
+jobs=${EARLY_JOBS:-2}
 pids=()
 names=()
 
 for level_spec in "$@"; do
   name=${level_spec%%=*}
   rest=${level_spec#*=}
-  netlist=${rest%%,*}
+  design=${rest%%,*}
   defines=()
-  if [ "$rest" != "$netlist" ]; then
+  if [ "$rest" != "$design" ]; then
     defines=(-D "${rest#*,}")
   fi
-  signoff run "signoff/$name.toml" --early "$netlist" "${defines[@]}" -j "$jobs" \
+  signoff run "signoff/$name.toml" --early "$design" "${defines[@]}" -j "$jobs" \
     --out "$log_dir/$name-early" > "$log_dir/$name-early.log" 2>&1 &
   pids+=($!)
   names+=("$name")
