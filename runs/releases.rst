@@ -691,7 +691,7 @@ Make targets and CI
 The README lists the make targets in one line each. This section gives them in full, with the
 CI runs.
 
-``make test`` is what CI runs (``.ci/run``), in 16 steps: lock, design, bench, coverage and
+``make test`` is what CI runs (``.ci/run``), in 15 steps: lock, design, bench, coverage and
 mutants on the top and on the partition, synthesis and placement of both levels, the
 placed-design and floorplan gates (each seen to fail on a bad input), equivalence of the placed
 partition, the ECO top's lock, description and bench on its patched copy, the speed grade's

@@ -85,7 +85,7 @@ in the closing run).
 
 | command | what it does |
 | --- | --- |
-| `make test` | what CI runs (`.ci/run`), 16 steps, with early sign-off of all seven levels |
+| `make test` | what CI runs (`.ci/run`), 15 steps, with early sign-off of all seven levels |
 | `make bench` | the top-level testbench |
 | `make model` | the Murphi models |
 | `make synth` | technology set-up and synthesis |
