@@ -206,10 +206,14 @@ clock-to-output, the budget comparison passed on its closing layouts (row 188), 
 signed off (29 passed), and its hand-off set was delivered, timed and tested (rows 191, 192).
 Open:
 
-- The release run, ``make signoff`` on a clean clone of 395fb45 (row 193), had not ended when
-  these records were written; the record's section "Release run" lists its steps as they
-  ended. Its ``make handoff`` and ``make handoff-test`` on that build, and a CI dry run on an
-  idle machine, did not run.
+- The release run, ``make signoff`` on a clean clone of 429c84f (row 198), signed off the five
+  earlier levels and the derivative's partition and passed the rebuild comparison, but had not
+  ended the derivative top's sign-off, its budget comparison, its wire RC and margin step and
+  its capture case when these records were written; the record's section "Release run at 429c84f"
+  lists its steps. ``make handoff`` on that build delivered and timed all three sets (row 199),
+  and ``make handoff-test`` passed (row 200).
+  A CI dry run of 54ae2dc, which differs from 429c84f in records only, passed 15 of 15 steps in
+  1,107 s alone on the machine (row 197).
 - The derivative top's own sign-off verdict on its closing layouts: the run of row 188 failed
   only on ``levels`` and ``record``, having run beside the partition's before that had written
   its report; its timing, DRC, LVS and every other group passed.

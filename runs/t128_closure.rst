@@ -179,3 +179,61 @@ The rebuild comparison passed: the five earlier levels rebuilt with the changed 
 (``flow/common.tcl``, ``flow/views.tcl`` and the others of bc677bb) equal to release 1.3's
 record, 15 digests. The derivative's DEFs and netlists are equal to those of row 188, whose
 sign-off runs and budget comparison stand for the same layouts.
+
+Release run at 429c84f
+----------------------
+
+Run table row 198: ``make signoff THREADS=4 SIGNOFF_JOBS=4`` in four fixed lanes on a clean clone
+of 429c84f beside the working checkout, with an empty build folder and an empty HOME, from
+21:16 UTC on 2026-12-25. (An earlier attempt at ef46c44, row 195, was lost when the timing
+sessions of its partitions' sign-off runs were ended with a CI run that had been started beside
+it.) Its steps, from ``build/signoff-steps``, as they stood when these records were written:
+
+============================  ======  ===========  =================
+step                          result  ended (UTC)  time
+============================  ======  ===========  =================
+``build-synth``               PASS    21:16:54     38 s
+``build-release``             PASS    21:25:13     499 s
+``build-t128``                PASS    21:25:26     512 s
+``build-grade``               PASS    21:25:42     528 s
+``build-eco``                 PASS    21:36:27     674 s
+``case-tracker-groups``       PASS    22:06:37     565 s
+``case-epoch-pulse``          PASS    23:59:55     299 s
+``case-pin-placement``        PASS    23:59:56     1 s
+``case-apb-scan``             -       -            not started
+``rebuild-digest``            PASS    23:41:14     282 s
+``checks-release``            PASS    23:50:41     1,335 s
+``checks-t128``               PASS    21:57:12     1,245 s
+``checks-eco``                PASS    00:11:18     1,237 s
+``checks-grade``              PASS    23:54:56     1,253 s
+``correlation-t128``          -       -            not started
+``signoff-pme_pod``           PASS    22:01:01     2,148 s
+``signoff-pme_pod_1ghz``      PASS    22:04:20     2,318 s
+``signoff-pme_pod_t128``      PASS    22:36:53     4,287 s
+``signoff-pme_top``           PASS    23:28:26     5,186 s
+``signoff-pme_top_eco``       PASS    23:36:32     5,395 s
+``signoff-pme_top_1ghz``      PASS    23:34:03     5,378 s
+``signoff-pme_top_t128``      -       -            running from 22:36:53
+``budgets-t128``              -       -            not started
+============================  ======  ===========  =================
+
+Every figure of the runs that ended equals the release records: the five earlier levels
+(pme_pod +99.7 / +15.3 ps, pme_top +71.1 / +7.5, pme_top_eco +10.6 / +7.5, pme_pod_1ghz
++105.8 / +16.4, pme_top_1ghz +47.3 / +9.0 ps of setup at SS and hold at FF, estimates since the
+SRAM views are typical only) and the derivative's partition (+110.6 / +17.7 ps, 28 passed,
+26,697 cells, 17.6 mW, IR drop 0.36%). The rebuild comparison found 15 of 15 digests equal to
+release 1.3's record and 12 of 12 changed copies failing. The derivative's project checks gave
+the same figures as row 193 (insertion 449.04 ps flat, skew 67.43 ps, utilization 54.40%,
+channels 10.78 um, aspect 1.50, flat +173.17 ps setup at SS and +36.78 ps hold at FF).
+
+``make -j3 handoff THREADS=2`` on the same build, beside the run, delivered and timed all three
+sets in 1,942 s (row 199). Every session read its SDC cleanly and left no endpoint
+unconstrained; func setup at SS and hold at FF were +99.7 / +14.9 and +10.6 / +7.4 ps for release
+1.2's partition and ECO top, +106.5 / +16.4 and +47.4 / +9.0 ps for the speed grade's, and
++110.6 / +17.7 and +88.0 / +9.4 ps for the derivative's.
+
+``make handoff-test`` on the same build then passed in 1,852 s (row 200): release 1.2's and the
+derivative's sets each failed their collection on a missing SPEF, a missing final stage and a
+top taken from before its final stage; each set's timing failed on an SDC naming a missing port
+and on one leaving an endpoint unconstrained; and each top's GDS held its own set's partition
+and differed from the other two sets'.
