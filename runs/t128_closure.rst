@@ -237,3 +237,10 @@ derivative's sets each failed their collection on a missing SPEF, a missing fina
 top taken from before its final stage; each set's timing failed on an SDC naming a missing port
 and on one leaving an endpoint unconstrained; and each top's GDS held its own set's partition
 and differed from the other two sets'.
+
+The budget comparison (``make -f flow/t128_checks.mk t128-budgets``) was also run by hand on
+this build while the derivative top's sign-off run was in DRC, since its step in the run follows
+that run (row 201). It passed with the figures of row 188: the top keeps at least 156.1 ps
+after the outputs and 241.5 ps ahead of the inputs, the partition 148.0 and 220.7 ps, and the
+least room in all is 368.7 ps (``xlt_tier``). Row ``port_budgets_t128`` stays pending until the
+step passes inside a whole ``make signoff``.
