@@ -14,12 +14,10 @@ and a derivative with 128 tracker counters per pod (`pme_pod_t128`, `pme_top_t12
 ## Targets and results
 
 Releases 1.0 to 1.3 are signed off. Release 1.4's derivative is closed with its budgets by port
-group and its outline goals: its top is laid out against the partition's budgets, the budget
-comparison passes, its partition signs off and its hand-off set is delivered and timed. Its
-release run (`make signoff` on a clean clone of 429c84f) signed off the five earlier levels and
-the derivative's partition again, and had not ended the derivative's top when these records
-were written: see Open. The flow's two measured results, the wire RC fit and the setup margins,
-stay open.
+group and its outline goals: the budget comparison passes, its partition signs off and its
+hand-off set is delivered, timed and tested. Its release run (`make signoff` on a clean clone of
+429c84f) had not ended the derivative's top when these figures were recorded: see Open. The
+wire RC fit and the setup margins stay open.
 
 | target | limit | `pme_pod` | `pme_top` | `pme_top_eco` | `pme_pod_1ghz` | `pme_top_1ghz` | `pme_pod_t128` | `pme_top_t128` |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -41,7 +39,7 @@ stay open.
 | requests, copy bytes per 1,000 cycles; latency | min 1,000, 63,500; max 8 cycles | 1,000, 64,000; 7 | 1,000, 64,000; 7 | 1,000, 64,000; 7 | 1,000, 64,000; 7 | 1,000, 64,000; 7 | 1,000, 64,000; 7 | 1,000, 64,000; 7 |
 | sign-off (checks passed) | SIGNOFF PASS | PASS (28) | PASS (29) | PASS (30) | PASS (28) | PASS (29) | PASS (28) | open |
 
-Runs: the first five columns come from `make signoff` on a clean clone of 97adc13 (run table row 156, same figures at 9c189af in row 164 and at 429c84f in row 198), with wire RC and margins from release 1.1's layouts of 0dc85c3 and, for the speed grade, from row 150. The derivative's columns come from its closing layouts: the partition's sign-off, project checks, wire RC and margins from the release run at 395fb45 (row 193; sign-off and project checks the same at 429c84f, row 198), the top's slack from row 188 on the same layouts (its verdict is open, below), mutants from row 190.
+Runs: the first five columns come from `make signoff` on a clean clone of 97adc13 (run table row 156; the same figures at 429c84f, row 198), with wire RC and margins from release 1.1's layouts of 0dc85c3 and, for the speed grade, from row 150. The derivative's columns: the partition's sign-off and project checks from rows 193 and 198, wire RC and margins from row 193, the top's slack from row 188 on the same layouts (its verdict is open), mutants from row 190.
 
 A dash marks a figure a level does not have. Slack by mode and corner, power, area and
 each release's full figures are in [Releases](runs/releases.rst).
@@ -70,9 +68,9 @@ Rows are in [signoff/pending](signoff/pending), records in `runs/`.
 - Release 1.3: the speed grade's top takes up to 563.5 ps after three partition outputs against 500 ps (row `port_budgets_1ghz`).
 - Release 1.3: the top's closing steps were tuned on one draw each ([Closing the 1.0 GHz speed grade](runs/speed_grade.rst)).
 - Release 1.4: wire RC and margins (rows `rc_capacitance_correlation_t128`, `rc_path_correlation_t128`, `setup_margins_t128`).
-- Release 1.4: the release run on a clean clone of 429c84f (row 198) had not ended the derivative top's sign-off, its budget comparison, its wire RC and margin step and its capture case when these records were written; its state is in [Closure of the 128-counter derivative](runs/t128_closure.rst), section "Release run at 429c84f".
-- Release 1.4: `port_budgets_t128` stays until the comparison passes inside a whole `make signoff`; it passed on the same layouts in row 188.
-- CI: the early sign-off of the speed grade's and the derivative's tops keeps their partitions as black boxes, since CI has no views of them; their whole sign-off runs judge those paths.
+- Release 1.4: the release run of 429c84f (row 198) had not ended the derivative top's sign-off and the steps after it ([Closure of the 128-counter derivative](runs/t128_closure.rst), "Release run at 429c84f").
+- Release 1.4: `port_budgets_t128` stays until the comparison passes inside a whole `make signoff` (it passed by hand in rows 188 and 201).
+- CI: the early runs of the speed grade's and the derivative's tops keep their partitions as black boxes (no views in CI).
 
 ## Building and testing
 
