@@ -498,19 +498,15 @@ partition's functional constraints (``constraints/pme_pod_t128_func.sdc``):
      - ``sts_init_done``, ``sts_swap_active``, ``sts_swap_count``, ``sts_skip_count``
      - 740 ps
 
-Release 1.2 and the derivative's first full pass split every crossing alike, with 667 ps of
-input and 555 ps of output delay outside the partition. The derivative's layouts so far, those
-of the first full pass and of the clean build of commit 427aa61, were built with that split, and
-the budgets by group take effect when the levels are next built. The split does not change the
-delays at the engine's own ports.
+Release 1.2 splits every crossing alike, with 667 ps of input and 555 ps of output delay
+outside the partition. The split does not change the delays at the engine's own ports.
 
-The derivative's first full pass routed both levels with no router violations and no
-global-route overflow (run table rows 166 and 167). ``make signoff`` on a clean clone of commit
-427aa61 then gave SIGNOFF PASS at both levels, with +114.5 ps and +94.9 ps of setup at SS
-(estimates: SRAM views typical only, run table row 178). The misses that remain are rows of the
-project's pending list, those whose keys end in ``_t128`` in ``signoff/pending``: the port
-budget comparison with release 1.2's split, the wire RC correlation of capacitance and of path
-delay, and the setup margins.
+The derivative's closing layouts are built with the budgets above. ``make signoff`` on a clean
+clone of commit 429c84f gave SIGNOFF PASS at both levels, with +110.6 ps and +88.1 ps of setup
+at SS and +17.7 ps and +9.4 ps of hold at FF (estimates: SRAM views typical only), and the
+budget comparison passed in it (run table row 198). The misses that remain are rows of the
+project's pending list, those whose keys end in ``_t128`` in ``signoff/pending``: the wire RC
+correlation of capacitance and of path delay, and the setup margins.
 
 Views of the derivative
 -----------------------

@@ -1781,10 +1781,9 @@ budgets by port group below (section "Budgets on the closing layouts"). The budg
 own layouts, with the sign-off parasitics of both levels (run table row 172). The figures are
 in the partition constraints' terms, from its reference register, 23.7 ps after its mean clock
 arrival. The top takes at most 370.3 ps ahead of an input, but more than 555 ps after seven
-outputs, the most after ``sts_swap_active`` (687.6 ps). The split therefore fails the
-comparison on this pass, which stands as ``port_budgets_t128`` in ``signoff/pending``. The
-crossings close on the flat timing check, with +170.8 ps of setup at SS and +29.9 ps of hold at
-FF (estimates: SRAM views typical only, run table row 170).
+outputs, the most after ``sts_swap_active`` (687.6 ps). The split therefore failed the
+comparison on that pass. The crossings closed on the flat timing check, with +170.8 ps of
+setup at SS and +29.9 ps of hold at FF (estimates: SRAM views typical only, run table row 170).
 
 Every crossing has at least 157.4 ps of room in all, the least at ``sts_init_done``, so none
 is under the 50 ps that would call for a fix at its cause, and the status outputs stay as they

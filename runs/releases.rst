@@ -206,18 +206,14 @@ clock-to-output, the budget comparison passed on its closing layouts (row 188), 
 signed off (29 passed), and its hand-off set was delivered, timed and tested (rows 191, 192).
 Open:
 
-- The release run, ``make signoff`` on a clean clone of 429c84f (row 198), signed off the five
-  earlier levels and the derivative's partition and passed the rebuild comparison, but had not
-  ended the derivative top's sign-off, its budget comparison, its wire RC and margin step and
-  its capture case when these records were written; the record's section "Release run at 429c84f"
-  lists its steps. ``make handoff`` on that build delivered and timed all three sets (row 199),
-  and ``make handoff-test`` passed (row 200).
-  A CI dry run of 54ae2dc, which differs from 429c84f in records only, passed 15 of 15 steps in
-  1,107 s alone on the machine (row 197).
-- The derivative top's own sign-off verdict on its closing layouts: the run of row 188 failed
-  only on ``levels`` and ``record``, having run beside the partition's before that had written
-  its report; its timing, DRC, LVS and every other group passed.
-- Row ``port_budgets_t128`` stays until the comparison passes inside a whole ``make signoff``.
+- The release run, ``make signoff`` on a clean clone of 429c84f (row 198), gave SIGNOFF PASS at
+  all seven levels (the derivative's top 29 passed, +88.1 ps setup at SS and +9.4 ps hold at FF,
+  estimates, 124.3 mW, IR drop 0.78%), passed the rebuild comparison and the derivative's budget
+  comparison, but had not ended its wire RC and margin step and its capture case when these
+  records were written; the record's section "Release run at 429c84f" lists its steps. ``make
+  handoff`` on that build delivered and timed all three sets (row 199), and ``make
+  handoff-test`` passed (row 200). A CI dry run of 54ae2dc, which differs from 429c84f in
+  records only, passed 15 of 15 steps in 1,107 s alone on the machine (row 197).
 - The derivative's wire RC and setup margins miss as release 1.1's do (rows
   ``rc_capacitance_correlation_t128``, ``rc_path_correlation_t128`` and ``setup_margins_t128``,
   with the closing layouts' figures of row 193).

@@ -95,16 +95,16 @@ pme_top_eco,wire_length_um,824879
 pme_top_t128,bench_copy_bytes_per_kcycle,64000
 pme_top_t128,bench_lookup_latency_cycles,7
 pme_top_t128,bench_lookup_per_kcycle,1000
-pme_top_t128,cell_area_um2,5484.79
+pme_top_t128,cell_area_um2,5406.69
 pme_top_t128,core_area_um2,115372
 pme_top_t128,die_area_um2,116874
 pme_top_t128,excepted_endpoints,416
 pme_top_t128,exceptions,24
-pme_top_t128,hold_slack_ns,0.00942
+pme_top_t128,hold_slack_ns,0.009446
 pme_top_t128,max_delays_ns,11.605
 pme_top_t128,period_ns,1.111
-pme_top_t128,power_mw,124.764
-pme_top_t128,setup_slack_ns,0.094935
+pme_top_t128,power_mw,124.257
+pme_top_t128,setup_slack_ns,0.088129
 pme_top_t128,synth_cells,17287
 pme_top_t128,timed_endpoints,38116
-pme_top_t128,wire_length_um,921286
+pme_top_t128,wire_length_um,870304

@@ -206,41 +206,43 @@ step                          result  ended (UTC)  time
 ``checks-t128``               PASS    21:57:12     1,245 s
 ``checks-eco``                PASS    00:11:18     1,237 s
 ``checks-grade``              PASS    23:54:56     1,253 s
-``correlation-t128``          -       -            not started
+``correlation-t128``          -       -            running from 00:42:53
 ``signoff-pme_pod``           PASS    22:01:01     2,148 s
 ``signoff-pme_pod_1ghz``      PASS    22:04:20     2,318 s
 ``signoff-pme_pod_t128``      PASS    22:36:53     4,287 s
 ``signoff-pme_top``           PASS    23:28:26     5,186 s
 ``signoff-pme_top_eco``       PASS    23:36:32     5,395 s
 ``signoff-pme_top_1ghz``      PASS    23:34:03     5,378 s
-``signoff-pme_top_t128``      -       -            running from 22:36:53
-``budgets-t128``              -       -            not started
+``signoff-pme_top_t128``      PASS    00:39:01     7,328 s
+``budgets-t128``              PASS    00:42:53     232 s
 ============================  ======  ===========  =================
 
-Every figure of the runs that ended equals the release records: the five earlier levels
-(pme_pod +99.7 / +15.3 ps, pme_top +71.1 / +7.5, pme_top_eco +10.6 / +7.5, pme_pod_1ghz
-+105.8 / +16.4, pme_top_1ghz +47.3 / +9.0 ps of setup at SS and hold at FF, estimates since the
-SRAM views are typical only) and the derivative's partition (+110.6 / +17.7 ps, 28 passed,
-26,697 cells, 17.6 mW, IR drop 0.36%). The rebuild comparison found 15 of 15 digests equal to
-release 1.3's record and 12 of 12 changed copies failing. The derivative's project checks gave
-the same figures as row 193 (insertion 449.04 ps flat, skew 67.43 ps, utilization 54.40%,
-channels 10.78 um, aspect 1.50, flat +173.17 ps setup at SS and +36.78 ps hold at FF).
+Every level signed off in this one run. The derivative's top gave SIGNOFF PASS with 29 checks
+passed, +88.1 ps of setup at SS and +9.4 ps of hold at FF in the functional mode (+235.9 and
++9.4 ps in shift), 124.3 mW, a static IR drop of 0.78%, 17,287 cells and its die area goal met
+(116,874 um2). Its run took 7,328 s, most of it in DRC, which started last among the four tops.
+Every other figure equals the release records: the five earlier levels (pme_pod +99.7 / +15.3
+ps, pme_top +71.1 / +7.5, pme_top_eco +10.6 / +7.5, pme_pod_1ghz +105.8 / +16.4, pme_top_1ghz
++47.3 / +9.0 ps of setup at SS and hold at FF) and the derivative's partition (+110.6 / +17.7 ps,
+28 passed, 26,697 cells, 17.6 mW, IR drop 0.36%). All slack figures are estimates, since the
+SRAM views are typical only. The rebuild comparison found 15 of 15 digests equal to release
+1.3's record and 12 of 12 changed copies failing. The derivative's project checks gave the
+figures of row 193 (insertion 449.04 ps flat, skew 67.43 ps, utilization 54.40%, channels
+10.78 um, aspect 1.50, flat +173.17 ps setup at SS and +36.78 ps hold at FF).
+
+The budget comparison (step ``budgets-t128``) passed inside the run with the figures of row 188:
+the top keeps at least 156.1 ps after the outputs (``xlt_valid``) and 241.5 ps ahead of the
+inputs (``req_tag``), the partition 148.0 and 220.7 ps, and the least room in all is 368.7 ps
+(``xlt_tier``). Row ``port_budgets_t128`` has left ``signoff/pending``. The same comparison run
+by hand on this build an hour earlier, while the top's run was in DRC, gave the same figures
+(row 201).
 
 ``make -j3 handoff THREADS=2`` on the same build, beside the run, delivered and timed all three
 sets in 1,942 s (row 199). Every session read its SDC cleanly and left no endpoint
-unconstrained; func setup at SS and hold at FF were +99.7 / +14.9 and +10.6 / +7.4 ps for release
-1.2's partition and ECO top, +106.5 / +16.4 and +47.4 / +9.0 ps for the speed grade's, and
-+110.6 / +17.7 and +88.0 / +9.4 ps for the derivative's.
-
-``make handoff-test`` on the same build then passed in 1,852 s (row 200): release 1.2's and the
-derivative's sets each failed their collection on a missing SPEF, a missing final stage and a
-top taken from before its final stage; each set's timing failed on an SDC naming a missing port
-and on one leaving an endpoint unconstrained; and each top's GDS held its own set's partition
-and differed from the other two sets'.
-
-The budget comparison (``make -f flow/t128_checks.mk t128-budgets``) was also run by hand on
-this build while the derivative top's sign-off run was in DRC, since its step in the run follows
-that run (row 201). It passed with the figures of row 188: the top keeps at least 156.1 ps
-after the outputs and 241.5 ps ahead of the inputs, the partition 148.0 and 220.7 ps, and the
-least room in all is 368.7 ps (``xlt_tier``). Row ``port_budgets_t128`` stays pending until the
-step passes inside a whole ``make signoff``.
+unconstrained. Func setup at SS and hold at FF were +99.7 / +14.9 and +10.6 / +7.4 ps for
+release 1.2's partition and ECO top, +106.5 / +16.4 and +47.4 / +9.0 ps for the speed grade's,
+and +110.6 / +17.7 and +88.0 / +9.4 ps for the derivative's. ``make handoff-test`` then passed
+in 1,852 s (row 200): release 1.2's and the derivative's sets each failed their collection on a
+missing SPEF, a missing final stage and a top taken from before its final stage; each set's
+timing failed on an SDC naming a missing port and on one leaving an endpoint unconstrained; and
+each top's GDS held its own set's partition and differed from the other two sets'.
