@@ -200,13 +200,13 @@ step                          result  ended (UTC)  time
 ``case-tracker-groups``       PASS    22:06:37     565 s
 ``case-epoch-pulse``          PASS    23:59:55     299 s
 ``case-pin-placement``        PASS    23:59:56     1 s
-``case-apb-scan``             -       -            not started
+``case-apb-scan``             -       -            running from 01:02:42
 ``rebuild-digest``            PASS    23:41:14     282 s
 ``checks-release``            PASS    23:50:41     1,335 s
 ``checks-t128``               PASS    21:57:12     1,245 s
 ``checks-eco``                PASS    00:11:18     1,237 s
 ``checks-grade``              PASS    23:54:56     1,253 s
-``correlation-t128``          -       -            running from 00:42:53
+``correlation-t128``          OPEN    01:02:42     1,189 s
 ``signoff-pme_pod``           PASS    22:01:01     2,148 s
 ``signoff-pme_pod_1ghz``      PASS    22:04:20     2,318 s
 ``signoff-pme_pod_t128``      PASS    22:36:53     4,287 s
@@ -246,3 +246,10 @@ in 1,852 s (row 200): release 1.2's and the derivative's sets each failed their 
 missing SPEF, a missing final stage and a top taken from before its final stage; each set's
 timing failed on an SDC naming a missing port and on one leaving an endpoint unconstrained; and
 each top's GDS held its own set's partition and differed from the other two sets'.
+
+The wire RC and margin step (``correlation-t128``) ended OPEN on its three pending rows with the
+figures of row 193: 59.7% and 41.1% of long nets within 10% of extraction at the partition and
+the top, none of the partition's 200 worst global-route paths over 5% and 10 of the top's, and
+every endpoint that met its margin met the extracted slack, with 8 of the partition's clock gate
+enables shifting past their 45 ps clock tree margin (worst +51.7 ps, the tracker's page gate of
+group 4) and none at the top.
