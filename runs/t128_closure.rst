@@ -187,7 +187,8 @@ Run table row 198: ``make signoff THREADS=4 SIGNOFF_JOBS=4`` in four fixed lanes
 of 429c84f beside the working checkout, with an empty build folder and an empty HOME, from
 21:16 UTC on 2026-12-25. (An earlier attempt at ef46c44, row 195, was lost when the timing
 sessions of its partitions' sign-off runs were ended with a CI run that had been started beside
-it.) Its steps, from ``build/signoff-steps``, as they stood when these records were written:
+it.) It ended at 01:12 UTC after 14,142 s, every step passed but the wire RC and margin step,
+which is OPEN on its pending rows. Its steps, from ``build/signoff-steps``:
 
 ============================  ======  ===========  =================
 step                          result  ended (UTC)  time
@@ -200,7 +201,7 @@ step                          result  ended (UTC)  time
 ``case-tracker-groups``       PASS    22:06:37     565 s
 ``case-epoch-pulse``          PASS    23:59:55     299 s
 ``case-pin-placement``        PASS    23:59:56     1 s
-``case-apb-scan``             -       -            running from 01:02:42
+``case-apb-scan``             PASS    01:11:57     555 s
 ``rebuild-digest``            PASS    23:41:14     282 s
 ``checks-release``            PASS    23:50:41     1,335 s
 ``checks-t128``               PASS    21:57:12     1,245 s

@@ -13,11 +13,10 @@ and a derivative with 128 tracker counters per pod (`pme_pod_t128`, `pme_top_t12
 
 ## Targets and results
 
-Releases 1.0 to 1.3 are signed off. Release 1.4's release run (`make signoff` on a clean clone of
-429c84f) gave SIGNOFF PASS at all seven levels, with the derivative closed on its budgets by port
-group and its outline goals, and the budget comparison passed in it. Its hand-off sets are
-delivered, timed and tested. Two steps of that run had not ended when these figures were
-recorded: see Open. The wire RC fit and the setup margins stay open.
+Releases 1.0 to 1.4 are signed off. Release 1.4's release run (`make signoff` on a clean clone of
+429c84f) gave SIGNOFF PASS at all seven levels and passed every project check, with the
+derivative closed on its budgets by port group and its outline goals. Its hand-off sets are
+delivered, timed and tested. The wire RC fit and the setup margins stay open.
 
 | target | limit | `pme_pod` | `pme_top` | `pme_top_eco` | `pme_pod_1ghz` | `pme_top_1ghz` | `pme_pod_t128` | `pme_top_t128` |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -52,7 +51,7 @@ each release's full figures are in [Releases](runs/releases.rst).
 | 1.1 | da7655f | stand-alone hand-off SDC, setup margins from every pass | SIGNOFF PASS |
 | 1.2 | e575dfb | tier request counters by an ECO on the routed top | SIGNOFF PASS |
 | 1.3 | 97adc13 | 1.0 GHz speed grade | SIGNOFF PASS |
-| 1.4 | 429c84f (release run not ended) | 128 tracker counters per pod, RTL frozen at 427aa61; budgets by port group | SIGNOFF PASS |
+| 1.4 | 429c84f | 128 tracker counters per pod, RTL frozen at 427aa61; budgets by port group | SIGNOFF PASS |
 
 ## Open
 
@@ -68,7 +67,6 @@ Rows are in [signoff/pending](signoff/pending), records in `runs/`.
 - Release 1.3: the speed grade's top takes up to 563.5 ps after three partition outputs against 500 ps (row `port_budgets_1ghz`).
 - Release 1.3: the top's closing steps were tuned on one draw each ([Closing the 1.0 GHz speed grade](runs/speed_grade.rst)).
 - Release 1.4: wire RC and margins (rows `rc_capacitance_correlation_t128`, `rc_path_correlation_t128`, `setup_margins_t128`).
-- Release 1.4: the release run of 429c84f (row 198) had not ended its last two steps, the derivative's wire RC and margin step and its capture case ([Closure of the 128-counter derivative](runs/t128_closure.rst), "Release run at 429c84f").
 - CI: the early runs of the speed grade's and the derivative's tops keep their partitions as black boxes (no views in CI).
 
 ## Building and testing
