@@ -160,7 +160,8 @@ grade's closing ``make signoff``.
        driver.
      - electrical check of sign-off on the ECO top (13 of 13 passed; ``hbm_req_ready`` reaches its
        new load through the layout's BUFx3 and ``lp_req_ready`` through its BUFx12f), hold at FF
-       on the new handshake flops (sign-off hold +7.5 ps over the whole top)
+       on the new handshake flops (sign-off hold slack +7.5 ps over the whole top, estimate:
+       SRAM views typical only)
    * - ECO-3
      - An ``ICGx1`` on a late leaf buffer driving 32 scan flops adds about 160 ps at SS with
        a slew of about 330 ps. Insertion becomes about 610 ps against 595 ps and overall skew
@@ -208,18 +209,19 @@ grade's closing ``make signoff``.
        at 1.000 ns with the speed grade's bench patch: 64,000 bytes per 1,000 cycles (sign-off
        goals of ``pme_top_1ghz``)
    * - SG-3
-     - The top's deficit of about 40 ps at 1.000 ns was taken from the frozen top. The speed
-       grade is built from the patched RTL, whose register read multiplexer has two more inputs
-       (about one more 2:1 level, about 25 ps at SS) and whose tier ready inputs have new
-       loads. If the frozen top's worst path lies in the register block, the patched top is
-       near -65 ps, and means and partition budgets sized from 40 ps fall short.
+     - The top's deficit of about 40 ps at 1.000 ns (setup slack, estimate: SRAM views
+       typical only) was taken from the frozen top. The speed grade is built from the patched
+       RTL, whose register read multiplexer has two more inputs (about one more 2:1 level,
+       about 25 ps at SS) and whose tier ready inputs have new loads. If the frozen top's
+       worst path lies in the register block, the patched top is near -65 ps (estimate: SRAM
+       views typical only), and means and partition budgets sized from 40 ps fall short.
      - moderate
      - First time release 1.2's routed partition and ECO top at 1.000 ns, list the worst slack
        of each path group, and size the means and the partition's budgets from those figures.
      - timing of release 1.2's routed partition and ECO top at 1.000 ns with sign-off's
-       parasitics, worst slack per path group (run record "Where the time is at 1.000 ns"):
-       counters -100.4 ps, tier ready inputs -42.1 ps, tracker -11.3 ps, read multiplexer
-       +18.9 ps
+       parasitics, worst setup slack per path group (run record "Where the time is at
+       1.000 ns"; estimates: SRAM views typical only): counters -100.4 ps, tier ready inputs
+       -42.1 ps, tracker -11.3 ps, read multiplexer +18.9 ps
    * - SG-4
      - New placement steps written into the shared scripts change the frozen top, which is the
        ECO's start. Nothing compares the rebuilt release 1.2 levels with the released ones, so

@@ -363,10 +363,10 @@ layouts are byte-identical to those of the first closing run of release 1.3.
    * - ``clk`` insertion to any sink and skew, flat, at SS
      - 509.3 ps, 80.6 ps
      - project checks on the same build
-   * - power of the engine at SS, partitions included
+   * - power of the engine at SS, partitions included (estimate: SRAM power assumed)
      - 137.9 mW, with the activity of the testbench's workload run at 1.000 ns
      - whole sign-off of ``pme_top_1ghz``
-   * - static IR drop, top grid
+   * - static IR drop, top grid (estimate: SRAM power assumed)
      - 0.75% (4.7 mV), with the same activity
      - same sign-off
 
@@ -534,10 +534,10 @@ at TT):
    * - Level
      - Mode
      - Corner
-     - Setup, hand-off
-     - Setup, sign-off
-     - Hold, hand-off
-     - Hold, sign-off
+     - Setup, hand-off (estimate)
+     - Setup, sign-off (estimate)
+     - Hold, hand-off (estimate)
+     - Hold, sign-off (estimate)
    * - ``pme_pod``
      - func
      - SS
@@ -623,7 +623,8 @@ Each folder is a complete set that is used alone.
      - stand-alone constraints of the functional and the scan shift modes
    * - timing report
      - worst setup and hold slack of each level, mode and corner, timed from the files above
-       (``timing.txt``)
+       (``timing.txt``); estimates, since the SRAM views are typical only (0.7 V, 25 C) and
+       every corner takes them with a 10% derate on their cell delays
    * - pin list
      - the top's signal pins in their order along each edge (CSV)
 
@@ -718,13 +719,14 @@ layout it comes from.
    * - ``clk`` insertion and skew inside a partition, at SS
      - 279 to 280 ps, 43 ps
      - project checks on the same build
-   * - power of the engine, workload at SS, partitions at their own runs' power
+   * - power of the engine, workload at SS, partitions at their own runs' power (estimate:
+       SRAM power assumed)
      - 123.8 mW
      - whole sign-off of the top, same build
-   * - static IR drop, top grid
+   * - static IR drop, top grid (estimate: SRAM power assumed)
      - 0.67% on ``VDD``, 0.66% on ``VSS`` (1.5% share)
      - whole sign-off of the top, same build
-   * - static IR drop, partition grid
+   * - static IR drop, partition grid (estimate: SRAM power assumed)
      - 0.42% (1.0% share)
      - whole sign-off of the partition, same build
    * - scan chain lengths

@@ -912,7 +912,10 @@ their chip enable.
 
 The SRAM views are typical only (0.7 V, 25 C). Every corner uses them with a 10% derate on
 their cell delays (0.90 early, 1.10 late). A level's setup and hold slack therefore rests on
-them and is an estimate, and is marked as one wherever it is given.
+them and is an estimate. It is marked as one in the README, this specification, the integration
+notes, the design review record and the release records. The run records and the sign-off
+and hand-off reports, which give the figures of single runs, are covered by this statement and
+do not repeat the mark.
 
 Scan
 ====
@@ -1132,13 +1135,16 @@ the pod pins, and we share the limit between the levels.
      - 8 x 2.0 mW and the four pods
 
 The SRAM powers are assumed figures, because the SRAM models are abstract. Cell power comes
-from the activity of the workload run of the testbench.
+from the activity of the workload run of the testbench. Power and IR drop figures therefore rest
+on the assumed SRAM powers and are estimates, marked as ones in the same documents as slack
+(section "Clocks and clock gating").
 
 Sign-off draws each pod's current from its M6 pins at the pod's centre line, so the top's M7
 straps are placed in VSS and VDD pairs astride the centre lines of both pod columns, at the
 largest pitch up to 10.8 um that fits both (10.47 um). The M8 and M9 mesh carries no signals
 and has a pitch of 10.8 um. With M7 at a fixed 10.8 um pitch and the mesh at 21.6 um, the
-east pods, whose centre line lay 4.3 um from the nearest strap, read 1.65% of drop at the top.
+east pods, whose centre line lay 4.3 um from the nearest strap, read 1.65% of drop at the top
+(estimate: SRAM power assumed).
 
 1.0 GHz speed grade
 ===================
@@ -1435,8 +1441,9 @@ Closing timing at 1.000 ns
 --------------------------
 
 Release 1.2's routed partition and ECO top, timed at 1.000 ns with sign-off's parasitics, fail
-in three groups: the counters' 32-bit ripple carry (-100.4 ps), the tier ready inputs into
-clock gate enables (-42.1 ps) and the partition's tracker (-11.3 ps). The record of that timing
+in three groups, by their worst setup slack (estimates: SRAM views typical only): the
+counters' 32-bit ripple carry (-100.4 ps), the tier ready inputs into clock gate enables
+(-42.1 ps) and the partition's tracker (-11.3 ps). The record of that timing
 gives every group. Synthesis at 1.000 ns closes the counters and the tracker: the partition
 reaches +105.8 ps of setup slack in sign-off (estimate: SRAM views typical only) with the
 release 1.2 partition's own scripts. The top needs steps of its own for the ready inputs, in
@@ -1855,7 +1862,8 @@ The partition's flow holds its own side of each crossing to these budgets, since
 constraints. The top's flow at first did not: it timed each crossing against the partition's
 actual clock-to-output, which leaves more room than the budget. On the first layouts built
 with the budgets the top took 756.7 ps after ``xlt_tier`` (85.3 ps more than on the first pass,
-on a path into an HBM3 merge queue's entry clock gate with 231 ps of slack at the top) and
+on a path into an HBM3 merge queue's entry clock gate with 231 ps of setup slack at the
+top, estimate: SRAM views typical only) and
 744.3 ps after ``sts_swap_active``, over the 750 and 740 ps budgets. Nothing in the top's flow
 held those paths, so their length followed placement alone.
 

@@ -55,18 +55,19 @@ Release table
      - ``make signoff`` on a clean clone of 97adc13, then ``make handoff`` and ``make
        handoff-test`` on that build
    * - 1.4
-     - in progress (RTL frozen at 427aa61)
+     - 429c84f (RTL frozen at 427aa61)
      - derivative of release 1.2 with 128 tracker counters per pod, as ``pme_pod_t128`` and
        ``pme_top_t128``, from its own patch (``eco/tracker_counters_128.patch``) with a larger
        partition outline
-     - SIGNOFF PASS (``pme_pod_t128``, first full pass)
-     - SIGNOFF PASS (``pme_top_t128``, first full pass)
-     - ``make signoff`` on a clean clone of 427aa61
+     - SIGNOFF PASS (``pme_pod_t128``)
+     - SIGNOFF PASS (``pme_top_t128``)
+     - ``make signoff`` on a clean clone of 429c84f, then ``make handoff`` and ``make
+       handoff-test`` on that build
 
 Release 1.4: the 128-counter derivative
 ---------------------------------------
 
-Release 1.4, in progress (release run open at 395fb45), adds a derivative of release 1.2 with 128 tracker counters per pod,
+Release 1.4 (commit 429c84f) adds a derivative of release 1.2 with 128 tracker counters per pod,
 signed off as ``pme_pod_t128`` and ``pme_top_t128``. It is built from its own patch
 (``eco/tracker_counters_128.patch``), applied after the counter patch to the derivative's own
 copy, with a larger partition outline (specification, section "128-counter derivative"). Its
@@ -95,11 +96,11 @@ held a partition cell ceiling of 57,600 and no outline goal.
      - limit
      - partition (``pme_pod_t128``)
      - top (``pme_top_t128``)
-   * - clock ``clk``, setup slack
+   * - clock ``clk``, setup slack (estimate: SRAM views typical only)
      - 900 MHz (1.111 ns)
      - +114.5 ps
      - +94.9 ps
-   * - hold, every corner
+   * - hold slack, every corner (estimate: SRAM views typical only)
      - not negative
      - +17.0 ps (FF)
      - +9.4 ps (FF)
@@ -131,11 +132,11 @@ held a partition cell ceiling of 57,600 and no outline goal.
      - at most 12 um
      - -
      - 10.8 um
-   * - power at SS (workload run)
+   * - power at SS (workload run; estimate: SRAM power assumed)
      - none set
      - 17.6 mW
      - 124.8 mW, partitions included
-   * - static IR drop
+   * - static IR drop (estimate: SRAM power assumed)
      - 1.0% partition, 1.5% top
      - 0.39% (2.5 mV)
      - 0.68% (4.3 mV)
@@ -143,7 +144,7 @@ held a partition cell ceiling of 57,600 and no outline goal.
      - none
      - 0, 0
      - 0, 0
-   * - flat timing, func SS setup / FF hold
+   * - flat timing, func SS setup / FF hold (estimate: SRAM views typical only)
      - not negative
      - -
      - +170.8 / +29.9 ps
@@ -208,8 +209,9 @@ Open:
 
 - Release: ``make signoff`` on a clean clone of 429c84f (row 198, 14,142 s) gave SIGNOFF PASS at
   all seven levels (the derivative's top 29 passed, +88.1 ps setup at SS and +9.4 ps hold at FF,
-  estimates, 124.3 mW, IR drop 0.78%) and passed every other step but the wire RC and margin
-  step, which is open on its rows below; the record's section "Release run at 429c84f" lists its
+  estimates: SRAM views typical only; 124.3 mW and IR drop 0.78%, estimates: SRAM power assumed)
+  and passed every other step but the wire RC and margin step, which is open on its rows below;
+  the record "Closure of the 128-counter derivative", section "Release run at 429c84f", lists its
   steps. ``make
   handoff`` on that build delivered and timed all three sets (row 199), and ``make
   handoff-test`` passed (row 200). A CI dry run of 54ae2dc, which differs from 429c84f in
@@ -270,12 +272,12 @@ ECO top and speed grade
      - ECO top (``pme_top_eco``, release 1.2)
      - speed grade partition (``pme_pod_1ghz``)
      - speed grade top (``pme_top_1ghz``)
-   * - clock ``clk``, setup slack
+   * - clock ``clk``, setup slack (estimate: SRAM views typical only)
      - 900 MHz (1.111 ns); 1.0 GHz (1.000 ns) for the speed grade
      - +10.6 ps (SS), +10.6 ps from the delivered files
      - +105.8 ps, +106.5 ps from the delivered files
      - +47.3 ps, +47.4 ps from the delivered files
-   * - hold, every corner
+   * - hold slack, every corner (estimate: SRAM views typical only)
      - not negative
      - +7.5 ps (FF)
      - +16.4 ps
@@ -310,12 +312,12 @@ ECO top and speed grade
      - 112,662 um2
      - 198.7 x 93.7 um (18,613 um2), utilization 54.4%
      - 410.3 x 274.6 um (112,662 um2), channels 10.7 um
-   * - power at SS (workload run)
+   * - power at SS (workload run; estimate: SRAM power assumed)
      - none set
      - 123.8 mW
      - 19.5 mW
      - 137.9 mW, partitions included
-   * - static IR drop
+   * - static IR drop (estimate: SRAM power assumed)
      - 1.0% partition, 1.5% top
      - 0.67% (4.2 mV)
      - 0.28% (1.8 mV)
@@ -325,7 +327,7 @@ ECO top and speed grade
      - 0, 0
      - 0, 0
      - 0, 0
-   * - flat timing, func SS setup / FF hold
+   * - flat timing, func SS setup / FF hold (estimate: SRAM views typical only)
      - not negative
      - +117.0 / +27.1 ps
      - -
@@ -360,9 +362,9 @@ The ECO top keeps the frozen top's outline and partitions, which its sign-off ch
 and its wire RC and margins were not measured apart from the frozen top's.
 
 ``make handoff`` delivered both sets (19 files each) and timed every level, mode and corner from
-them within 0.5 ps of sign-off (speed grade top func SS +47.4 ps, FF hold +9.0 ps), and ``make
-handoff-test`` passed every case, each top's GDS holding its own partition and not the other
-grade's.
+them within 0.5 ps of sign-off (speed grade top func SS +47.4 ps, FF hold +9.0 ps, estimates:
+SRAM views typical only), and ``make handoff-test`` passed every case, each top's GDS holding its
+own partition and not the other grade's.
 
 The speed grade's partition and top were built from the patched RTL by release 1.2's scripts
 with their own constraints at 1.000 ns, and the top with steps of its own
@@ -386,7 +388,7 @@ levels:
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
-   * - level
+   * - level, setup / hold slack (ps, estimates: SRAM views typical only)
      - func SS
      - func TT
      - func FF
@@ -441,8 +443,8 @@ From the same run:
    * - level
      - core area
      - routed wire
-     - power (workload, SS)
-     - IR drop, worst rail
+     - power (workload, SS; estimate: SRAM power assumed)
+     - IR drop, worst rail (estimate: SRAM power assumed)
    * - ``pme_pod``
      - 17,986 um2
      - 167,010 um
@@ -473,9 +475,10 @@ Flat timing
 ~~~~~~~~~~~
 
 Flat timing across the hierarchy (project check, both netlists with their extracted
-parasitics) is positive in both modes at SS and FF: setup +192.3 ps and hold +27.6 ps (FF) in
-function on the frozen top, +117.0 ps and +27.1 ps on the ECO top, and setup +117.6 ps and hold
-+32.1 ps (FF) in function on the speed grade's top at 1.000 ns with its own partition.
+parasitics) is positive in both modes at SS and FF (estimates: SRAM views typical only): setup
++192.3 ps and hold +27.6 ps (FF) in function on the frozen top, +117.0 ps and +27.1 ps on the
+ECO top, and setup +117.6 ps and hold +32.1 ps (FF) in function on the speed grade's top at
+1.000 ns with its own partition.
 
 What release 1.3 has
 ~~~~~~~~~~~~~~~~~~~~
@@ -504,11 +507,12 @@ What stays open in release 1.3
   559.2 ps and ``sts_swap_active`` 526.3 ps (``signoff/pending``, row ``port_budgets_1ghz``;
   ``make -f flow/speed_grade_checks.mk grade-budgets``, which ``make signoff`` does not run).
   Those crossings rest on the flat timing check, which passed (+117.6 ps setup, +32.1 ps FF
-  hold). A 600 ps budget fits both levels, but the top laid out again against a partition
-  rebuilt with it missed its global-route gate (+67.2 ps against 85 ps), so it was not adopted
-  (``runs/speed_grade_paths.rst``, section "On the speed grade's own layouts"). The partition now
-  keeps its closing layout's pins (``flow/pme_pod_1ghz_pins.tcl``), so that a new synthesis of
-  it no longer moves the top's pins.
+  hold, estimates: SRAM views typical only). A 600 ps budget fits both levels, but the top laid
+  out again against a partition rebuilt with it missed its global-route gate (+67.2 ps of setup
+  slack against 85 ps, estimate: SRAM views typical only), so it was not adopted
+  (``runs/speed_grade_paths.rst``, section "On the speed grade's own layouts"). The partition
+  now keeps its closing layout's pins (``flow/pme_pod_1ghz_pins.tcl``), so that a new synthesis
+  of it no longer moves the top's pins.
 - Mutant survivors on the speed grade's copy are those of release 1.2's draws, with no test that
   can catch them (``runs/mutants.rst``, section "Speed grade, release 1.3").
 - The speed grade's top closes the tier ready inputs with steps of its own: clock gates in LVT,
@@ -544,12 +548,12 @@ passes on the patched copy in CI.
 What stays open from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The ECO top's setup margin is +10.6 ps at SS, on the 32-bit ripple carry of the counters. A
-  version that adds in two halves did not route clean in four attempts, and the router's outcome
-  in that part of the band changed between runs of nearly the same change
-  (``runs/eco_counters.rst``), so a change to the stage that moves one cell can fail detailed
-  routing. The stage is deterministic at a pinned thread count (``THREADS=8``), and the closing
-  run repeated the working build's layout exactly.
+- The ECO top's setup slack is +10.6 ps at SS (estimate: SRAM views typical only), on the 32-bit
+  ripple carry of the counters. A version that adds in two halves did not route clean in four
+  attempts, and the router's outcome in that part of the band changed between runs of nearly the
+  same change (``runs/eco_counters.rst``), so a change to the stage that moves one cell can fail
+  detailed routing. The stage is deterministic at a pinned thread count (``THREADS=8``), and the
+  closing run repeated the working build's layout exactly.
 - Mutant survivors on the patched RTL: ``lp_requests[31]`` stuck at 0 (no run of the bench
   reaches 2^31 requests, so the counters' top bits and their wrap are not tested) and the
   sequencer's ``inverted_same_word`` stuck at 1 (listed in ``runs/mutants.rst`` since release
@@ -585,11 +589,11 @@ these runs rebuilt unchanged.
      - limit
      - partition (``pme_pod``)
      - top (``pme_top``)
-   * - clock ``clk``
+   * - clock ``clk``, setup slack (estimate: SRAM views typical only)
      - 900 MHz (1.111 ns)
-     - setup slack +99.7 ps
-     - setup slack +71.1 ps
-   * - hold, every corner
+     - +99.7 ps
+     - +71.1 ps
+   * - hold slack, every corner (estimate: SRAM views typical only)
      - not negative
      - +15.3 ps (FF)
      - +7.5 ps (FF)
@@ -629,7 +633,7 @@ these runs rebuilt unchanged.
      - at most 12 um
      - -
      - 10.7 um
-   * - static IR drop
+   * - static IR drop (estimate: SRAM power assumed)
      - 1.0% partition, 1.5% top
      - 0.42%
      - 0.67%

@@ -28,7 +28,7 @@ delivered, timed and tested. The wire RC fit and the setup margins stay open.
 | cells | max 48,000 (57,600 derivative), 34,000 | 23,772 | 17,021 | +435 | 23,837 | 17,350 | 26,697 | 17,287 |
 | die (um2), utilization | max 18,900, 114,000 (derivative 19,500, 117,500); 53% | 18,613, 54.3% | 112,662 | 112,662 | 18,613, 54.4% | 112,662 | 19,461, 54.4% | 116,874 |
 | channels (um) | max 12 | - | 10.7 | - | - | 10.7 | - | 10.8 |
-| static IR drop | max 1.0% partition, 1.5% top | 0.42% | 0.67% | 0.67% | 0.28% | 0.75% | 0.36% | 0.78% |
+| static IR drop (estimate: SRAM power assumed) | max 1.0% partition, 1.5% top | 0.42% | 0.67% | 0.67% | 0.28% | 0.75% | 0.36% | 0.78% |
 | flat setup / hold (ps, estimate: SRAM views typical only) | min 0 | - | +192.3 / +27.6 | +117.0 / +27.1 | - | +117.6 / +32.1 | - | +173.2 / +36.8 |
 | wire capacitance within 10% | min 95% of nets over 20 um | 56.7% | 40.6% | - | 57.1% | 41.4% | 59.7% | 41.1% |
 | 200 worst paths over 5% of delay | none | 0 | 35 | - | 15 | 6 | 0 | 10 |
