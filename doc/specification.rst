@@ -915,7 +915,7 @@ their cell delays (0.90 early, 1.10 late). A level's setup and hold slack theref
 them and is an estimate. It is marked as one in the README, this specification, the integration
 notes, the design review record and the release records. The run records and the sign-off
 and hand-off reports, which give the figures of single runs, are covered by this statement and
-do not repeat the mark.
+need not carry the mark.
 
 Scan
 ====
